@@ -1,0 +1,19 @@
+# Commands of the installed tools; the Makefile calls only the functions below.
+
+# $(call synthesize,LEVEL,OUT): netlist OUT/LEVEL.v and its reports
+synthesize = gatesyn --run-record $(2)/run.json tools/synth.tcl \
+	top=$(1) out=$(2) sdc=constraints/$(1)_func.sdc threads=$(THREADS) \
+	"macros=$($(1)_MACROS)" "boxes=$($(1)_BOXES)" $($(1)_RTL) > $(2)/synth.log 2>&1
+
+# $(call layout,LEVEL,STAGE[,CORNER]): flow/STAGE.tcl in a fresh session, at a fixed thread count
+layout = LEVEL=$(1) STAGE=$(2) CORNER=$(3) THREADS=$(THREADS) \
+	laypnr -exit -no_splash -threads $(THREADS) tools/stage.tcl > $(BUILD)/$(1)/$(2)/$(2)$(if $(3),_$(3)).log 2>&1
+
+# $(call equivalence,LEVEL,NETLIST): the netlist against the RTL, in functional mode
+equivalence = tools/equivalence.sh $(1) $(2) $(BUILD)/$(1)/synth/stages "$($(1)_MACROS)" "$($(1)_BOXES)" \
+	$($(1)_RTL) > $(BUILD)/$(1)/equivalence.log 2>&1
+
+# $(call views,LEVEL,SOURCE,DIR,CORNER): a partition's abstract and timing model at one corner, from the
+# database of stage SOURCE into DIR
+views = LEVEL=$(1) STAGE=views VIEW_SOURCE=$(2) VIEW_DIR=$(3) CORNER=$(4) THREADS=$(THREADS) \
+	laypnr -exit -no_splash -threads $(THREADS) tools/stage.tcl > $(BUILD)/$(1)/$(3)/views_$(4).log 2>&1
