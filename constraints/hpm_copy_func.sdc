@@ -1,0 +1,71 @@
+# clock
+create_clock -name clk -period 833 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the register files have a typical view only, so their delays get a 10% derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# functional mode: scan_en is held low, so every scan flop takes its data input
+set_case_analysis 0 [get_ports scan_en]
+
+# drive and load at every port
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# partition budget, 40% of the period on each side of the boundary
+set budget 333
+
+# far read request and return, wired straight to the north pins 150 um away: the pin budget and 100 ps
+# of top wire and repeaters, as the top's clock-tree timing measured it
+set north 475
+set_input_delay {*}$outside -max $north [get_ports {rd_req_ready rd_ret_valid rd_ret_tag* rd_ret_poison rd_ret_data*}]
+set_input_delay {*}$outside -min 0 [get_ports {rd_req_ready rd_ret_valid rd_ret_tag* rd_ret_poison rd_ret_data*}]
+set_output_delay {*}$outside -max $north [get_ports {rd_req_valid rd_req_addr* rd_req_tag* rd_ret_credit}]
+set_output_delay {*}$outside -min 0 [get_ports {rd_req_valid rd_req_addr* rd_req_tag* rd_ret_credit}]
+
+# near write and remap commit, wired straight down to the south pins: the pin budget and 20 ps of top wire
+set south 355
+set_input_delay {*}$outside -max $south [get_ports {wr_ready cmt_ack}]
+set_input_delay {*}$outside -min 0 [get_ports {wr_ready cmt_ack}]
+set_output_delay {*}$outside -max $south [get_ports {wr_valid wr_addr* wr_data* cmt_req cmt_far_page* cmt_near_frame*}]
+set_output_delay {*}$outside -min 0 [get_ports {wr_valid wr_addr* wr_data* cmt_req cmt_far_page* cmt_near_frame*}]
+
+# descriptors from the launcher
+set_input_delay {*}$outside -max $budget [get_ports {desc_valid desc_data*}]
+set_input_delay {*}$outside -min 0 [get_ports {desc_valid desc_data*}]
+set_output_delay {*}$outside -max $budget [get_ports desc_ready]
+set_output_delay {*}$outside -min 0 [get_ports desc_ready]
+
+# write records in, active pages and aborted frames out
+set_input_delay {*}$outside -max $budget [get_ports snp_*]
+set_input_delay {*}$outside -min 0 [get_ports snp_*]
+set_output_delay {*}$outside -max $budget [get_ports {act_* free_*}]
+set_output_delay {*}$outside -min 0 [get_ports {act_* free_*}]
+
+# configuration and status
+set_input_delay {*}$outside -max $budget [get_ports cfg_*]
+set_input_delay {*}$outside -min 0 [get_ports cfg_*]
+set_output_delay {*}$outside -max $budget [get_ports sts_rdata*]
+set_output_delay {*}$outside -min 0 [get_ports sts_rdata*]
+
+# reset, registered at the pin
+set_input_delay {*}$outside -max $budget [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# scan chains, right over the top's scan pins: the top's scan budget and 20 ps of top wire
+set scan 470
+set_input_delay {*}$outside -max $scan [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max $scan [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,0 +1,54 @@
+# clock
+create_clock -name clk -period 833 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the register files have a typical view only, so their delays get a 10% derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# functional mode: scan_en is held low, so every scan flop takes its data input
+set_case_analysis 0 [get_ports scan_en]
+
+# drive and load at every port
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# partition budget, 40% of the period on each side of the boundary
+set budget 333
+
+# records from the ingress registers
+set_input_delay {*}$outside -max $budget [get_ports rec_data*]
+set_input_delay {*}$outside -min 0 [get_ports rec_data*]
+
+# configuration and status
+set_input_delay {*}$outside -max $budget [get_ports cfg_*]
+set_input_delay {*}$outside -min 0 [get_ports cfg_*]
+set_output_delay {*}$outside -max $budget [get_ports sts_rdata*]
+set_output_delay {*}$outside -min 0 [get_ports sts_rdata*]
+
+# report port
+set_input_delay {*}$outside -max $budget [get_ports rpt_ready]
+set_input_delay {*}$outside -min 0 [get_ports rpt_ready]
+set_output_delay {*}$outside -max $budget [get_ports {rpt_valid rpt_data*}]
+set_output_delay {*}$outside -min 0 [get_ports {rpt_valid rpt_data*}]
+
+# reset, registered at the pin
+set_input_delay {*}$outside -max $budget [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# scan chains, right over the top's scan pins: the top's scan budget and 20 ps of top wire
+set scan 470
+set_input_delay {*}$outside -max $scan [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max $scan [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
