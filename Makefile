@@ -1,0 +1,168 @@
+# Cleat-HPM: synthesis and layout of the three levels (the tools' commands are in tools/tools.mk)
+
+-include project.mk
+include tools/tools.mk
+
+LEVELS := hpm_slice hpm_copy hpm_top
+LEVEL ?= hpm_slice
+THREADS ?= 4
+BUILD := build
+PYTHON ?= python3
+STAMP := $(PYTHON) flow/stamp.py
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+export PLATFORM_DIR
+
+COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
+
+hpm_slice_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv))
+hpm_slice_MACROS := fakeregfile_64x64
+hpm_slice_BOXES :=
+hpm_slice_BLOCKS :=
+
+hpm_copy_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/copy/*.sv))
+hpm_copy_MACROS := fakeregfile_128x64
+hpm_copy_BOXES :=
+hpm_copy_BLOCKS :=
+
+# the last stage that each level reaches for now, whose netlist the equivalence check takes
+hpm_slice_LAST := route
+hpm_copy_LAST := route
+hpm_top_LAST := place
+
+# the partitions are black boxes with their RTL ports
+hpm_top_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/slice/hpm_slice.sv rtl/copy/hpm_copy.sv
+hpm_top_MACROS := fakeram_256x128 fakeram_256x64
+hpm_top_BOXES := hpm_slice hpm_copy
+# the top is placed with the partitions' abstracts from their placements (ideal clocks, as its own), and
+# builds its clock tree and routes with the views of their routed databases
+hpm_top_BLOCKS := $(BUILD)/hpm_slice/abstract/hpm_slice.lef $(BUILD)/hpm_slice/abstract/hpm_slice_slow.lib \
+	$(BUILD)/hpm_copy/abstract/hpm_copy.lef $(BUILD)/hpm_copy/abstract/hpm_copy_slow.lib
+hpm_top_CORNER_BLOCKS := $(BUILD)/hpm_slice/views/hpm_slice.lef $(BUILD)/hpm_slice/views/hpm_slice_slow.lib \
+	$(BUILD)/hpm_slice/views/hpm_slice_fast.lib $(BUILD)/hpm_copy/views/hpm_copy.lef \
+	$(BUILD)/hpm_copy/views/hpm_copy_slow.lib $(BUILD)/hpm_copy/views/hpm_copy_fast.lib
+
+LEF_DIR := $(PLATFORM_DIR)/lef
+CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+
+.PHONY: all synth floorplan place cts route views check equivalence early picture $(LEVELS) FORCE
+all: $(LEVELS)
+synth floorplan place cts route views check equivalence early picture: %: $(LEVEL)-%
+
+# one level, stage by stage; a stage runs again only when the content of its inputs changes
+define level_rules
+
+$(1): $(1)-$$($(1)_LAST)
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-abstract $(1)-views $(1)-check $(1)-equivalence $(1)-early $(1)-picture
+
+$(1)-synth: $(BUILD)/$(1)/synth/$(1).v
+$(BUILD)/$(1)/synth/inputs.sha: FORCE
+	@$(STAMP) $$@ $$($(1)_RTL) tools/synth.tcl constraints/$(1)_func.sdc -- "$$($(1)_MACROS)" "$$($(1)_BOXES)"
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
+	$$(call synthesize,$(1),$(BUILD)/$(1)/synth)
+
+$(1)-floorplan: $(BUILD)/$(1)/floorplan/$(1).odb
+$(BUILD)/$(1)/floorplan/inputs.sha: $(BUILD)/$(1)/synth/$(1).v $$($(1)_BLOCKS) FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/synth/$(1).v $$($(1)_BLOCKS) flow/common.tcl flow/settings/$(1).tcl \
+		flow/floorplan.tcl flow/floorplan.py flow/grid.tcl flow/scan_swap.tcl constraints/$(1)_func.sdc -- $(THREADS)
+$(BUILD)/$(1)/floorplan/$(1).odb: $(BUILD)/$(1)/floorplan/inputs.sha
+	$$(call layout,$(1),floorplan)
+
+$(1)-place: $(BUILD)/$(1)/place/$(1).odb
+$(BUILD)/$(1)/place/inputs.sha: $(BUILD)/$(1)/floorplan/$(1).odb FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/floorplan/$(1).odb $$($(1)_BLOCKS) flow/common.tcl flow/settings/$(1).tcl \
+		flow/place.tcl flow/scan_stitch.tcl flow/report.tcl constraints/$(1)_func.sdc -- $(THREADS)
+$(BUILD)/$(1)/place/$(1).odb: $(BUILD)/$(1)/place/inputs.sha
+	$$(call layout,$(1),place)
+
+$(1)-cts: $(BUILD)/$(1)/cts/$(1).odb
+$(BUILD)/$(1)/cts/inputs.sha: $(BUILD)/$(1)/place/$(1).odb FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/place/$(1).odb $$($(1)_CORNER_BLOCKS) flow/common.tcl flow/settings/$(1).tcl \
+		flow/cts.tcl flow/pass_through.tcl flow/report.tcl constraints/$(1)_func.sdc -- $(THREADS)
+$(BUILD)/$(1)/cts/$(1).odb: $(BUILD)/$(1)/cts/inputs.sha
+	$$(call layout,$(1),cts)
+
+$(1)-route: $(BUILD)/$(1)/route/$(1).odb
+$(BUILD)/$(1)/route/inputs.sha: $(BUILD)/$(1)/cts/$(1).odb FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/cts/$(1).odb $$($(1)_CORNER_BLOCKS) flow/common.tcl flow/settings/$(1).tcl \
+		flow/route.tcl flow/pass_through.tcl flow/report.tcl constraints/$(1)_func.sdc -- $(THREADS)
+$(BUILD)/$(1)/route/$(1).odb: $(BUILD)/$(1)/route/inputs.sha
+	$$(call layout,$(1),route)
+
+# the project's own floorplan and scan check, the equivalence check and the early sign-off run
+$(1)-check: $(BUILD)/$(1)/place/$(1).odb
+	$(PYTHON) scripts/check_floorplan.py $(1) $(BUILD)/$(1)/place/$(1).def
+$(1)-equivalence: $(BUILD)/$(1)/$$($(1)_LAST)/$(1).odb
+	$$(call equivalence,$(1),$(BUILD)/$(1)/$$($(1)_LAST)/$(1).v)
+$(1)-early: $(BUILD)/$(1)/place/$(1).odb
+	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place/$(1).def --out $(BUILD)/early/$(1)
+
+# picture of the placement and its congestion, for the run records
+$(1)-picture: $(BUILD)/$(1)/place/$(1).odb
+	$(PYTHON) flow/picture.py $(BUILD)/$(1)/place/$(1).def $(BUILD)/$(1)/place/$(1).png $(CELL_LEFS) \
+		$$(foreach macro,$$($(1)_MACROS),$(LEF_DIR)/$$(macro).lef) $$(filter %.lef,$$($(1)_BLOCKS)) \
+		--congestion $(BUILD)/$(1)/place/congestion.rpt
+
+$(1)-abstract: $(BUILD)/$(1)/abstract/$(1).lef
+$(BUILD)/$(1)/abstract/inputs.sha: $(BUILD)/$(1)/place/$(1).odb FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/place/$(1).odb flow/common.tcl flow/views.tcl constraints/$(1)_func.sdc -- $(THREADS)
+$(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/abstract/inputs.sha
+	$$(call views,$(1),place,abstract,slow)
+	$$(call views,$(1),place,abstract,typical)
+	$$(call views,$(1),place,abstract,fast)
+
+$(1)-views: $(BUILD)/$(1)/views/$(1).lef
+$(BUILD)/$(1)/views/inputs.sha: $(BUILD)/$(1)/route/$(1).odb FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/route/$(1).odb flow/common.tcl flow/views.tcl constraints/$(1)_func.sdc -- $(THREADS)
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/inputs.sha
+	$$(call views,$(1),route,views,slow)
+	$$(call views,$(1),route,views,typical)
+	$$(call views,$(1),route,views,fast)
+
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# each level's abstract and views are written together
+define view_files
+$(foreach corner,slow typical fast,$(BUILD)/$(1)/$(2)/$(1)_$(corner).lib): $(BUILD)/$(1)/$(2)/$(1).lef
+endef
+$(foreach level,hpm_slice hpm_copy,$(foreach dir,abstract views,$(eval $(call view_files,$(level),$(dir)))))
+
+# the floorplan check must fail on a placed level that breaks every rule
+.PHONY: test-check-floorplan
+test-check-floorplan:
+	! $(PYTHON) scripts/check_floorplan.py bad tests/cases/floorplan_bad/bad.def \
+		--settings tests/cases/floorplan_bad/settings.tcl --limits tests/cases/floorplan_bad/limits.toml \
+		--objects tests/cases/floorplan_bad/none
+
+# the project's own checks beside sign-off: scan shift simulation, four-state run after reset, figures
+.PHONY: checks scan xcheck figures layout-figures test-checks
+checks: scan xcheck figures layout-figures
+scan: $(foreach level,$(LEVELS),$(level)-scan)
+hpm_slice-scan hpm_copy-scan: %-scan: $(BUILD)/%/place/%.odb
+	THREADS=$(THREADS) tools/scan_shift.sh $* $(BUILD)/checks/scan/$*
+hpm_top-scan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place/$(level).odb)
+	THREADS=$(THREADS) tools/scan_shift.sh hpm_top $(BUILD)/checks/scan/hpm_top
+xcheck:
+	THREADS=$(THREADS) tools/xcheck.sh $(BUILD)/checks/xcheck
+figures:
+	$(PYTHON) scripts/figures.py $(BUILD)/signoff/hpm_top
+layout-figures: $(foreach level,$(LEVELS),$(level)-layout-figures)
+hpm_slice-layout-figures hpm_copy-layout-figures: %-layout-figures: $(BUILD)/%/place/%.odb
+	$(PYTHON) scripts/layout_figures.py $*
+hpm_top-layout-figures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place/$(level).odb)
+	$(PYTHON) scripts/layout_figures.py hpm_top --partition-def hpm_slice=$(BUILD)/hpm_slice/place/hpm_slice.def \
+		--partition-def hpm_copy=$(BUILD)/hpm_copy/place/hpm_copy.def
+
+# each of these checks must fail on its bad input
+test-checks:
+	! THREADS=$(THREADS) tools/scan_shift.sh hpm_copy $(BUILD)/checks/bad/scan --netlist tests/cases/scan_bad/hpm_copy.v \
+		--order tests/cases/scan_bad/scan_chains.tsv
+	! THREADS=$(THREADS) tools/xcheck.sh $(BUILD)/checks/bad/xcheck --replace tests/cases/xcheck_bad/hpm_sync.sv
+	! $(PYTHON) scripts/figures.py tests/cases/figures_bad
+	! $(PYTHON) scripts/layout_figures.py hpm_slice --placed tests/cases/layout_bad/part.def \
+		--floorplan tests/cases/layout_bad/part_floorplan.def --synth tests/cases/layout_bad/part.v \
+		--settings tests/cases/layout_bad/settings.tcl
+	! $(PYTHON) scripts/layout_figures.py hpm_top --placed tests/cases/layout_bad/top.def \
+		--floorplan tests/cases/layout_bad/top_floorplan.def --synth tests/cases/layout_bad/top.v \
+		--settings tests/cases/layout_bad/settings.tcl --lef tests/cases/layout_bad/block.lef

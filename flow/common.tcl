@@ -1,0 +1,37 @@
+set level $::env(LEVEL)
+set stage $::env(STAGE)
+set platform $::env(PLATFORM_DIR)
+set build build/$level
+source flow/settings/$level.tcl
+
+# timing at the slow corner, or at one other that a stage asks for; from the clock tree on, at the slow
+# and the fast corner together, so that setup and hold are repaired alike
+set corners slow
+if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
+  set corners $::env(CORNER)
+}
+set block_views abstract
+if {$stage in {cts route}} {
+  set corners {slow fast}
+  define_corners {*}$corners
+  set block_views views
+}
+foreach corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  set corner_tag [dict get {slow SS typical TT fast FF} $corner]
+  foreach flavour {LVT RVT SLVT} {
+    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${flavour}_${corner_tag}_nldm_*.lib*]] {
+      read_liberty {*}$corner_option $lib
+    }
+  }
+  foreach macro $macros {
+    read_liberty {*}$corner_option $platform/lib/NLDM/$macro.lib
+  }
+  foreach partition $blocks {
+    read_liberty {*}$corner_option build/$partition/$block_views/${partition}_$corner.lib
+  }
+}
+
+# DFFHQx4 has no scan twin, and scan flops come only from the scan swap; the HB delay cells are kept out
+# of repairs, which had put them on late paths as buffers
+set_dont_use {DFFHQx4_* DFFLQx4_* SDF* DHL* DLL* HB*}

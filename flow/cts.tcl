@@ -1,0 +1,30 @@
+source flow/common.tcl
+
+read_db $build/place/$level.odb
+read_sdc constraints/${level}_func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+if {$pass_through_um > 0} {
+  source flow/pass_through.tcl
+}
+
+# the clock is routed on the upper layers, whose resistance is a third of the platform's clock estimate
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -max_skew $clock_max_skew
+
+# port budgets count from the tree's mean arrival from here on, so the constraints are read again
+set ::clock_tree_built 1
+read_sdc constraints/${level}_func.sdc
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+source flow/report.tcl
+report_clock_skew > $build/cts/skew.txt
+report_clock_latency > $build/cts/latency.txt
+write_db $build/cts/$level.odb
+write_def $build/cts/$level.def
+write_verilog $build/cts/$level.v

@@ -1,0 +1,29 @@
+source flow/common.tcl
+
+read_db $build/floorplan/$level.odb
+read_sdc constraints/${level}_func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# a first placement gives the scan order
+global_placement -density $place_density -random_seed 1
+source flow/scan_stitch.tcl
+
+global_placement -timing_driven -density $place_density -random_seed 1
+estimate_parasitics -placement
+repair_design {*}$repair_design_options
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+source flow/report.tcl
+write_db $build/place/$level.odb
+write_def $build/place/$level.def
+write_verilog $build/place/$level.v
+
+# congestion of a trial global route, for the run record; the saved database has no routes
+global_route -allow_congestion -verbose
+congestion_map $build/place/congestion.rpt

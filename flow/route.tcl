@@ -1,0 +1,41 @@
+source flow/common.tcl
+
+read_db $build/cts/$level.odb
+set ::clock_tree_built 1
+read_sdc constraints/${level}_func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+if {$pass_through_um > 0} {
+  source flow/pass_through.tcl
+}
+
+global_route -verbose -congestion_report_file $build/route/congestion.rpt
+
+# repair on the wires of the global route, then route the changed nets again
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design {*}$repair_design_options
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+lassign [split $signal_layers -] bottom top
+detailed_route -output_drc $build/route/drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top
+
+# fill the gaps of the rows, then join the new cells to the supplies
+set fillers {}
+foreach flavour {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+estimate_parasitics -global_routing
+source flow/report.tcl
+write_db $build/route/$level.odb
+write_def $build/route/$level.def
+write_verilog $build/route/$level.v

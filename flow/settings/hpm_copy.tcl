@@ -1,0 +1,48 @@
+# copy engine: eight 128x64 register files, signal layers M1-M6
+set macros {fakeregfile_128x64}
+set blocks {}
+
+# floorplan
+set utilization 0.66
+set core_margin 0.54
+set core_width 146.0
+set stripe_pattern {gen_stripe\[(\d+)\]}
+set stripe_back_gap 0.54
+set pin_via_layer M5
+set macro_halo {1.08 0.54}
+set pin_side_clearance 1.08
+set max_utilization 0.80
+set tap_distance 25
+set pin_layers {M5 M3}
+set stripe_pin_span 6.6
+set north_pins {snp_* rd_req_* rd_ret_* act_* free_* desc_* cfg_* sts_* clk rst_n scan_en}
+set south_pins {wr_* cmt_* scan_in|scan_out}
+
+# power grid: rails on M1 and M2, straps on M5 and M6, pins on M6
+set grid_straps {{M5 0.12 0.072 5.4 0.3} {M6 0.288 0.096 5.4 0.513}}
+set grid_blocks {}
+set grid_free_bands {}
+set grid_pins M6
+
+# scan
+set scan_chains 8
+set scan_chain_max 2000
+set scan_band 5.4
+set scan_edge south
+set scan_exclude {}
+
+# placement
+# the specification's bar on SLVT cells, held by the floorplan check
+set slvt_max 0.35
+set signal_layers M2-M6
+set clock_layers M4-M6
+set place_density 0.72
+
+# clock tree: wires on the upper layers, skew bound in ps, hold repaired with a small margin in ps
+set clock_wire_layer M5
+set clock_max_skew 30
+set hold_margin 5
+# setup slack kept in hand after the tree, in ps, for what routing takes (40 to 80 ps on the copy engine)
+set setup_margin 30
+# nets from a partition's pin straight to a port within this many um get no repair cells (0: none)
+set pass_through_um 0

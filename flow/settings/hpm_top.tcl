@@ -1,0 +1,57 @@
+# top: four slices and the copy engine as hardened partitions, heap and free-frame memories,
+# signal layers M1-M7, M8 and M9 for power only
+set macros {fakeram_256x128 fakeram_256x64}
+set blocks {hpm_slice hpm_copy}
+set slice_lef build/hpm_slice/abstract/hpm_slice.lef
+set copy_lef build/hpm_copy/abstract/hpm_copy.lef
+
+# floorplan
+set core_margin 2.16
+set north_strip 8.1
+set channel 7.56
+set memory_gap 10.8
+set heap_pattern {u_heap}
+set macro_halo {1.08 0.54}
+set pin_via_layer M5
+set pin_side_clearance 1.08
+set max_utilization 0.85
+set tap_distance 25
+set pin_layers {M5 M7}
+set west_layers {M4 M6}
+# the near write and commit pins take the layers of the copy engine's pins over them
+set south_layers {M5 M3}
+set west_span 40.0
+set north_pins {n_*}
+set south_pins {s_* scan_in scan_out scan_en rst_n clk}
+set west_pins {w_*}
+
+# power grid: rails on M1 and M2, straps on M5 to M9, the straps on M8 and M9 only for power
+set grid_straps {{M5 0.12 0.072 10.8 0.3} {M6 0.288 0.096 10.8 0.513} {M7 0.288 0.096 10.8 1.0 0.078} {M8 1.6 1.0 20.0 2.0} {M9 1.6 1.0 20.0 2.0 0.114}}
+set grid_blocks {hpm_slice {M5 M6} hpm_copy {M6 M7}}
+# the slices' north band, where the top's buses run on M6 (the slice keeps its hashing, issue and report logic there)
+set grid_free_bands {{hpm_slice M6 44.0}}
+set grid_pins M9
+
+# scan: the partitions' chains pass through; the top stitches its own eight
+set scan_chains 8
+set scan_chain_max 2000
+set scan_band 5.4
+set scan_edge south
+# the reset synchronizer's flops stay out of the chains, so that each stage feeds only the next
+set scan_exclude {u_rst_sync.*}
+
+# placement
+# the specification's bar on SLVT cells, held by the floorplan check
+set slvt_max 0.35
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.60
+
+# clock tree: wires on the upper layers, skew bound in ps, hold repaired with a small margin in ps
+set clock_wire_layer M5
+set clock_max_skew 30
+set hold_margin 5
+# setup slack kept in hand after the tree, in ps, for what routing takes (40 to 80 ps on the copy engine)
+set setup_margin 30
+# nets from a partition's pin straight to a port within this many um get no repair cells (0: none)
+set pass_through_um 10.0
