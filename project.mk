@@ -1,0 +1,27 @@
+# project targets: protocol models, reference model tests, testbench, CI and sign-off
+
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
+CI_CHECKS ?= lock,design,bench
+
+.PHONY: model test-model bench ci signoff signoff-%
+
+# protocol models (outside CI: needs the rumur package)
+model:
+	$(PYTHON) proto/run_models.py
+
+test-model:
+	$(PYTHON) -m pytest -q model/tests
+
+# the testbench on the RTL, through the sign-off command
+bench:
+	$(SIGNOFF) run signoff/hpm_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/bench/hpm_top
+
+ci:
+	CI_CHECKS=$(CI_CHECKS) scripts/ci.sh
+
+# whole sign-off of each level, partitions first
+signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j 8 --out $(BUILD)/signoff/$*
+
+signoff: signoff-hpm_slice signoff-hpm_copy signoff-hpm_top

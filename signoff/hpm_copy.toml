@@ -1,0 +1,65 @@
+include = "signoff/hpm_copy.limits.toml"
+design = "designs/hpm_copy.json"
+patience = 3
+
+[files]
+synth = "build/hpm_copy/synth/hpm_copy.v"
+def = "build/hpm_copy/final/hpm_copy.def"
+gds = "build/hpm_copy/final/hpm_copy.gds"
+
+# wired straight to the north pins 150 um away: the pin budget plus 100 ps of top wire and repeaters
+[[timing.port]]
+name = ["rd_req_*", "rd_ret_*"]
+modes = ["func"]
+input_ns = [0.0, 0.475]
+output_ns = [0.0, 0.475]
+
+# wired straight to the south pins right over the partition's: the pin budget plus 20 ps
+[[timing.port]]
+name = ["wr_*", "cmt_*"]
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+# scan ports reach the top's scan pins: the top's 450 ps plus 20 ps of wire
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+# partition budgets: 40% of the period on each side of a boundary
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.333]
+output_ns = [0.0, 0.333]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hpm_copy_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hpm_copy_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement; the RTL ties scan_out low"

@@ -1,0 +1,56 @@
+include = "signoff/hpm_slice.limits.toml"
+design = "designs/hpm_slice.json"
+patience = 3
+
+[files]
+synth = "build/hpm_slice/synth/hpm_slice.v"
+def = "build/hpm_slice/final/hpm_slice.def"
+gds = "build/hpm_slice/final/hpm_slice.gds"
+
+# scan ports reach the top's scan pins: the top's 450 ps plus 20 ps of wire
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+# partition budgets: 40% of the period on each side of a boundary
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.333]
+output_ns = [0.0, 0.333]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hpm_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hpm_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["rec_data[40]", "rec_data[41]", "rec_data[42]", "rec_data[43]", "rec_data[44]", "rec_data[45]", "rec_data[46]", "rec_data[88]", "rec_data[89]", "rec_data[90]", "rec_data[91]", "rec_data[92]", "rec_data[93]", "rec_data[94]"]
+reason = "the slice port takes whole records as the top registers them; a slice counts pages, so the line and write bits of each record are not read"
