@@ -1655,6 +1655,7 @@ module hpm_top_tb;
     longint counts_start [4][5];
     longint counts_end [4][5];
     longint burst_start [4][5];
+    longint before_strobe [4][5];
     logic [31:0] accepted;
     logic [31:0] value;
     logic [39:0] frame;
@@ -1726,6 +1727,16 @@ module hpm_top_tb;
     reg_write(EPOCH_LEN, 32'(expected(20)));
     base = reg_ack_cycle + EPOCH_BOUNDARY;
     play(base, 0, stream_count);
+    // the baseline of the report counters must be read before the strobe reaches the slices
+    while (cycle < base + expected(21) - 150)
+      wait_cycles(1);
+    for (int slice = 0; slice < 4; slice++) begin
+      slice_counter(slice, QUEUE_FULL, value);
+      before_strobe[slice][QUEUE_FULL] = longint'(value);
+      slice_counter(slice, FILTER_FULL, value);
+      before_strobe[slice][FILTER_FULL] = longint'(value);
+    end
+    check_true("report counters read before the epoch strobe", reg_ack_cycle < base + expected(21) - 10);
     while (cycle < base + expected(21) - 40)
       wait_cycles(1);
     reg_read(RPT_ACCEPTED, value);
@@ -1738,6 +1749,10 @@ module hpm_top_tb;
                            counts_end[slice][FILTER_FULL] - counts_start[slice][FILTER_FULL]),
                  counts_end[slice][FILTER_FULL] - counts_start[slice][FILTER_FULL] >= 8);
     counts_start = counts_end;
+    for (int slice = 0; slice < 4; slice++) begin
+      counts_start[slice][QUEUE_FULL] = before_strobe[slice][QUEUE_FULL];
+      counts_start[slice][FILTER_FULL] = before_strobe[slice][FILTER_FULL];
+    end
     while (cycle < base + expected(21) + 24)
       wait_cycles(1);
     read_slice_counters(counts_end);
