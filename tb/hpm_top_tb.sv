@@ -581,6 +581,10 @@ module hpm_top_tb;
   // a lone migration moves one line per cycle each way
   function automatic void expect_streaming(logic [39:0] page);
     logic [39:0] frame = u_memory.frame_of(page);
+    $display("FIGURE far_read_lines_per_cycle %0.3f",
+             real'(u_memory.accepts_of(page)) / real'(u_memory.last_read_of(page) - u_memory.first_read_now(page) + 1));
+    $display("FIGURE near_write_lines_per_cycle %0.3f",
+             real'(u_memory.page_writes_of(page)) / real'(u_memory.last_write_of(frame) - u_memory.first_write_of(frame) + 1));
     check_equal($sformatf("page %h far reads", page), u_memory.accepts_of(page), 64);
     check_equal($sformatf("page %h cycles from first to last far read", page),
                 u_memory.last_read_of(page) - u_memory.first_read_now(page), 63);
@@ -1039,6 +1043,8 @@ module hpm_top_tb;
     int recopies = 0;
     int redirects = 0;
     int lines [4] = '{0, 63, 32, 1};
+    longint blocked_gap_min = 1000;
+    longint unblocked_gap_max = -1000;
 
     start_engine(16);
     reg_write(THRESHOLD, 1);
@@ -1081,6 +1087,11 @@ module hpm_top_tb;
       commit = u_memory.commit_cycle_of(page);
       check_equal($sformatf("offset %0d: end of pass 1", offset), u_memory.write64_of(frame), first + span);
       clean_commit = u_memory.write64_of(frame) + commit_gap;
+      // measured gap from the record at the pins to the commit it could block
+      if (commit != clean_commit && clean_commit - record_cycle < blocked_gap_min)
+        blocked_gap_min = clean_commit - record_cycle;
+      if (commit == clean_commit && clean_commit - record_cycle > unblocked_gap_max)
+        unblocked_gap_max = clean_commit - record_cycle;
       if (record_cycle <= clean_commit - 6) begin
         recopies++;
         check_true($sformatf("offset %0d: write record 6 or more cycles before the clean commit, no re-copy",
@@ -1095,6 +1106,8 @@ module hpm_top_tb;
     end
     check_true("offsets on both sides of the commit boundary", recopies > 0 && redirects > 0);
     $display("bench: %0d offsets re-copied, %0d redirected", recopies, redirects);
+    $display("FIGURE record_to_commit_cycles %0d", blocked_gap_min);
+    $display("FIGURE record_to_commit_unblocked_max %0d", unblocked_gap_max);
 
     // write records around the acceptance of the read of line 40
     for (int before_read = -2; before_read <= 8; before_read++) begin

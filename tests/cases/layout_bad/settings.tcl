@@ -1,0 +1,2 @@
+set macros {}
+set core_margin 1.0
