@@ -2,7 +2,6 @@
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
-CI_CHECKS ?= lock,design,bench
 
 .PHONY: model test-model bench ci signoff signoff-%
 
@@ -18,10 +17,11 @@ bench:
 	$(SIGNOFF) run signoff/hpm_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/bench/hpm_top
 
 ci:
-	CI_CHECKS=$(CI_CHECKS) scripts/ci.sh
+	scripts/ci.sh
 
-# whole sign-off of each level, partitions first
-signoff-%:
+# whole sign-off of each level from its final layout, partitions first, then the project's own checks
+signoff-%: %-final
 	$(SIGNOFF) run signoff/$*.toml -j 8 --out $(BUILD)/signoff/$*
 
 signoff: signoff-hpm_slice signoff-hpm_copy signoff-hpm_top
+	$(MAKE) checks flat-timing clock-report

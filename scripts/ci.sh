@@ -3,7 +3,8 @@
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-checks=${CI_CHECKS:-lock,design,bench}
+top_checks=${CI_TOP_CHECKS:-lock,design,bench,mutants}
+partition_checks=${CI_PARTITION_CHECKS:-lock,design,bench}
 passed=0
 failed=0
 failures=()
@@ -24,21 +25,41 @@ step() {
   fi
 }
 
-# function: reference model, then the testbench at each level
-step model-tests python3 -m pytest -q model/tests
-for level in hpm_slice hpm_copy hpm_top; do
-  step "signoff-$level" signoff run "signoff/$level.toml" --only "$checks" -j 4 --out "build/ci/signoff/$level"
-done
+function_checks() {
+  step model-tests python3 -m pytest -q model/tests
+  step signoff-hpm_top signoff run signoff/hpm_top.toml --only "$top_checks" -j 4 --out build/ci/signoff/hpm_top
+  for level in hpm_slice hpm_copy; do
+    step "signoff-$level" signoff run "signoff/$level.toml" --only "$partition_checks" -j 4 --out "build/ci/signoff/$level"
+  done
+  step figures python3 scripts/figures.py build/ci/signoff/hpm_top
+  step xcheck make xcheck
+  echo "$passed $failed ${failures[*]}" > build/ci/function.result
+}
 
-# layout: partitions side by side, then the top
-step place-partitions make -j 2 hpm_slice-place hpm_copy-place THREADS=4
-step place-top make hpm_top-place THREADS=8
+# the testbench checks run beside the layout flow, on their own cores
+function_checks > build/ci/function.out 2>&1 &
+function_pid=$!
+
+# layout at full size: partitions first, then the top
+step flow-hpm_slice make hpm_slice THREADS=8
+step flow-hpm_copy make hpm_copy THREADS=8
+step flow-hpm_top make hpm_top THREADS=8
 for level in hpm_slice hpm_copy hpm_top; do
-  step "early-$level" signoff run "signoff/$level.toml" --early "build/$level/place/$level.def" -j 4 --out "build/ci/early/$level"
-  step "floorplan-$level" make check-floorplan LEVEL=$level
-  step "equivalence-$level" make equivalence LEVEL=$level
+  step "early-$level" make "$level-early"
+  step "floorplan-$level" make "$level-check"
+  step "equivalence-$level" make "$level-equivalence"
 done
 step floorplan-check-fails make test-check-floorplan
+step scan make scan
+step layout-figures make layout-figures
+step own-checks-fail make test-checks
+
+wait "$function_pid"
+cat build/ci/function.out
+read -r function_passed function_failed function_failures < build/ci/function.result || true
+passed=$((passed + ${function_passed:-0}))
+failed=$((failed + ${function_failed:-1}))
+failures+=(${function_failures:-})
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
