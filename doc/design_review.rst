@@ -1,0 +1,303 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work, from the requirements and the
+plan alone. Concrete cases were worked through it and its budgets were
+recomputed. Each finding was confirmed against the plan, and the plan was
+changed. Rows DR-13
+to DR-17 come from a second review of the refined interfaces. Rows DR-18 to
+DR-20 were found later by the testbench and by the slice's cycle model. The
+table after the findings lists the other changes made to the plan during the
+RTL design.
+
+The review checked these points and found them sound: the macro and partition
+areas, the 3:1 outline arithmetic, the north and south pin counts against the
+track pitches, macro orientation against the left-edge M4 pins, the SRAM read
+path (240 ps with derate, and about 630 of 770 ps for the read and increment
+loop), scan chain lengths (about 1,550 flops per chain in a slice), the
+512-bit buses clear of the slices, the sweep bound (64 words per bank,
+blocking at 512 cycles, a 1,024-cycle minimum epoch), counter saturation
+through halving and an increment of 4, and the Bloom filter's false positive
+rate at 128 inserts (about 1.4%).
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01
+     - A write record at the pin in cycle t set its dirty bit by t+5, but a
+       commit decided in t+4 on a clean bitmap appeared at the registered
+       commit request in t+5, which the contract ordered after the write. The
+       write went far and the near frame was stale. A read accepted in t+4
+       was known inside only in t+5, and a clear on acceptance wiped the new
+       dirty bit.
+     - high
+     - Exactly 5 register stages from the pin to the dirty bit. The commit
+       boundary of the contract is the first cycle the request is seen at the
+       pin, t+6. A line is marked requested, and its dirty bit cleared, when
+       its read is presented, not accepted, and a set wins over a clear.
+     - * pipeline model, with the rule variants for the stage count, the
+         requested mark and the clear at presentation
+       * testbench run ``dirty``, write records at every offset from 8
+         before to 8 after the last near write of a pass and around the
+         acceptance of a read, with the near frame checked against far
+         memory at every commit
+   * - DR-02
+     - One group halved word W and wrote all four counters. The next group hit
+       another counter of W, read the old word, and either lost the first
+       increment or never halved its counter.
+     - high
+     - Forward the whole 64-bit word on a bank and word match, from lane and
+       sweep writes. The halved flag is read and set in the group's own bank
+       cycle.
+     - * testbench run ``epochs``, two pages in one word updated in
+         consecutive cycles just after a strobe, exact estimates against
+         the reference model
+   * - DR-03
+     - A read with tag 0 was in flight at an engine reset. After the reset,
+       tag 0 was reused for page Q, the old return landed as Q's line 0, and
+       Q committed with another page's data.
+     - high
+     - No far read for a programmed drain time after reset (default 4,096
+       cycles, longer than the link's worst latency). Returns in that window
+       or with a tag not outstanding are dropped, credited and counted.
+       Software may shorten the window only when no read from before the
+       reset can still return.
+     - * message model, with the variant that ends the drain window early
+       * testbench run ``resets``, reads outstanding at a mid-traffic
+         reset and late returns dropped, credited and counted
+   * - DR-04
+     - The link held credits as the shared reset released, but the engine
+       left reset 3 to 4 cycles later through its synchronizer. Returns sent
+       in between were neither written nor credited, and the link lost the
+       credits for good.
+     - high
+     - The link's credit counter is 0 in reset. The engine grants its 8
+       credits as pulses from the second cycle after its own reset ends.
+     - * message model, with the variant that keeps the link's credits
+         across a reset
+       * testbench runs ``resets`` and ``credits``, credits counted on
+         the link side and no return waiting for a credit in steady state
+   * - DR-05
+     - A poisoned return aborted slot 2 while lines 6 to 40 were in flight.
+       The frame was relaunched for page Q, and a late line of the old page
+       landed in Q's frame. A full free-frame queue could also leave an
+       aborting slot with nowhere to put its frame.
+     - high
+     - An aborting slot stops issuing, drops and credits its remaining
+       returns, and frees its frame only after its last tag returns and its
+       last near write is accepted. The register port sees the queue full at
+       248 entries, which leaves room for 8 frames.
+     - * message model, with the variant that frees the frame early
+       * testbench run ``aborts``, poison with late returns and an
+         immediate relaunch, and 8 aborts with the free-frame queue full
+   * - DR-06
+     - With ready registered inside the partition, the engine learned of an
+       acceptance a cycle late and had to send a line twice or drop one. A
+       safe design sent every other cycle, 128 cycles per page.
+     - high
+     - Ready inputs drive a two-entry skid buffer at the output without a
+       register, and their paths are budgeted.
+     - * testbench runs ``workload`` and ``credits``, one read per cycle
+         while lines are left, each near write 4 cycles after its return,
+         random ready on both ports with exact data
+       * timing of the ready paths in the flat run (planned)
+   * - DR-07
+     - The IR split was upside down. The SRAMs alone give about 1.3 W/mm2
+       over the die. With logic at about 2 W/mm2 the top grid fed from bumps
+       dropped 1.6 to 3.4% against a 1% share, while a partition dropped
+       about 0.2% of its 2%.
+     - high
+     - 0.75% inside each partition and 2.25% at the top. The top is fed at
+       bump points 40 um apart per rail on its M9 straps.
+     - * IR sign-off at each level with the bump feed points (planned)
+       * flat IR sum (planned)
+   * - DR-08
+     - Every register-file input needed 50 ps of hold plus derate, about 5
+       delay cells per input at the fast corner. At 4,544 inputs that was
+       about 22,700 cells per slice, and the engine went toward 420,000
+       cells.
+     - medium
+     - The register files are clocked about 50 ps ahead of the lane
+       registers. The read path gains the same time.
+     - * fast-corner hold of each slice after the clock tree
+       * hold buffers of the slice's layout, 2,572 with the advance
+         against 5,849 without it, and fast-corner hold of +6.4 ps after
+         extraction
+   * - DR-09
+     - About 385 wires (reports, write records, register port) crossed the
+       north strip east of slice 1, against about 220 usable tracks in 8 um.
+     - medium
+     - The horizontal buses run on M6 over the slices' north band, which the
+       power via stacks leave free. The strip keeps the repeaters and pipeline
+       flops.
+     - * trial global route of the first top placement, clean, 114% at
+         the tightest spot over slice 1
+       * detailed route of the top (planned)
+   * - DR-10
+     - At the start of an epoch every page still above the threshold reported
+       on its first access. The slice queues and a heap draining one insert
+       per two cycles overflowed. A dropped page was already in its filter
+       and was not reported again in that epoch.
+     - medium
+     - Report ports are valid and ready, and a page enters the filter only
+       when the top accepts its report. Heap insert and pop costs are stated.
+     - * testbench run ``reports``, an epoch that starts with 160 pages
+         above the threshold, 128 reaching the heap and the rest counted
+   * - DR-11
+     - Dividing the counted records by the fully loaded cycles let partially
+       loaded cycles and drops cancel. 600 drops in 7,200 records gave 8.25.
+     - medium
+     - The workload window has 8 valid records in every cycle. The figure is
+       the counted records over N after draining, and the run fails on any
+       drop counter that is not zero.
+     - * testbench run ``workload`` and its figure
+       * the locked goal on ``bench_records_per_cycle``
+   * - DR-12
+     - Reports fired at the first crossing, when every estimate is near the
+       threshold. A slow page could outrank a fast one.
+     - medium
+     - The report carries the epoch-relative crossing time. The min-heap on
+       it puts the earliest crossing, the hottest page, at the root.
+     - * testbench run ``reports``, launch order and frames of pages with
+         known rates against the model
+   * - DR-13
+     - With a plain XOR fold of ``page ^ seed``, the row index was a fixed
+       function of the page XOR a per-row constant. Two pages that shared a
+       counter in one row shared it in every row, and a cold page beside a hot
+       one was reported.
+     - medium
+     - Each row index bit is the parity of ``(page ^ seed) & MASK[r][j]``
+       with its own 40-bit masks per row.
+     - * exact estimates against the reference model in runs
+         ``conflicts`` and ``epochs``, which depend on the hash
+   * - DR-14
+     - A slot whose pass ended clean waited for the commit port while another
+       slot held it. A write record set a dirty bit during the wait, and the
+       request went out with a dirty line. The protocol models showed the
+       same with a single slot, through the registered pass end test and
+       through a previous acknowledge still high.
+     - high
+     - The slot checks its dirty bitmap again in the cycle it is granted the
+       commit port, right before the request register, and starts another
+       pass if a bit is set.
+     - * both protocol models, with the re-check removed, with one and
+         with two slots
+       * testbench run ``dirty``, pass-end offsets with one slot, 8 races
+         of two slots for the port and 4 rounds with the acknowledge held
+         high
+   * - DR-15
+     - A page popped from the heap was not yet shown as active when a report
+       of the same page arrived. The report was inserted, and the page was
+       later launched twice into two frames.
+     - high
+     - A page counts as active from its pop until the copy engine shows it.
+       All report checks are made at heap insertion, and the
+       recently-committed check is repeated at launch.
+     - * testbench runs ``reports``, ``aborts`` and ``workload``,
+         discards and launches adding up to the reports taken
+   * - DR-16
+     - A group issued after the epoch strobe took the halved flag forwarded
+       with the word of a group issued before it, skipped the halving of the
+       new epoch, and overcounted.
+     - high
+     - Only the 64-bit word is forwarded. The halving decision uses the flag
+       read and set in the group's own bank cycle, and all flags clear in the
+       bank cycle of the strobe.
+     - * testbench run ``epochs``, pages in one word in consecutive
+         cycles after a strobe and one counter across a strobe, exact
+         estimates
+   * - DR-17
+     - A hot page was raised again at each access while its report waited in
+       the report queue. The queue filled with copies of one page, and the
+       top received duplicates.
+     - medium
+     - A page waiting in the report queue, including the one being accepted
+       in that cycle, is not raised again.
+     - * testbench run ``reports``, the burst at an epoch start and
+         repeated accesses, with no page reported twice
+   * - DR-18
+     - ``rst_n`` went low for one cycle in mid-traffic. The outputs followed
+       the pin, but the synchronizer and the two reset registers had not yet
+       reset the copy engine. Far reads and near writes of the old state
+       left in cycles 0 to 3 after the pin rose.
+     - high
+     - ``rst_n`` must stay low for at least 8 cycles with ``clk`` running,
+       which lets the reset reach every partition before the pin rises.
+     - * testbench run ``resets``, a mid-traffic reset of the minimum
+         length
+   * - DR-19
+     - With every unfinished bank blocked in every cycle from epoch count 512,
+       one page present in both lanes of every cycle starved the sweep of its
+       banks, and about 126 records per epoch were dropped.
+     - medium
+     - An unfinished bank is blocked only in odd cycles of the epoch count,
+       and its sweep then gets at least every other cycle and ends by
+       count 642.
+     - * testbench run ``epochs``, one page in both lanes of every cycle
+         past epoch count 512, with nothing dropped
+       * testbench run ``workload``, failing on any drop
+   * - DR-20
+     - Two hot pages that clash in a bank both waited in the conflict queue.
+       The older entry kept its age while it issued and took new records, so
+       the younger one never issued.
+     - medium
+     - An entry that issues and takes a merge in the same cycle moves behind
+       every other entry.
+     - * testbench run ``conflicts``, bursts that fill the conflict queue
+         and queued pages meeting new records of the same page
+
+
+Changes during the RTL design
+-----------------------------
+
+These changes to the plan come with the RTL. The reference model follows the
+changes to the slice and the copy engine. The changes have not yet had the
+review that the plan had.
+
+.. list-table:: Changes
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - change
+     - reason
+     - covered by
+   * - from epoch count 512 an unfinished bank is blocked in odd cycles only
+     - DR-19
+     - ``epochs``, ``workload``
+   * - the sweep steps through a bank's words in order with a 7-bit pointer
+     - blocking is then computed from the pointer alone
+     - ``epochs``
+   * - an entry that issues and merges in one cycle moves behind the others
+     - DR-20
+     - ``conflicts``
+   * - a new record whose page has a queue entry merges into it, up to 255
+       records, and never issues alone
+     - one page gives one group, and two groups of a cycle cannot share a page
+     - ``conflicts``
+   * - a stage S3 between issue and the bank command, and the threshold
+       compare registered per row. A report leaves 8 cycles after the
+       slice pins instead of 7
+     - to meet the 833 ps period in the issue and compare stages
+     - ``reports``
+   * - after a reset the sweep writes zeros into every word, and the register
+       files are not reset
+     - no reset port on the register files
+     - ``resets``
+   * - the copy engine keeps a count of lines in flight in place of the
+       written bitmap, and derives the requested mark from the pending
+       bitmap
+     - the pass end needs only the count, and a line of a later pass was
+       requested in the first
+     - ``dirty``, ``aborts``
+   * - the slice configuration bus is registered once more beside each
+       slice, so register writes reach the slices one cycle later
+     - the bus crosses about 320 um of the north strip and missed the period
+       by 105 ps after routing
+     - ``registers``
