@@ -167,6 +167,8 @@ module hpm_top_tb;
   longint  credit_cycles [$];
   longint  records_presented [4];
   longint  write_records_presented = 0;
+  bit      flood_on = 1'b0;
+  logic [39:0] flood_page = '0;
 
   // workload traffic, drawn as tests/cases/gen_cases.py draws it
   bit          traffic_on = 1'b0;
@@ -316,6 +318,8 @@ module hpm_top_tb;
         fail("two records injected into one lane");
       lanes[2 * entry.link + entry.lane] = entry.record;
     end
+    if (flood_on && !lanes[4][47])
+      lanes[4] = record_of(flood_page, 0, 1'b1);
     for (int lane = 0; lane < 8; lane++)
       if (!lanes[lane][47] && noise_percent > 0 && $urandom_range(99) < noise_percent)
         lanes[lane] = record_of(40'h00_4000_0000 | 40'($urandom_range(20'hF_FFFF)), $urandom_range(63),
@@ -1323,6 +1327,106 @@ module hpm_top_tb;
     expect_link_quiet();
   endtask
 
+  // the recent list after a reset, every slot copies a written line again, and a slot taken while a record
+  // names its last page copies once
+  task automatic run_slots();
+    logic [39:0] page;
+    logic [39:0] stale;
+    longint first;
+    longint first_commit;
+    int order;
+    int heap;
+    int free;
+    int busy;
+    bit drain;
+
+    // the page committed last before the reset is not recently committed after it
+    stale = u_memory.commit_pages[u_memory.commit_pages.size() - 1];
+    start_engine(16);
+    reg_write(THRESHOLD, 1);
+    u_memory.rd_ready_percent = 100;
+    u_memory.wr_ready_percent = 100;
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 20;
+    u_memory.return_in_order = 1;
+    u_memory.ack_min = 2;
+    u_memory.ack_max = 2;
+    u_memory.ack_hold = 0;
+    u_memory.check_read_stream = 0;
+    u_memory.check_write_delay = 0;
+    u_memory.check_credit_stall = 0;
+
+    push_frames(2);
+    report_page(group(22, 0), cycle + 2);
+    wait_commit(group(22, 0), 2000);
+    first = cycle;
+    report_page(stale, cycle + 2);
+    while (u_memory.commit_cycle_of(stale) < first && cycle < first + 2000)
+      wait_cycles(1);
+    check_true($sformatf("page %h committed last before the reset migrated after one commit since", stale),
+               u_memory.commit_cycle_of(stale) > first);
+    expect_register("RPT_RECENT after one commit since the reset", RPT_RECENT, 0);
+
+    // eight migrations at once, line 0 of each written after its read
+    order = u_memory.page_order.size();
+    push_frames(8);
+    for (int slot = 0; slot < 8; slot++)
+      report_page(group(20, slot), cycle + 2 + slot);
+    for (int slot = 0; slot < 8; slot++) begin
+      page = group(20, slot);
+      wait_first_read(page, 2000, first);
+      inject((first + 10 > cycle + 2) ? first + 10 : cycle + 2, slot % 4, 0, page, 0, 1'b1);
+    end
+    first_commit = -1;
+    for (int slot = 0; slot < 8; slot++) begin
+      page = group(20, slot);
+      wait_commit(page, 3000);
+      if (first_commit < 0 || u_memory.commit_cycle_of(page) < first_commit)
+        first_commit = u_memory.commit_cycle_of(page);
+    end
+    check_equal("migrations started together", u_memory.page_order.size() - order, 8);
+    for (int slot = 0; slot < 8; slot++) begin
+      page = group(20, slot);
+      check_true($sformatf("page %h first read before the first commit", page),
+                 u_memory.first_read_now(page) < first_commit);
+      check_equal($sformatf("page %h far reads with line 0 written in pass 1", page), u_memory.accepts_of(page), 65);
+      check_equal($sformatf("page %h near writes with line 0 written in pass 1", page),
+                  u_memory.page_writes_of(page), 65);
+    end
+
+    // slots 0 to 2 hold pages waiting for the commit port while slot 3 is taken again
+    stale = u_memory.page_order[order + 3];
+    u_memory.ack_min = 300;
+    u_memory.ack_max = 300;
+    push_frames(3);
+    for (int slot = 0; slot < 3; slot++)
+      report_page(group(21, slot), cycle + 2 + 4 * slot);
+    for (int slot = 0; slot < 3; slot++)
+      wait_writes(group(21, slot), 64, 2000);
+    page = group(21, 3);
+    report_page(page, cycle + 2);
+    wait_cycles(30);
+    flood_page = stale;
+    flood_on = 1'b1;
+    push_frames(1);
+    wait_first_read(page, 2000, first);
+    wait_cycles(8);
+    flood_on = 1'b0;
+    read_status(heap, free, busy, drain);
+    check_equal("busy slots while the fourth page copies", busy, 8'b0000_1111);
+    u_memory.ack_min = 2;
+    u_memory.ack_max = 2;
+    for (int slot = 0; slot < 4; slot++)
+      wait_commit(group(21, slot), 3000);
+    check_equal($sformatf("page %h far reads with records of page %h at its start", page, stale),
+                u_memory.accepts_of(page), 64);
+    check_equal($sformatf("page %h near writes", page), u_memory.page_writes_of(page), 64);
+    expect_copy_counter("commits", COMMITS, 14);
+    expect_copy_counter("pass-limit aborts", PASS_ABORTS, 0);
+    expect_register("LAUNCHES", LAUNCHES, 14);
+    expect_link_quiet();
+  endtask
+
   // credits after a reset: 8 pulses, one per cycle, from the second cycle after the engine's reset ends
   function automatic void check_initial_credits(string what, bit only_these);
     if (only_these)
@@ -1419,6 +1523,8 @@ module hpm_top_tb;
     wait_group(4, 2, 2000);
     expect_clean_group(4, 2);
     expect_link_quiet();
+
+    run_slots();
   endtask
 
   // a reset of the engine alone in mid-traffic, and an access at every port right after it
@@ -1489,7 +1595,7 @@ module hpm_top_tb;
     pre_reset_writes = u_memory.page_writes_of(group(12, 0));
     $display("bench: reset with %0d reads outstanding and a commit waiting", stale);
 
-    reset_in_traffic(6, DRAIN_CYCLES, 4096);
+    reset_in_traffic(8, DRAIN_CYCLES, 4096);
     wait_cycles(30);
     check_initial_credits("mid-traffic reset", 1'b0);
     read_slice_counters(start_counts);
@@ -1586,6 +1692,65 @@ module hpm_top_tb;
                 accepted - later, 1);
   endtask
 
+  // one row of a page kept at the minimum, in chosen banks, from the first epoch after a reset; then two pages
+  // that share a bank in both lanes of every cycle
+  task automatic run_sweeps();
+    longint base;
+    longint counts_start [4][5];
+    longint counts_end [4][5];
+    longint offered [4];
+    logic [39:0] first;
+    logic [39:0] second;
+    int pair_cycles;
+
+    load_expect("tests/cases/sweeps_expect.hex");
+    load_stream("tests/cases/sweeps_stream.hex");
+
+    // the same records once before, so the register files hold counts when the reset's clearing sweep starts
+    start_engine(16);
+    play(cycle + 4, 0, int'(expected(2)));
+    while (inject_queue.size() > 0)
+      wait_cycles(1);
+    wait_cycles(20);
+
+    start_engine(16);
+    reg_write(CTRL, 32'h1);
+    reg_write(THRESHOLD, 32'hFFFF);
+    reg_write(EPOCH_LEN, 32'(expected(1)));
+    base = reg_ack_cycle + EPOCH_BOUNDARY;
+    play(base, 0, int'(expected(2)));
+    while (cycle < base + expected(4))
+      wait_cycles(1);
+    for (int number = 0; number < int'(expected(5)); number++)
+      probe_estimate(number, int'(expected(512 + 4 * number)), 40'(expected(513 + 4 * number)),
+                     32'(expected(514 + 4 * number)));
+    check_true("bank probes ended before the next strobe", cycle < base + 2 * expected(1));
+
+    reg_write(THRESHOLD, 32'hFFFF);
+    reg_write(EPOCH_LEN, 65536);
+    read_slice_counters(counts_start);
+    first = 40'(expected(6));
+    second = 40'(expected(7));
+    pair_cycles = int'(expected(8));
+    base = cycle + 4;
+    inject(base, 1, 0, first, 1, 1'b0);
+    inject(base, 1, 1, 40'(expected(9)), 3, 1'b0);
+    for (int i = 1; i <= pair_cycles; i++) begin
+      inject(base + i, 1, 0, first, 1, 1'b0);
+      inject(base + i, 1, 1, second, 2, 1'b0);
+    end
+    while (cycle < base + pair_cycles + 40)
+      wait_cycles(1);
+    read_slice_counters(counts_end);
+    offered = '{0, 2 * pair_cycles + 2, 0, 0};
+    check_conservation("clashing pair", counts_start, counts_end, offered);
+    check_equal("slice 1 records of the clashing pair counted", counts_end[1][COUNTED] - counts_start[1][COUNTED],
+                2 * pair_cycles + 2);
+    check_equal("slice 1 records of the clashing pair dropped",
+                counts_end[1][DROP_CONFLICT] - counts_start[1][DROP_CONFLICT] +
+                counts_end[1][DROP_BLOCKED] - counts_start[1][DROP_BLOCKED], 0);
+  endtask
+
   // halving, updates to one counter and one word across the strobe, and a bank blocked by its sweep
   task automatic run_epochs();
     longint base;
@@ -1599,6 +1764,7 @@ module hpm_top_tb;
     int busy;
     bit drain;
 
+    run_sweeps();
     load_expect("tests/cases/epochs_expect.hex");
     load_stream("tests/cases/epochs_stream.hex");
     length = int'(expected(1));

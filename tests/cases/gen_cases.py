@@ -601,8 +601,94 @@ def gen_reports():
     print(f"reports: {len(order)} launches, {accepted} reports, burst of {len(burst_found) - first_epoch}")
 
 
+# sweeps: halving in single banks after reset and at a strobe, a clashing pair of hot pages
+
+SWEEP_EPOCH = 1024
+SWEEP_LOAD = 60
+SWEEP_BOOST = 20
+PAIR_CYCLES = 400
+
+
+def gen_sweeps():
+    rng = Random(0x5EED0005)
+    # (link, row kept at the minimum, bank of that row), one page each
+    targets = [(0, 0, 0), (2, 0, 5), (2, 2, 4)]
+    pages = []
+    for link, row, bank in targets:
+        avoid = set(pages)
+        page = pages_where(rng, 1, lambda p: bank_bits(p)[row] == bank and
+                           all(word_of(r, p) != word_of(r, q) for r in range(ROWS) for q in avoid), avoid)[0]
+        pages.append(page)
+    timeline = Timeline()
+    slices = [hm.Slice(index=link, threshold=0xFFFF) for link in range(4)]
+    lane_cycle = {}
+    used = set(pages)
+    for (link, row, bank), page in zip(targets, pages):
+        lane = 1 if (link, 0) in lane_cycle else 0
+        cycle = lane_cycle.get((link, lane), 40)
+        loads = [(page, SWEEP_LOAD)]
+        for other_row in range(ROWS):
+            if other_row != row:
+                boost = booster(rng, page, other_row, sorted(used))
+                used.add(boost)
+                loads.append((boost, SWEEP_BOOST))
+        for load_page, count in loads:
+            for _ in range(count):
+                timeline.add(cycle, link, lane, hm.Record(load_page, cycle % 64))
+                cycle += 1
+        lane_cycle[(link, lane)] = cycle
+    assert max(lane_cycle.values()) < SWEEP_EPOCH - 100
+    probe_start = SWEEP_EPOCH + 200
+    assert not timeline.run(slices, SWEEP_EPOCH, until=probe_start)
+    for model in slices:
+        model.epoch()
+    values = []
+    for number, ((link, row, bank), page) in enumerate(zip(targets, pages)):
+        sketch = slices[link].sketch
+        indexes = sketch.indexes(page)
+        # the chosen row alone holds the minimum, so its bank decides the estimate
+        low = sketch.counters[row][indexes[row]]
+        assert low == SWEEP_LOAD // 2, (link, row, low)
+        assert all(sketch.counters[r][indexes[r]] >= (SWEEP_LOAD + SWEEP_BOOST) // 2
+                   for r in range(ROWS) if r != row)
+        estimate = sketch.estimate(page)
+        slices[link].threshold = estimate + 2
+        assert slices[link].update(page, 0) is None
+        assert slices[link].update(page, 0) is not None
+        slices[link].threshold = 0xFFFF
+        values += [(0x200 + 4 * number, link), (0x201 + 4 * number, page), (0x202 + 4 * number, estimate + 2)]
+
+    # two pages that share a bank, in both lanes of every cycle: renewal lets both issue. A third page of that
+    # bank holds the first queue entry while the pair takes the next two.
+    def clash(one, other):
+        return any(a == b for a, b in zip(bank_bits(one), bank_bits(other)))
+
+    while True:
+        first, second, third = pages_where(rng, 3, lambda p: True, used)
+        if clash(first, second) and clash(first, third) and clash(second, third):
+            break
+    model = hm.SliceCycle(index=1)
+    for _ in range(8):
+        model.step()
+    model.step(records=(hm.Record(first, 1), hm.Record(third, 3)))
+    for _ in range(PAIR_CYCLES):
+        model.step(records=(hm.Record(first, 1), hm.Record(second, 2)))
+    for _ in range(40):
+        model.step()
+    counted, conflict, blocked = model.counters()[:3]
+    assert (counted, conflict, blocked) == (2 * PAIR_CYCLES + 2, 0, 0), model.counters()
+
+    stream = list(timeline.words())
+    write_hex("sweeps_stream.hex", 88, stream)
+    values += [(1, SWEEP_EPOCH), (2, len(stream)), (4, probe_start), (5, len(targets)), (6, first), (7, second),
+               (8, PAIR_CYCLES), (9, third)]
+    write_expect("sweeps_expect.hex", sorted(values))
+    print(f"sweeps: {len(stream)} records, {len(targets)} probes, pair {first:010x} {second:010x}")
+
+
 if __name__ == "__main__":
     gen_workload()
     gen_conflicts()
     gen_epochs()
     gen_reports()
+    gen_sweeps()
