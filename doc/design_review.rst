@@ -301,3 +301,66 @@ review that the plan had.
      - the bus crosses about 320 um of the north strip and missed the period
        by 105 ps after routing
      - ``registers``
+
+Review of the changes
+---------------------
+
+The changes above were reviewed in the same way, from the requirements, the
+plan and the interface specification alone.
+
+.. list-table:: Findings on the changes
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R2-01
+     - The configuration data bus was given a register stage beside each slice
+       because it missed the period across 320 um, but the epoch strobe, the
+       tracking enable and the slices' read data cross the same distance in
+       one cycle.
+     - medium
+     - None yet. The failing path was the data bus through 11 buffers behind
+       the register block; the strobe and enable are single nets from one
+       register. Their slack is to be shown by the top's sign-off timing and
+       the flat timing run.
+     - open: the top's timing is not closed
+   * - R2-02
+     - The page compare with the conflict queue is made in S1, a cycle before
+       S2 allocates and frees entries, so a page could take a second entry or
+       merge into an entry freed in the previous cycle.
+     - medium
+     - No fault in the design. S2 corrects the S1 compares for the entries
+       allocated and freed at the end of the previous cycle. The plan's
+       pipeline table now says so.
+     - directed cycle tests of the slice alone with both cases at depths 2 to
+       5, run outside the repository and seen to fail on two altered copies
+       of the issue logic; testbench run ``conflicts``
+   * - R2-03
+     - A report of a crossing in the last cycles of an epoch is decided by the
+       top after the strobe. It enters the new epoch's heap with an old key
+       and sets the new Bloom filter, so the page's own crossing in the new
+       epoch is discarded as a Bloom hit and the page ranks last.
+     - low
+     - None yet. The page still migrates; only its rank in the new epoch is
+       wrong.
+     - open
+   * - R2-04
+     - A stream that puts a new page in one bank and word every cycle while
+       the bank's sweep is unfinished at epoch count 512 loses about 63
+       records per epoch, since the bank is blocked in odd cycles.
+     - low
+     - None. The loss is bounded by 64 records per bank per epoch and is
+       counted in the slice's drop counters.
+     - open: no testbench run has this stream
+   * - R2-05
+     - The new registers beside each slice make the configuration inputs
+       short paths into a slice whose registers are clocked 50 to 88 ps after
+       the top's, which needs hold delay at the fast corner.
+     - low
+     - Hold is repaired by the flow at the fast corner and judged by the
+       sign-off timing.
+     - the top's hold slack at FF (open)

@@ -323,7 +323,9 @@ record issues without waiting.
    * - S2
      - c+2
      - issue of up to two update groups, merges into queue entries, entry
-       allocation and drops
+       allocation and drops. The S1 compares are corrected here for the
+       entries allocated and freed at the end of the previous cycle, so a
+       page never takes a second entry and never merges into a freed one
    * - S3
      - c+3
      - the issued groups registered beside each row
