@@ -9,4 +9,18 @@ proc congestion_map {file} {
   check_routability -report_file $file
 }
 
+# the layout tool's repairs also sharpen edges against switching neighbours on nets into and over hardened
+# blocks, which no limit of the specification asks for: at the top's routing that was 9,093 buffers in
+# 8,334 nets, many of them beside the copy engine's pins; the cures are turned off
+proc no_noise_cures {} {
+  set_signoff_parts -noise_cures 0
+}
+
+# repair on extracted parasitics of the routed database, in rounds that route and extract again
+proc routed_repair {setup_margin hold_margin rules bottom top} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules] \
+    -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]
+}
+
 source flow/$::env(STAGE).tcl

@@ -17,3 +17,6 @@ equivalence = tools/equivalence.sh $(1) $(2) $(BUILD)/$(1)/synth/stages "$($(1)_
 # database of stage SOURCE into DIR
 views = LEVEL=$(1) STAGE=views VIEW_SOURCE=$(2) VIEW_DIR=$(3) CORNER=$(4) THREADS=$(THREADS) \
 	laypnr -exit -no_splash -threads $(THREADS) tools/stage.tcl > $(BUILD)/$(1)/$(3)/views_$(4).log 2>&1
+
+# $(call flat_timing,CORNER,OUT): the whole engine flat at one corner, from every level's final files
+flat_timing = CORNER=$(1) FLAT_OUT=$(2) laypnr -exit -no_splash -threads $(THREADS) flow/flat_timing.tcl > $(2)/flat.log 2>&1
