@@ -180,6 +180,30 @@ module hpm_top (
     .epochs  (epochs)
   );
 
+  // configuration registered once more beside each slice, since the far slices lie 320 um from the
+  // register block; writes and read selects reach every slice in the same cycle
+  logic [3:0]  config_write;
+  logic [3:0]  config_addr [4];
+  logic [39:0] config_wdata [4];
+  logic [3:0]  config_read_addr [4];
+
+  for (genvar s = 0; s < 4; s++) begin : g_config
+    always_ff @(posedge clk) begin
+      if (!slice_rst_n[s]) begin
+        config_write[s] <= 1'b0;
+        config_read_addr[s] <= 4'd0;
+      end else begin
+        config_write[s] <= slice_write;
+        config_read_addr[s] <= slice_read_addr;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      config_addr[s] <= slice_addr;
+      config_wdata[s] <= slice_wdata;
+    end
+  end
+
   // sketch slices
   logic [3:0]   report_valid;
   logic [3:0]   report_ready;
@@ -194,10 +218,10 @@ module hpm_top (
     .rec_data     (record_data[0]),
     .cfg_epoch    (epoch),
     .cfg_track_en (track_enable),
-    .cfg_write    (slice_write),
-    .cfg_addr     (slice_addr),
-    .cfg_wdata    (slice_wdata),
-    .cfg_rd_addr  (slice_read_addr),
+    .cfg_write    (config_write[0]),
+    .cfg_addr     (config_addr[0]),
+    .cfg_wdata    (config_wdata[0]),
+    .cfg_rd_addr  (config_read_addr[0]),
     .sts_rdata    (slice_rdata[39:0]),
     .rpt_valid    (report_valid[0]),
     .rpt_ready    (report_ready[0]),
@@ -213,10 +237,10 @@ module hpm_top (
     .rec_data     (record_data[1]),
     .cfg_epoch    (epoch),
     .cfg_track_en (track_enable),
-    .cfg_write    (slice_write),
-    .cfg_addr     (slice_addr),
-    .cfg_wdata    (slice_wdata),
-    .cfg_rd_addr  (slice_read_addr),
+    .cfg_write    (config_write[1]),
+    .cfg_addr     (config_addr[1]),
+    .cfg_wdata    (config_wdata[1]),
+    .cfg_rd_addr  (config_read_addr[1]),
     .sts_rdata    (slice_rdata[79:40]),
     .rpt_valid    (report_valid[1]),
     .rpt_ready    (report_ready[1]),
@@ -232,10 +256,10 @@ module hpm_top (
     .rec_data     (record_data[2]),
     .cfg_epoch    (epoch),
     .cfg_track_en (track_enable),
-    .cfg_write    (slice_write),
-    .cfg_addr     (slice_addr),
-    .cfg_wdata    (slice_wdata),
-    .cfg_rd_addr  (slice_read_addr),
+    .cfg_write    (config_write[2]),
+    .cfg_addr     (config_addr[2]),
+    .cfg_wdata    (config_wdata[2]),
+    .cfg_rd_addr  (config_read_addr[2]),
     .sts_rdata    (slice_rdata[119:80]),
     .rpt_valid    (report_valid[2]),
     .rpt_ready    (report_ready[2]),
@@ -251,10 +275,10 @@ module hpm_top (
     .rec_data     (record_data[3]),
     .cfg_epoch    (epoch),
     .cfg_track_en (track_enable),
-    .cfg_write    (slice_write),
-    .cfg_addr     (slice_addr),
-    .cfg_wdata    (slice_wdata),
-    .cfg_rd_addr  (slice_read_addr),
+    .cfg_write    (config_write[3]),
+    .cfg_addr     (config_addr[3]),
+    .cfg_wdata    (config_wdata[3]),
+    .cfg_rd_addr  (config_read_addr[3]),
     .sts_rdata    (slice_rdata[159:120]),
     .rpt_valid    (report_valid[3]),
     .rpt_ready    (report_ready[3]),
