@@ -25,13 +25,14 @@ hpm_copy_BOXES :=
 hpm_copy_BLOCKS :=
 
 # the last stage that each level reaches for now, whose netlist the equivalence check takes
-hpm_slice_LAST := route
-hpm_copy_LAST := route
-hpm_top_LAST := place
+hpm_slice_LAST := final
+hpm_copy_LAST := final
+hpm_top_LAST := final
 
 # the partitions are black boxes with their RTL ports
 hpm_top_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/slice/hpm_slice.sv rtl/copy/hpm_copy.sv
 hpm_top_MACROS := fakeram_256x128 fakeram_256x64
+hpm_top_GDS := $(BUILD)/hpm_slice/final/hpm_slice.gds $(BUILD)/hpm_copy/final/hpm_copy.gds
 hpm_top_BOXES := hpm_slice hpm_copy
 # the top is placed with the partitions' abstracts from their placements (ideal clocks, as its own), and
 # builds its clock tree and routes with the views of their routed databases
@@ -42,6 +43,9 @@ hpm_top_CORNER_BLOCKS := $(BUILD)/hpm_slice/views/hpm_slice.lef $(BUILD)/hpm_sli
 	$(BUILD)/hpm_copy/views/hpm_copy_slow.lib $(BUILD)/hpm_copy/views/hpm_copy_fast.lib
 
 LEF_DIR := $(PLATFORM_DIR)/lef
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_GDS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
 
@@ -53,7 +57,8 @@ synth floorplan place cts route views check equivalence early picture: %: $(LEVE
 define level_rules
 
 $(1): $(1)-$$($(1)_LAST)
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-abstract $(1)-views $(1)-check $(1)-equivalence $(1)-early $(1)-picture
+	$$(if $$(filter final,$$($(1)_LAST)),$(PYTHON) scripts/layout_gate.py $(1))
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-final $(1)-abstract $(1)-views $(1)-check $(1)-equivalence $(1)-early $(1)-picture
 
 $(1)-synth: $(BUILD)/$(1)/synth/$(1).v
 $(BUILD)/$(1)/synth/inputs.sha: FORCE
@@ -78,7 +83,7 @@ $(BUILD)/$(1)/place/$(1).odb: $(BUILD)/$(1)/place/inputs.sha
 $(1)-cts: $(BUILD)/$(1)/cts/$(1).odb
 $(BUILD)/$(1)/cts/inputs.sha: $(BUILD)/$(1)/place/$(1).odb FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/place/$(1).odb $$($(1)_CORNER_BLOCKS) flow/common.tcl flow/settings/$(1).tcl \
-		flow/cts.tcl flow/pass_through.tcl flow/report.tcl constraints/$(1)_func.sdc -- $(THREADS)
+		flow/cts.tcl flow/macro_clock.tcl flow/pass_through.tcl flow/report.tcl constraints/$(1)_func.sdc -- $(THREADS)
 $(BUILD)/$(1)/cts/$(1).odb: $(BUILD)/$(1)/cts/inputs.sha
 	$$(call layout,$(1),cts)
 
@@ -88,6 +93,28 @@ $(BUILD)/$(1)/route/inputs.sha: $(BUILD)/$(1)/cts/$(1).odb FORCE
 		flow/route.tcl flow/pass_through.tcl flow/report.tcl constraints/$(1)_func.sdc -- $(THREADS)
 $(BUILD)/$(1)/route/$(1).odb: $(BUILD)/$(1)/route/inputs.sha
 	$$(call layout,$(1),route)
+
+# the last misses mended on the routed database
+$(1)-eco: $(BUILD)/$(1)/eco/$(1).odb
+$(BUILD)/$(1)/eco/inputs.sha: $(BUILD)/$(1)/route/$(1).odb FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/route/$(1).odb $$($(1)_CORNER_BLOCKS) flow/common.tcl flow/settings/$(1).tcl \
+		flow/eco.tcl flow/pass_through.tcl flow/report.tcl tools/stage.tcl constraints/$(1)_func.sdc -- $(THREADS)
+$(BUILD)/$(1)/eco/$(1).odb: $(BUILD)/$(1)/eco/inputs.sha
+	$$(call layout,$(1),eco)
+
+# parasitics, the files that sign-off reads, and the GDS with the kit's cells and the partitions' own
+$(1)-final: $(BUILD)/$(1)/final/$(1).gds
+$(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/eco/$(1).odb $$($(1)_GDS) FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/eco/$(1).odb $$($(1)_CORNER_BLOCKS) $$($(1)_GDS) flow/common.tcl \
+		flow/settings/$(1).tcl flow/final.tcl flow/report.tcl flow/gds_merge.py constraints/$(1)_func.sdc -- $(THREADS)
+$(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/final/inputs.sha
+	$$(call layout,$(1),final)
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).odb
+	$(KLAYOUT_PYTHON) flow/gds_merge.py $(BUILD)/$(1)/final/$(1).def $$@ --top $(1) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(TECH_LEF) $(CELL_LEFS) $$(foreach macro,$$($(1)_MACROS),$(LEF_DIR)/$$(macro).lef) \
+			$$(filter %.lef,$$($(1)_CORNER_BLOCKS)) \
+		--gds $(CELL_GDS) $$($(1)_GDS) --allow-empty 'fake.*' --blocks $$($(1)_BOXES) > $(BUILD)/$(1)/final/gds.log 2>&1
+	$(KLAYOUT_PYTHON) flow/gds_picture.py $$@ $(BUILD)/$(1)/final/$(1).png --tech $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # the project's own floorplan and scan check, the equivalence check and the early sign-off run
 $(1)-check: $(BUILD)/$(1)/place/$(1).odb
@@ -112,12 +139,13 @@ $(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/abstract/inputs.sha
 	$$(call views,$(1),place,abstract,fast)
 
 $(1)-views: $(BUILD)/$(1)/views/$(1).lef
-$(BUILD)/$(1)/views/inputs.sha: $(BUILD)/$(1)/route/$(1).odb FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/route/$(1).odb flow/common.tcl flow/views.tcl constraints/$(1)_func.sdc -- $(THREADS)
+$(BUILD)/$(1)/views/inputs.sha: $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1).gds FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1).spef flow/common.tcl flow/views.tcl \
+		constraints/$(1)_func.sdc -- $(THREADS)
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/inputs.sha
-	$$(call views,$(1),route,views,slow)
-	$$(call views,$(1),route,views,typical)
-	$$(call views,$(1),route,views,fast)
+	$$(call views,$(1),final,views,slow)
+	$$(call views,$(1),final,views,typical)
+	$$(call views,$(1),final,views,fast)
 
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -166,3 +194,14 @@ test-checks:
 	! $(PYTHON) scripts/layout_figures.py hpm_top --placed tests/cases/layout_bad/top.def \
 		--floorplan tests/cases/layout_bad/top_floorplan.def --synth tests/cases/layout_bad/top.v \
 		--settings tests/cases/layout_bad/settings.tcl --lef tests/cases/layout_bad/block.lef
+
+# flat timing across the levels at both corners, the partitions' budgets against it, and the clocks
+.PHONY: flat-timing clock-report
+flat-timing: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).odb)
+	mkdir -p $(BUILD)/flat/slow $(BUILD)/flat/fast
+	$(call flat_timing,slow,$(BUILD)/flat/slow)
+	$(call flat_timing,fast,$(BUILD)/flat/fast)
+	$(PYTHON) scripts/flat_budgets.py $(BUILD)/flat/slow $(BUILD)/flat/fast | tee $(BUILD)/flat/budgets.txt
+clock-report:
+	$(PYTHON) scripts/clock_report.py $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/clocks.tsv) \
+		$(BUILD)/flat/slow/clocks.tsv $(BUILD)/flat/fast/clocks.tsv | tee $(BUILD)/flat/clocks.txt

@@ -37,9 +37,12 @@ set_output_delay {*}$outside -min 0 [get_ports {rd_req_valid rd_req_addr* rd_req
 # near write and remap commit, wired straight down to the south pins: the pin budget and 20 ps of top wire
 set south 355
 set_input_delay {*}$outside -max $south [get_ports {wr_ready cmt_ack}]
-set_input_delay {*}$outside -min 0 [get_ports {wr_ready cmt_ack}]
+# wired straight to the south pins 2 um away: flat timing found the near-write outputs 47 ps short of hold at
+# the top's pins (the derates over 800 ps of clock on both sides), and the top has no room for delay cells
+# there, so the partition keeps the hold margin inside, on the inputs as on the scan pins
+set_input_delay {*}$outside -min -30 [get_ports {wr_ready cmt_ack}]
 set_output_delay {*}$outside -max $south [get_ports {wr_valid wr_addr* wr_data* cmt_req cmt_far_page* cmt_near_frame*}]
-set_output_delay {*}$outside -min 0 [get_ports {wr_valid wr_addr* wr_data* cmt_req cmt_far_page* cmt_near_frame*}]
+set_output_delay {*}$outside -min -40 [get_ports {wr_valid wr_addr* wr_data* cmt_req cmt_far_page* cmt_near_frame*}]
 
 # descriptors from the launcher
 set_input_delay {*}$outside -max $budget [get_ports {desc_valid desc_data*}]
@@ -66,6 +69,9 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 # scan chains, right over the top's scan pins: the top's scan budget and 20 ps of top wire
 set scan 470
 set_input_delay {*}$outside -max $scan [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $scan [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# the top's tree brings the partitions' registers up to 70 ps (slow) after the top's own, and these pins are
+# wired straight to the top's scan pins with no room for delay cells there, so the partition keeps the
+# hold margin inside
+set_input_delay {*}$outside -min -30 [get_ports scan_in*]
+set_output_delay {*}$outside -min -20 [get_ports scan_out*]

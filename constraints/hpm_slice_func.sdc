@@ -49,6 +49,9 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 # scan chains, right over the top's scan pins: the top's scan budget and 20 ps of top wire
 set scan 470
 set_input_delay {*}$outside -max $scan [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $scan [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# the top's tree brings the partitions' registers up to 70 ps (slow) after the top's own, and these pins are
+# wired straight to the top's scan pins with no room for delay cells there, so the partition keeps the
+# hold margin inside
+set_input_delay {*}$outside -min -30 [get_ports scan_in*]
+set_output_delay {*}$outside -min -20 [get_ports scan_out*]

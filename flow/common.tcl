@@ -11,7 +11,7 @@ if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
   set corners $::env(CORNER)
 }
 set block_views abstract
-if {$stage in {cts route}} {
+if {$stage in {cts route eco final}} {
   set corners {slow fast}
   define_corners {*}$corners
   set block_views views

@@ -2,6 +2,9 @@ source flow/common.tcl
 
 read_db $build/floorplan/$level.odb
 read_sdc constraints/${level}_func.sdc
+if {!$noise_cures} {
+  no_noise_cures
+}
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -10,6 +13,9 @@ global_placement -density $place_density -random_seed 1
 source flow/scan_stitch.tcl
 
 global_placement -timing_driven -density $place_density -random_seed 1
+if {$buffer_inputs} {
+  buffer_ports -inputs
+}
 estimate_parasitics -placement
 repair_design {*}$repair_design_options
 detailed_placement

@@ -3,6 +3,9 @@ source flow/common.tcl
 read_db $build/cts/$level.odb
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
+if {!$noise_cures} {
+  no_noise_cures
+}
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 if {$pass_through_um > 0} {

@@ -2,8 +2,8 @@ source flow/common.tcl
 set corner [lindex $corners 0]
 
 # the abstract that the top is placed with comes from the placement, with an ideal clock like the top's;
-# the views for the top's clock tree, routing and sign-off come from the routed database, so that the
-# model's arcs hold the partition's own clock latency
+# the views for the top's clock tree, routing and sign-off come from the final database and its extracted
+# parasitics, so that the model's arcs hold the partition's own clock latency
 set source $::env(VIEW_SOURCE)
 set out $build/$::env(VIEW_DIR)
 read_db $build/$source/$level.odb
@@ -26,7 +26,7 @@ if {$source eq "place"} {
   estimate_parasitics -placement
 } else {
   set_propagated_clock [all_clocks]
-  estimate_parasitics -global_routing
+  read_spef $build/$source/$level.spef
 }
 
 # one corner a session, since a session with several gives every view the slow corner's delays

@@ -39,11 +39,25 @@ set signal_layers M2-M5
 set clock_layers M4-M5
 set place_density 0.72
 
-# clock tree: wires on the upper layers, skew bound in ps, hold repaired with a small margin in ps
+# clock tree: wires on the upper layers, skew bound in ps, hold repaired with a margin in ps that also covers
+# the 4 to 6 ps that flat timing finds worse inside a partition than alone
 set clock_wire_layer M5
 set clock_max_skew 30
-set hold_margin 5
+set hold_margin 12
 # setup slack kept in hand after the tree, in ps, for what routing takes (40 to 80 ps on the copy engine)
 set setup_margin 30
 # nets from a partition's pin straight to a port within this many um get no repair cells (0: none)
 set pass_through_um 0
+# memories are clocked this many ps ahead of the registers, from a tree net within reach (um)
+set macro_clock_lead 50
+set macro_clock_reach 40.0
+set macro_clock_buffer BUFx6f_ASAP7_75t_R
+
+# repairs may sharpen edges against switching neighbours
+set noise_cures 1
+# each input gets a buffer at its pin, so that no port meets logic directly
+set buffer_inputs 1
+
+# the last repair on the routed database: setup and hold slack aimed at, in ps
+set eco_setup_margin 0
+set eco_hold_margin 4

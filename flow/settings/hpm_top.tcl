@@ -55,3 +55,19 @@ set hold_margin 5
 set setup_margin 30
 # nets from a partition's pin straight to a port within this many um get no repair cells (0: none)
 set pass_through_um 10.0
+# memories are clocked this many ps ahead of the registers, from a tree net within reach (um)
+set macro_clock_lead 50
+set macro_clock_reach 40.0
+set macro_clock_buffer BUFx6f_ASAP7_75t_R
+
+# repairs leave out the cures against switching neighbours over the partitions, which no limit asks for
+set noise_cures 0
+# inputs wired straight to partition pins get no buffer
+set buffer_inputs 0
+# each partition's clock pin has a buffer of its own, fed from a tree net within reach (um)
+set block_clock_buffer BUFx8_ASAP7_75t_R
+set block_clock_reach 150.0
+
+# the last repair on the routed database: setup and hold slack aimed at, in ps
+set eco_setup_margin 0
+set eco_hold_margin 4

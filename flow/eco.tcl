@@ -1,0 +1,34 @@
+source flow/common.tcl
+
+# the last misses, mended on the routed database with extracted parasitics: the repair sizes and adds
+# cells, routes the changed nets again and extracts anew, and takes back a round that loses
+read_db $build/route/$level.odb
+set ::clock_tree_built 1
+read_sdc constraints/${level}_func.sdc
+if {!$noise_cures} {
+  no_noise_cures
+}
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+if {$pass_through_um > 0} {
+  source flow/pass_through.tcl
+}
+
+remove_fillers
+lassign [split $signal_layers -] bottom top
+routed_repair $eco_setup_margin $eco_hold_margin $platform/rcx_patterns.rules $bottom $top
+
+set fillers {}
+foreach flavour {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement
+detailed_route -check_only -output_drc $build/eco/drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+source flow/report.tcl
+write_db $build/eco/$level.odb

@@ -1,0 +1,108 @@
+# flat timing of the whole engine at one corner: every level's final netlist linked under the top, each
+# level's extracted parasitics on its own instances, the top's constraints; writes, under OUT:
+# summary.txt, setup.txt, hold.txt, ports.tsv (each partition pin with its flat timing), clocks.tsv
+set corner $::env(CORNER)
+set out $::env(FLAT_OUT)
+set platform $::env(PLATFORM_DIR)
+file mkdir $out
+set corner_tag [dict get {slow SS typical TT fast FF} $corner]
+set partitions {u_slice0 hpm_slice u_slice1 hpm_slice u_slice2 hpm_slice u_slice3 hpm_slice u_copy hpm_copy}
+
+foreach flavour {LVT RVT SLVT} {
+  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${flavour}_${corner_tag}_nldm_*.lib*]] {
+    read_liberty $lib
+  }
+}
+foreach macro {fakeregfile_64x64 fakeregfile_128x64 fakeram_256x128 fakeram_256x64} {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+foreach level {hpm_slice hpm_copy hpm_top} {
+  read_verilog build/$level/final/$level.v
+}
+link_design hpm_top
+
+read_spef build/hpm_top/final/hpm_top.spef
+dict for {instance level} $partitions {
+  read_spef -path $instance build/$level/final/$level.spef
+}
+
+set ::clock_tree_built 1
+read_sdc constraints/hpm_top_func.sdc
+# the partitions' register files have a typical view only, as in their own constraints
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
+
+report_checks -path_delay max -group_path_count 20 -format end > $out/setup_end.txt
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $out/setup.txt
+report_checks -path_delay min -group_path_count 20 -format end > $out/hold_end.txt
+report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 > $out/hold.txt
+
+# clock arrival at every register clock pin, by level
+set clocks [open $out/clocks.tsv w]
+puts $clocks "level\tpin\tlatency_ps"
+foreach pin [sta::all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  set level top
+  dict for {instance partition} $partitions {
+    if {[string match $instance/* $name]} { set level $instance }
+  }
+  puts $clocks "$level\t$name\t[format %.1f [get_property $pin arrival_max_rise]]"
+}
+close $clocks
+
+# each partition pin, timed at the leaf pins of its net: for an input, the latest arrival at the loads
+# inside the partition; for an output, the earliest required time at the loads outside it
+proc leaf_pins {net} {
+  set leaves {}
+  foreach leaf [get_pins -quiet -of_objects $net] {
+    if {![get_property $leaf is_hierarchical]} {
+      lappend leaves $leaf
+    }
+  }
+  return $leaves
+}
+
+set ports [open $out/ports.tsv w]
+puts $ports "instance\tpin\tdirection\tarrival_max\tslack_max"
+dict for {instance level} $partitions {
+  foreach pin [get_pins $instance/*] {
+    set direction [get_property $pin direction]
+    set name [string range [get_full_name $pin] [string length $instance/] end]
+    set arrival nan
+    set slack nan
+    if {$direction eq "input"} {
+      set net [get_nets -quiet $instance/$name]
+    } else {
+      set net [get_nets -quiet -of_objects $pin]
+    }
+    foreach leaf [leaf_pins $net] {
+      set inside [string match $instance/* [get_full_name $leaf]]
+      set leaf_direction [get_property $leaf direction]
+      if {$direction eq "input" && $inside && $leaf_direction eq "input"} {
+        set value [get_property $leaf arrival_max]
+        if {$value ne "" && ($arrival eq "nan" || $value > $arrival)} {
+          set arrival $value
+          set slack [get_property $leaf slack_max]
+        }
+      }
+      if {$direction eq "output" && !$inside && $leaf_direction eq "input"} {
+        set value [get_property $leaf slack_max]
+        if {$value ne "" && ($slack eq "nan" || $value < $slack)} {
+          set slack $value
+          set arrival [get_property $leaf arrival_max]
+        }
+      }
+    }
+    puts $ports "$instance\t$name\t$direction\t$arrival\t$slack"
+  }
+}
+close $ports
+
+set summary [open $out/summary.txt w]
+puts $summary "corner $corner"
+puts $summary "setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+puts $summary "setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+puts $summary "hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+puts $summary "hold_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]"
+close $summary

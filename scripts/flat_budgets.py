@@ -1,0 +1,111 @@
+#!/usr/bin/env python3
+"""Partition port budgets against flat timing: for each port group of a partition's sign-off
+configuration, the time that flat timing gives the top's side of the boundary, the budget, and a new
+budget that leaves each side half of the boundary path's flat slack.
+
+usage: flat_budgets.py FLAT_DIR [FLAT_DIR..] [--period PS] [--uncertainty PS]
+exits 1 if a boundary path misses in flat timing while its budgets are both met
+"""
+import argparse
+import csv
+import fnmatch
+import math
+import re
+import sys
+import tomllib
+from collections import defaultdict
+
+LEVELS = {"u_slice0": "hpm_slice", "u_slice1": "hpm_slice", "u_slice2": "hpm_slice", "u_slice3": "hpm_slice",
+          "u_copy": "hpm_copy"}
+
+
+def port_entries(level):
+    with open(f"signoff/{level}.toml", "rb") as handle:
+        entries = tomllib.load(handle).get("timing", {}).get("port", [])
+    return [entry for entry in entries if "func" in entry.get("modes", ["func"]) and "input_ns" in entry]
+
+
+def budget_of(entries, port, direction):
+    for entry in entries:
+        if any(fnmatch.fnmatchcase(port, pattern) for pattern in entry["name"]):
+            values = entry["input_ns" if direction == "input" else "output_ns"]
+            return " ".join(entry["name"]), 1000.0 * values[1]
+    return None, None
+
+
+def number(text):
+    try:
+        value = float(text)
+    except ValueError:
+        return math.nan
+    return value
+
+
+def clock_figures(folder):
+    latencies = defaultdict(list)
+    with open(f"{folder}/clocks.tsv") as handle:
+        for row in csv.DictReader(handle, delimiter="\t"):
+            latencies[row["level"]].append(float(row["latency_ps"]))
+    return latencies
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folders", nargs="+")
+    parser.add_argument("--period", type=float, default=833.0)
+    parser.add_argument("--uncertainty", type=float, default=25.0)
+    args = parser.parse_args()
+
+    failed = False
+    for folder in args.folders:
+        summary = dict(line.split() for line in open(f"{folder}/summary.txt"))
+        print(f"== {folder}: corner {summary['corner']}, setup WNS {summary['setup_wns_ps']} ps, "
+              f"hold WNS {summary['hold_wns_ps']} ps")
+        latencies = clock_figures(folder)
+        if summary["corner"] != "slow":
+            continue
+
+        groups = {}
+        with open(f"{folder}/ports.tsv") as handle:
+            for row in csv.DictReader(handle, delimiter="\t"):
+                instance = row["instance"]
+                level = LEVELS[instance]
+                port = re.sub(r"\[\d+\]$", "", row["pin"])
+                if port in ("clk", "scan_en") or port.startswith("scan_"):
+                    continue
+                direction = row["direction"]
+                arrival, slack = number(row["arrival_max"]), number(row["slack_max"])
+                if math.isnan(arrival) or math.isnan(slack):
+                    continue
+                values = latencies[instance]
+                mean = sum(values) / len(values)
+                if direction == "input":
+                    outside = arrival - mean
+                else:
+                    outside = mean + args.period - args.uncertainty - (arrival + slack)
+                key = (level, direction, port)
+                outside_worst, slack_worst = groups.get(key, (-math.inf, math.inf))
+                groups[key] = (max(outside_worst, outside), min(slack_worst, slack))
+
+        print(f"{'partition':10} {'dir':6} {'port':18} {'top side':>8} {'budget':>7} {'margin':>7} {'flat slack':>10} "
+              f"{'new':>5}")
+        proposals = defaultdict(lambda: {"input": -math.inf, "output": -math.inf})
+        for (level, direction, port), (outside, slack) in sorted(groups.items()):
+            entry, budget = budget_of(port_entries(level), port, direction)
+            if budget is None:
+                continue
+            margin = budget - outside
+            proposed = 5.0 * math.ceil((outside + max(0.0, slack) / 2.0) / 5.0)
+            proposals[(level, entry)][direction] = max(proposals[(level, entry)][direction], proposed)
+            print(f"{level:10} {direction[:6]:6} {port:18} {outside:8.1f} {budget:7.0f} {margin:7.1f} {slack:10.1f} "
+                  f"{proposed:5.0f}")
+            if slack < 0 and margin >= 0:
+                failed = True
+        print("proposed budgets (ps), worst port of each group:")
+        for (level, entry), values in sorted(proposals.items()):
+            print(f"  {level} [{entry}]: input {values['input']:.0f}, output {values['output']:.0f}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
