@@ -81,14 +81,14 @@ $(BUILD)/$(1)/place/$(1).odb: $(BUILD)/$(1)/place/inputs.sha
 	$$(call layout,$(1),place)
 
 $(1)-cts: $(BUILD)/$(1)/cts/$(1).odb
-$(BUILD)/$(1)/cts/inputs.sha: $(BUILD)/$(1)/place/$(1).odb FORCE
+$(BUILD)/$(1)/cts/inputs.sha: $(BUILD)/$(1)/place/$(1).odb $$($(1)_CORNER_BLOCKS) FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/place/$(1).odb $$($(1)_CORNER_BLOCKS) flow/common.tcl flow/settings/$(1).tcl \
 		flow/cts.tcl flow/macro_clock.tcl flow/pass_through.tcl flow/report.tcl constraints/$(1)_func.sdc -- $(THREADS)
 $(BUILD)/$(1)/cts/$(1).odb: $(BUILD)/$(1)/cts/inputs.sha
 	$$(call layout,$(1),cts)
 
 $(1)-route: $(BUILD)/$(1)/route/$(1).odb
-$(BUILD)/$(1)/route/inputs.sha: $(BUILD)/$(1)/cts/$(1).odb FORCE
+$(BUILD)/$(1)/route/inputs.sha: $(BUILD)/$(1)/cts/$(1).odb $$($(1)_CORNER_BLOCKS) FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/cts/$(1).odb $$($(1)_CORNER_BLOCKS) flow/common.tcl flow/settings/$(1).tcl \
 		flow/route.tcl flow/pass_through.tcl flow/report.tcl constraints/$(1)_func.sdc -- $(THREADS)
 $(BUILD)/$(1)/route/$(1).odb: $(BUILD)/$(1)/route/inputs.sha
@@ -96,7 +96,7 @@ $(BUILD)/$(1)/route/$(1).odb: $(BUILD)/$(1)/route/inputs.sha
 
 # the last misses mended on the routed database
 $(1)-eco: $(BUILD)/$(1)/eco/$(1).odb
-$(BUILD)/$(1)/eco/inputs.sha: $(BUILD)/$(1)/route/$(1).odb FORCE
+$(BUILD)/$(1)/eco/inputs.sha: $(BUILD)/$(1)/route/$(1).odb $$($(1)_CORNER_BLOCKS) FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/route/$(1).odb $$($(1)_CORNER_BLOCKS) flow/common.tcl flow/settings/$(1).tcl \
 		flow/eco.tcl flow/pass_through.tcl flow/report.tcl tools/stage.tcl constraints/$(1)_func.sdc -- $(THREADS)
 $(BUILD)/$(1)/eco/$(1).odb: $(BUILD)/$(1)/eco/inputs.sha
@@ -104,7 +104,7 @@ $(BUILD)/$(1)/eco/$(1).odb: $(BUILD)/$(1)/eco/inputs.sha
 
 # parasitics, the files that sign-off reads, and the GDS with the kit's cells and the partitions' own
 $(1)-final: $(BUILD)/$(1)/final/$(1).gds
-$(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/eco/$(1).odb $$($(1)_GDS) FORCE
+$(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/eco/$(1).odb $$($(1)_CORNER_BLOCKS) $$($(1)_GDS) FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/eco/$(1).odb $$($(1)_CORNER_BLOCKS) $$($(1)_GDS) flow/common.tcl \
 		flow/settings/$(1).tcl flow/final.tcl flow/report.tcl flow/gds_merge.py constraints/$(1)_func.sdc -- $(THREADS)
 $(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/final/inputs.sha

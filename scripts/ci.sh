@@ -3,6 +3,9 @@
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
+
+# every make call at one thread count, since the count is an input of each layout stage
+export THREADS=8
 top_checks=${CI_TOP_CHECKS:-lock,design,bench,mutants}
 partition_checks=${CI_PARTITION_CHECKS:-lock,design,bench}
 passed=0
@@ -41,9 +44,9 @@ function_checks > build/ci/function.out 2>&1 &
 function_pid=$!
 
 # layout at full size: partitions first, then the top
-step flow-hpm_slice make hpm_slice THREADS=8
-step flow-hpm_copy make hpm_copy THREADS=8
-step flow-hpm_top make hpm_top THREADS=8
+step flow-hpm_slice make hpm_slice
+step flow-hpm_copy make hpm_copy
+step flow-hpm_top make hpm_top
 for level in hpm_slice hpm_copy hpm_top; do
   step "early-$level" make "$level-early"
   step "floorplan-$level" make "$level-check"
