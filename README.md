@@ -1,0 +1,91 @@
+# Cleat-HPM
+
+Cleat-HPM is the hot-page tracking and migration engine of a server processor's tiered memory
+controller. It counts the accesses to far pages on four CXL links in count-min sketches, ranks the
+pages that cross a threshold by the time of their crossing, and copies the hottest pages into free
+frames of the DDR5 near tier, committing each remap only after a copy pass in which no copied line was
+written again. It is built in ASAP7 at 1.2 GHz as a top level (`hpm_top`) with five hardened
+partitions: four sketch slices (`hpm_slice`) and one copy engine (`hpm_copy`), with 138 SRAM macros.
+
+![Top level after placement: slices 0 and 1, the centre column with the top logic, its two SRAMs and the copy engine at the south, slices 2 and 3](doc/images/hpm_top.png)
+
+The specification is [doc/plan.rst](doc/plan.rst); ports, registers and protocols are in
+[doc/interface.rst](doc/interface.rst), integration notes in [doc/integration.rst](doc/integration.rst) and
+the design review in [doc/design_review.rst](doc/design_review.rst).
+
+**Status: not signed off.** The partitions route with no router violation and meet timing at both corners on
+extracted parasitics; the top routes cleanly but misses setup at the slow corner and hold at the fast
+corner on its port paths, and whole sign-off runs at every level still fail on the items listed in
+`signoff/pending` with their figures. The figures below come from the runs of 2026-12-21 on the RTL
+and flow of commit 6cb26af unless a row says otherwise; [runs/runs.rst](runs/runs.rst) lists the runs.
+
+## Targets and results
+
+| target (the specification's) | measured | run |
+|---|---|---|
+| clock 1.2 GHz (833 ps) at SS 0.63 V 100 C, setup uncertainty 25 ps, 5% OCV | slice +20.2 ps, copy +24.0 ps, top -93.9 ps (setup, extracted) | final stage of each level |
+| hold at FF with 10 ps uncertainty | slice +5.7 ps, copy +8.7 ps, top -21.6 ps | final stage of each level |
+| flat timing across the hierarchy | SS setup -81.1 ps, FF hold -24.9 ps | `make flat-timing`, 12:40 |
+| 8 records per cycle sustained, no drop | 8.000, no drop counter above 0 | testbench run `workload` |
+| one line per cycle each way | 1.000 far reads and 1.000 near writes per cycle | testbench runs `credits`, `dirty` |
+| write record to dirty bit in 5 register stages | a record blocks commits first presented 6 or more cycles later, none earlier | testbench run `dirty` |
+| about 320,000 cells, 138 SRAMs | 327,194 cells at synthesis (4 x 67,151 + 31,119 + 27,471), 138 macros; 403,196 cells routed | synthesis and final stage |
+| partitions start at 66% utilization | slice 66.0%, copy 65.8% (placed 71.8% and 75.2%) | `make layout-figures` |
+| channels between partitions at most 8 um | 7.50 to 7.60 um | `make layout-figures` |
+| outline 3:1 | 647.8 x 217.6 um (2.98:1) | top floorplan |
+| SLVT at most 35% of cells | slice 8.4%, copy 8.5%, top 4.4%, flat 8.0% | `make layout-figures` (placed) |
+| layers: slices M1-M5, copy M1-M6, top M1-M7, M8-M9 power | held by the flow settings and the routing check | whole sign-off, routing |
+| scan chains of at most 2,000 flops, shift at 100 MHz | 8 + 8 + 48 chains, longest 1,594 flops, every chain shifts | `make scan` |
+| static IR drop 0.75% per partition, 2.25% at the top (SRAM power estimated) | copy 1.093%; top 2.758% without bump feed points; slice not yet measured | whole sign-off, ir |
+| testbench mutants and coverage | coverage passes; mutants pass their bars, 2 of 10 survivors left (no output can show them) | `signoff run --only mutants,coverage` at the top |
+| sign-off verdict (SIGNOFF PASS at every level) | not reached: see `signoff/pending` | whole sign-off of each level |
+
+## Building and testing
+
+The test command, which CI runs (`.ci/run` installs what it needs first):
+
+    make ci
+
+It runs the reference model's tests, the testbench through the sign-off command at every level
+(mutants at the top), the flow of every level at full size, the early sign-off of each placed level,
+the floorplan and scan check, the equivalence of each level's last netlist with its RTL, the scan shift
+simulation, the four-state reset simulation and the bench and layout figures. Other targets:
+
+| target | what it does |
+|---|---|
+| `make hpm_slice`, `make hpm_copy`, `make hpm_top` | one level from synthesis to its last stage; a stage is redone only when the content of its inputs changes |
+| `make LEVEL-final`, `make LEVEL-views` | fill, GDS, extraction and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` of each level and the project's own checks |
+| `make bench` | the testbench on the RTL (nine runs, about 16 s of simulation) |
+| `make model` | the two protocol models (needs the Debian package `rumur`; outside CI) |
+| `make checks` | scan shift, four-state reset, bench figures, layout figures |
+| `make flat-timing`, `make clock-report` | timing across the hierarchy with extracted parasitics; clock skew and insertion delay |
+
+Build products go to `build/`, which may be a link to a cache folder.
+
+## Tools
+
+The project needs the installed sign-off command `signoff`, which is the project's sign-off: only
+SIGNOFF PASS is signed off, and `signoff/pending` lists what is still open. Synthesis, layout,
+simulation and equivalence run on installed tools named in [tools/README.rst](tools/README.rst), with
+OpenROAD's commands in the flow scripts, KLayout for the GDS merge and pictures, Verilator for the
+testbench, rumur for the protocol models and Python 3 with pytest for the reference model. The kit is
+the ASAP7 platform of the installed OpenROAD flow scripts, read in place.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog: `common/` (SRAM, clock-gate and synchronizer wrappers), `slice/`, `copy/`, `top/` |
+| `macros/` | behavioural models of the SRAM macros with their Liberty pin names |
+| `tb/` | the top-level testbench, the scan shift and four-state benches |
+| `model/` | the Python reference model and its tests |
+| `proto/` | the Murphi models of the migration protocol and the record-to-dirty pipeline |
+| `constraints/` | SDC of each level in modes `func` and `shift` |
+| `flow/` | the layout stages (Tcl) and the floorplan, pin, GDS and picture scripts (Python) |
+| `tools/` | everything that names the installed synthesis, layout, simulation and equivalence tools |
+| `scripts/` | the project's own checks and the CI script |
+| `signoff/` | sign-off configurations, the specification's limits and the list of open items |
+| `tests/cases/` | inputs that the project writes for its tests, with their generators |
+| `doc/` | specification, interface, integration notes, design review |
+| `runs/` | the table of runs and a record of each run that decided something |
