@@ -27,10 +27,15 @@ foreach strap $grid_straps {
 define_pdn_grid -name macros -macro -cells $macros -voltage_domains CORE -halo [concat $macro_halo $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
 
-# hardened partitions: the straps of the top cross their supply pins
+# hardened partitions: the straps of the top cross their supply pins; a third word is the cut pitch
+# of the vias that the rules need between those layers
 foreach {cell layers} $grid_blocks {
   define_pdn_grid -name $cell -macro -cells $cell -voltage_domains CORE
-  add_pdn_connect -grid $cell -layers $layers
+  if {[llength $layers] > 2} {
+    add_pdn_connect -grid $cell -layers [lrange $layers 0 1] -cut_pitch [lindex $layers 2]
+  } else {
+    add_pdn_connect -grid $cell -layers $layers
+  }
 }
 
 pdngen

@@ -27,7 +27,8 @@ set west_pins {w_*}
 
 # power grid: rails on M1 and M2, straps on M5 to M9, the straps on M8 and M9 only for power
 set grid_straps {{M5 0.12 0.072 10.8 0.3} {M6 0.288 0.096 10.8 0.513} {M7 0.288 0.096 10.8 1.0 0.078} {M8 1.6 1.0 20.0 2.0} {M9 1.6 1.0 20.0 2.0 0.114}}
-set grid_blocks {hpm_slice {M5 M6} hpm_copy {M6 M7}}
+# the M6-M7 vias over the copy engine need the core grid's cut pitch (V6 spacing)
+set grid_blocks {hpm_slice {M5 M6} hpm_copy {M6 M7 0.078}}
 # the slices' north band, where the top's buses run on M6 (the slice keeps its hashing, issue and report logic there)
 set grid_free_bands {{hpm_slice M6 44.0}}
 set grid_pins M9

@@ -1,0 +1,422 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner (SS) unless a corner is named; hold is at the fast corner (FF) where the row says so. A record of each run, with its cause and fix, is in the files of this folder named after the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS ps
+     - TNS ps
+     - hold ps
+     - overflow
+     - DRC
+     - area
+   * - 2026-12-21 copy-1
+     - hpm_copy
+     - placement
+     - +39.9
+     - 0
+     - not timed (ideal clock)
+     - global route: 0 after 3 extra rounds; 10% of die above 100% of easy fill
+     - not routed
+     - 147.1 x 65.1, 74.3%
+   * - 2026-12-21 slice-1
+     - hpm_slice
+     - placement
+     - -1.1
+     - -2.1
+     - not timed
+     - global route clean; 12.7% of die above 100%, tightest 137%
+     - not routed
+     - 117.1 x 205.2, 73.4%
+   * - 2026-12-21 top-1
+     - hpm_top
+     - placement
+     - +25.3
+     - 0
+     - not timed
+     - global route clean; 0.8% of die above 100%
+     - not routed
+     - 653.0 x 217.6
+   * - 2026-12-21 top-2
+     - hpm_top
+     - floorplan check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - channels 8.03 to 8.08 um: FAIL
+   * - 2026-12-21 eq-1
+     - hpm_slice
+     - equivalence
+     - -
+     - -
+     - -
+     - -
+     - -
+     - NOT-EQUIVALENT (stale layout)
+   * - 2026-12-21 copy-route-1
+     - hpm_copy
+     - detailed route
+     - +10.1 (global route RC)
+     - 0
+     - +5.3 (fast, after repair)
+     - 0 after 3 rounds
+     - 483
+     - 147.1 x 65.1, 78.0%
+   * - 2026-12-21 copy-route-2
+     - hpm_copy
+     - detailed route (stripes off the M5 tracks)
+     - +15.0
+     - 0
+     - +6.6
+     - 2 tracks before the last round
+     - 0
+     - 147.1 x 65.1, 77.7%
+   * - 2026-12-21 slice-route-1
+     - hpm_slice
+     - detailed route
+     - +12.0
+     - 0
+     - +8.0
+     - 1 track before the last round
+     - 0
+     - 116.5 x 205.2, 74.3%
+   * - 2026-12-21 top-cts-1
+     - hpm_top
+     - clock tree
+     - -398.3
+     - -376,382
+     - -150.8
+     - -
+     - -
+     - tree latency 1.40 to 1.61 ns, 54 levels: FAIL
+   * - 2026-12-21 copy-route-3
+     - hpm_copy
+     - detailed route
+     - -79.4
+     - -5,613
+     - +4.0
+     - 2 tracks before the last round
+     - 0
+     - 147.1 x 65.1, 79.3%
+   * - 2026-12-21 copy-route-4
+     - hpm_copy
+     - detailed route (30 ps setup margin after the tree)
+     - +16.1
+     - 0
+     - +5.1
+     - -
+     - 0
+     - 147.1 x 65.1, 79.5%
+   * - 2026-12-21 top-place-3
+     - hpm_top
+     - placement with abstracts from the partitions' clock trees
+     - -117.4
+     - -287
+     - -
+     - -
+     - -
+     - taken back
+   * - 2026-12-21 top-cts-2
+     - hpm_top
+     - clock tree, abstracts from placements, views from routes
+     - -44.0
+     - -406
+     - -16.3
+     - -
+     - -
+     - tree 406 to 838 ps
+   * - 2026-12-21 top-route-1
+     - hpm_top
+     - detailed route
+     - -239.7
+     - -7,548
+     - -10.7
+     - -
+     - 0
+     - 647.8 x 217.6
+   * - 2026-12-21 top-route-2
+     - hpm_top
+     - detailed route, short pass-through nets without repair cells
+     - -105.5
+     - -14,253
+     - -30.6
+     - -
+     - 0
+     - 647.8 x 217.6
+   * - 2026-12-21 final-8t
+     - slice
+     - route
+     - +38.0 (GR RC)
+     - 0
+     - +8.1
+     - -
+     - 0
+     - 116.5 x 205.2, 75.7% (71.7% placed), SLVT 14.0%
+   * - 2026-12-21 final-8t
+     - copy
+     - route
+     - +32.9 (GR RC)
+     - 0
+     - +3.7
+     - -
+     - 0
+     - 147.1 x 65.1, 80.0% (74.2% placed), SLVT 8.1%
+   * - 2026-12-21 final-8t
+     - top
+     - placement
+     - +30.0
+     - 0
+     - not timed
+     - 1% of die over easy fill
+     - -
+     - 647.8 x 217.6, SLVT 3.8%
+   * - 2026-12-21 all-8t
+     - all
+     - placement, 8 threads, 1 min 29 s for all levels
+     - slice +52.8, copy +47.7, top +33.9
+     - 0
+     - not timed
+     - top 1% of die above 100%
+     - not routed
+     - slice 116.1 x 205.2 71.8%; copy 147.1 x 65.1 74.3%; top 646.1 x 217.6
+   * - first route
+     - 483
+     - 431 at the pin face of stripe 0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - halo 2.16 um
+     - 554
+     - the same
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - read request pins moved
+     - 470
+     - the same
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - stripe 0 six sites in
+     - 9
+     - 10 nm gaps between back-to-back stripes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - all stripes off the M5 tracks, 0.54 um apart
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 2026-12-21 slice-macro-clock-1
+     - hpm_slice
+     - clock tree (macro clock pins joined to tree nets directly)
+     - -106.0
+     - -44,583
+     - +0.5
+     - -
+     - -
+     - 116.5 x 205.2, 78.5%: taken back
+   * - 2026-12-21 slice-macro-clock-2
+     - hpm_slice
+     - clock tree (a buffer per register file)
+     - +29.0
+     - 0
+     - +6.5
+     - -
+     - -
+     - 116.5 x 205.2, 73.8%
+   * - 2026-12-21 slice-final-1
+     - hpm_slice
+     - final, extracted
+     - SS +47.0, FF +198.0
+     - 0
+     - SS +22.7, FF +6.4
+     - 0
+     - 0 router
+     - 116.5 x 205.2, 74.2%, 77,942 cells
+   * - 2026-12-21 slice-signoff-1
+     - hpm_slice
+     - whole sign-off of slice-final-1
+     - +45.1
+     - 0
+     - +4.7
+     - -
+     - drc, lvs, routing pass
+     - FAIL: electrical (3 ports without buffer), structure (14 unread inputs), bench-based checks (bench does not build), record
+   * - 2026-12-21 slice-final-2
+     - hpm_slice
+     - final: input port buffers, hold margin 12 ps
+     - SS +50.7, FF +204.0
+     - 0
+     - SS +30.7, FF +10.4
+     - 0
+     - 0 router
+     - 116.5 x 205.2, 74.6%, 79,305 cells
+   * - 2026-12-21 copy-final-1
+     - hpm_copy
+     - final: macro clock buffers, input port buffers, hold margin 12 ps
+     - SS +45.6, FF +190.7
+     - 0
+     - SS +30.3, FF +7.7
+     - 0
+     - 0 router
+     - 147.1 x 66.2, 80.6%, 41,966 cells
+   * - 2026-12-21 parts-final-3
+     - both
+     - final: scan/south pins -min -60 ps, scan budget 510 ps
+     - slice -21.2, copy -5.2
+     - -116, -9.5
+     - slice -20.7, copy -6.9
+     - 0
+     - 0 router
+     - taken back
+   * - 2026-12-21 parts-final-4
+     - both
+     - final: scan_in and wr_ready/cmt_ack -min -30 ps, scan_out -min -20 ps, scan budget 470 ps
+     - slice SS +24.9, copy SS +34.1
+     - 0
+     - slice FF +0.6, copy FF +8.7
+     - 0
+     - 0 router
+     - slice 74.6%, 79,514 cells; copy 81.2%, 42,103 cells
+   * - 2026-12-21 slice-signoff-2
+     - hpm_slice
+     - whole sign-off of parts-final-4
+     - -
+     - -
+     - -2.6 (FF)
+     - -
+     - -
+     - stopped: the GDS was older than the DEF (views did not depend on the GDS); slack hold/func/FF -2.6 ps, electrical slew 0.46 ns at hold19205/Y
+   * - 2026-12-21 parts-eco-1
+     - both
+     - ECO on the routed database (repair on extracted parasitics) and final
+     - slice SS +20.2, copy SS +34.1
+     - 0
+     - slice FF +5.7, copy FF +8.7
+     - -
+     - 0 router
+     - slice 79,755 cells (+241), copy unchanged
+   * - 2026-12-21 slice-signoff-3
+     - hpm_slice
+     - whole sign-off of parts-eco-1
+     - +28.0
+     - 0
+     - +1.6
+     - -
+     - drc, lvs, routing pass
+     - FAIL: bench-based checks (bench did not build), record; 21 passed
+   * - 2026-12-21 copy-final-2
+     - hpm_copy
+     - final: near-write and commit outputs -min -40 ps
+     - SS +24.0, FF +188.6
+     - 0
+     - SS +32.3, FF +8.7
+     - -
+     - 0 router
+     - 147.1 x 66.2, 81.7%, 43,047 cells
+   * - 2026-12-21 copy-signoff-1
+     - hpm_copy
+     - whole sign-off of copy-final-2
+     - slack pass
+     - 0
+     - pass
+     - -
+     - drc, lvs, routing pass
+     - FAIL: electrical slew 0.3236 ns at 14 pins (0.32), ir VDD 1.093% and VSS 1.036% (0.75%)
+   * - 2026-12-21 top-route-3
+     - hpm_top
+     - detailed route: configuration register stage, crosstalk cures off, macro and partition clock buffers
+     - -113.2 (GR RC)
+     - -21,258
+     - -50.7
+     - 0
+     - 0
+     - 647.8 x 217.6, 43,676 cells (was 48,490)
+   * - 2026-12-21 top-final-1
+     - hpm_top
+     - ECO and final, extracted
+     - SS -88.0, FF +132.0
+     - -8,349
+     - SS -37.5, FF -26.2
+     - 3 tracks before the last round
+     - 0 router
+     - 647.8 x 217.6, 43,863 cells, 82.5%
+   * - 2026-12-21 flat-1
+     - all
+     - flat timing, extracted, every level's final netlist
+     - SS -74.6, FF +134.1
+     - SS -1,413
+     - SS -54.2, FF -46.6
+     - -
+     - -
+     - 65,481 registers, clock 612 to 807 ps (SS)
+   * - 2026-12-21 top-final-2
+     - hpm_top
+     - final with copy-final-2's views
+     - SS -93.9, FF +120.4
+     - -14,893
+     - SS +2.2, FF -21.6
+     - 1 track before the last round
+     - 0 router
+     - 41,129 cells, 82.3%
+   * - 2026-12-21 copy-signoff-1 (end)
+     - hpm_copy
+     - whole sign-off, 25 passed
+     - +25.7
+     - 0
+     - +9.5
+     - -
+     - drc, lvs pass
+     - FAIL: electrical slew, ir, record
+   * - 2026-12-21 top-signoff-1
+     - hpm_top
+     - whole sign-off of top-final-2, stopped at 12:37
+     - -101
+     - -14,390
+     - -24.3
+     - -
+     - lvs FAIL (GDS fault)
+     - FAIL: slack, electrical, lvs, gatesim, ir, clocks
+   * - 2026-12-21 top-decks-1
+     - hpm_top
+     - --only lvs,drc on the fixed GDS
+     - -
+     - -
+     - -
+     - -
+     - drc: 105 markers V6.S.1-2-3
+     - lvs PASS 7 of 7; drc FAIL (block grid M6-M7 vias at the copy engine without a cut pitch)
+   * - 2026-12-21 flat-2
+     - all
+     - flat timing of the final levels
+     - SS -81.1, FF +109.8
+     - SS -7,501
+     - SS -17.1, FF -24.9
+     - -
+     - -
+     - clock 617.6 to 830.0 ps (SS)
