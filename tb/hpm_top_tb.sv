@@ -516,13 +516,13 @@ module hpm_top_tb;
       fail($sformatf("page %h never read within %0d cycles", page, limit));
   endtask
 
-  task automatic wait_commit(logic [39:0] page, int limit);
+  task automatic wait_commit(logic [39:0] page, int limit, longint since = -1);
     int waited = 0;
-    while (!u_memory.committed(page) && waited < limit) begin
+    while (u_memory.commit_cycle_of(page) <= since && waited < limit) begin
       @(negedge clk);
       waited++;
     end
-    if (!u_memory.committed(page)) begin
+    if (u_memory.commit_cycle_of(page) <= since) begin
       fail($sformatf("page %h not committed within %0d cycles: %0d far reads, first %0d, last %0d, %0d near writes",
                      page, limit, u_memory.accepts_of(page), u_memory.first_read_now(page), u_memory.last_read_of(page),
                      u_memory.page_writes_of(page)));
@@ -1643,7 +1643,8 @@ module hpm_top_tb;
                first - reset_end >= 4096 + RESET_TO_DRAIN && first - reset_end <= 4096 + RESET_TO_DRAIN + 8);
     wait_group(13, 3, 4000);
     expect_clean_group(13, 3);
-    wait_commit(group(12, 0), 4000);
+    // its commit raised before the reset does not count
+    wait_commit(group(12, 0), 4000, reset_end);
     check_equal("near writes of the page cut by the reset", u_memory.page_writes_of(group(12, 0)) -
                 pre_reset_writes, 64);
     noise_percent = 0;
