@@ -167,8 +167,10 @@ test-check-floorplan:
 .PHONY: checks scan xcheck figures layout-figures test-checks
 checks: scan xcheck figures layout-figures
 scan: $(foreach level,$(LEVELS),$(level)-scan)
-hpm_slice-scan hpm_copy-scan: %-scan: $(BUILD)/%/place/%.odb
-	THREADS=$(THREADS) tools/scan_shift.sh $* $(BUILD)/checks/scan/$*
+hpm_slice-scan hpm_slice-layout-figures: $(BUILD)/hpm_slice/place/hpm_slice.odb
+hpm_copy-scan hpm_copy-layout-figures: $(BUILD)/hpm_copy/place/hpm_copy.odb
+hpm_slice-scan hpm_copy-scan:
+	THREADS=$(THREADS) tools/scan_shift.sh $(@:-scan=) $(BUILD)/checks/scan/$(@:-scan=)
 hpm_top-scan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place/$(level).odb)
 	THREADS=$(THREADS) tools/scan_shift.sh hpm_top $(BUILD)/checks/scan/hpm_top
 xcheck:
@@ -176,8 +178,8 @@ xcheck:
 figures:
 	$(PYTHON) scripts/figures.py $(BUILD)/signoff/hpm_top
 layout-figures: $(foreach level,$(LEVELS),$(level)-layout-figures)
-hpm_slice-layout-figures hpm_copy-layout-figures: %-layout-figures: $(BUILD)/%/place/%.odb
-	$(PYTHON) scripts/layout_figures.py $*
+hpm_slice-layout-figures hpm_copy-layout-figures:
+	$(PYTHON) scripts/layout_figures.py $(@:-layout-figures=)
 hpm_top-layout-figures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place/$(level).odb)
 	$(PYTHON) scripts/layout_figures.py hpm_top --partition-def hpm_slice=$(BUILD)/hpm_slice/place/hpm_slice.def \
 		--partition-def hpm_copy=$(BUILD)/hpm_copy/place/hpm_copy.def

@@ -30,6 +30,9 @@ proc tree_nets {block} {
     }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
+      # the buffers of the macros' and partitions' own clock pins lead to no register: a buffer that chose
+      # its own output net would drive itself
+      if {[string match *_clock_buffer_* [[$iterm getInst] getName]]} continue
       set master [[$iterm getInst] getMaster]
       set name [$master getName]
       if {![regexp {^(BUF|CKINV|INV)} $name]} continue

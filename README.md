@@ -23,9 +23,9 @@ and flow of commit 6cb26af unless a row says otherwise; [runs/runs.rst](runs/run
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| clock 1.2 GHz (833 ps) at SS 0.63 V 100 C, setup uncertainty 25 ps, 5% OCV | slice +20.2 ps, copy +24.0 ps, top -93.9 ps (setup, extracted) | final stage of each level |
-| hold at FF with 10 ps uncertainty | slice +5.7 ps, copy +8.7 ps, top -21.6 ps | final stage of each level |
-| flat timing across the hierarchy | SS setup -81.1 ps, FF hold -24.9 ps | `make flat-timing`, 12:40 |
+| clock 1.2 GHz (833 ps) at SS 0.63 V 100 C, setup uncertainty 25 ps, 5% OCV | slice +20.2 ps, copy +24.0 ps, top -80.4 ps (setup, extracted) | final stage of each level |
+| hold at FF with 10 ps uncertainty | slice +5.7 ps, copy +8.7 ps, top -30.1 ps | final stage of each level |
+| flat timing across the hierarchy | SS setup -74.2 ps, FF hold -45.4 ps | `make flat-timing` |
 | 8 records per cycle sustained, no drop | 8.000, no drop counter above 0 | testbench run `workload` |
 | one line per cycle each way | 1.000 far reads and 1.000 near writes per cycle | testbench runs `credits`, `dirty` |
 | write record to dirty bit in 5 register stages | a record blocks commits first presented 6 or more cycles later, none earlier | testbench run `dirty` |
