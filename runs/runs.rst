@@ -420,3 +420,30 @@ Each row is a run that decided something. Timing is at the slow corner (SS) unle
      - -
      - -
      - clock 617.6 to 830.0 ps (SS)
+   * - 2026-12-21 copy-signoff-2
+     - hpm_copy
+     - whole sign-off of the final layout
+     - +25.7
+     - 0
+     - +9.5 (FF)
+     - -
+     - drc pass, 0 router
+     - OPEN on ir (1.09%) and electrical (slew 0.3236 ns); record had no row
+   * - 2026-12-21 clean-1
+     - all
+     - final, clean clone, 8 threads (commit 72eab50)
+     - slice +20.2, copy +24.0, top -80.4
+     - -
+     - slice +5.7, copy +8.7, top -30.1 (FF)
+     - 0
+     - 0 router
+     - top macro clock loop found and fixed; equivalence of every level passes
+   * - 2026-12-21 flat-2
+     - flat
+     - flat timing of clean-1
+     - -74.2
+     - -
+     - -45.4 (FF)
+     - -
+     - -
+     - budgets in build/flat/budgets.txt

@@ -13,11 +13,14 @@ The specification is [doc/plan.rst](doc/plan.rst); ports, registers and protocol
 [doc/interface.rst](doc/interface.rst), integration notes in [doc/integration.rst](doc/integration.rst) and
 the design review in [doc/design_review.rst](doc/design_review.rst).
 
-**Status: not signed off.** The partitions route with no router violation and meet timing at both corners on
-extracted parasitics; the top routes cleanly but misses setup at the slow corner and hold at the fast
-corner on its port paths, and whole sign-off runs at every level still fail on the items listed in
-`signoff/pending` with their figures. The figures below come from the runs of 2026-12-21 on the RTL
-and flow of commit 6cb26af unless a row says otherwise; [runs/runs.rst](runs/runs.rst) lists the runs.
+**Status: not signed off.** No level gives SIGNOFF PASS yet. The partitions route with no router
+violation and meet setup and hold at both corners on extracted parasitics; the copy engine's whole
+sign-off run leaves only its IR drop and the slew at 14 pins open, and the slice's last whole run
+predates the testbench fix that its power and IR checks need. The top routes cleanly but misses setup
+at the slow corner and hold at the fast corner on its port paths. Every open item stands in
+`signoff/pending` with its figure and cause. The figures below come from the runs of 2026-12-21 on
+commit 72eab50 (a clean build of every level) unless a row names another run;
+[runs/runs.rst](runs/runs.rst) lists the runs.
 
 ## Targets and results
 
@@ -36,9 +39,9 @@ and flow of commit 6cb26af unless a row says otherwise; [runs/runs.rst](runs/run
 | SLVT at most 35% of cells | slice 8.4%, copy 8.5%, top 4.4%, flat 8.0% | `make layout-figures` (placed) |
 | layers: slices M1-M5, copy M1-M6, top M1-M7, M8-M9 power | held by the flow settings and the routing check | whole sign-off, routing |
 | scan chains of at most 2,000 flops, shift at 100 MHz | 8 + 8 + 48 chains, longest 1,594 flops, every chain shifts | `make scan` |
-| static IR drop 0.75% per partition, 2.25% at the top (SRAM power estimated) | copy 1.093%; top 2.758% without bump feed points; slice not yet measured | whole sign-off, ir |
+| static IR drop 0.75% per partition, 2.25% at the top (SRAM power estimated) | copy 1.093% (79.3 mW); top 2.758% in a run without bump feed points; slice not yet measured | whole sign-off runs, ir |
 | testbench mutants and coverage | coverage passes; mutants pass their bars, 2 of 10 survivors left (no output can show them) | `signoff run --only mutants,coverage` at the top |
-| sign-off verdict (SIGNOFF PASS at every level) | not reached: see `signoff/pending` | whole sign-off of each level |
+| sign-off verdict (SIGNOFF PASS at every level) | copy engine OPEN (25 checks pass; ir and electrical open); slice FAIL (testbench-based checks could not build in its last run); top FAIL (slack, electrical, clocks, ir, drc, levels) | whole sign-off of each level |
 
 ## Building and testing
 
