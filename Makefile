@@ -196,9 +196,12 @@ test-checks:
 	! $(PYTHON) scripts/layout_figures.py hpm_top --placed tests/cases/layout_bad/top.def \
 		--floorplan tests/cases/layout_bad/top_floorplan.def --synth tests/cases/layout_bad/top.v \
 		--settings tests/cases/layout_bad/settings.tcl --lef tests/cases/layout_bad/block.lef
+	! $(PYTHON) scripts/ir_sum.py tests/cases/ir_sum_bad
+	! $(PYTHON) scripts/ir_sum.py tests/cases/ir_sum_good/hpm_top/ir tests/cases/ir_sum_good/hpm_copy/ir
+	$(PYTHON) scripts/ir_sum.py tests/cases/ir_sum_good
 
 # flat timing across the levels at both corners, the partitions' budgets against it, and the clocks
-.PHONY: flat-timing clock-report
+.PHONY: flat-timing clock-report ir-sum
 flat-timing: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).odb)
 	mkdir -p $(BUILD)/flat/slow $(BUILD)/flat/fast
 	$(call flat_timing,slow,$(BUILD)/flat/slow)
@@ -207,3 +210,8 @@ flat-timing: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).odb)
 clock-report:
 	$(PYTHON) scripts/clock_report.py $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/clocks.tsv) \
 		$(BUILD)/flat/slow/clocks.tsv $(BUILD)/flat/fast/clocks.tsv | tee $(BUILD)/flat/clocks.txt
+# flat IR drop over the levels, kept in a file first because a pipe into tee would hide the status
+ir-sum:
+	mkdir -p $(BUILD)/flat
+	$(PYTHON) scripts/ir_sum.py $(foreach level,$(LEVELS),$(BUILD)/signoff/$(level)/ir) --out $(BUILD)/flat/ir_sum.tsv \
+		> $(BUILD)/flat/ir_sum.txt 2>&1; status=$$?; cat $(BUILD)/flat/ir_sum.txt; exit $$status
