@@ -31,6 +31,11 @@ foreach corner $corners {
 report_clock_skew > $build/final/skew.txt
 report_clock_latency > $build/final/latency.txt
 
+if {[llength $blocks]} {
+  source flow/macro_clock.tcl
+  report_block_clocks [ord::get_db_block] $blocks
+}
+
 # clock arrival at each register, for the clock report
 set clocks [open $build/final/clocks.tsv w]
 puts $clocks "level\tpin\tlatency_ps"

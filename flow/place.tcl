@@ -16,8 +16,11 @@ global_placement -timing_driven -density $place_density -random_seed 1
 if {$buffer_inputs} {
   buffer_ports -inputs
 }
+if {$buffer_outputs} {
+  buffer_ports -outputs
+}
 estimate_parasitics -placement
-repair_design {*}$repair_design_options
+repair_design {*}$repair_design_options -slew_margin $slew_margin
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0

@@ -34,9 +34,12 @@ puts $figures "slvt_pct [format %.1f [expr {100.0 * $slvt / max(1, $cells)}]]"
 puts $figures "wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
 puts $figures "tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
 puts $figures "hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+puts $figures "slew_violations [sta::max_slew_violation_count]"
+puts $figures "capacitance_violations [sta::max_capacitance_violation_count]"
 close $figures
 
 report_checks -path_delay max -group_path_count 20 -format end > $build/$stage/endpoints.txt
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $build/$stage/worst_path.txt
+report_check_types -max_slew -max_capacitance -violators > $build/$stage/electrical.txt
 report_tns > $build/$stage/tns.txt
 report_wns >> $build/$stage/tns.txt

@@ -17,7 +17,7 @@ global_route -verbose -congestion_report_file $build/route/congestion.rpt
 # repair on the wires of the global route, then route the changed nets again
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design {*}$repair_design_options
+repair_design {*}$repair_design_options -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

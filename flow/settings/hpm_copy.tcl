@@ -19,7 +19,8 @@ set north_pins {snp_* rd_req_* rd_ret_* act_* free_* desc_* cfg_* sts_* clk rst_
 set south_pins {wr_* cmt_* scan_in|scan_out}
 
 # power grid: rails on M1 and M2, straps on M5 and M6, pins on M6
-set grid_straps {{M5 0.12 0.072 5.4 0.3} {M6 0.288 0.096 5.4 0.513}}
+# M5 straps 2.7 um apart: at 5.4 um the register files and the cells beside them dropped 1.0 to 1.1%
+set grid_straps {{M5 0.12 0.072 2.7 0.3} {M6 0.288 0.096 5.4 0.513}}
 set grid_blocks {}
 set grid_free_bands {}
 set grid_pins M6
@@ -37,6 +38,8 @@ set slvt_max 0.35
 set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.72
+# slews repaired to 90% of the limit, since routed wires came out up to 1% over the global route's estimate
+set slew_margin 10
 
 # clock tree: wires on the upper layers, skew bound in ps, hold repaired with a margin in ps that also covers
 # the 4 to 6 ps that flat timing finds worse inside a partition than alone
@@ -56,6 +59,7 @@ set macro_clock_buffer BUFx6f_ASAP7_75t_R
 set noise_cures 1
 # each input gets a buffer at its pin, so that no port meets logic directly
 set buffer_inputs 1
+set buffer_outputs 0
 
 # the last repair on the routed database: setup and hold slack aimed at, in ps
 set eco_setup_margin 0

@@ -20,7 +20,8 @@ set north_pins {scan_en clk rst_n rec_data cfg_* sts_rdata rpt_*}
 set south_pins {scan_in|scan_out}
 
 # power grid: rails on M1 and M2, straps on M5, pins on M5
-set grid_straps {{M5 0.12 0.072 5.4 0.3}}
+# M5 straps 2.7 um apart: at 5.4 um the register files and the cells beside them dropped 1.0 to 1.1%
+set grid_straps {{M5 0.12 0.072 2.7 0.3}}
 set grid_blocks {}
 set grid_free_bands {}
 set grid_pins M5
@@ -38,6 +39,8 @@ set slvt_max 0.35
 set signal_layers M2-M5
 set clock_layers M4-M5
 set place_density 0.72
+# slews repaired to the limit
+set slew_margin 0
 
 # clock tree: wires on the upper layers, skew bound in ps, hold repaired with a margin in ps that also covers
 # the 4 to 6 ps that flat timing finds worse inside a partition than alone
@@ -57,6 +60,7 @@ set macro_clock_buffer BUFx6f_ASAP7_75t_R
 set noise_cures 1
 # each input gets a buffer at its pin, so that no port meets logic directly
 set buffer_inputs 1
+set buffer_outputs 0
 
 # the last repair on the routed database: setup and hold slack aimed at, in ps
 set eco_setup_margin 0
