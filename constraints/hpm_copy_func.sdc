@@ -23,48 +23,34 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# partition budget, 40% of the period on each side of the boundary
-set budget 333
+# partition budgets: the top's side of each boundary as flat timing measured it, with half of the flat slack
+# (flat timing of the routed levels at the slow corner, scripts/flat_budgets.py)
 
-# far read request and return, wired straight to the north pins 150 um away: the pin budget and 100 ps
-# of top wire and repeaters, as the top's clock-tree timing measured it
-set north 475
-set_input_delay {*}$outside -max $north [get_ports {rd_req_ready rd_ret_valid rd_ret_tag* rd_ret_poison rd_ret_data*}]
+# far read request and return, wired to the north pins 150 um away over the centre column
+set_input_delay {*}$outside -max 550 [get_ports {rd_req_ready rd_ret_valid rd_ret_tag* rd_ret_poison rd_ret_data*}]
 set_input_delay {*}$outside -min 0 [get_ports {rd_req_ready rd_ret_valid rd_ret_tag* rd_ret_poison rd_ret_data*}]
-set_output_delay {*}$outside -max $north [get_ports {rd_req_valid rd_req_addr* rd_req_tag* rd_ret_credit}]
+set_output_delay {*}$outside -max 650 [get_ports {rd_req_valid rd_req_addr* rd_req_tag* rd_ret_credit}]
 set_output_delay {*}$outside -min 0 [get_ports {rd_req_valid rd_req_addr* rd_req_tag* rd_ret_credit}]
 
-# near write and remap commit, wired straight down to the south pins: the pin budget and 20 ps of top wire
-set south 355
-set_input_delay {*}$outside -max $south [get_ports {wr_ready cmt_ack}]
-# wired straight to the south pins 2 um away: flat timing found the near-write outputs 47 ps short of hold at
-# the top's pins (the derates over 800 ps of clock on both sides), and the top has no room for delay cells
-# there, so the partition keeps the hold margin inside, on the inputs as on the scan pins
+# near write and remap commit, through the top's port buffers under the engine
+set_input_delay {*}$outside -max 435 [get_ports {wr_ready cmt_ack}]
+# flat timing found the near-write outputs 47 ps short of hold at the top's pins (the derates over 800 ps of
+# clock on both sides), so the partition keeps that hold margin inside, on the inputs as on the scan pins
 set_input_delay {*}$outside -min -30 [get_ports {wr_ready cmt_ack}]
-set_output_delay {*}$outside -max $south [get_ports {wr_valid wr_addr* wr_data* cmt_req cmt_far_page* cmt_near_frame*}]
+set_output_delay {*}$outside -max 525 [get_ports {wr_valid wr_addr* wr_data* cmt_req cmt_far_page* cmt_near_frame*}]
 set_output_delay {*}$outside -min -40 [get_ports {wr_valid wr_addr* wr_data* cmt_req cmt_far_page* cmt_near_frame*}]
 
-# descriptors from the launcher
-set_input_delay {*}$outside -max $budget [get_ports {desc_valid desc_data*}]
-set_input_delay {*}$outside -min 0 [get_ports {desc_valid desc_data*}]
-set_output_delay {*}$outside -max $budget [get_ports desc_ready]
-set_output_delay {*}$outside -min 0 [get_ports desc_ready]
-
 # write records in, active pages and aborted frames out
-set_input_delay {*}$outside -max $budget [get_ports snp_*]
+set_input_delay {*}$outside -max 555 [get_ports snp_*]
 set_input_delay {*}$outside -min 0 [get_ports snp_*]
-set_output_delay {*}$outside -max $budget [get_ports {act_* free_*}]
+set_output_delay {*}$outside -max 585 [get_ports {act_* free_*}]
 set_output_delay {*}$outside -min 0 [get_ports {act_* free_*}]
 
-# configuration and status
-set_input_delay {*}$outside -max $budget [get_ports cfg_*]
-set_input_delay {*}$outside -min 0 [get_ports cfg_*]
-set_output_delay {*}$outside -max $budget [get_ports sts_rdata*]
-set_output_delay {*}$outside -min 0 [get_ports sts_rdata*]
-
-# reset, registered at the pin
-set_input_delay {*}$outside -max $budget [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+# descriptors from the launcher, configuration, status and the reset, registered at the pins
+set_input_delay {*}$outside -max 515 [get_ports {desc_valid desc_data* cfg_* rst_n}]
+set_input_delay {*}$outside -min 0 [get_ports {desc_valid desc_data* cfg_* rst_n}]
+set_output_delay {*}$outside -max 425 [get_ports {desc_ready sts_rdata*}]
+set_output_delay {*}$outside -min 0 [get_ports {desc_ready sts_rdata*}]
 
 # scan chains, right over the top's scan pins: the top's scan budget and 20 ps of top wire
 set scan 470

@@ -23,28 +23,18 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# partition budget, 40% of the period on each side of the boundary
-set budget 333
+# partition budgets: the top's side of each boundary as flat timing measured it, with half of the flat slack
+# (flat timing of the routed levels at the slow corner, scripts/flat_budgets.py)
 
-# records from the ingress registers
-set_input_delay {*}$outside -max $budget [get_ports rec_data*]
-set_input_delay {*}$outside -min 0 [get_ports rec_data*]
+# records from the ingress registers, configuration and the reset, registered at the pins
+set_input_delay {*}$outside -max 485 [get_ports {rec_data* cfg_* rst_n}]
+set_input_delay {*}$outside -min 0 [get_ports {rec_data* cfg_* rst_n}]
 
-# configuration and status
-set_input_delay {*}$outside -max $budget [get_ports cfg_*]
-set_input_delay {*}$outside -min 0 [get_ports cfg_*]
-set_output_delay {*}$outside -max $budget [get_ports sts_rdata*]
-set_output_delay {*}$outside -min 0 [get_ports sts_rdata*]
-
-# report port
-set_input_delay {*}$outside -max $budget [get_ports rpt_ready]
+# report port and status
+set_input_delay {*}$outside -max 333 [get_ports rpt_ready]
 set_input_delay {*}$outside -min 0 [get_ports rpt_ready]
-set_output_delay {*}$outside -max $budget [get_ports {rpt_valid rpt_data*}]
-set_output_delay {*}$outside -min 0 [get_ports {rpt_valid rpt_data*}]
-
-# reset, registered at the pin
-set_input_delay {*}$outside -max $budget [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_output_delay {*}$outside -max 575 [get_ports {rpt_valid rpt_data* sts_rdata*}]
+set_output_delay {*}$outside -min 0 [get_ports {rpt_valid rpt_data* sts_rdata*}]
 
 # scan chains, right over the top's scan pins: the top's scan budget and 20 ps of top wire
 set scan 470

@@ -7,19 +7,30 @@ synth = "build/hpm_copy/synth/hpm_copy.v"
 def = "build/hpm_copy/final/hpm_copy.def"
 gds = "build/hpm_copy/final/hpm_copy.gds"
 
-# wired straight to the north pins 150 um away: the pin budget plus 100 ps of top wire and repeaters
+# partition budgets from flat timing: the top's side of each boundary with half of the flat slack
 [[timing.port]]
 name = ["rd_req_*", "rd_ret_*"]
 modes = ["func"]
-input_ns = [0.0, 0.475]
-output_ns = [0.0, 0.475]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.65]
 
-# wired straight to the south pins right over the partition's: the pin budget plus 20 ps
 [[timing.port]]
 name = ["wr_*", "cmt_*"]
 modes = ["func"]
-input_ns = [0.0, 0.355]
-output_ns = [0.0, 0.355]
+input_ns = [0.0, 0.435]
+output_ns = [0.0, 0.525]
+
+[[timing.port]]
+name = ["snp_*", "act_*", "free_*"]
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.585]
+
+[[timing.port]]
+name = ["desc_*", "cfg_*", "sts_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.515]
+output_ns = [0.0, 0.425]
 
 # scan ports reach the top's scan pins: the top's 450 ps plus 20 ps of wire
 [[timing.port]]
@@ -28,7 +39,7 @@ modes = ["func"]
 input_ns = [0.0, 0.47]
 output_ns = [0.0, 0.47]
 
-# partition budgets: 40% of the period on each side of a boundary
+# the rest: 40% of the period on each side of a boundary
 [[timing.port]]
 name = ["*"]
 modes = ["func"]

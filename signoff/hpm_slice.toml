@@ -7,6 +7,19 @@ synth = "build/hpm_slice/synth/hpm_slice.v"
 def = "build/hpm_slice/final/hpm_slice.def"
 gds = "build/hpm_slice/final/hpm_slice.gds"
 
+# partition budgets from flat timing: the top's side of each boundary with half of the flat slack
+[[timing.port]]
+name = ["rec_*", "cfg_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.485]
+output_ns = [0.0, 0.333]
+
+[[timing.port]]
+name = ["rpt_*", "sts_*"]
+modes = ["func"]
+input_ns = [0.0, 0.333]
+output_ns = [0.0, 0.575]
+
 # scan ports reach the top's scan pins: the top's 450 ps plus 20 ps of wire
 [[timing.port]]
 name = ["scan_*"]
@@ -14,7 +27,7 @@ modes = ["func"]
 input_ns = [0.0, 0.47]
 output_ns = [0.0, 0.47]
 
-# partition budgets: 40% of the period on each side of a boundary
+# the rest: 40% of the period on each side of a boundary
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
