@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Bump feed points of the top's grid: a point on a strap of the top supply layer every `pitch` um in
-both directions for each rail, the two rails offset by half a pitch, so that the bumps alternate.
+"""Bump feed points of the top's grid: a bump on a strap of the top supply layer every `pitch` um in
+both directions for each rail, the two rails offset by half a pitch, so that the bumps alternate. A bump's
+pad meets its strap over the pad's width, so each bump gives points every `step` um along that length.
 
-usage: bumps.py DEF LAYER PITCH  (prints the sign-off configuration's power sources)
+usage: bumps.py DEF LAYER PITCH [PAD STEP]  (prints the sign-off configuration's power sources)
 """
 import re
 import sys
@@ -23,12 +24,18 @@ def straps(text, net, layer, units):
 
 def main():
     path, layer, pitch = sys.argv[1], sys.argv[2], float(sys.argv[3])
+    pad, step = (float(sys.argv[4]), float(sys.argv[5])) if len(sys.argv) > 5 else (0.0, 1.0)
     text = open(path).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(value) / units for value in re.search(
         r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     for offset, net in ((0.0, "VDD"), (pitch / 2, "VSS")):
-        columns = sorted({round(x0, 3) for x0, _, x1, _, _ in straps(text, net, layer, units) if x0 == x1})
+        spans = {}
+        for x0, y0, x1, y1, _ in straps(text, net, layer, units):
+            if x0 == x1:
+                low, high = spans.get(round(x0, 3), (y0, y1))
+                spans[round(x0, 3)] = (min(low, y0, y1), max(high, y0, y1))
+        columns = sorted(spans)
         if not columns:
             sys.exit(f"bumps.py: no {layer} straps of {net}")
         points = []
@@ -39,7 +46,10 @@ def main():
             next_x = x + pitch
             y = die[1] + pitch / 4 + offset
             while y < die[3]:
-                points.append(f'["{layer}", {x:.3f}, {y:.3f}]')
+                for index in range(int(round(pad / step)) + 1):
+                    along = y - pad / 2 + index * step
+                    if spans[x][0] <= along <= spans[x][1]:
+                        points.append(f'["{layer}", {x:.3f}, {along:.3f}]')
                 y += pitch
         print(f"sources.{net} = [{', '.join(points)}]")
 

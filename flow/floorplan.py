@@ -99,6 +99,7 @@ class Plan:
         self.macro_lines = []
         self.pin_lines = []
         self.keepout_lines = []
+        self.region_lines = []
         self.placed_ports = set()
 
     def die(self, core_width, core_height):
@@ -128,6 +129,10 @@ class Plan:
 
     def keepout(self, x1, y1, x2, y2):
         self.keepout_lines.append(f"{x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f}")
+
+    def region(self, name, patterns, x1, y1, x2, y2):
+        """Cells whose names match the patterns are placed inside the box; other cells may share it."""
+        self.region_lines.append((name, patterns, (x1, y1, x2, y2)))
 
     def bits(self, pattern):
         """Port bits whose base name matches the glob pattern, in port order and ascending bit order;
@@ -202,6 +207,20 @@ class Plan:
             for box in self.keepout_lines:
                 corners = " ".join(f"[ord::microns_to_dbu {value}]" for value in box.split())
                 lines.append(f"odb::dbBlockage_create $block {corners}")
+        if self.region_lines:
+            lines += ["", "# regions", "set block [ord::get_db_block]"]
+            for name, patterns, box in self.region_lines:
+                corners = " ".join(f"[ord::microns_to_dbu {value:.3f}]" for value in box)
+                lines += [f"set region [odb::dbRegion_create $block {name}]",
+                          "$region setRegionType INCLUSIVE",
+                          f"odb::dbBox_create $region {corners}",
+                          f"set group [odb::dbGroup_create $region {name}]",
+                          "foreach inst [$block getInsts] {",
+                          "  foreach pattern {" + " ".join(patterns) + "} {",
+                          "    if {[string match $pattern [$inst getName]]} { $group addInst $inst }",
+                          "  }",
+                          "}",
+                          f'puts "region {name}: [llength [$group getInsts]] cells"']
         lines += ["", "# pins"] + self.pin_lines
         missing = [port for port, _ in self.ports if port not in self.placed_ports]
         if missing:
@@ -348,8 +367,8 @@ def lef_pins(path):
 
 
 def plan_top(settings, macros, ports, cell_area):
-    """One row of partitions under a strip at the north for the ingress registers and the long wires:
-    slices 0 and 1, a centre column, slices 2 and 3, with plain channels between them. Slices 2 and 3
+    """One row of partitions between a strip at the north for the ingress registers and the long wires
+    and a strip at the south for the buffers of the ports under the partitions' pins: slices 0 and 1, a centre column, slices 2 and 3, with plain channels between them. Slices 2 and 3
     are mirrored, so that every slice turns its report and configuration pins towards the centre. The
     copy engine stands at the south of the centre column over the near write and commit pins, the top's
     logic and its two memories north of it, the memories on the column's edges with pins inward."""
@@ -361,9 +380,9 @@ def plan_top(settings, macros, ports, cell_area):
     channel = settings["channel"]
     slice_width, slice_height = slices[0]["width"], slices[0]["height"]
     width = 4 * slice_width + copy["width"] + 4 * channel
-    height = slice_height + settings["north_strip"]
+    height = slice_height + settings["north_strip"] + settings["south_strip"]
     plan.die(width, height)
-    bottom = plan.margin
+    bottom = plan.margin + settings["south_strip"]
     x = plan.margin
     places = {}
     for index, name in enumerate(["u_slice0", "u_slice1", "u_copy", "u_slice2", "u_slice3"]):
@@ -418,8 +437,11 @@ def plan_top(settings, macros, ports, cell_area):
     own = plan.bits("scan_in") + plan.bits("scan_out") + plan.bits("scan_en") + plan.bits("rst_n") + plan.bits("clk")
     plan.pins("south", own, centre_left - channel + 0.5, centre_left - 0.5, layers)
 
-    # west: the register port, beside the north strip
+    # west: the register port, beside the north strip, with its pin registers at the strip's west end
     plan.pins("west", plan.bits("w_*"), top - settings["west_span"], top, settings["west_layers"])
+    strip = bottom + slice_height
+    plan.region("west_edge", settings["west_edge_cells"], plan.margin, strip, plan.margin + settings["west_edge_width"],
+                top)
     return plan
 
 

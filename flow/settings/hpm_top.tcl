@@ -8,6 +8,8 @@ set copy_lef build/hpm_copy/abstract/hpm_copy.lef
 # floorplan
 set core_margin 2.16
 set north_strip 8.1
+# rows under the partitions for the buffers of the ports beneath their pins (648 under the copy engine)
+set south_strip 2.7
 set channel 7.56
 set memory_gap 10.8
 set heap_pattern {u_heap}
@@ -24,6 +26,9 @@ set west_span 40.0
 set north_pins {n_*}
 set south_pins {s_* scan_in scan_out scan_en rst_n clk}
 set west_pins {w_*}
+# the register port's pin registers stay within this many um of the west edge, in the north strip
+set west_edge_cells {u_west.edge_* u_west.pin_*}
+set west_edge_width 30.0
 
 # power grid: rails on M1 and M2, straps on M5 to M9, the straps on M8 and M9 only for power
 set grid_straps {{M5 0.12 0.072 10.8 0.3} {M6 0.288 0.096 10.8 0.513} {M7 0.288 0.096 10.8 1.0 0.078} {M8 1.6 1.0 20.0 2.0} {M9 1.6 1.0 20.0 2.0 0.114}}
@@ -47,6 +52,8 @@ set slvt_max 0.35
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.60
+# slews repaired to 90% of the limit, for what detailed routing adds to the global route's estimate
+set slew_margin 10
 
 # clock tree: wires on the upper layers, skew bound in ps, hold repaired with a small margin in ps
 set clock_wire_layer M5
@@ -55,7 +62,7 @@ set hold_margin 5
 # setup slack kept in hand after the tree, in ps, for what routing takes (40 to 80 ps on the copy engine)
 set setup_margin 30
 # nets from a partition's pin straight to a port within this many um get no repair cells (0: none)
-set pass_through_um 10.0
+set pass_through_um 0
 # memories are clocked this many ps ahead of the registers, from a tree net within reach (um)
 set macro_clock_lead 50
 set macro_clock_reach 40.0
@@ -63,8 +70,9 @@ set macro_clock_buffer BUFx6f_ASAP7_75t_R
 
 # repairs leave out the cures against switching neighbours over the partitions, which no limit asks for
 set noise_cures 0
-# inputs wired straight to partition pins get no buffer
-set buffer_inputs 0
+# every port gets a buffer of the top's own, in the south strip where it meets a partition's pin
+set buffer_inputs 1
+set buffer_outputs 1
 # each partition's clock pin has a buffer of its own, fed from a tree net within reach (um)
 set block_clock_buffer BUFx8_ASAP7_75t_R
 set block_clock_reach 150.0
