@@ -16,3 +16,20 @@ hpm_copy,setup_slack_ns,0.025685
 hpm_copy,synth_cells,31832
 hpm_copy,timed_endpoints,32184
 hpm_copy,wire_length_um,282274
+hpm_slice,bench_far_read_lines_per_cycle,1
+hpm_slice,bench_near_write_lines_per_cycle,1
+hpm_slice,bench_record_to_commit_cycles,6
+hpm_slice,bench_record_to_commit_unblocked_max,5
+hpm_slice,bench_records_per_cycle,8
+hpm_slice,cell_area_um2,10114.9
+hpm_slice,core_area_um2,23566.1
+hpm_slice,die_area_um2,23912.4
+hpm_slice,excepted_endpoints,0
+hpm_slice,exceptions,2
+hpm_slice,hold_slack_ns,0.001649
+hpm_slice,period_ns,0.833
+hpm_slice,power_mw,271.017
+hpm_slice,setup_slack_ns,0.02804
+hpm_slice,synth_cells,67119
+hpm_slice,timed_endpoints,60600
+hpm_slice,wire_length_um,467774
