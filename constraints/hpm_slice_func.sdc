@@ -40,8 +40,7 @@ set_output_delay {*}$outside -min 0 [get_ports {rpt_valid rpt_data* sts_rdata*}]
 set scan 470
 set_input_delay {*}$outside -max $scan [get_ports scan_in*]
 set_output_delay {*}$outside -max $scan [get_ports scan_out*]
-# the top's tree brings the partitions' registers up to 70 ps (slow) after the top's own, and these pins are
-# wired straight to the top's scan pins with no room for delay cells there, so the partition keeps the
-# hold margin inside
-set_input_delay {*}$outside -min -30 [get_ports scan_in*]
-set_output_delay {*}$outside -min -20 [get_ports scan_out*]
+# the top mends the hold of these paths in its rows under the partition, where it knows both trees: a
+# margin kept inside put three delay buffers on each chain's first path, which cost the top 90 ps of setup
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
