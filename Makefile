@@ -196,9 +196,10 @@ test-checks:
 	! $(PYTHON) scripts/layout_figures.py hpm_top --placed tests/cases/layout_bad/top.def \
 		--floorplan tests/cases/layout_bad/top_floorplan.def --synth tests/cases/layout_bad/top.v \
 		--settings tests/cases/layout_bad/settings.tcl --lef tests/cases/layout_bad/block.lef
-	! $(PYTHON) scripts/ir_sum.py tests/cases/ir_sum_bad
+	$(PYTHON) scripts/ir_sum.py tests/cases/ir_sum_bad; test $$? -eq 1
 	! $(PYTHON) scripts/ir_sum.py tests/cases/ir_sum_good/hpm_top/ir tests/cases/ir_sum_good/hpm_copy/ir
 	$(PYTHON) scripts/ir_sum.py tests/cases/ir_sum_good
+	$(PYTHON) scripts/scan_paths.py tests/cases/scan_paths_bad/partition.v; test $$? -eq 1
 
 # flat timing across the levels at both corners, the partitions' budgets against it, and the clocks
 .PHONY: flat-timing clock-report ir-sum
@@ -215,3 +216,10 @@ ir-sum:
 	mkdir -p $(BUILD)/flat
 	$(PYTHON) scripts/ir_sum.py $(foreach level,$(LEVELS),$(BUILD)/signoff/$(level)/ir) --out $(BUILD)/flat/ir_sum.tsv \
 		> $(BUILD)/flat/ir_sum.txt 2>&1; status=$$?; cat $(BUILD)/flat/ir_sum.txt; exit $$status
+
+# the partitions' scan inputs reach only scan pins of flops whose enable is scan_en, which the top's false path needs
+.PHONY: scan-paths
+scan-paths:
+	mkdir -p $(BUILD)/checks
+	$(PYTHON) scripts/scan_paths.py $(foreach level,hpm_slice hpm_copy,$(BUILD)/$(level)/final/$(level).v) \
+		> $(BUILD)/checks/scan_paths.txt 2>&1; status=$$?; cat $(BUILD)/checks/scan_paths.txt; exit $$status

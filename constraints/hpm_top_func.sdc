@@ -56,6 +56,11 @@ set_input_delay {*}$outside -max $scan [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $scan [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# scan_en is low in this mode, so the first flop of each partition's chain takes its data input and a
+# scan input reaches no flop through a partition's scan pin; the scan flops' setup arcs do not depend on
+# their enable, so the timer would still check them. Shift mode times these paths, and their hold stays
+# here too (scripts/scan_paths.py shows that each of these pins reaches only the scan inputs of flops)
+set_false_path -setup -from [get_ports scan_in*] -to [get_pins {u_slice*/scan_in* u_copy/scan_in*}]
 
 # reset
 # rst_n is asynchronous at the pin: it feeds the reset synchronizer and gates the output valids, requests,

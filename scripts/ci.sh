@@ -6,7 +6,7 @@ mkdir -p build/ci
 
 # every make call at one thread count, since the count is an input of each layout stage
 export THREADS=8
-top_checks=${CI_TOP_CHECKS:-lock,design,bench,mutants}
+top_checks=${CI_TOP_CHECKS:-lock,design,bench,coverage,mutants}
 partition_checks=${CI_PARTITION_CHECKS:-lock,design,bench}
 passed=0
 failed=0
@@ -53,6 +53,7 @@ for level in hpm_slice hpm_copy hpm_top; do
   step "equivalence-$level" make "$level-equivalence"
 done
 step floorplan-check-fails make test-check-floorplan
+step scan-paths make scan-paths
 step scan make scan
 step layout-figures make layout-figures
 step own-checks-fail make test-checks
