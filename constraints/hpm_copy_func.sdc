@@ -26,10 +26,12 @@ set outside [at_mean_arrival clk]
 # partition budgets: the top's side of each boundary as flat timing measured it, with half of the flat slack
 # (flat timing of the routed levels at the slow corner, scripts/flat_budgets.py)
 
-# far read request and return, wired to the north pins 150 um away over the centre column
-set_input_delay {*}$outside -max 550 [get_ports {rd_req_ready rd_ret_valid rd_ret_tag* rd_ret_poison rd_ret_data*}]
+# far read request and return, wired to the north pins 150 um away over the centre column; the inputs
+# take 30 ps more, which the top's routed timing missed by on the read return and the request's ready,
+# and the outputs 30 ps less, which the engine's skid buffer missed by and the top had in hand
+set_input_delay {*}$outside -max 580 [get_ports {rd_req_ready rd_ret_valid rd_ret_tag* rd_ret_poison rd_ret_data*}]
 set_input_delay {*}$outside -min 0 [get_ports {rd_req_ready rd_ret_valid rd_ret_tag* rd_ret_poison rd_ret_data*}]
-set_output_delay {*}$outside -max 650 [get_ports {rd_req_valid rd_req_addr* rd_req_tag* rd_ret_credit}]
+set_output_delay {*}$outside -max 620 [get_ports {rd_req_valid rd_req_addr* rd_req_tag* rd_ret_credit}]
 set_output_delay {*}$outside -min 0 [get_ports {rd_req_valid rd_req_addr* rd_req_tag* rd_ret_credit}]
 
 # near write and remap commit, through the top's port buffers under the engine

@@ -301,6 +301,13 @@ review that the plan had.
      - the bus crosses about 320 um of the north strip and missed the period
        by 105 ps after routing
      - ``registers``
+   * - the copy engine's 512 read-return registers sit behind eight clock
+       gates of 64 bits each, all enabled by the return's valid, in place of
+       one gate
+     - one gate ahead of all 512 registers was clocked 150 ps before them,
+       and the valid from the top's pins reached its enable 51 ps late in
+       the top's routed timing
+     - every run that copies a page; equivalence of the routed netlist
 
 Review of the changes
 ---------------------

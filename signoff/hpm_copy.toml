@@ -11,8 +11,8 @@ gds = "build/hpm_copy/final/hpm_copy.gds"
 [[timing.port]]
 name = ["rd_req_*", "rd_ret_*"]
 modes = ["func"]
-input_ns = [0.0, 0.55]
-output_ns = [0.0, 0.65]
+input_ns = [0.0, 0.58]
+output_ns = [0.0, 0.62]
 
 [[timing.port]]
 name = ["wr_*", "cmt_*"]

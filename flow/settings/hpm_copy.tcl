@@ -62,5 +62,6 @@ set buffer_inputs 1
 set buffer_outputs 0
 
 # the last repair on the routed database: setup and hold slack aimed at, in ps
-set eco_setup_margin 0
+# sign-off timed the write-record inputs 3.7 ps under the flow's own timing, so the last repair keeps 5 ps
+set eco_setup_margin 5
 set eco_hold_margin 4

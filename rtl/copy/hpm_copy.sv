@@ -68,7 +68,7 @@ module hpm_copy (
   logic [6:0]   return_line;
   logic         return_poison;
   logic [511:0] return_data;
-  logic         return_clk;
+  logic [7:0]   return_clk;
   logic         return_outstanding;
   logic [2:0]   return_slot;
   logic         return_known;
@@ -261,15 +261,19 @@ module hpm_copy (
     return_poison <= rd_ret_poison;
   end
 
-  hpm_clock_gate u_return_gate (
-    .clk         (clk),
-    .enable      (rd_ret_valid),
-    .test_enable (scan_en),
-    .gclk        (return_clk)
-  );
+  // eight gates of 64 bits each: one gate ahead of all 512 registers sat so early in the clock tree that
+  // the valid from the pin reached its enable 51 ps late at the top
+  for (genvar group = 0; group < 8; group++) begin : g_return
+    hpm_clock_gate u_return_gate (
+      .clk         (clk),
+      .enable      (rd_ret_valid),
+      .test_enable (scan_en),
+      .gclk        (return_clk[group])
+    );
 
-  always_ff @(posedge return_clk) begin
-    return_data <= rd_ret_data;
+    always_ff @(posedge return_clk[group]) begin
+      return_data[64*group +: 64] <= rd_ret_data[64*group +: 64];
+    end
   end
 
   // a return is kept only for an outstanding tag of a slot still copying
