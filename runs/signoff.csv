@@ -21,15 +21,15 @@ hpm_slice,bench_near_write_lines_per_cycle,1
 hpm_slice,bench_record_to_commit_cycles,6
 hpm_slice,bench_record_to_commit_unblocked_max,5
 hpm_slice,bench_records_per_cycle,8
-hpm_slice,cell_area_um2,10114.9
-hpm_slice,core_area_um2,23566.1
-hpm_slice,die_area_um2,23912.4
+hpm_slice,cell_area_um2,10207.5
+hpm_slice,core_area_um2,23522
+hpm_slice,die_area_um2,23868
 hpm_slice,excepted_endpoints,0
 hpm_slice,exceptions,2
-hpm_slice,hold_slack_ns,0.001649
+hpm_slice,hold_slack_ns,0.00959
 hpm_slice,period_ns,0.833
-hpm_slice,power_mw,271.017
-hpm_slice,setup_slack_ns,0.02804
-hpm_slice,synth_cells,67119
+hpm_slice,power_mw,271.613
+hpm_slice,setup_slack_ns,0.023903
+hpm_slice,synth_cells,66840
 hpm_slice,timed_endpoints,60600
-hpm_slice,wire_length_um,467774
+hpm_slice,wire_length_um,470967

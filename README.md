@@ -50,7 +50,7 @@ The test command, which CI runs (`.ci/run` installs what it needs first):
     make ci
 
 It runs the reference model's tests, the testbench through the sign-off command at every level
-(mutants at the top), the flow of every level at full size, the early sign-off of each placed level,
+(coverage and mutants at the top), the flow of every level at full size, the early sign-off of each placed level,
 the floorplan and scan check, the equivalence of each level's last netlist with its RTL, the scan shift
 simulation, the four-state reset simulation and the bench and layout figures. Other targets:
 
@@ -63,8 +63,17 @@ simulation, the four-state reset simulation and the bench and layout figures. Ot
 | `make model` | the two protocol models (needs the Debian package `rumur`; outside CI) |
 | `make checks` | scan shift, four-state reset, bench figures, layout figures |
 | `make flat-timing`, `make clock-report` | timing across the hierarchy with extracted parasitics; clock skew and insertion delay |
+| `make ir-sum` | the flat static IR drop: the top's drop at each partition's pins plus the partition's own, from the sign-off runs |
 
 Build products go to `build/`, which may be a link to a cache folder.
+
+## RTL freeze
+
+The RTL under `rtl/` is frozen from the commit that declares it (2026-12-21). After the freeze a
+change to the RTL needs a reason from a report, a review finding or a failing test, and its commit
+message names that reason. The review findings that are still open and could call for such a change
+are R2-03 (a report decided after the epoch strobe enters the new epoch's heap) and R2-04 (records
+lost to a blocked bank under an adversarial stream), both in the design review.
 
 ## Tools
 
