@@ -34,3 +34,24 @@ M5 straps, 5.4 um apart, crossed its M4 supply pins only once or twice per rail.
 apart the same check alone (``--only ir`` on the next layout, 15:28) gave 0.54% on VDD and 0.50% on
 VSS over 43 pin shapes each. The surviving mutants lie in the issue stage's oldest-first selection, the
 lane pair clash, the banks' clearing sweep and the status read; they want better testbench checks.
+
+Slice (16:17, commit e20a226, M5 straps 2.7 um apart, budgets from flat timing)
+-------------------------------------------------------------------------------
+
+The verdict is OPEN: 26 checks pass and the mutant bars, listed in ``signoff/pending`` with the
+figures of the run before, are the only open item. Setup +23.9 ps (SS), hold +9.6 ps (FF), static IR
+drop 0.538% (3.76 mV) against 0.75%, power 271.6 mW. The 24 surviving mutants are those of the run
+at 14:54, since the testbench did not change between the runs.
+
+::
+
+   PASS  electrical   13 of 13 items passed, 347 s
+   PASS  slack        36 of 36 items passed, 354 s
+   PASS  bench        12 of 12 items passed, 562 s
+   PASS  power        3 of 3 items passed, 1538 s
+   PASS  ir           2 of 2 items passed, 1647 s
+           note: static, with ideal supplies: VDD over its 43 pin shapes on M5; VSS over its 43 pin shapes on M5
+   OPEN  mutants      0 of 2 items passed, 1815 s
+           fail all: 66.667 % (at least 85), 20 of 30 caught (2 others proved equivalent)
+           fail control: 30 % (at least 70), 6 of 20 caught (3 others proved equivalent)
+   SIGNOFF OPEN hpm_slice (not signed off): 26 passed; open: mutants
