@@ -43,6 +43,10 @@ module hpm_top_tb;
   // halving that a write of EPOCH_LEN acknowledged in cycle ack leads to
   localparam int EPOCH_BOUNDARY = -7;
 
+  // with the heap holding pages, frames queued and every slot idle, the first far read after a write of
+  // CTRL.launch_en acknowledged in cycle ack is presented in ack + LAUNCH_FIRST_READ
+  localparam int LAUNCH_FIRST_READ = -1;
+
   localparam int COMMITS = 0;
   localparam int PASS_ABORTS = 1;
   localparam int POISON_ABORTS = 2;
@@ -751,6 +755,9 @@ module hpm_top_tb;
     longint offered [4];
     int phases;
     int probes;
+    bit probed = 1'b0;
+    logic [31:0] reports_start;
+    logic [31:0] reports_end;
 
     load_expect("tests/cases/conflicts_expect.hex");
     load_stream("tests/cases/conflicts_stream.hex");
@@ -758,14 +765,20 @@ module hpm_top_tb;
     probes = int'(expected(2));
     start_engine(16);
     reg_write(CTRL, 32'h1);
+    for (int row = 0; row < 4; row++) begin
+      logic [39:0] seed = 40'(expected(32 + row));
+      reg_write(SEED_BASE + 16'(2 * row), seed[31:0]);
+      reg_write(SEED_BASE + 16'(2 * row + 1), {24'd0, seed[39:32]});
+    end
 
     for (int phase = 0; phase < phases; phase++) begin
       int first = int'(expected(16 + phase));
       int last = int'(expected(48 + phase));
       int length = int'(expected(80 + phase));
       int kind = int'(expected(112 + phase));
-      if (kind == 1) begin
+      if (kind != 0 && !probed) begin
         // exact counters first, while nothing has dropped
+        probed = 1'b1;
         for (int probe = 0; probe < probes; probe++) begin
           logic [31:0] accepted;
           logic [31:0] later;
@@ -781,28 +794,40 @@ module hpm_top_tb;
         end
         reg_write(THRESHOLD, 256);
       end
+      if (expected(144 + phase) != 256)
+        reg_write(THRESHOLD, 32'(expected(144 + phase)));
       read_slice_counters(start_counts);
+      reg_read(RPT_ACCEPTED, reports_start);
       play(cycle + 4, first, last);
       for (int link = 0; link < 4; link++)
         offered[link] = stream_presented[link];
       wait_cycles(length + 80);
       read_slice_counters(end_counts);
+      reg_read(RPT_ACCEPTED, reports_end);
+      if (expected(144 + phase) != 256)
+        reg_write(THRESHOLD, 256);
       check_conservation($sformatf("phase %0d", phase), start_counts, end_counts, offered);
+      check_equal($sformatf("phase %0d: reports taken from the slices", phase), reports_end - reports_start,
+                  expected(1408 + phase));
+      // counted and dropped records as the issue rules give them, slice by slice
       for (int slice = 0; slice < 4; slice++) begin
         longint dropped = end_counts[slice][DROP_CONFLICT] - start_counts[slice][DROP_CONFLICT];
+        check_equal($sformatf("phase %0d: slice %0d records counted", phase, slice),
+                    end_counts[slice][COUNTED] - start_counts[slice][COUNTED], expected(1024 + 4 * phase + slice));
+        check_equal($sformatf("phase %0d: slice %0d records dropped on a full conflict queue", phase, slice),
+                    dropped, expected(1088 + 4 * phase + slice));
         check_equal($sformatf("phase %0d: slice %0d records dropped on a blocked bank", phase, slice),
-                    end_counts[slice][DROP_BLOCKED] - start_counts[slice][DROP_BLOCKED], 0);
-        if (kind == 0)
-          check_equal($sformatf("phase %0d: slice %0d records dropped on a full conflict queue", phase, slice),
-                      dropped, 0);
-        else begin
-          // one group a cycle issues, so about one record a cycle finds the queue full
-          check_true($sformatf("phase %0d: slice %0d dropped %0d of %0d records, expected %0d to %0d", phase, slice,
-                               dropped, offered[slice], length - 19, length + 1),
-                     dropped >= length - 19 && dropped <= length + 1);
-          $display("bench: sustained conflicts, slice %0d dropped %0d of %0d records", slice, dropped,
+                    end_counts[slice][DROP_BLOCKED] - start_counts[slice][DROP_BLOCKED],
+                    expected(1152 + 4 * phase + slice));
+        check_equal($sformatf("phase %0d: slice %0d reports lost to a full filter", phase, slice),
+                    end_counts[slice][FILTER_FULL] - start_counts[slice][FILTER_FULL],
+                    expected(1216 + 4 * phase + slice));
+        check_equal($sformatf("phase %0d: slice %0d report attempts on a full report queue", phase, slice),
+                    end_counts[slice][QUEUE_FULL] - start_counts[slice][QUEUE_FULL],
+                    expected(1280 + 4 * phase + slice));
+        if (kind != 0)
+          $display("bench: conflict phase %0d, slice %0d dropped %0d of %0d records", phase, slice, dropped,
                    offered[slice]);
-        end
       end
     end
     expect_register("HEAP_FULL", HEAP_FULL, 0);
@@ -1394,8 +1419,49 @@ module hpm_top_tb;
                   u_memory.page_writes_of(page), 65);
     end
 
+    // eight at once again in every round, each page written on another lane after the read of its line 47,
+    // so that every slot meets a write record from every lane over the rounds
+    for (int round = 0; round < 8; round++) begin
+      int start = u_memory.page_order.size();
+      push_frames(8);
+      // each page is reported through the slice that later sees its write record, so that record finds the
+      // page in the slice's recently-reported filter
+      for (int index = 0; index < 8; index++) begin
+        int lane = (index + round) % 8;
+        inject(cycle + 2 + index, lane / 2, lane % 2, group(23 + round, index), 0, 1'b0);
+      end
+      for (int index = 0; index < 8; index++) begin
+        int lane = (index + round) % 8;
+        int waited = 0;
+        page = group(23 + round, index);
+        while (u_memory.accept_of(page, 6'd47) < 0 && waited < 3000) begin
+          wait_cycles(1);
+          waited++;
+        end
+        inject(cycle + 2, lane / 2, lane % 2, page, (5 * index + round) % 47, 1'b1);
+      end
+      first_commit = -1;
+      for (int index = 0; index < 8; index++) begin
+        page = group(23 + round, index);
+        wait_commit(page, 3000);
+        if (first_commit < 0 || u_memory.commit_cycle_of(page) < first_commit)
+          first_commit = u_memory.commit_cycle_of(page);
+      end
+      check_equal($sformatf("round %0d: migrations started together", round), u_memory.page_order.size() - start,
+                  8);
+      for (int index = 0; index < 8; index++) begin
+        page = group(23 + round, index);
+        check_true($sformatf("round %0d: page %h first read before the first commit", round, page),
+                   u_memory.first_read_now(page) < first_commit);
+        check_equal($sformatf("round %0d: page %h far reads with a line written late in pass 1", round, page),
+                    u_memory.accepts_of(page), 65);
+        check_equal($sformatf("round %0d: page %h near writes with a line written late in pass 1", round, page),
+                    u_memory.page_writes_of(page), 65);
+      end
+    end
+
     // slots 0 to 2 hold pages waiting for the commit port while slot 3 is taken again
-    stale = u_memory.page_order[order + 3];
+    stale = u_memory.page_order[u_memory.page_order.size() - 5];
     u_memory.ack_min = 300;
     u_memory.ack_max = 300;
     push_frames(3);
@@ -1421,9 +1487,9 @@ module hpm_top_tb;
     check_equal($sformatf("page %h far reads with records of page %h at its start", page, stale),
                 u_memory.accepts_of(page), 64);
     check_equal($sformatf("page %h near writes", page), u_memory.page_writes_of(page), 64);
-    expect_copy_counter("commits", COMMITS, 14);
+    expect_copy_counter("commits", COMMITS, 78);
     expect_copy_counter("pass-limit aborts", PASS_ABORTS, 0);
-    expect_register("LAUNCHES", LAUNCHES, 14);
+    expect_register("LAUNCHES", LAUNCHES, 78);
     expect_link_quiet();
   endtask
 
@@ -1578,9 +1644,9 @@ module hpm_top_tb;
     u_memory.ack_max = 400;
     noise_percent = 30;
 
-    // migrations in flight, a commit waiting for its acknowledge
+    // migrations in flight in every slot, a commit waiting for its acknowledge
     report_link = 0;
-    for (int i = 0; i < 6; i++)
+    for (int i = 0; i < 8; i++)
       report_page_records(group(12, i), cycle + 2 + 6 * i, 8);
     begin
       int waited = 0;
@@ -1663,6 +1729,14 @@ module hpm_top_tb;
     expect_copy_counter("dropped returns", DROPPED_RETURNS, u_memory.returns_stale + 1);
     expect_link_quiet();
 
+    // every slot copies exactly after a reset that met them all busy
+    push_frames(8);
+    for (int i = 0; i < 8; i++)
+      report_page_records(group(15, i), cycle + 2 + 6 * i, 8);
+    wait_group(15, 8, 4000);
+    expect_clean_group(15, 8);
+    expect_link_quiet();
+
     // the shortest reset the specification allows, while copies run
     u_memory.latency_min = 100;
     u_memory.latency_max = 140;
@@ -1693,8 +1767,42 @@ module hpm_top_tb;
                 accepted - later, 1);
   endtask
 
-  // one row of a page kept at the minimum, in chosen banks, from the first epoch after a reset; then two pages
-  // that share a bank in both lanes of every cycle
+  // many pages at once, all with the same estimate: at threshold e+2 the next record of each must not report
+  // and the one after must
+  task automatic probe_pages(string what, int first_id, int count, int spacing, logic [31:0] threshold);
+    logic [31:0] reports_before;
+    logic [31:0] reports_after;
+    longint start;
+    longint last;
+    int slot [4];
+    reg_write(THRESHOLD, threshold);
+    for (int round = 0; round < 2; round++) begin
+      reg_read(RPT_ACCEPTED, reports_before);
+      start = cycle + 4;
+      last = start;
+      slot = '{0, 0, 0, 0};
+      for (int number = 0; number < count; number++) begin
+        int link = int'(expected(first_id + 2 * number));
+        inject(start + spacing * slot[link], link, round, 40'(expected(first_id + 1 + 2 * number)), number % 64,
+               1'b0);
+        if (start + spacing * slot[link] > last)
+          last = start + spacing * slot[link];
+        slot[link]++;
+      end
+      while (cycle < last + 60)
+        wait_cycles(1);
+      reg_read(RPT_ACCEPTED, reports_after);
+      if (round == 0)
+        check_equal($sformatf("%s probes: pages reported one record below their threshold %0d", what, threshold),
+                    reports_after - reports_before, 0);
+      else
+        check_equal($sformatf("%s probes: pages reported at their threshold %0d", what, threshold),
+                    reports_after - reports_before, count);
+    end
+  endtask
+
+  // one row of a page kept at the minimum in every bank of every row, from the first epoch after a reset; then
+  // two pages that share a bank in both lanes of every cycle
   task automatic run_sweeps();
     longint base;
     longint counts_start [4][5];
@@ -1722,10 +1830,29 @@ module hpm_top_tb;
     play(base, 0, int'(expected(2)));
     while (cycle < base + expected(4))
       wait_cycles(1);
-    for (int number = 0; number < int'(expected(5)); number++)
-      probe_estimate(number, int'(expected(512 + 4 * number)), 40'(expected(513 + 4 * number)),
-                     32'(expected(514 + 4 * number)));
-    check_true("bank probes ended before the next strobe", cycle < base + 2 * expected(1));
+    // no strobe while the probes run
+    reg_write(EPOCH_LEN, 65536);
+    check_true("bank probes started before the next strobe", reg_ack_cycle < base + 2 * expected(1));
+    probe_pages("bank", 512, int'(expected(17)), int'(expected(18)), 32'(expected(16)));
+
+    // the pages on word 0, untouched for an epoch, after one more strobe and one record each
+    reg_write(EPOCH_LEN, 32'(expected(1)));
+    base = reg_ack_cycle + EPOCH_BOUNDARY + expected(1);
+    while (cycle < base + 20)
+      wait_cycles(1);
+    reg_write(EPOCH_LEN, 65536);
+    begin
+      int slot [4] = '{0, 0, 0, 0};
+      for (int number = 0; number < int'(expected(20)); number++) begin
+        int link = int'(expected(768 + 2 * number));
+        inject(cycle + 4 + int'(expected(18)) * slot[link], link, 0, 40'(expected(769 + 2 * number)), 3, 1'b0);
+        slot[link]++;
+      end
+    end
+    while (inject_queue.size() > 0)
+      wait_cycles(1);
+    wait_cycles(20);
+    probe_pages("word 0", 768, int'(expected(20)), int'(expected(18)), 32'(expected(19)));
 
     reg_write(THRESHOLD, 32'hFFFF);
     reg_write(EPOCH_LEN, 65536);
@@ -1828,6 +1955,14 @@ module hpm_top_tb;
     expect_register("EPOCHS", EPOCHS, 3);
   endtask
 
+  // sets CTRL.launch_en with the acknowledge an even or odd number of cycles after the reset, so that the
+  // launch latency is seen in both alignments
+  task automatic enable_launching(int parity);
+    if ((cycle - reset_end) % 2 != longint'(parity))
+      wait_cycles(1);
+    reg_write(CTRL, 32'h3);
+  endtask
+
   // reports once per epoch, pages on several links, launch order by crossing time, and an epoch that
   // starts with more pages above the threshold than the filters hold
   task automatic run_reports();
@@ -1867,7 +2002,7 @@ module hpm_top_tb;
       wait_cycles(1);
     read_status(heap, free, busy, drain);
     check_equal("heap entries before launching", heap, launches);
-    reg_write(CTRL, 32'h3);
+    enable_launching(0);
     begin
       int waited = 0;
       while (u_memory.page_order.size() < launches && waited < 3000) begin
@@ -1876,6 +2011,9 @@ module hpm_top_tb;
       end
     end
     check_equal("pages launched", u_memory.page_order.size(), launches);
+    if (u_memory.page_order.size() > 0)
+      check_equal("first far read after launching was enabled, cycles from the acknowledge",
+                  u_memory.first_read_now(u_memory.page_order[0]) - reg_ack_cycle, LAUNCH_FIRST_READ);
     for (int index = 0; index < launches && index < u_memory.page_order.size(); index++) begin
       check_equal($sformatf("launch %0d", index), u_memory.page_order[index], expected(256 + index));
       wait_commit(40'(expected(256 + index)), 2000);
@@ -1973,9 +2111,15 @@ module hpm_top_tb;
     push_frames(128 - (16 - launches));
     u_memory.latency_min = 8;
     u_memory.latency_max = 8;
-    reg_write(CTRL, 32'h3);
-    wait_idle(20000);
-    check_equal("pages launched from the epoch start", u_memory.page_order.size() - launches, 128);
+    enable_launching(1);
+    begin
+      longint enabled = reg_ack_cycle;
+      wait_idle(20000);
+      check_equal("pages launched from the epoch start", u_memory.page_order.size() - launches, 128);
+      if (u_memory.page_order.size() > launches)
+        check_equal("first far read after launching was enabled again, cycles from the acknowledge",
+                    u_memory.first_read_now(u_memory.page_order[launches]) - enabled, LAUNCH_FIRST_READ);
+    end
     for (int slice = 0; slice < 4; slice++)
       per_slice[slice] = 0;
     for (int index = launches; index < u_memory.page_order.size(); index++) begin

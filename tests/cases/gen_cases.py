@@ -61,9 +61,9 @@ def bank_bits(page, seeds=None):
     return [hm.split_index(hm.row_index(row, page, seeds[row]))[0] for row in range(ROWS)]
 
 
-def upper_half(page):
+def upper_half(page, seeds=None):
     """1 when the page uses banks 4-7 in every row, 0 when banks 0-3 in every row, else None."""
-    tops = {bank >> 2 for bank in bank_bits(page)}
+    tops = {bank >> 2 for bank in bank_bits(page, seeds)}
     return tops.pop() if len(tops) == 1 else None
 
 
@@ -178,49 +178,86 @@ def gen_workload():
     print(f"workload: {sum(reports)} reports of {len(pages)} pages, {writes} write records")
 
 
-# conflicts: bank conflicts, merges and the conflict queue
+# conflicts: bank conflicts, merges and the conflict queue, with the rows seeded
+
+CONFLICT_SEEDS = [0x3A_9E37_79B9, 0x17_7F4A_7C15, 0xC2_B2AE_3D27, 0x5D_1656_67B1]
+CONFLICT_GAP = 100
+MIXED_CYCLES = 800
+MIXED_THRESHOLD = 12
+
 
 def gen_conflicts():
     rng = Random(0x5EED0002)
+    seeds = CONFLICT_SEEDS[:ROWS]
+
+    def banks(page):
+        return bank_bits(page, seeds)
+
+    def half(page):
+        return upper_half(page, seeds)
+
     used = set()
     stream = []
     phases = []
-    slices = [hm.Slice(index=link) for link in range(4)]
+    # the four slices with the report grants of the top
+    tracker = hm.Tracker()
+    models = tracker.slices
+    for model in models:
+        model.sketch.seeds = list(seeds)
     queue_pages = []
     merge_pages = []
     disjoint_a = []
     disjoint_b = []
+    mixed_pages = []
+    tight_pages = []
     for link in range(4):
         # one bank in row 0 and the low half in the other rows: any two conflict
-        queue = pages_where(rng, 48, lambda p: bank_bits(p)[0] == 0 and upper_half(p) == 0, used)
+        queue = pages_where(rng, 48, lambda p: banks(p)[0] == 0 and half(p) == 0, used)
         used.update(queue)
-        merge = pages_where(rng, 48, lambda p: upper_half(p) == 1, used)
+        merge = pages_where(rng, 48, lambda p: half(p) == 1, used)
         used.update(merge)
-        side_a = pages_where(rng, 32, lambda p: upper_half(p) == 0, used)
+        side_a = pages_where(rng, 32, lambda p: half(p) == 0, used)
         used.update(side_a)
-        side_b = pages_where(rng, 32, lambda p: upper_half(p) == 1, used)
+        side_b = pages_where(rng, 32, lambda p: half(p) == 1, used)
         used.update(side_b)
+        # two banks in row 0: about two pairs in three conflict
+        mixed = pages_where(rng, 20, lambda p: banks(p)[0] < 2, used)
+        used.update(mixed)
+        # two banks in every row: one pair in sixteen shares none
+        tight = pages_where(rng, 40, lambda p: max(banks(p)) < 2, used)
+        used.update(tight)
+        tight_pages.append(tight)
         queue_pages.append(queue)
         merge_pages.append(merge)
         disjoint_a.append(side_a)
         disjoint_b.append(side_b)
+        mixed_pages.append(mixed)
 
-    def add_phase(kind, cycles, lanes_of):
+    def add_phase(kind, cycles, lanes_of, threshold=c.THRESHOLD_RESET):
         first = len(stream)
+        for model in models:
+            model.threshold = threshold
+        before = [model.counters() for model in models]
+        accepted = len(tracker.accepted)
         for number in range(cycles):
+            links = []
             for link in range(4):
                 records = lanes_of(link, number)
                 for lane, record in enumerate(records):
                     if record is not None:
                         stream.append(stream_word(number, link, lane, record))
-                if kind == 0:
-                    present = [record for record in records if record is not None]
-                    if len(present) == 2 and present[0].page == present[1].page:
-                        slices[link].update(present[0].page, 0, 2)
-                    else:
-                        for record in present:
-                            slices[link].record(record, 0)
-        phases.append((first, len(stream), cycles, kind))
+                links.append(records)
+            tracker.step(links=links)
+        for _ in range(CONFLICT_GAP):
+            tracker.step()
+        after = [model.counters() for model in models]
+        for model in models:
+            assert not model.queue and not model.report_queue, "queues not empty after a phase"
+            model.threshold = c.THRESHOLD_RESET
+        outcome = [[b - a for a, b in zip(start, end)] for start, end in zip(before, after)]
+        if kind == 0:
+            assert all(counts[1:] == [0, 0, 0, 0] for counts in outcome), outcome
+        phases.append((first, len(stream), cycles, kind, outcome, threshold, len(tracker.accepted) - accepted))
 
     # pairs that never share a bank
     add_phase(0, 160, lambda link, n: (hm.Record(disjoint_a[link][n % 32], n % 64),
@@ -252,17 +289,63 @@ def gen_conflicts():
     add_phase(0, 24, meet)
     add_phase(0, 16, lambda link, n: (hm.Record(merge_pages[link][n]), hm.Record(merge_pages[link][n])))
 
+    # mixed traffic: full queues, merges into waiting entries, remainders, both lanes on one page, idle lanes
+    plan = []
+    for link in range(4):
+        cycles = []
+        mode = 0
+        for number in range(MIXED_CYCLES):
+            if number % 32 == 0:
+                mode = rng.next() % 8
+            draw = rng.next()
+            if mode in (6, 7):
+                one, other = tight_pages[link][draw % 40], tight_pages[link][(draw >> 8) % 40]
+            elif mode in (0, 5):
+                pages = queue_pages[link][:40]
+                one, other = pages[draw % 40], pages[(draw >> 8) % 40]
+            elif mode == 1:
+                one, other = mixed_pages[link][draw % 20], mixed_pages[link][(draw >> 8) % 20]
+            elif mode == 2:
+                one = other = mixed_pages[link][draw % 6]
+            elif mode == 3:
+                one, other = mixed_pages[link][0], queue_pages[link][(draw >> 8) % 16]
+            else:
+                one = mixed_pages[link][draw % 20] if draw >> 16 & 3 else None
+                other = queue_pages[link][(draw >> 8) % 10] if draw >> 20 & 3 else None
+            if number >= MIXED_CYCLES - 16:
+                one = other = None
+            cycles.append((hm.Record(one, number % 64) if one is not None else None,
+                           hm.Record(other, (number + 9) % 64) if other is not None else None))
+        plan.append(cycles)
+
     # probes of the counters after the phases without drops
+    assert not any(model.pushed for model in models), "a page reported during the phases"
     probes = []
     for link in range(4):
-        for page, fire in ((queue_pages[link][5], 1), (merge_pages[link][12], 1), (queue_pages[link][20], 0),
-                           (disjoint_a[link][3], 1)):
-            estimate = slices[link].sketch.estimate(page)
+        picks = ((queue_pages[link][5], 1), (merge_pages[link][12], 1), (queue_pages[link][20], 0),
+                 (disjoint_a[link][3], 1), (disjoint_b[link][7], 0), (merge_pages[link][40], 1),
+                 (queue_pages[link][2], 1), (queue_pages[link][30], 0))
+        for page, fire in picks:
+            estimate = models[link].sketch.estimate(page)
             threshold = estimate + 1 if fire else estimate + 2
             probes.append((link, page, threshold, fire))
-            slices[link].threshold = threshold
-            report = slices[link].update(page, 0)
-            assert bool(report) == bool(fire)
+    # the probes go through the slices as the bench sends them, so their reports fill the filters
+    for number, (link, page, threshold, fire) in enumerate(probes):
+        for model in models:
+            model.threshold = threshold
+        accepted = len(tracker.accepted)
+        links = [(None, None)] * 4
+        links[link] = (hm.Record(page, number % 64), None) if number % 2 == 0 else (None, hm.Record(page, number % 64))
+        tracker.step(links=links)
+        for _ in range(60):
+            tracker.step()
+        assert len(tracker.accepted) - accepted == fire, (number, link, page)
+    for model in models:
+        model.threshold = c.THRESHOLD_RESET
+
+    # the mixed traffic with a threshold that pages cross while it runs: reports, a full filter and a full
+    # report queue follow every increment
+    add_phase(2, MIXED_CYCLES, lambda link, n: plan[link][n], MIXED_THRESHOLD)
 
     # sustained conflicts: the queue fills and records drop
     add_phase(1, 200, lambda link, n: (hm.Record(queue_pages[link][(2 * n) % 48]),
@@ -270,13 +353,21 @@ def gen_conflicts():
 
     write_hex("conflicts_stream.hex", 88, stream)
     values = [(1, len(phases)), (2, len(probes))]
-    for number, (first, last, cycles, kind) in enumerate(phases):
-        values += [(0x10 + number, first), (0x30 + number, last), (0x50 + number, cycles), (0x70 + number, kind)]
+    values += [(0x20 + row, seed) for row, seed in enumerate(seeds)]
+    for number, (first, last, cycles, kind, outcome, threshold, accepted) in enumerate(phases):
+        values += [(0x10 + number, first), (0x30 + number, last), (0x50 + number, cycles), (0x70 + number, kind),
+                   (0x90 + number, threshold), (0x580 + number, accepted)]
+        for link in range(4):
+            for counter in range(5):
+                values.append((0x400 + 0x40 * counter + 4 * number + link, outcome[link][counter]))
     for number, (link, page, threshold, fire) in enumerate(probes):
         values += [(0x200 + 4 * number, link), (0x201 + 4 * number, page), (0x202 + 4 * number, threshold),
                    (0x203 + 4 * number, fire)]
     write_expect("conflicts_expect.hex", values)
-    print(f"conflicts: {len(phases)} phases, {len(stream)} records, {len(probes)} probes")
+    mixed = phases[-2]
+    print(f"conflicts: {len(phases)} phases, {len(stream)} records, {len(probes)} probes; mixed phase: drops "
+          f"{[counts[1] for counts in mixed[4]]}, {mixed[6]} reports, filter full {[counts[3] for counts in mixed[4]]}, "
+          f"queue full {[counts[4] for counts in mixed[4]]}; sustained drops {[counts[1] for counts in phases[-1][4]]}")
 
 
 # linear algebra over GF(2): the hash is linear in the page
@@ -601,62 +692,167 @@ def gen_reports():
     print(f"reports: {len(order)} launches, {accepted} reports, burst of {len(burst_found) - first_epoch}")
 
 
-# sweeps: halving in single banks after reset and at a strobe, a clashing pair of hot pages
+# sweeps: every bank clears after a reset and halves once at a strobe, whether a group or the sweep gets
+# to a word first and while groups keep the bank busy; then a clashing pair of hot pages
 
 SWEEP_EPOCH = 1024
-SWEEP_LOAD = 60
-SWEEP_BOOST = 20
+SWEEP_LOAD = 12
+SWEEP_BOOST = 6
+SWEEP_BUSY = 96
+SWEEP_SPACING = 16
 PAIR_CYCLES = 400
+
+
+def solve(rng, equations):
+    """A random page p with parity(p & mask) == bit for every (mask, bit)."""
+    pivots = []
+    for mask, bit in equations:
+        for pivot, (row, value) in pivots:
+            if mask >> pivot & 1:
+                mask ^= row
+                bit ^= value
+        if mask == 0:
+            assert bit == 0, "inconsistent hash constraints"
+            continue
+        pivot = mask.bit_length() - 1
+        pivots = [(p, (row ^ mask, value ^ bit) if row >> pivot & 1 else (row, value)) for p, (row, value) in pivots]
+        pivots.append((pivot, (mask, bit)))
+    while True:
+        page = ((rng.next() << 8) ^ rng.next()) & c.PAGE_MASK
+        for pivot, (row, value) in pivots:
+            if hm.sketch.parity(page & row) != value:
+                page ^= 1 << pivot
+        if page and all(hm.sketch.parity(page & mask) == bit for mask, bit in equations):
+            return page
 
 
 def gen_sweeps():
     rng = Random(0x5EED0005)
-    # (link, row kept at the minimum, bank of that row), one page each
-    targets = [(0, 0, 0), (2, 0, 5), (2, 2, 4)]
-    pages = []
-    for link, row, bank in targets:
-        avoid = set(pages)
-        page = pages_where(rng, 1, lambda p: bank_bits(p)[row] == bank and
-                           all(word_of(r, p) != word_of(r, q) for r in range(ROWS) for q in avoid), avoid)[0]
-        pages.append(page)
-    timeline = Timeline()
-    slices = [hm.Slice(index=link, threshold=0xFFFF) for link in range(4)]
-    lane_cycle = {}
-    used = set(pages)
-    for (link, row, bank), page in zip(targets, pages):
-        lane = 1 if (link, 0) in lane_cycle else 0
-        cycle = lane_cycle.get((link, lane), 40)
-        loads = [(page, SWEEP_LOAD)]
-        for other_row in range(ROWS):
-            if other_row != row:
-                boost = booster(rng, page, other_row, sorted(used))
-                used.add(boost)
-                loads.append((boost, SWEEP_BOOST))
-        for load_page, count in loads:
-            for _ in range(count):
-                timeline.add(cycle, link, lane, hm.Record(load_page, cycle % 64))
-                cycle += 1
-        lane_cycle[(link, lane)] = cycle
-    assert max(lane_cycle.values()) < SWEEP_EPOCH - 100
-    probe_start = SWEEP_EPOCH + 200
-    assert not timeline.run(slices, SWEEP_EPOCH, until=probe_start)
+    # per link: kind 0 is touched by a group right after the strobe, kind 1 waits while groups keep its bank
+    # busy; the banks of link L are L and L+4 in every row. Kind 2 adds slice 0 row 0 bank 0, slice 2 row 0
+    # bank 5 and slice 2 row 2 bank 4, with no busy groups.
+    targets = []
+    for link in range(4):
+        for kind in range(2):
+            for row in range(ROWS):
+                for bank in (link, link + 4):
+                    targets.append((link, row, bank, kind))
+    targets += [(0, 0, 0, 2), (2, 0, 5, 2), (2, 2, 4, 2)]
+    # kind 3 is on word 0, which the sweep halves in the strobe's own cycle
+    for link in range(4):
+        for row in range(ROWS):
+            for bank in (link, link + 4):
+                targets.append((link, row, bank, 3))
+
+    def fixed(row, bank, kind):
+        # counter 0 of a word in 32 to 47, or of word 0
+        masks = c.HASH_MASKS[row]
+        wanted = {0: 0, 1: 0, 6: 0, 7: 1, 8: bank & 1, 9: bank >> 1 & 1, 10: bank >> 2 & 1}
+        if kind == 3:
+            wanted.update({2: 0, 3: 0, 4: 0, 5: 0, 7: 0})
+        return [(masks[bit], value) for bit, value in wanted.items()]
+
+    while True:
+        pages = []
+        boosters = []
+        busy = []
+        for link in range(4):
+            # busy pages: bank L (lane a) or L+4 (lane b) in every row, words below 32
+            for bank in (link, link + 4):
+                equations = []
+                for row in range(ROWS):
+                    equations += [(c.HASH_MASKS[row][8 + bit], bank >> bit & 1) for bit in range(3)]
+                    equations.append((c.HASH_MASKS[row][7], 0))
+                busy.append(solve(rng, equations))
+        for link, row, bank, kind in targets:
+            # words 32 to 47 of its bank in its row, counter 0
+            page = solve(rng, fixed(row, bank, kind))
+            pages.append(page)
+        used = set(pages) | set(busy)
+        for (link, row, bank, kind), page in zip(targets, pages):
+            group = []
+            for other_row in range(ROWS):
+                if other_row != row:
+                    boost = booster(rng, page, other_row, [p for p, t in zip(pages, targets) if t[0] == link])
+                    used.add(boost)
+                    group.append(boost)
+            boosters.append(group)
+
+        timeline = Timeline()
+        lane_cycle = [40] * 4
+        for (link, row, bank, kind), page, group in zip(targets, pages, boosters):
+            for load_page, count in [(page, SWEEP_LOAD)] + [(boost, SWEEP_BOOST) for boost in group]:
+                for _ in range(count):
+                    timeline.add(lane_cycle[link], link, 0, hm.Record(load_page, lane_cycle[link] % 64))
+                    lane_cycle[link] += 1
+        if max(lane_cycle) > SWEEP_EPOCH - 100:
+            raise AssertionError(f"bank phase load ends in cycle {max(lane_cycle)}")
+        strobe = SWEEP_EPOCH
+        touch = [strobe] * 4
+        for (link, row, bank, kind), page in zip(targets, pages):
+            if kind == 0:
+                timeline.add(touch[link], link, 0, hm.Record(page, 1))
+                touch[link] += 1
+        busy_start = max(touch)
+        for link in range(4):
+            for cycle in range(busy_start, busy_start + SWEEP_BUSY):
+                timeline.add(cycle, link, 0, hm.Record(busy[2 * link], cycle % 64))
+                timeline.add(cycle, link, 1, hm.Record(busy[2 * link + 1], cycle % 64))
+        top_up = [busy_start + SWEEP_BUSY + 100] * 4
+        for (link, row, bank, kind), page in zip(targets, pages):
+            if kind in (1, 2):
+                timeline.add(top_up[link], link, 0, hm.Record(page, 2))
+                top_up[link] += 1
+        probe_start = max(top_up) + 40
+
+        slices = [hm.Slice(index=link, threshold=0xFFFF) for link in range(4)]
+        assert not timeline.run(slices, SWEEP_EPOCH, until=probe_start)
+        # word 0 of a kind 3 page is left to the sweep in both epochs after the load: no other page of its
+        # slice uses that word after the load
+        touched = set()
+        for cycle, lanes in timeline.records.items():
+            if cycle >= strobe:
+                for (link, lane), record in lanes.items():
+                    for row, index in enumerate(slices[link].sketch.indexes(record.page)):
+                        touched.add((link, row, index >> 2))
+        # the chosen row alone holds the minimum, so its bank decides the estimate
+        good = True
+        for (link, row, bank, kind), page in zip(targets, pages):
+            sketch = slices[link].sketch
+            indexes = sketch.indexes(page)
+            low = sketch.counters[row][indexes[row]]
+            others = [sketch.counters[r][indexes[r]] for r in range(ROWS) if r != row]
+            if kind == 3:
+                good = good and (link, row, indexes[row] >> 2) not in touched
+            elif low != SWEEP_LOAD // 2 + 1 or min(others) < low + 3:
+                good = False
+        if good:
+            break
+    first_batch = [(target, page) for target, page in zip(targets, pages) if target[3] != 3]
+    second_batch = [(target, page) for target, page in zip(targets, pages) if target[3] == 3]
+    # two more records of each target: the first must not report, the second must; then the next strobe,
+    # and one record more of each page on word 0
+    for round_number in range(2):
+        for (link, row, bank, kind), page in first_batch:
+            slices[link].sketch.add(page)
     for model in slices:
         model.epoch()
-    values = []
-    for number, ((link, row, bank), page) in enumerate(zip(targets, pages)):
+    for (link, row, bank, kind), page in second_batch:
+        slices[link].sketch.add(page)
         sketch = slices[link].sketch
         indexes = sketch.indexes(page)
-        # the chosen row alone holds the minimum, so its bank decides the estimate
         low = sketch.counters[row][indexes[row]]
-        assert low == SWEEP_LOAD // 2, (link, row, low)
-        assert all(sketch.counters[r][indexes[r]] >= (SWEEP_LOAD + SWEEP_BOOST) // 2
-                   for r in range(ROWS) if r != row)
-        estimate = sketch.estimate(page)
-        slices[link].threshold = estimate + 2
-        assert slices[link].update(page, 0) is None
-        assert slices[link].update(page, 0) is not None
-        slices[link].threshold = 0xFFFF
-        values += [(0x200 + 4 * number, link), (0x201 + 4 * number, page), (0x202 + 4 * number, estimate + 2)]
+        assert low == (SWEEP_LOAD // 2) // 2 + 1, (link, row, bank, low)
+        assert all(sketch.counters[r][indexes[r]] > low for r in range(ROWS) if r != row)
+    estimate = SWEEP_LOAD // 2 + 1
+    late_estimate = (SWEEP_LOAD // 2) // 2 + 1
+
+    values = [(0x10, estimate + 2), (0x11, len(first_batch)), (0x12, SWEEP_SPACING), (0x13, late_estimate + 2),
+              (0x14, len(second_batch))]
+    for number, ((link, row, bank, kind), page) in enumerate(first_batch):
+        values += [(0x200 + 2 * number, link), (0x201 + 2 * number, page)]
+    for number, ((link, row, bank, kind), page) in enumerate(second_batch):
+        values += [(0x300 + 2 * number, link), (0x301 + 2 * number, page)]
 
     # two pages that share a bank, in both lanes of every cycle: renewal lets both issue. A third page of that
     # bank holds the first queue entry while the pair takes the next two.
@@ -683,7 +879,9 @@ def gen_sweeps():
     values += [(1, SWEEP_EPOCH), (2, len(stream)), (4, probe_start), (5, len(targets)), (6, first), (7, second),
                (8, PAIR_CYCLES), (9, third)]
     write_expect("sweeps_expect.hex", sorted(values))
-    print(f"sweeps: {len(stream)} records, {len(targets)} probes, pair {first:010x} {second:010x}")
+    print(f"sweeps: {len(stream)} records, {len(first_batch)} and {len(second_batch)} pages with one row at the minimum, "
+          f"probes from "
+          f"{probe_start}, pair {first:010x} {second:010x}")
 
 
 if __name__ == "__main__":
