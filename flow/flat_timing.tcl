@@ -29,6 +29,9 @@ dict for {instance level} $partitions {
 
 set ::clock_tree_built 1
 read_sdc constraints/hpm_top_func.sdc
+# the top's false path into the partitions' scan pins names them as the ends of its paths, which they are
+# not once the partitions are flat: here it runs through them to the chains' first flops
+set_false_path -setup -from [get_ports scan_in*] -through [get_pins {u_slice*/scan_in* u_copy/scan_in*}]
 # the partitions' register files have a typical view only, as in their own constraints
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
