@@ -447,3 +447,84 @@ Each row is a run that decided something. Timing is at the slow corner (SS) unle
      - -
      - -
      - budgets in build/flat/budgets.txt
+   * - 2026-12-21 slice-signoff-2
+     - hpm_slice
+     - whole sign-off (14:54), M5 straps 5.4 um
+     - +28.0
+     - 0
+     - +1.6 (FF)
+     - -
+     - drc pass, 0 router
+     - FAIL on mutants (20 of 30, 6 of 20); ir 1.024% open
+   * - 2026-12-21 top-strip
+     - hpm_top
+     - final, rows under the partitions, port buffers
+     - -92.0
+     - -7,559
+     - +9.6 (FF)
+     - 0
+     - 0 router
+     - every port net meets a cell; scan paths into the partitions fail
+   * - 2026-12-21 copy-budgets
+     - hpm_copy
+     - final, budgets from flat timing, M5 straps 2.7 um
+     - +0.6
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0 router
+     - near-write data the last paths
+   * - 2026-12-21 parts-scan
+     - hpm_slice, hpm_copy
+     - final, no hold margin inside at the scan pins
+     - slice +21.5, copy +3.0
+     - 0
+     - slice +10.4, copy +9.4 (FF)
+     - 0
+     - 0 router
+     - top then -60.5 ps (slices' scan pins), copy's scan paths cleared
+   * - 2026-12-21 top-scan-exception
+     - hpm_top
+     - final, setup false path into the partitions' scan pins (func)
+     - -51.0
+     - -884
+     - +9.5 (FF)
+     - 0
+     - 0 router
+     - copy's far-read inputs the worst
+   * - 2026-12-21 copy-gates
+     - hpm_copy
+     - final, eight read-return gates, far read 580 in and 620 out
+     - +0.4
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0 router
+     - 650 out missed by 20 ps, 630 by 2.2 ps
+   * - 2026-12-21 slice-signoff-3
+     - hpm_slice
+     - whole sign-off (16:17, commit e20a226)
+     - +23.9
+     - 0
+     - +9.6 (FF)
+     - -
+     - drc pass, 0 router
+     - OPEN on mutants only; ir 0.538%, power 271.6 mW
+   * - 2026-12-21 top-final-3
+     - hpm_top
+     - final with the copy-gates views
+     - -23.7
+     - -1,760
+     - +5.3 (FF)
+     - 0
+     - 0 router
+     - port paths into u_copy, u_west and the ingress registers
+   * - 2026-12-21 flat-3
+     - flat
+     - flat timing of the layouts of commit e3d3aaf
+     - -47.8
+     - -16,996
+     - +26.3 (SS), -8.2 (FF)
+     - -
+     - -
+     - runs/2026-12-21-flat-3.rst

@@ -4,18 +4,18 @@ hpm_copy,bench_near_write_lines_per_cycle,1
 hpm_copy,bench_record_to_commit_cycles,6
 hpm_copy,bench_record_to_commit_unblocked_max,5
 hpm_copy,bench_records_per_cycle,8
-hpm_copy,cell_area_um2,5518.06
-hpm_copy,core_area_um2,9501.26
-hpm_copy,die_area_um2,9730.4
+hpm_copy,cell_area_um2,5456.52
+hpm_copy,core_area_um2,9461.84
+hpm_copy,die_area_um2,9690.68
 hpm_copy,excepted_endpoints,0
 hpm_copy,exceptions,2
-hpm_copy,hold_slack_ns,0.009495
+hpm_copy,hold_slack_ns,0.008576
 hpm_copy,period_ns,0.833
-hpm_copy,power_mw,79.3162
-hpm_copy,setup_slack_ns,0.025685
-hpm_copy,synth_cells,31832
-hpm_copy,timed_endpoints,32184
-hpm_copy,wire_length_um,282274
+hpm_copy,power_mw,79.1819
+hpm_copy,setup_slack_ns,-0.004382
+hpm_copy,synth_cells,31399
+hpm_copy,timed_endpoints,32198
+hpm_copy,wire_length_um,277760
 hpm_slice,bench_far_read_lines_per_cycle,1
 hpm_slice,bench_near_write_lines_per_cycle,1
 hpm_slice,bench_record_to_commit_cycles,6

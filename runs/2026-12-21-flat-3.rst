@@ -1,9 +1,9 @@
-flat-2: flat timing after the new partition budgets
+flat-3: flat timing after the new partition budgets
 ===================================================
 
 Same method as flat-1 (``make flat-timing``), on the final layouts of commit e3d3aaf: slice with M5
-straps 2.7 um apart and budgets from flat-1, copy engine with eight read-return clock gates, top with
-port buffers in its south strip. The top's false path from its scan inputs into the partitions' scan
+straps 2.7 um apart and budgets from the flat run of the final levels (flat-2 in the runs table),
+copy engine with eight read-return clock gates, top with port buffers in its south strip. The top's false path from its scan inputs into the partitions' scan
 pins is applied through those pins, since they are not path ends once the partitions are flat.
 
 .. list-table::
@@ -14,22 +14,22 @@ pins is applied through those pins, since they are not path ends once the partit
      - setup TNS ps
      - hold WNS ps
      - worst path
-   * - slow (flat-1)
-     - -74.6
-     - 
-     - 
+   * - slow (flat-2, clean build)
+     - -74.2
+     - not kept
+     - not kept
      - scan inputs into the copy engine and slice 2
-   * - slow (flat-2)
+   * - slow (flat-3)
      - -47.8
      - -16996
      - +26.3
      - u_copy/wr_ready into the copy's near-write skid buffer
-   * - fast (flat-1)
-     - 
-     - 
-     - -46.6
+   * - fast (flat-2, clean build)
+     - not kept
+     - not kept
+     - -45.4
      - s_wr_data, the copy engine's outputs to the south pins
-   * - fast (flat-2)
+   * - fast (flat-3)
      - +122.7
      - 0
      - -8.2 (TNS -101.2)

@@ -13,35 +13,40 @@ The specification is [doc/plan.rst](doc/plan.rst); ports, registers and protocol
 [doc/interface.rst](doc/interface.rst), integration notes in [doc/integration.rst](doc/integration.rst) and
 the design review in [doc/design_review.rst](doc/design_review.rst).
 
-**Status: not signed off.** No level gives SIGNOFF PASS yet. The partitions route with no router
-violation and meet setup and hold at both corners on extracted parasitics; the copy engine's whole
-sign-off run leaves only its IR drop and the slew at 14 pins open, and the slice's last whole run
-predates the testbench fix that its power and IR checks need. The top routes cleanly but misses setup
-at the slow corner and hold at the fast corner on its port paths. Every open item stands in
-`signoff/pending` with its figure and cause. The figures below come from the runs of 2026-12-21 on
-commit 72eab50 (a clean build of every level) unless a row names another run;
-[runs/runs.rst](runs/runs.rst) lists the runs.
+**Status: not signed off.** No level gives SIGNOFF PASS yet. Every level routes with no router
+violation. The slice's last whole sign-off run left only its mutant bars open, which the testbench's
+new checks now meet in runs of that check alone; the copy engine's last whole run missed setup by
+4.4 ps at 35 input endpoints and passed every other check; the top misses setup at the slow corner on
+its port paths. Every open item stands in `signoff/pending` with its figure and cause. The figures
+below come from the runs of 2026-12-21 on the layouts of commit e3d3aaf unless a row names another
+run; [runs/runs.rst](runs/runs.rst) lists the runs.
 
 ## Targets and results
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| clock 1.2 GHz (833 ps) at SS 0.63 V 100 C, setup uncertainty 25 ps, 5% OCV | slice +20.2 ps, copy +24.0 ps, top -80.4 ps (setup, extracted) | final stage of each level |
-| hold at FF with 10 ps uncertainty | slice +5.7 ps, copy +8.7 ps, top -30.1 ps | final stage of each level |
-| flat timing across the hierarchy | SS setup -74.2 ps, FF hold -45.4 ps | `make flat-timing` |
+| clock 1.2 GHz (833 ps) at SS 0.63 V 100 C, setup uncertainty 25 ps, 5% OCV | slice +23.9 ps, copy -4.4 ps (sign-off; +0.4 ps in the flow), top -23.7 ps (flow, extracted) | whole sign-off of the partitions, final stage of the top |
+| hold at FF with 10 ps uncertainty | slice +9.6 ps, copy +7.4 ps (flow), top +5.3 ps (flow) | as above |
+| flat timing across the hierarchy | SS setup -47.8 ps, FF hold -8.2 ps | `make flat-timing` (runs/2026-12-21-flat-3.rst) |
 | 8 records per cycle sustained, no drop | 8.000, no drop counter above 0 | testbench run `workload` |
 | one line per cycle each way | 1.000 far reads and 1.000 near writes per cycle | testbench runs `credits`, `dirty` |
 | write record to dirty bit in 5 register stages | a record blocks commits first presented 6 or more cycles later, none earlier | testbench run `dirty` |
-| about 320,000 cells, 138 SRAMs | 327,194 cells at synthesis (4 x 67,151 + 31,119 + 27,471), 138 macros; 403,196 cells routed | synthesis and final stage |
-| partitions start at 66% utilization | slice 66.0%, copy 65.8% (placed 71.8% and 75.2%) | `make layout-figures` |
-| channels between partitions at most 8 um | 7.50 to 7.60 um | `make layout-figures` |
-| outline 3:1 | 647.8 x 217.6 um (2.98:1) | top floorplan |
-| SLVT at most 35% of cells | slice 8.4%, copy 8.5%, top 4.4%, flat 8.0% | `make layout-figures` (placed) |
+| about 320,000 cells, 138 SRAMs | 326,774 cells at synthesis (4 x 66,872 + 31,407 + 27,879), 138 macros; 410,012 cells routed | synthesis and final stage |
+| partitions start at 66% utilization | slice 66.0%, copy 65.8% (placed 71.8% and 75.0%) | `make layout-figures` |
+| channels between partitions at most 8 um | 7.52 to 7.62 um | `make layout-figures` |
+| outline 3:1 | 646.9 x 220.3 um (2.94:1) | top floorplan |
+| SLVT at most 35% of cells | slice 14.3%, copy 8.0%, top 3.3%, flat 12.6% | `make layout-figures` (placed) |
 | layers: slices M1-M5, copy M1-M6, top M1-M7, M8-M9 power | held by the flow settings and the routing check | whole sign-off, routing |
 | scan chains of at most 2,000 flops, shift at 100 MHz | 8 + 8 + 48 chains, longest 1,594 flops, every chain shifts | `make scan` |
-| static IR drop 0.75% per partition, 2.25% at the top (SRAM power estimated) | copy 1.093% (79.3 mW); top 2.758% in a run without bump feed points; slice not yet measured | whole sign-off runs, ir |
-| testbench mutants and coverage | coverage passes; mutants pass their bars, 2 of 10 survivors left (no output can show them) | `signoff run --only mutants,coverage` at the top |
-| sign-off verdict (SIGNOFF PASS at every level) | copy engine OPEN (25 checks pass; ir and electrical open); slice FAIL (testbench-based checks could not build in its last run); top FAIL (slack, electrical, clocks, ir, drc, levels) | whole sign-off of each level |
+| static IR drop 0.75% per partition, 2.25% at the top, 3% flat (SRAM power estimated) | slice 0.538% (271.6 mW), copy TOPCOPYIR; top TOPIR; flat sum not measurable, see below | whole sign-off runs, ir; `make ir-sum` |
+| testbench mutants and coverage | top: coverage passes (lines 98.8%, branches 96.3%), 27 of 30 and 19 of 20 control caught; slice 29 of 30 and 19 of 20; copy 29 of 30 and 17 of 20 | `signoff run --only lock,design,bench,mutants` (and coverage at the top) |
+| sign-off verdict (SIGNOFF PASS at every level) | VERDICTS | whole sign-off of each level |
+
+The flat IR-drop sum (`make ir-sum`) adds each partition's own worst drop to the top's drop at that
+partition's pins. The sign-off command's analysis of the top gives the hardened partitions no
+current, and naming their power puts each partition's whole current at one node, so the top's
+figure leaves out about 1.16 W of the partitions' power and the sum is not a flat figure. The script
+says so and exits with status 3; the item stands in `signoff/pending` as a fault of the command.
 
 ## Building and testing
 
@@ -59,13 +64,33 @@ simulation, the four-state reset simulation and the bench and layout figures. Ot
 | `make hpm_slice`, `make hpm_copy`, `make hpm_top` | one level from synthesis to its last stage; a stage is redone only when the content of its inputs changes |
 | `make LEVEL-final`, `make LEVEL-views` | fill, GDS, extraction and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` of each level and the project's own checks |
-| `make bench` | the testbench on the RTL (nine runs, about 16 s of simulation) |
+| `make bench` | the testbench on the RTL (nine runs, about 20 s of simulation) |
 | `make model` | the two protocol models (needs the Debian package `rumur`; outside CI) |
 | `make checks` | scan shift, four-state reset, bench figures, layout figures |
 | `make flat-timing`, `make clock-report` | timing across the hierarchy with extracted parasitics; clock skew and insertion delay |
+| `make scan-paths` | the proof behind the top's functional-mode exception: each partition's scan inputs reach only scan inputs of flops enabled by scan_en |
 | `make ir-sum` | the flat static IR drop: the top's drop at each partition's pins plus the partition's own, from the sign-off runs |
 
 Build products go to `build/`, which may be a link to a cache folder.
+
+## Known weaknesses
+
+- Mutants that survive the testbench, with the reason each has no check: in the slice, a status word
+  that only read select 8 shows (the top never drives select 8), and a clearing-sweep restart two
+  words back right after a slice reset, which traffic could see only if it kept that bank busy from the
+  reset past epoch count 512; in the copy engine, a wrong free-frame bit while `free_valid` is low, a
+  descriptor accepted one cycle later when exactly two slots are idle (the specification gives launch
+  spacing only as about 8 cycles), the commit page and frame changing while the commit request is low
+  (the interface gives them no meaning then), and a pass count that is wrong only after a pass-limit
+  abort until the next allocation clears it; at the top, an adder of one bank of slice 1 (the bank
+  probes cover each bank in one slice only), the launcher's active re-check and a pending-map bit
+  of an aborting slot, which no output can show, and a control mutant that holds copy slot 2's pass
+  count at its allocation value, not yet analysed.
+- The slice's cycle model dropped 1 to 2 records per million cycles at full uniform random load
+  (2,000,000 cycles); the workload run sees none.
+- Timing: the top's port paths get no common-path credit against the register that the port budgets
+  count from, so the 5% derates over its clock tree take about 65 ps of each; the copy engine's
+  near-write and far-read inputs take more than their budgets in flat timing.
 
 ## RTL freeze
 
