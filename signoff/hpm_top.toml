@@ -56,6 +56,13 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched after placement; the RTL ties the top's own scan outputs low"
 
 [[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_copy.scan_in", "u_slice*.scan_in"]
+modes = ["func"]
+reason = "scan_en is low in mode func, so a partition's scan input reaches no flop's state; the setup false path that makes these inputs asynchronous here rests on scripts/scan_paths.py, and mode shift times the paths"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
