@@ -197,8 +197,9 @@ test-checks:
 		--floorplan tests/cases/layout_bad/top_floorplan.def --synth tests/cases/layout_bad/top.v \
 		--settings tests/cases/layout_bad/settings.tcl --lef tests/cases/layout_bad/block.lef
 	$(PYTHON) scripts/ir_sum.py tests/cases/ir_sum_bad; test $$? -eq 1
-	! $(PYTHON) scripts/ir_sum.py tests/cases/ir_sum_good/hpm_top/ir tests/cases/ir_sum_good/hpm_copy/ir
+	$(PYTHON) scripts/ir_sum.py tests/cases/ir_sum_good/hpm_top/ir tests/cases/ir_sum_good/hpm_copy/ir; test $$? -eq 2
 	$(PYTHON) scripts/ir_sum.py tests/cases/ir_sum_good
+	$(PYTHON) scripts/ir_sum.py tests/cases/ir_sum_lumped; test $$? -eq 3
 	$(PYTHON) scripts/scan_paths.py tests/cases/scan_paths_bad/partition.v; test $$? -eq 1
 
 # flat timing across the levels at both corners, the partitions' budgets against it, and the clocks

@@ -4,7 +4,8 @@ the instance's supply pins plus the partition's own worst drop, against 3% of th
 
 Each FOLDER is a level's sign-off ir folder (build/signoff/LEVEL/ir) or a root that holds LEVEL/ir.
 Exits 1 if a sum is over the limit, 2 if an input is missing, empty or unreadable, and 3 if the top's
-analysis gave a partition no power, since its drops at that partition's pins then leave out its current.
+analysis gave a partition no power or met it at a single node, since its drop there is then not the
+drop at that partition's pins.
 """
 import argparse
 import csv
@@ -68,6 +69,7 @@ def read_drops(path, rail, volts):
     if not path.is_file():
         raise InputError(f"{path}: missing")
     drops = {}
+    nodes = {}
     with open(path, newline="") as handle:
         reader = csv.reader(handle)
         header = next(reader, None)
@@ -84,12 +86,13 @@ def read_drops(path, rail, volts):
             if not instance or not terminal:
                 raise InputError(f"{path}:{reader.line_num}: no instance or terminal")
             drop = volts - voltage if rail == "VDD" else voltage
+            nodes[instance] = nodes.get(instance, 0) + 1
             if instance not in drops or drop > drops[instance][0]:
                 drops[instance] = (drop, terminal, x, y)
     if not drops:
         raise InputError(f"{path}: no rows")
     worst = max(drops.items(), key=lambda item: item[1][0])
-    return drops, worst
+    return drops, worst, nodes
 
 
 def unpowered(folder, instances):
@@ -145,10 +148,11 @@ def main():
 
         drops = {}
         worst = {}
+        nodes = {}
         for level in levels:
             for rail in RAILS:
-                drops[level, rail], worst[level, rail] = read_drops(folders[level] / f"{rail}.voltage.csv",
-                                                                    rail, volts)
+                drops[level, rail], worst[level, rail], nodes[level, rail] = read_drops(
+                    folders[level] / f"{rail}.voltage.csv", rail, volts)
         for instance in instances:
             for rail in RAILS:
                 if instance not in drops[arguments.top, rail]:
@@ -190,6 +194,13 @@ def main():
     if missing:
         print(f"note: the top's own analysis gives {', '.join(missing)} no power, so the top's drops at "
               f"these partitions' pins leave out their own current")
+    # a partition that the top's analysis meets at one node draws all its current there
+    lumped = sorted(instance for instance in instances if instance not in missing and
+                    any(nodes[arguments.top, rail].get(instance, 0) == 1 for rail in RAILS))
+    if lumped:
+        print(f"note: the top's own analysis feeds the whole current of {', '.join(lumped)} into one node "
+              f"each, so the top's drop there is not its drop at these partitions' pins")
+    missing = sorted(set(missing) | set(lumped))
     print("note: SRAM and register-file power are the specification's estimates on abstract models, "
           "so these drops are estimates")
 
@@ -208,11 +219,11 @@ def main():
     over = [row for row in rows if row[6] != "pass"]
     instance, rail, _, _, _, total, _ = max(rows, key=lambda row: row[5])
     # a sum that leaves out a partition's current through the top's grid is no pass
-    verdict = "FAIL" if over else "incomplete" if missing else "pass"
+    verdict = "incomplete" if missing else "FAIL" if over else "pass"
     print(f"ir sum: {verdict}, {len(over)} of {len(rows)} sums over {LIMIT_PCT:g} %, worst "
           f"{percent(total, volts):.4f} % ({1000 * total:.2f} mV) at {instance} {rail}"
-          + (", without the current of " + ", ".join(missing) if missing else ""))
-    return 1 if over else 3 if missing else 0
+          + (", the top's figure not being the drop at the pins of " + ", ".join(missing) if missing else ""))
+    return 3 if missing else 1 if over else 0
 
 
 if __name__ == "__main__":
