@@ -370,4 +370,5 @@ plan and the interface specification alone.
      - low
      - Hold is repaired by the flow at the fast corner and judged by the
        sign-off timing.
-     - the top's hold slack at FF (open)
+     - the top's hold slack at FF: met in its whole sign-off run of
+       2026-12-21 (every mode and corner)

@@ -55,3 +55,55 @@ at 14:54, since the testbench did not change between the runs.
            fail all: 66.667 % (at least 85), 20 of 30 caught (2 others proved equivalent)
            fail control: 30 % (at least 70), 6 of 20 caught (3 others proved equivalent)
    SIGNOFF OPEN hpm_slice (not signed off): 26 passed; open: mutants
+
+Copy engine (16:51, commit 04cba99, eight read-return clock gates)
+------------------------------------------------------------------
+
+The verdict is FAIL on setup alone: 35 of 14,982 endpoints miss by up to 4.4 ps, on the write-record
+and read-return inputs, where the flow's own extracted timing had +0.4 ps. Every other check passes:
+electrical (the slew of the run of 13:15 is within its limit now), IR drop 0.683% against 0.75%,
+hold +8.6 ps, power 79.2 mW, mutants, coverage, DRC and LVS. A run started at 15:57 on the layout
+before was stopped after its slack check missed by 0.7 ps, so that the fix could go in first.
+
+::
+
+   PASS  electrical   13 of 13 items passed, 242 s
+   FAIL  slack        35 of 36 items passed, 244 s
+           fail setup/func/SS: -0.004382 ns (at least 0), snp_page[36] to u_snoop.record_page[36]$_DFF_P_/D; 35 of 14982 endpoints miss, by 0.0391 ns in all
+   PASS  ir           2 of 2 items passed, 889 s
+   PASS  mutants      2 of 2 items passed, 1087 s
+   SIGNOFF FAIL hpm_copy (not signed off): 26 passed; failed: slack
+
+Top (17:56, commit 30da54e)
+---------------------------
+
+The first whole run of the top that ran to its end. The verdict is FAIL on two items that the
+pending list did not yet name, and both are now in it: the IR drop and the port skew. DRC passes
+(the V6 spacing of the run of 12:16 is gone), as do LVS, electrical (every port now meets a buffer
+of the top's own), crossings, the testbench with coverage and mutants, and hold at every mode and
+corner (+10.6 ps). Setup misses by 27.7 ps at 362 of 16,074 endpoints, on the register port's and
+the links' pin registers and the copy engine's near-write and far-read inputs.
+
+The IR drop of 36.2% comes from the command's model of the partitions: it now takes each
+partition's power from the partition's own run and feeds all of it into the top's grid at one node in
+the partition's middle. A slice draws its 271.6 mW over 43 M5 pin shapes under the top's M6 straps, so
+the figure is not the drop at the partitions' pins. The item stands in the pending list as a fault of
+the command; ``make ir-sum`` reports the same node and exits incomplete.
+
+::
+
+   PASS  electrical   13 of 13 items passed, 126 s
+   OPEN  slack        35 of 36 items passed, 131 s
+           fail setup/func/SS: -0.027732 ns (at least 0), w_reg_wdata[8] to u_west.edge_wdata[8]$_DFF_P_/D; 362 of 16074 endpoints miss, by 2.111 ns in all
+   PASS  crossings    4 of 4 items passed, 182 s
+   PASS  coverage     3 of 3 items passed, 500 s
+   PASS  lvs          7 of 7 items passed, 759 s
+   FAIL  ir           0 of 2 items passed, 831 s
+           fail drop/VDD: 36.172 % (at most 2.25), 253 mV at u_slice3 (587.028, 107.46)
+           fail drop/VSS: 33.943 % (at most 2.25), 238 mV at u_slice3 (587.22, 107.464)
+   FAIL  clocks       9 of 10 items passed, 987 s
+           fail port_skew/func/SS/clk: 0.050336 ns (at most 0.04165), g_ingress[3].u_ingress.record_a[14]$_DFF_P_/CLK at 0.7243, mean 0.674; 236 of 482 port registers over
+   PASS  mutants      2 of 2 items passed, 2010 s
+   PASS  drc          3 of 3 items passed, 2501 s
+   OPEN  levels       0 of 2 items passed, 0 s
+   SIGNOFF FAIL hpm_top (not signed off): 25 passed; failed: ir, clocks; open: slack, levels

@@ -25,8 +25,8 @@ run; [runs/runs.rst](runs/runs.rst) lists the runs.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| clock 1.2 GHz (833 ps) at SS 0.63 V 100 C, setup uncertainty 25 ps, 5% OCV | slice +23.9 ps, copy -4.4 ps (sign-off; +0.4 ps in the flow), top -23.7 ps (flow, extracted) | whole sign-off of the partitions, final stage of the top |
-| hold at FF with 10 ps uncertainty | slice +9.6 ps, copy +7.4 ps (flow), top +5.3 ps (flow) | as above |
+| clock 1.2 GHz (833 ps) at SS 0.63 V 100 C, setup uncertainty 25 ps, 5% OCV | slice +23.9 ps, copy -4.4 ps (+0.4 ps in the flow), top -27.7 ps (-23.7 ps in the flow) | whole sign-off of each level |
+| hold at FF with 10 ps uncertainty | slice +9.6 ps, copy +8.6 ps, top +10.6 ps | as above |
 | flat timing across the hierarchy | SS setup -47.8 ps, FF hold -8.2 ps | `make flat-timing` (runs/2026-12-21-flat-3.rst) |
 | 8 records per cycle sustained, no drop | 8.000, no drop counter above 0 | testbench run `workload` |
 | one line per cycle each way | 1.000 far reads and 1.000 near writes per cycle | testbench runs `credits`, `dirty` |
@@ -38,15 +38,18 @@ run; [runs/runs.rst](runs/runs.rst) lists the runs.
 | SLVT at most 35% of cells | slice 14.3%, copy 8.0%, top 3.3%, flat 12.6% | `make layout-figures` (placed) |
 | layers: slices M1-M5, copy M1-M6, top M1-M7, M8-M9 power | held by the flow settings and the routing check | whole sign-off, routing |
 | scan chains of at most 2,000 flops, shift at 100 MHz | 8 + 8 + 48 chains, longest 1,594 flops, every chain shifts | `make scan` |
-| static IR drop 0.75% per partition, 2.25% at the top, 3% flat (SRAM power estimated) | slice 0.538% (271.6 mW), copy TOPCOPYIR; top TOPIR; flat sum not measurable, see below | whole sign-off runs, ir; `make ir-sum` |
+| static IR drop 0.75% per partition, 2.25% at the top, 3% flat (SRAM power estimated) | slice 0.538% (271.6 mW), copy 0.683% (79.2 mW); top 36.2% (VDD) and 33.9% (VSS) at one node per partition, which the sign-off command feeds with each partition's whole current, see below | whole sign-off runs, ir; `make ir-sum` |
 | testbench mutants and coverage | top: coverage passes (lines 98.8%, branches 96.3%), 27 of 30 and 19 of 20 control caught; slice 29 of 30 and 19 of 20; copy 29 of 30 and 17 of 20 | `signoff run --only lock,design,bench,mutants` (and coverage at the top) |
 | sign-off verdict (SIGNOFF PASS at every level) | VERDICTS | whole sign-off of each level |
 
 The flat IR-drop sum (`make ir-sum`) adds each partition's own worst drop to the top's drop at that
-partition's pins. The sign-off command's analysis of the top gives the hardened partitions no
-current, and naming their power puts each partition's whole current at one node, so the top's
-figure leaves out about 1.16 W of the partitions' power and the sum is not a flat figure. The script
-says so and exits with status 3; the item stands in `signoff/pending` as a fault of the command.
+partition's pins. The sign-off command's analysis of the top takes each hardened partition's power
+from the partition's own run and feeds all of it into the top's grid at one node in the partition's
+middle, where a slice in fact draws its 271.6 mW over 43 M5 pin shapes under the top's M6 straps. The
+top's figure there (33 to 36%) is therefore not the drop at the partitions' pins, and the sum is not a
+flat figure. The script says so and exits with status 3; the top's IR items and the sum stand in
+`signoff/pending` as faults of the command, and no own analysis of the top's grid with the
+partitions' currents spread over their pins stands in for them yet.
 
 ## Building and testing
 
