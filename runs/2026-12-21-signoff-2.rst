@@ -107,3 +107,21 @@ the command; ``make ir-sum`` reports the same node and exits incomplete.
    PASS  drc          3 of 3 items passed, 2501 s
    OPEN  levels       0 of 2 items passed, 0 s
    SIGNOFF FAIL hpm_top (not signed off): 25 passed; failed: ir, clocks; open: slack, levels
+
+Slice (18:40, commit d967550, the testbench's new checks)
+---------------------------------------------------------
+
+SIGNOFF PASS. The layout is that of the run of 16:17; the testbench's new exact checks now catch the
+mutants (the bars met, two survivors left, each explained in the README). IR drop 0.538%, setup
++23.9 ps, hold +9.6 ps.
+
+::
+
+   PASS  slack        36 of 36 items passed, 304 s
+   PASS  power        3 of 3 items passed, 928 s
+   PASS  ir           2 of 2 items passed, 1033 s
+   PASS  drc          3 of 3 items passed, 1088 s
+   PASS  mutants      2 of 2 items passed, 1253 s
+           note: survivor 24 (all): rtl/slice/hpm_slice.sv:403: rd_addr_q[2] inverted in '4'd8: status = {24'd0, threshold};'
+           note: survivor 98 (control): rtl/slice/hpm_slice_bank.sv:63: '~clearing' stuck at 1 in 'epoch_clear & ~clearing'
+   SIGNOFF PASS hpm_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record

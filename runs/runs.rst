@@ -528,3 +528,39 @@ Each row is a run that decided something. Timing is at the slow corner (SS) unle
      - -
      - -
      - runs/2026-12-21-flat-3.rst
+   * - 2026-12-21 copy-signoff-3
+     - hpm_copy
+     - whole sign-off (16:51, commit 04cba99)
+     - -4.4
+     - -39
+     - +8.6 (FF)
+     - -
+     - drc pass, 0 router
+     - FAIL on setup alone; ir 0.683%, power 79.2 mW
+   * - 2026-12-21 top-signoff-2
+     - hpm_top
+     - whole sign-off (17:56, commit 30da54e)
+     - -27.7
+     - -2,111
+     - +10.6 (FF)
+     - -
+     - drc pass, 0 router
+     - FAIL on ir (one node per partition) and port skew 50.3 ps; open on setup and levels
+   * - 2026-12-21 clean-2
+     - all
+     - CI in a clean clone (commit 30da54e)
+     - slice +21.5, copy +0.4, top -23.7
+     - -
+     - slice +10.4, copy +7.4, top +5.3 (FF)
+     - 0
+     - 0 router
+     - 23 steps passed, 0 failed, about 22 minutes; same figures as the working build
+   * - 2026-12-21 slice-signoff-4
+     - hpm_slice
+     - whole sign-off (18:40, commit d967550)
+     - +23.9
+     - 0
+     - +9.6 (FF)
+     - -
+     - drc pass, 0 router
+     - SIGNOFF PASS

@@ -13,13 +13,14 @@ The specification is [doc/plan.rst](doc/plan.rst); ports, registers and protocol
 [doc/interface.rst](doc/interface.rst), integration notes in [doc/integration.rst](doc/integration.rst) and
 the design review in [doc/design_review.rst](doc/design_review.rst).
 
-**Status: not signed off.** No level gives SIGNOFF PASS yet. Every level routes with no router
-violation. The slice's last whole sign-off run left only its mutant bars open, which the testbench's
-new checks now meet in runs of that check alone; the copy engine's last whole run missed setup by
-4.4 ps at 35 input endpoints and passed every other check; the top misses setup at the slow corner on
-its port paths. Every open item stands in `signoff/pending` with its figure and cause. The figures
-below come from the runs of 2026-12-21 on the layouts of commit e3d3aaf unless a row names another
-run; [runs/runs.rst](runs/runs.rst) lists the runs.
+**Status: not signed off.** The slice gives SIGNOFF PASS; the copy engine and the top do not. Every
+level routes with no router violation. The copy engine's last whole run missed setup by 4.4 ps at 35
+input endpoints and passed every other check. The top's last whole run passed DRC, LVS, electrical,
+the testbench and hold, and misses setup by 27.7 ps on its port paths and its port-register skew by
+8.7 ps; its IR check feeds each partition's whole current into one node of the top's grid, which the
+project takes as a fault of the command (see below). Every open item stands in `signoff/pending`
+with its figure and cause. The figures below come from the runs of 2026-12-21 on the layouts of
+commit e3d3aaf unless a row names another run; [runs/runs.rst](runs/runs.rst) lists the runs.
 
 ## Targets and results
 
@@ -40,7 +41,7 @@ run; [runs/runs.rst](runs/runs.rst) lists the runs.
 | scan chains of at most 2,000 flops, shift at 100 MHz | 8 + 8 + 48 chains, longest 1,594 flops, every chain shifts | `make scan` |
 | static IR drop 0.75% per partition, 2.25% at the top, 3% flat (SRAM power estimated) | slice 0.538% (271.6 mW), copy 0.683% (79.2 mW); top 36.2% (VDD) and 33.9% (VSS) at one node per partition, which the sign-off command feeds with each partition's whole current, see below | whole sign-off runs, ir; `make ir-sum` |
 | testbench mutants and coverage | top: coverage passes (lines 98.8%, branches 96.3%), 27 of 30 and 19 of 20 control caught; slice 29 of 30 and 19 of 20; copy 29 of 30 and 17 of 20 | `signoff run --only lock,design,bench,mutants` (and coverage at the top) |
-| sign-off verdict (SIGNOFF PASS at every level) | VERDICTS | whole sign-off of each level |
+| sign-off verdict (SIGNOFF PASS at every level) | slice SIGNOFF PASS (27 checks, commit d967550); copy engine FAIL on setup by 4.4 ps alone (26 checks pass, commit 04cba99); top FAIL on IR drop (a fault of the command) and port skew, open on setup and levels (25 checks pass, commit 30da54e) | whole sign-off of each level |
 
 The flat IR-drop sum (`make ir-sum`) adds each partition's own worst drop to the top's drop at that
 partition's pins. The sign-off command's analysis of the top takes each hardened partition's power
