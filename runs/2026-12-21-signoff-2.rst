@@ -125,3 +125,14 @@ mutants (the bars met, two survivors left, each explained in the README). IR dro
            note: survivor 24 (all): rtl/slice/hpm_slice.sv:403: rd_addr_q[2] inverted in '4'd8: status = {24'd0, threshold};'
            note: survivor 98 (control): rtl/slice/hpm_slice_bank.sv:63: '~clearing' stuck at 1 in 'epoch_clear & ~clearing'
    SIGNOFF PASS hpm_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+After the runs: a trial of lower copy budgets
+---------------------------------------------
+
+To close the copy engine's 4.4 ps, its far-read inputs were given 570 ps and its write records 530
+ps (the top's side of the records in flat timing is 510 ps). The flow then missed by 6.2 ps at the
+enable of the far-read skid buffer's clock gate, which the request's ready drives from its pin, so the
+trial was not kept: the constraints stay as at commit 04cba99, whose layout the whole run judged.
+That gate and the read return's gates sit early in the engine's clock tree, which costs every input
+that enables them about 150 ps; a register stage at these pins, or gates fed later in the tree, is the
+likely cure, and would be an RTL change after the freeze with this record as its reason.

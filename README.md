@@ -94,7 +94,9 @@ Build products go to `build/`, which may be a link to a cache folder.
   (2,000,000 cycles); the workload run sees none.
 - Timing: the top's port paths get no common-path credit against the register that the port budgets
   count from, so the 5% derates over its clock tree take about 65 ps of each; the copy engine's
-  near-write and far-read inputs take more than their budgets in flat timing.
+  near-write and far-read inputs take more than their budgets in flat timing. The copy engine's
+  clock gates behind its far-read ready and read-return valid sit about 150 ps early in its tree, so
+  lower input budgets there moved its miss onto a gate's enable (runs/2026-12-21-signoff-2.rst).
 
 ## RTL freeze
 
