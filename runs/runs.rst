@@ -564,3 +564,12 @@ Each row is a run that decided something. Timing is at the slow corner (SS) unle
      - -
      - drc pass, 0 router
      - SIGNOFF PASS
+   * - 2026-12-21 clean-3
+     - all
+     - CI in a clean clone (commit e2e9347)
+     - slice +21.5, copy +0.4, top -23.7
+     - -
+     - slice +10.4, copy +7.4, top +5.3 (FF)
+     - 0
+     - 0 router
+     - 23 steps passed, 0 failed, about 20 minutes

@@ -59,9 +59,10 @@ The test command, which CI runs (`.ci/run` installs what it needs first):
     make ci
 
 It runs the reference model's tests, the testbench through the sign-off command at every level
-(coverage and mutants at the top), the flow of every level at full size, the early sign-off of each placed level,
-the floorplan and scan check, the equivalence of each level's last netlist with its RTL, the scan shift
-simulation, the four-state reset simulation and the bench and layout figures. Other targets:
+(coverage and mutants at the top), the flow of every level at full size, the early sign-off of each
+placed level, the floorplan and scan check, the equivalence of each level's last netlist with its RTL,
+the proof behind the top's scan exception, the scan shift simulation, the four-state reset simulation,
+the bench and layout figures, and the own checks on their bad inputs. Other targets:
 
 | target | what it does |
 |---|---|
