@@ -23,3 +23,7 @@ name = ["clk"]
 modes = ["func"]
 period_ns = 0.833
 uncertainty_ns = [0.010, 0.025]
+
+[[goal]]
+figure = "die_area_um2"
+max = 24000.0

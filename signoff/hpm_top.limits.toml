@@ -65,3 +65,13 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_records_per_cycle"
 min = 8.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 143300.0
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 2.85
+max = 3.15
