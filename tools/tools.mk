@@ -18,5 +18,14 @@ equivalence = tools/equivalence.sh $(1) $(2) $(BUILD)/$(1)/synth/stages "$($(1)_
 views = LEVEL=$(1) STAGE=views VIEW_SOURCE=$(2) VIEW_DIR=$(3) CORNER=$(4) THREADS=$(THREADS) \
 	laypnr -exit -no_splash -threads $(THREADS) tools/stage.tcl > $(BUILD)/$(1)/$(3)/views_$(4).log 2>&1
 
+# $(call handoff_views,LEVEL,CORNER,DIR): the level's timing model at one corner into DIR, with its abstract
+# at the slow corner
+handoff_views = LEVEL=$(1) STAGE=handoff CORNER=$(2) HANDOFF_DIR=$(3) THREADS=$(THREADS) \
+	laypnr -exit -no_splash -threads $(THREADS) tools/stage.tcl > $(3)/work/views_$(2).log 2>&1
+
+# $(call handoff_constraints,LEVEL,MODE,DIR): the level's constraints of one mode, resolved, into DIR/sdc
+handoff_constraints = LEVEL=$(1) STAGE=handoff CORNER=slow MODE=$(2) HANDOFF_DIR=$(3) THREADS=$(THREADS) \
+	laypnr -exit -no_splash -threads $(THREADS) tools/stage.tcl > $(3)/work/constraints_$(1)_$(2).log 2>&1
+
 # $(call flat_timing,CORNER,OUT): the whole engine flat at one corner, from every level's final files
 flat_timing = CORNER=$(1) FLAT_OUT=$(2) laypnr -exit -no_splash -threads $(THREADS) flow/flat_timing.tcl > $(2)/flat.log 2>&1
