@@ -200,10 +200,31 @@ test-checks:
 	$(PYTHON) scripts/ir_sum.py tests/cases/ir_sum_good/hpm_top/ir tests/cases/ir_sum_good/hpm_copy/ir; test $$? -eq 2
 	$(PYTHON) scripts/ir_sum.py tests/cases/ir_sum_good
 	$(PYTHON) scripts/ir_sum.py tests/cases/ir_sum_lumped; test $$? -eq 3
+	$(PYTHON) scripts/ir_grid.py --config tests/cases/ir_grid_bad/top.toml --runs tests/cases/ir_grid_bad/runs; test $$? -eq 1
+	$(PYTHON) scripts/ir_grid.py --config tests/cases/ir_grid_bad/offgrid.toml --top top --runs tests/cases/ir_grid_bad/runs; \
+		test $$? -eq 2
+	$(PYTHON) scripts/ir_grid.py --config tests/cases/ir_grid_floating/top.toml --runs tests/cases/ir_grid_floating/runs; \
+		test $$? -eq 3
+	$(PYTHON) scripts/ir_grid.py --config tests/cases/ir_grid_good/top.toml --top top --runs tests/cases/ir_grid_bad/runs
 	$(PYTHON) scripts/scan_paths.py tests/cases/scan_paths_bad/partition.v; test $$? -eq 1
+	mkdir -p $(BUILD)/handoff/bad
+	$(PYTHON) scripts/pin_order.py tests/cases/handoff_bad/swapped.lef tests/cases/handoff_bad/hpm_top.sv \
+		--macros tests/cases/handoff_bad/macros.tsv --layers M1 --out $(BUILD)/handoff/bad/pins.csv; test $$? -eq 3
+	$(PYTHON) scripts/pin_order.py tests/cases/handoff_bad/open.lef tests/cases/handoff_bad/hpm_top.sv \
+		--macros tests/cases/handoff_bad/macros.tsv --layers M1 --out $(BUILD)/handoff/bad/pins.csv; test $$? -eq 4
+	$(PYTHON) scripts/handoff_manifest.py inputs tests/cases/handoff_bad tests/cases/handoff_bad/stale.sha; test $$? -eq 2
+	$(PYTHON) scripts/handoff_manifest.py write tests/cases/handoff_bad/partial; test $$? -eq 3
+	$(KLAYOUT_PYTHON) tests/cases/handoff_bad/two_tops.py $(BUILD)/handoff/bad/two_tops.gds
+	$(KLAYOUT_PYTHON) scripts/handoff_gds.py $(BUILD)/handoff/bad/two_tops.gds --top hpm_top \
+		--def tests/cases/handoff_bad/top.def --allow-empty 'fake.*'; test $$? -eq 2
+	$(PYTHON) scripts/liberty_vs_flat.py --slow tests/cases/handoff_bad/model.lib tests/cases/handoff_bad/clock.txt \
+		tests/cases/handoff_bad/flat_slow --fast tests/cases/handoff_bad/model.lib tests/cases/handoff_bad/clock.txt \
+		tests/cases/handoff_bad/flat_fast --sdc tests/cases/handoff_bad/model.sdc --tolerance 10; test $$? -eq 3
+	$(PYTHON) scripts/handoff_budgets.py tests/cases/handoff_bad/budgets.txt tests/cases/handoff_bad/none.rst --run bad; \
+		test $$? -eq 1
 
 # flat timing across the levels at both corners, the partitions' budgets against it, and the clocks
-.PHONY: flat-timing clock-report ir-sum
+.PHONY: flat-timing clock-report ir-sum ir-grid
 flat-timing: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).odb)
 	mkdir -p $(BUILD)/flat/slow $(BUILD)/flat/fast
 	$(call flat_timing,slow,$(BUILD)/flat/slow)
@@ -217,6 +238,10 @@ ir-sum:
 	mkdir -p $(BUILD)/flat
 	$(PYTHON) scripts/ir_sum.py $(foreach level,$(LEVELS),$(BUILD)/signoff/$(level)/ir) --out $(BUILD)/flat/ir_sum.tsv \
 		> $(BUILD)/flat/ir_sum.txt 2>&1; status=$$?; cat $(BUILD)/flat/ir_sum.txt; exit $$status
+# the top's grid solved with each partition drawing its current over its own pin shapes, and the flat drop
+ir-grid:
+	mkdir -p $(BUILD)/flat
+	$(PYTHON) scripts/ir_grid.py --config signoff/hpm_top.toml --runs $(BUILD)/signoff --out $(BUILD)/flat/ir_grid
 
 # the partitions' scan inputs reach only scan pins of flops whose enable is scan_en, which the top's false path needs
 .PHONY: scan-paths
@@ -224,3 +249,37 @@ scan-paths:
 	mkdir -p $(BUILD)/checks
 	$(PYTHON) scripts/scan_paths.py $(foreach level,hpm_slice hpm_copy,$(BUILD)/$(level)/final/$(level).v) \
 		> $(BUILD)/checks/scan_paths.txt 2>&1; status=$$?; cat $(BUILD)/checks/scan_paths.txt; exit $$status
+
+# hand-off of the engine to chip integration, from every level's final database into build/handoff; the
+# partitions' views and the top's final database must come from the current final databases
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff handoff-compare
+handoff:
+	$(PYTHON) scripts/handoff_manifest.py inputs $(BUILD) $(BUILD)/hpm_slice/views/inputs.sha \
+		$(BUILD)/hpm_copy/views/inputs.sha $(BUILD)/hpm_top/final/inputs.sha
+	rm -rf $(HANDOFF)/work $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc $(HANDOFF)/manifest.tsv \
+		$(HANDOFF)/README.rst $(HANDOFF)/hpm_top*
+	mkdir -p $(HANDOFF)/work $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+	$(call handoff_views,hpm_top,slow,$(HANDOFF))
+	$(call handoff_views,hpm_top,typical,$(HANDOFF))
+	$(call handoff_views,hpm_top,fast,$(HANDOFF))
+	$(foreach level,$(LEVELS),$(foreach mode,func shift,$(call handoff_constraints,$(level),$(mode),$(HANDOFF)) && )) true
+	$(PYTHON) scripts/pin_order.py $(HANDOFF)/hpm_top.lef rtl/top/hpm_top.sv --macros $(HANDOFF)/work/macros.tsv \
+		--out $(HANDOFF)/hpm_top_pins.csv
+	$(KLAYOUT_PYTHON) scripts/handoff_gds.py $(BUILD)/hpm_top/final/hpm_top.gds --top hpm_top \
+		--def $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).def) \
+		--block $(foreach level,hpm_slice hpm_copy,$(level)=$(BUILD)/$(level)/final/$(level).gds) --allow-empty 'fake.*'
+	cp $(BUILD)/hpm_top/final/hpm_top.gds $(HANDOFF)/hpm_top.gds
+	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/final/$(level).v $(HANDOFF)/netlist/ && \
+		cp $(BUILD)/$(level)/final/$(level).spef $(HANDOFF)/spef/ && ) true
+	$(PYTHON) scripts/handoff_manifest.py write $(HANDOFF)
+
+# the top's timing model against flat timing at its ports, setup at the slow corner and hold at the fast;
+# a port where the model is more optimistic than the clock's hold uncertainty (10 ps) fails
+handoff-compare: handoff
+	mkdir -p $(HANDOFF)/flat/slow $(HANDOFF)/flat/fast
+	$(call flat_timing,slow,$(HANDOFF)/flat/slow)
+	$(call flat_timing,fast,$(HANDOFF)/flat/fast)
+	$(PYTHON) scripts/liberty_vs_flat.py --slow $(HANDOFF)/hpm_top_slow.lib $(HANDOFF)/work/clock_slow.txt $(HANDOFF)/flat/slow \
+		--fast $(HANDOFF)/hpm_top_fast.lib $(HANDOFF)/work/clock_fast.txt $(HANDOFF)/flat/fast \
+		--sdc constraints/hpm_top_func.sdc --out $(HANDOFF)/work/liberty_vs_flat.tsv --tolerance 10

@@ -1,6 +1,7 @@
 # flat timing of the whole engine at one corner: every level's final netlist linked under the top, each
 # level's extracted parasitics on its own instances, the top's constraints; writes, under OUT:
-# summary.txt, setup.txt, hold.txt, ports.tsv (each partition pin with its flat timing), clocks.tsv
+# summary.txt, setup.txt, hold.txt, ports.tsv (each partition pin with its flat timing), top_ports.tsv,
+# clocks.tsv
 set corner $::env(CORNER)
 set out $::env(FLAT_OUT)
 set platform $::env(PLATFORM_DIR)
@@ -102,10 +103,34 @@ dict for {instance level} $partitions {
 }
 close $ports
 
+# each port of the top with its arrival, slack and slew at both path ends, for the top's own timing model
+set top_ports [open $out/top_ports.tsv w]
+puts $top_ports "port\tdirection\tarrival_max\tarrival_min\tslack_max\tslack_min\tslew_max"
+foreach port [concat [all_inputs] [all_outputs]] {
+  set row [list [get_full_name $port] [get_property $port direction]]
+  foreach property {arrival_max arrival_min slack_max slack_min slew_max} {
+    lappend row [get_property $port $property]
+  }
+  puts $top_ports [join $row \t]
+}
+close $top_ports
+
+# the clock's arrival at the first loads of its port, which holds the driving cell's delay
+set clock_late {}
+set clock_early {}
+foreach leaf [leaf_pins [get_nets -of_objects [get_ports clk]]] {
+  if {[get_property $leaf direction] eq "input"} {
+    lappend clock_late [get_property $leaf arrival_max_rise]
+    lappend clock_early [get_property $leaf arrival_min_rise]
+  }
+}
+
 set summary [open $out/summary.txt w]
 puts $summary "corner $corner"
 puts $summary "setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
 puts $summary "setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
 puts $summary "hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
 puts $summary "hold_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]"
+puts $summary "clock_port_late_ps [format %.1f [tcl::mathfunc::max {*}$clock_late]]"
+puts $summary "clock_port_early_ps [format %.1f [tcl::mathfunc::min {*}$clock_early]]"
 close $summary
