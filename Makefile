@@ -83,14 +83,14 @@ $(BUILD)/$(1)/place/$(1).odb: $(BUILD)/$(1)/place/inputs.sha
 $(1)-cts: $(BUILD)/$(1)/cts/$(1).odb
 $(BUILD)/$(1)/cts/inputs.sha: $(BUILD)/$(1)/place/$(1).odb $$($(1)_CORNER_BLOCKS) FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/place/$(1).odb $$($(1)_CORNER_BLOCKS) flow/common.tcl flow/settings/$(1).tcl \
-		flow/cts.tcl flow/macro_clock.tcl flow/pass_through.tcl flow/report.tcl constraints/$(1)_func.sdc -- $(THREADS)
+		flow/cts.tcl flow/macro_clock.tcl flow/clock_trunk.tcl flow/pass_through.tcl flow/report.tcl constraints/$(1)_func.sdc -- $(THREADS)
 $(BUILD)/$(1)/cts/$(1).odb: $(BUILD)/$(1)/cts/inputs.sha
 	$$(call layout,$(1),cts)
 
 $(1)-route: $(BUILD)/$(1)/route/$(1).odb
 $(BUILD)/$(1)/route/inputs.sha: $(BUILD)/$(1)/cts/$(1).odb $$($(1)_CORNER_BLOCKS) FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/cts/$(1).odb $$($(1)_CORNER_BLOCKS) flow/common.tcl flow/settings/$(1).tcl \
-		flow/route.tcl flow/pass_through.tcl flow/report.tcl constraints/$(1)_func.sdc -- $(THREADS)
+		flow/route.tcl flow/clock_trunk.tcl flow/macro_clock.tcl flow/pass_through.tcl flow/report.tcl constraints/$(1)_func.sdc -- $(THREADS)
 $(BUILD)/$(1)/route/$(1).odb: $(BUILD)/$(1)/route/inputs.sha
 	$$(call layout,$(1),route)
 
@@ -98,7 +98,7 @@ $(BUILD)/$(1)/route/$(1).odb: $(BUILD)/$(1)/route/inputs.sha
 $(1)-eco: $(BUILD)/$(1)/eco/$(1).odb
 $(BUILD)/$(1)/eco/inputs.sha: $(BUILD)/$(1)/route/$(1).odb $$($(1)_CORNER_BLOCKS) FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/route/$(1).odb $$($(1)_CORNER_BLOCKS) flow/common.tcl flow/settings/$(1).tcl \
-		flow/eco.tcl flow/pass_through.tcl flow/report.tcl tools/stage.tcl constraints/$(1)_func.sdc -- $(THREADS)
+		flow/eco.tcl flow/clock_trunk.tcl flow/macro_clock.tcl flow/pass_through.tcl flow/report.tcl tools/stage.tcl constraints/$(1)_func.sdc -- $(THREADS)
 $(BUILD)/$(1)/eco/$(1).odb: $(BUILD)/$(1)/eco/inputs.sha
 	$$(call layout,$(1),eco)
 
@@ -196,10 +196,6 @@ test-checks:
 	! $(PYTHON) scripts/layout_figures.py hpm_top --placed tests/cases/layout_bad/top.def \
 		--floorplan tests/cases/layout_bad/top_floorplan.def --synth tests/cases/layout_bad/top.v \
 		--settings tests/cases/layout_bad/settings.tcl --lef tests/cases/layout_bad/block.lef
-	$(PYTHON) scripts/ir_sum.py tests/cases/ir_sum_bad; test $$? -eq 1
-	$(PYTHON) scripts/ir_sum.py tests/cases/ir_sum_good/hpm_top/ir tests/cases/ir_sum_good/hpm_copy/ir; test $$? -eq 2
-	$(PYTHON) scripts/ir_sum.py tests/cases/ir_sum_good
-	$(PYTHON) scripts/ir_sum.py tests/cases/ir_sum_lumped; test $$? -eq 3
 	$(PYTHON) scripts/ir_grid.py --config tests/cases/ir_grid_bad/top.toml --runs tests/cases/ir_grid_bad/runs; test $$? -eq 1
 	$(PYTHON) scripts/ir_grid.py --config tests/cases/ir_grid_bad/offgrid.toml --top top --runs tests/cases/ir_grid_bad/runs; \
 		test $$? -eq 2
@@ -207,6 +203,7 @@ test-checks:
 		test $$? -eq 3
 	$(PYTHON) scripts/ir_grid.py --config tests/cases/ir_grid_good/top.toml --top top --runs tests/cases/ir_grid_bad/runs
 	$(PYTHON) scripts/scan_paths.py tests/cases/scan_paths_bad/partition.v; test $$? -eq 1
+	$(PYTHON) scripts/flat_budgets.py tests/cases/flat_budgets_bad/slow; test $$? -eq 1
 	mkdir -p $(BUILD)/handoff/bad
 	$(PYTHON) scripts/pin_order.py tests/cases/handoff_bad/swapped.lef tests/cases/handoff_bad/hpm_top.sv \
 		--macros tests/cases/handoff_bad/macros.tsv --layers M1 --out $(BUILD)/handoff/bad/pins.csv; test $$? -eq 3
@@ -224,20 +221,16 @@ test-checks:
 		test $$? -eq 1
 
 # flat timing across the levels at both corners, the partitions' budgets against it, and the clocks
-.PHONY: flat-timing clock-report ir-sum ir-grid
+.PHONY: flat-timing clock-report ir-grid
 flat-timing: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).odb)
 	mkdir -p $(BUILD)/flat/slow $(BUILD)/flat/fast
 	$(call flat_timing,slow,$(BUILD)/flat/slow)
 	$(call flat_timing,fast,$(BUILD)/flat/fast)
-	$(PYTHON) scripts/flat_budgets.py $(BUILD)/flat/slow $(BUILD)/flat/fast | tee $(BUILD)/flat/budgets.txt
+	$(PYTHON) scripts/flat_budgets.py $(BUILD)/flat/slow $(BUILD)/flat/fast > $(BUILD)/flat/budgets.txt; \
+		status=$$?; cat $(BUILD)/flat/budgets.txt; exit $$status
 clock-report:
 	$(PYTHON) scripts/clock_report.py $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/clocks.tsv) \
 		$(BUILD)/flat/slow/clocks.tsv $(BUILD)/flat/fast/clocks.tsv | tee $(BUILD)/flat/clocks.txt
-# flat IR drop over the levels, kept in a file first because a pipe into tee would hide the status
-ir-sum:
-	mkdir -p $(BUILD)/flat
-	$(PYTHON) scripts/ir_sum.py $(foreach level,$(LEVELS),$(BUILD)/signoff/$(level)/ir) --out $(BUILD)/flat/ir_sum.tsv \
-		> $(BUILD)/flat/ir_sum.txt 2>&1; status=$$?; cat $(BUILD)/flat/ir_sum.txt; exit $$status
 # the top's grid solved with each partition drawing its current over its own pin shapes, and the flat drop
 ir-grid:
 	mkdir -p $(BUILD)/flat

@@ -24,4 +24,4 @@ signoff-%: %-final
 	$(SIGNOFF) run signoff/$*.toml -j 8 --out $(BUILD)/signoff/$*
 
 signoff: signoff-hpm_slice signoff-hpm_copy signoff-hpm_top
-	$(MAKE) checks flat-timing clock-report ir-grid
+	$(MAKE) -k checks flat-timing clock-report ir-grid

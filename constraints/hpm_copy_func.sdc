@@ -23,27 +23,28 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# partition budgets: the top's side of each boundary as flat timing measured it, with half of the flat slack
-# (flat timing of the routed levels at the slow corner, scripts/flat_budgets.py)
+# partition budgets: each covers the top's side of its boundary in flat timing of the routed levels at the
+# slow corner (make flat-timing), with at least 20 ps to spare; where the partition's side is the tighter
+# one it gets part of the flat slack
 
-# far read request and return, wired to the north pins 150 um away over the centre column; the inputs
-# take 30 ps more, which the top's routed timing missed by on the read return and the request's ready,
-# and the outputs 30 ps less, which the engine's skid buffer missed by and the top had in hand
-set_input_delay {*}$outside -max 580 [get_ports {rd_req_ready rd_ret_valid rd_ret_tag* rd_ret_poison rd_ret_data*}]
+# far read request and return, wired to the north pins 150 um away over the centre column; the request's
+# valid goes through the top's request logic first
+set_input_delay {*}$outside -max 540 [get_ports {rd_req_ready rd_ret_valid rd_ret_tag* rd_ret_poison rd_ret_data*}]
 set_input_delay {*}$outside -min 0 [get_ports {rd_req_ready rd_ret_valid rd_ret_tag* rd_ret_poison rd_ret_data*}]
-set_output_delay {*}$outside -max 620 [get_ports {rd_req_valid rd_req_addr* rd_req_tag* rd_ret_credit}]
+set_output_delay {*}$outside -max 620 [get_ports {rd_req_addr* rd_req_tag* rd_ret_credit}]
+set_output_delay {*}$outside -max 655 [get_ports rd_req_valid]
 set_output_delay {*}$outside -min 0 [get_ports {rd_req_valid rd_req_addr* rd_req_tag* rd_ret_credit}]
 
 # near write and remap commit, through the top's port buffers under the engine
-set_input_delay {*}$outside -max 435 [get_ports {wr_ready cmt_ack}]
+set_input_delay {*}$outside -max 410 [get_ports {wr_ready cmt_ack}]
 # flat timing found the near-write outputs 47 ps short of hold at the top's pins (the derates over 800 ps of
 # clock on both sides), so the partition keeps that hold margin inside, on the inputs as on the scan pins
 set_input_delay {*}$outside -min -30 [get_ports {wr_ready cmt_ack}]
-set_output_delay {*}$outside -max 525 [get_ports {wr_valid wr_addr* wr_data* cmt_req cmt_far_page* cmt_near_frame*}]
+set_output_delay {*}$outside -max 535 [get_ports {wr_valid wr_addr* wr_data* cmt_req cmt_far_page* cmt_near_frame*}]
 set_output_delay {*}$outside -min -40 [get_ports {wr_valid wr_addr* wr_data* cmt_req cmt_far_page* cmt_near_frame*}]
 
 # write records in, active pages and aborted frames out
-set_input_delay {*}$outside -max 555 [get_ports snp_*]
+set_input_delay {*}$outside -max 485 [get_ports snp_*]
 set_input_delay {*}$outside -min 0 [get_ports snp_*]
 set_output_delay {*}$outside -max 585 [get_ports {act_* free_*}]
 set_output_delay {*}$outside -min 0 [get_ports {act_* free_*}]

@@ -23,17 +23,19 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# partition budgets: the top's side of each boundary as flat timing measured it, with half of the flat slack
-# (flat timing of the routed levels at the slow corner, scripts/flat_budgets.py)
+# partition budgets: each covers the top's side of its boundary in flat timing of the routed levels at the
+# slow corner (make flat-timing), with at least 20 ps to spare; where the partition's side is the tighter
+# one it gets part of the flat slack
 
 # records from the ingress registers, configuration and the reset, registered at the pins
 set_input_delay {*}$outside -max 485 [get_ports {rec_data* cfg_* rst_n}]
 set_input_delay {*}$outside -min 0 [get_ports {rec_data* cfg_* rst_n}]
 
-# report port and status
+# report port and status; the status read data crosses to the register block in the centre column
 set_input_delay {*}$outside -max 333 [get_ports rpt_ready]
 set_input_delay {*}$outside -min 0 [get_ports rpt_ready]
-set_output_delay {*}$outside -max 575 [get_ports {rpt_valid rpt_data* sts_rdata*}]
+set_output_delay {*}$outside -max 575 [get_ports {rpt_valid rpt_data*}]
+set_output_delay {*}$outside -max 620 [get_ports sts_rdata*]
 set_output_delay {*}$outside -min 0 [get_ports {rpt_valid rpt_data* sts_rdata*}]
 
 # scan chains, right over the top's scan pins: the top's scan budget and 20 ps of top wire

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Bump feed points of the top's grid: a bump on a strap of the top supply layer every `pitch` um in
 both directions for each rail, the two rails offset by half a pitch, so that the bumps alternate. A bump's
-pad meets its strap over the pad's width, so each bump gives points every `step` um along that length.
+square pad meets every strap of its rail that lies under it, each over the pad's length, so each bump
+gives points every `step` um along those straps.
 
 usage: bumps.py DEF LAYER PITCH [PAD STEP]  (prints the sign-off configuration's power sources)
 """
@@ -40,16 +41,18 @@ def main():
             sys.exit(f"bumps.py: no {layer} straps of {net}")
         points = []
         next_x = columns[0] + offset
-        for x in columns:
-            if x + 1e-6 < next_x:
+        for centre in columns:
+            if centre + 1e-6 < next_x:
                 continue
-            next_x = x + pitch
+            next_x = centre + pitch
+            under = [x for x in columns if abs(x - centre) <= pad / 2]
             y = die[1] + pitch / 4 + offset
             while y < die[3]:
-                for index in range(int(round(pad / step)) + 1):
-                    along = y - pad / 2 + index * step
-                    if spans[x][0] <= along <= spans[x][1]:
-                        points.append(f'["{layer}", {x:.3f}, {along:.3f}]')
+                for x in under:
+                    for index in range(int(round(pad / step)) + 1):
+                        along = y - pad / 2 + index * step
+                        if spans[x][0] <= along <= spans[x][1]:
+                            points.append(f'["{layer}", {x:.3f}, {along:.3f}]')
                 y += pitch
         print(f"sources.{net} = [{', '.join(points)}]")
 

@@ -17,12 +17,26 @@ set detached [detach_macro_clocks $block $macros]
 
 # the clock is routed on the upper layers, whose resistance is a third of the platform's clock estimate
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -max_skew $clock_max_skew
+set trunk [expr {[info exists clock_trunk_cell]}]
+if {$trunk} {
+  source flow/clock_trunk.tcl
+  set taps [build_clock_trunk $block $blocks $clock_trunk_cell $clock_pin_cell $clock_north_from]
+  set tree_nets [lmap net [concat $taps [gated_clock_nets $taps]] {$net getName}]
+  clock_tree_synthesis -max_skew $clock_max_skew -clk_nets $tree_nets {*}$clock_tree_options
+} else {
+  clock_tree_synthesis -max_skew $clock_max_skew {*}$clock_tree_options
+}
 
 # port budgets count from the tree's mean arrival from here on, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
 estimate_parasitics -placement
+if {$trunk} {
+  detailed_placement
+  estimate_parasitics -placement
+  balance_clock_groups $block $blocks {*}$clock_delay_cells $clock_tolerance
+  rehang_clock_gates $block $clock_gate_reach
+}
 attach_macro_clocks $block $detached $macro_clock_lead $macro_clock_reach $macro_clock_buffer 45.0
 detailed_placement
 estimate_parasitics -placement
@@ -30,17 +44,12 @@ retarget_macro_clocks $block $macro_clock_lead $macro_clock_reach
 estimate_parasitics -placement
 report_macro_clocks $block $macros $macro_clock_lead
 if {[llength $blocks]} {
-  buffer_block_clocks $block $blocks $block_clock_buffer
-  detailed_placement
-  estimate_parasitics -placement
-  foreach pass {1 2 3} {
-    balance_block_clocks $block $blocks $block_clock_reach
-    estimate_parasitics -placement
-  }
   report_block_clocks $block $blocks
 }
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {$hold_repair_from ne "eco"} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement
 

@@ -16,6 +16,11 @@ if {$pass_through_um > 0} {
 
 remove_fillers
 lassign [split $signal_layers -] bottom top
+if {[info exists clock_trunk_cell]} {
+  source flow/macro_clock.tcl
+  source flow/clock_trunk.tcl
+  balance_routed_clock [ord::get_db_block] $blocks $build/eco/clock.spef $corners $platform/rcx_patterns.rules $bottom $top
+}
 routed_repair $eco_setup_margin $eco_hold_margin $platform/rcx_patterns.rules $bottom $top
 
 set fillers {}

@@ -183,6 +183,23 @@ class Plan:
             f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} -force_to_die_boundary")
         self.placed_ports.add(name)
 
+    def centre_pin(self, edge, name, layer, gaps):
+        """One pin in the middle of an edge; the gaps left for the edge's other pins keep clear of it."""
+        self.pin_at(edge, name, layer, self.width / 2)
+        return self.clear_middle(gaps)
+
+    def clear_middle(self, gaps):
+        """Gaps that leave the middle of the edge free, for a pin of the level above."""
+        middle = self.width / 2
+        clear = self.settings["pin_side_clearance"]
+        split = []
+        for start, end in gaps:
+            if start < middle < end:
+                split += [(start, middle - clear), (middle + clear, end)]
+            else:
+                split.append((start, end))
+        return split
+
     def fill(self, edge, names, gaps, layers):
         """Spread pins in order over free stretches of an edge, each taking a share by its length."""
         total = sum(end - start for start, end in gaps)
@@ -279,6 +296,8 @@ def plan_copy(settings, macros, ports, cell_area):
         gaps.append((edge_start, centre - span / 2))
         edge_start = centre + span / 2
     gaps.append((edge_start, plan.width - plan.margin))
+    if settings["clock_pin_edge"] == "north":
+        gaps = plan.centre_pin("north", "clk", layers[0], gaps)
     north = []
     for pattern in settings["north_pins"]:
         north += plan.bits(pattern)
@@ -293,6 +312,8 @@ def plan_copy(settings, macros, ports, cell_area):
         gaps.append((edge_start, centre - span / 2))
         edge_start = centre + span / 2
     gaps.append((edge_start, plan.width - plan.margin))
+    # the top's clock pin lies under the middle of the engine
+    gaps = plan.clear_middle(gaps)
     south = []
     for pattern in settings["south_pins"]:
         south += plan.bits(pattern)
@@ -341,10 +362,13 @@ def plan_slice(settings, macros, ports, cell_area):
 
     # north: records, configuration, status and reports; south: the scan chains, over the top's scan pins
     for edge in ("north", "south"):
+        gaps = [(plan.margin, plan.width - plan.margin)]
+        if settings["clock_pin_edge"] == edge:
+            gaps = plan.centre_pin(edge, "clk", settings["pin_layers"][0], gaps)
         names = []
         for pattern in settings[f"{edge}_pins"]:
             names += plan.bits(pattern)
-        plan.fill(edge, names, [(plan.margin, plan.width - plan.margin)], settings["pin_layers"])
+        plan.fill(edge, names, gaps, settings["pin_layers"])
     return plan
 
 
@@ -422,8 +446,8 @@ def plan_top(settings, macros, ports, cell_area):
         south_x.append(centre_left + pin_x)
         plan.pin_at("south", port, layer, centre_left + pin_x)
 
-    # south: each partition's scan chains under its scan pins, the top's own chains, clock, reset and
-    # scan enable in the channel west of the copy engine
+    # south: each partition's scan chains under its scan pins, the clock in the middle under the copy
+    # engine, where the trunk starts, the top's own chains, reset and scan enable in the channel west of it
     for name, first in (("u_slice0", 8), ("u_slice1", 16), ("u_slice2", 24), ("u_slice3", 32), ("u_copy", 40)):
         left, _, block_width, _, orientation = places[name]
         lef = settings["copy_lef"] if name == "u_copy" else settings["slice_lef"]
@@ -434,7 +458,8 @@ def plan_top(settings, macros, ports, cell_area):
                 if orientation == "MY":
                     pin_x = block_width - pin_x
                 plan.pin_at("south", f"scan_{direction}[{first + chain}]", layer, left + pin_x)
-    own = plan.bits("scan_in") + plan.bits("scan_out") + plan.bits("scan_en") + plan.bits("rst_n") + plan.bits("clk")
+    plan.pin_at("south", "clk", layers[0], centre_left + copy["width"] / 2)
+    own = plan.bits("scan_in") + plan.bits("scan_out") + plan.bits("scan_en") + plan.bits("rst_n")
     plan.pins("south", own, centre_left - channel + 0.5, centre_left - 0.5, layers)
 
     # west: the register port, beside the north strip, with its pin registers at the strip's west end

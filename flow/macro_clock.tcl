@@ -154,10 +154,8 @@ proc report_macro_clocks {block macros lead} {
 }
 
 # a hardened partition's registers are clocked at its clock pin plus its own tree's mean latency, which
-# its final stage measured (the tree builder balances a partition by its model's clock-tree path, whose
-# minimum holds the early register-file and clock-gate pins, and so clocked the partitions' registers 50 to
-# 65 ps after the top's). Each partition's clock pin gets a buffer of its own, fed from the tree net that
-# brings the partition's registers nearest to the mean arrival of the top's own registers.
+# its final stage measured; the model's clock-tree path holds only the early register-file and clock-gate
+# pins, so the top balances by this figure
 proc block_clock_inside {master} {
   set own {}
   set file [open build/$master/final/clocks.tsv]
@@ -167,53 +165,6 @@ proc block_clock_inside {master} {
   }
   close $file
   return [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
-}
-
-proc buffer_block_clocks {block blocks buffer} {
-  set master [[ord::get_db] findMaster $buffer]
-  set index 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $blocks} continue
-    set pin [$inst findITerm clk]
-    set net [$pin getNet]
-    lassign [$pin getAvgXY] found px py
-    set cell [odb::dbInst_create $block $master block_clock_buffer_$index]
-    set output [odb::dbNet_create $block block_clock_$index]
-    $output setSigType CLOCK
-    $cell setLocation $px $py
-    $cell setPlacementStatus PLACED
-    $pin disconnect
-    [$cell findITerm A] connect $net
-    [$cell findITerm Y] connect $output
-    $pin connect $output
-    incr index
-  }
-}
-
-proc balance_block_clocks {block blocks reach} {
-  set target [mean_clock_arrival clk slow]
-  set candidates [tree_candidates $block]
-  set reach [ord::microns_to_dbu $reach]
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master ni $blocks} continue
-    set inside [block_clock_inside $master]
-    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} { set cell [$iterm getInst] }
-    }
-    set input [$cell findITerm A]
-    set net [$input getNet]
-    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-    set source [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-    set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
-    lassign [$cell getLocation] px py
-    set best [nearest_arrival $candidates $px $py $reach [expr {$arrival - $source}] [expr {$target - $inside}]]
-    puts "block clock: [$inst getName] pin at [format %.1f $arrival] ps, registers at [format %.1f [expr {$arrival + $inside}]] ps, top's mean [format %.1f $target] ps"
-    if {$best ne "" && $best ne $net} {
-      $input disconnect
-      $input connect $best
-    }
-  }
 }
 
 proc report_block_clocks {block blocks} {

@@ -19,12 +19,21 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design {*}$repair_design_options -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {$hold_repair_from ne "eco"} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 lassign [split $signal_layers -] bottom top
 detailed_route -output_drc $build/route/drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top
+
+# the top's clock groups balanced again on the routed wires, before any hold repair sees them
+if {[info exists clock_trunk_cell]} {
+  source flow/macro_clock.tcl
+  source flow/clock_trunk.tcl
+  balance_routed_clock [ord::get_db_block] $blocks $build/route/clock.spef $corners $platform/rcx_patterns.rules $bottom $top
+}
 
 # fill the gaps of the rows, then join the new cells to the supplies
 set fillers {}

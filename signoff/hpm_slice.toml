@@ -7,7 +7,7 @@ synth = "build/hpm_slice/synth/hpm_slice.v"
 def = "build/hpm_slice/final/hpm_slice.def"
 gds = "build/hpm_slice/final/hpm_slice.gds"
 
-# partition budgets from flat timing: the top's side of each boundary with half of the flat slack
+# partition budgets from flat timing: each covers the top's side of its boundary with 20 ps or more to spare
 [[timing.port]]
 name = ["rec_*", "cfg_*", "rst_n"]
 modes = ["func"]
@@ -15,7 +15,13 @@ input_ns = [0.0, 0.485]
 output_ns = [0.0, 0.333]
 
 [[timing.port]]
-name = ["rpt_*", "sts_*"]
+name = ["sts_*"]
+modes = ["func"]
+input_ns = [0.0, 0.333]
+output_ns = [0.0, 0.62]
+
+[[timing.port]]
+name = ["rpt_*"]
 modes = ["func"]
 input_ns = [0.0, 0.333]
 output_ns = [0.0, 0.575]

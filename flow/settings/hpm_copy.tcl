@@ -15,7 +15,9 @@ set max_utilization 0.80
 set tap_distance 25
 set pin_layers {M5 M3}
 set stripe_pin_span 6.6
-set north_pins {snp_* rd_req_* rd_ret_* act_* free_* desc_* cfg_* sts_* clk rst_n scan_en}
+set north_pins {snp_* rd_req_* rd_ret_* act_* free_* desc_* cfg_* sts_* rst_n scan_en}
+# the clock pin in the middle of the north edge, facing the top's clock branch over the engine
+set clock_pin_edge north
 set south_pins {wr_* cmt_* scan_in|scan_out}
 
 # power grid: rails on M1 and M2, straps on M5 and M6, pins on M6
@@ -45,7 +47,9 @@ set slew_margin 10
 # the 4 to 6 ps that flat timing finds worse inside a partition than alone
 set clock_wire_layer M5
 set clock_max_skew 30
+set clock_tree_options {-buf_list {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L}
 set hold_margin 12
+set hold_repair_from cts
 # setup slack kept in hand after the tree, in ps, for what routing takes (40 to 80 ps on the copy engine)
 set setup_margin 30
 # nets from a partition's pin straight to a port within this many um get no repair cells (0: none)
@@ -62,6 +66,7 @@ set buffer_inputs 1
 set buffer_outputs 0
 
 # the last repair on the routed database: setup and hold slack aimed at, in ps
-# sign-off timed the write-record inputs 3.7 ps under the flow's own timing, so the last repair keeps 5 ps
-set eco_setup_margin 5
+# sign-off timed the engine's inputs up to 4.8 ps under the flow's own timing (runs of 16:51), so the last
+# repair keeps twice that
+set eco_setup_margin 10
 set eco_hold_margin 4

@@ -16,8 +16,10 @@ set pin_side_clearance 1.08
 set max_utilization 0.80
 set tap_distance 25
 set pin_layers {M5}
-set north_pins {scan_en clk rst_n rec_data cfg_* sts_rdata rpt_*}
+set north_pins {scan_en rst_n rec_data cfg_* sts_rdata rpt_*}
 set south_pins {scan_in|scan_out}
+# the clock pin in the middle of the south edge, over the top's clock trunk in its south strip
+set clock_pin_edge south
 
 # power grid: rails on M1 and M2, straps on M5, pins on M5
 # M5 straps 2.7 um apart: at 5.4 um the register files and the cells beside them dropped 1.0 to 1.1%
@@ -46,7 +48,9 @@ set slew_margin 0
 # the 4 to 6 ps that flat timing finds worse inside a partition than alone
 set clock_wire_layer M5
 set clock_max_skew 30
+set clock_tree_options {-buf_list {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL -sink_clustering_size 64 -sink_clustering_max_diameter 80}
 set hold_margin 12
+set hold_repair_from cts
 # setup slack kept in hand after the tree, in ps, for what routing takes (40 to 80 ps on the copy engine)
 set setup_margin 30
 # nets from a partition's pin straight to a port within this many um get no repair cells (0: none)

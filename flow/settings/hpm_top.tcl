@@ -31,11 +31,11 @@ set west_edge_cells {u_west.edge_* u_west.pin_*}
 set west_edge_width 30.0
 
 # power grid: rails on M1 and M2, straps on M5 to M9, the straps on M8 and M9 only for power
-set grid_straps {{M5 0.12 0.072 10.8 0.3} {M6 0.288 0.096 10.8 0.513} {M7 0.288 0.096 10.8 1.0 0.078} {M8 1.6 1.0 20.0 2.0} {M9 1.6 1.0 20.0 2.0 0.114}}
+set grid_straps {{M5 0.12 0.072 10.8 0.3} {M6 0.576 0.096 5.4 0.513} {M7 0.576 0.096 5.4 1.0 0.078} {M8 2.0 1.0 6.0 2.0} {M9 2.0 1.0 6.0 2.0 0.114}}
 # the M6-M7 vias over the copy engine need the core grid's cut pitch (V6 spacing)
 set grid_blocks {hpm_slice {M5 M6} hpm_copy {M6 M7 0.078}}
 # the slices' north band, where the top's buses run on M6 (the slice keeps its hashing, issue and report logic there)
-set grid_free_bands {{hpm_slice M6 44.0}}
+set grid_free_bands {{hpm_slice M6 12.0}}
 set grid_pins M9
 
 # scan: the partitions' chains pass through; the top stitches its own eight
@@ -58,14 +58,29 @@ set slew_margin 10
 # clock tree: wires on the upper layers, skew bound in ps, hold repaired with a small margin in ps
 set clock_wire_layer M5
 set clock_max_skew 30
+# the trunk: its branches, the partitions' pin buffers, and the delay cells that bring each group of
+# registers to the slices' (ps each, at the slow corner); registers above this height take the north tap
+set clock_trunk_cell BUFx24_ASAP7_75t_SL
+set clock_pin_cell BUFx16f_ASAP7_75t_SL
+set clock_delay_cells {BUFx4_ASAP7_75t_R 40.0 BUFx2_ASAP7_75t_SL 16.0}
+set clock_tolerance 8.0
+set clock_north_from 200.0
+# clock gates move to an earlier tree net within this many um
+set clock_gate_reach 150.0
+set clock_tree_options {-buf_list {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL}
 set hold_margin 5
+# hold is repaired only on the routed database, once the clock groups are balanced on its wires: the
+# placement's estimate put the top's groups 40 ps off the partitions', and the hold cells that the tree
+# and route stages added for that cost the scan and port paths setup
+set hold_repair_from eco
 # setup slack kept in hand after the tree, in ps, for what routing takes (40 to 80 ps on the copy engine)
 set setup_margin 30
 # nets from a partition's pin straight to a port within this many um get no repair cells (0: none)
 set pass_through_um 0
-# memories are clocked this many ps ahead of the registers, from a tree net within reach (um)
+# memories are clocked this many ps ahead of the registers, from a tree net within reach (um), which at
+# the top takes in the delay cells ahead of the centre tap
 set macro_clock_lead 50
-set macro_clock_reach 40.0
+set macro_clock_reach 90.0
 set macro_clock_buffer BUFx6f_ASAP7_75t_R
 
 # repairs leave out the cures against switching neighbours over the partitions, which no limit asks for
@@ -73,10 +88,7 @@ set noise_cures 0
 # every port gets a buffer of the top's own, in the south strip where it meets a partition's pin
 set buffer_inputs 1
 set buffer_outputs 1
-# each partition's clock pin has a buffer of its own, fed from a tree net within reach (um)
-set block_clock_buffer BUFx8_ASAP7_75t_R
-set block_clock_reach 150.0
-
-# the last repair on the routed database: setup and hold slack aimed at, in ps
-set eco_setup_margin 0
+# the last repair on the routed database: setup and hold slack aimed at, in ps; sign-off timed the port
+# paths 4.0 ps under the flow's own timing (run of 17:56)
+set eco_setup_margin 5
 set eco_hold_margin 4

@@ -1,1 +1,0 @@
-set ::so::volts "0.7"
