@@ -4,7 +4,7 @@ configuration, the time that flat timing gives the top's side of the boundary, t
 budget that leaves each side half of the boundary path's flat slack.
 
 usage: flat_budgets.py FLAT_DIR [FLAT_DIR..] [--period PS] [--uncertainty PS]
-exits 1 if a boundary path misses in flat timing while its budgets are both met
+exits 1 if the top's side of a port exceeds its budget, or a boundary path misses in flat timing
 """
 import argparse
 import csv
@@ -66,6 +66,7 @@ def main():
             continue
 
         groups = {}
+        unconstrained = 0
         with open(f"{folder}/ports.tsv") as handle:
             for row in csv.DictReader(handle, delimiter="\t"):
                 instance = row["instance"]
@@ -76,6 +77,7 @@ def main():
                 direction = row["direction"]
                 arrival, slack = number(row["arrival_max"]), number(row["slack_max"])
                 if math.isnan(arrival) or math.isnan(slack):
+                    unconstrained += 1
                     continue
                 values = latencies[instance]
                 mean = sum(values) / len(values)
@@ -99,8 +101,9 @@ def main():
             proposals[(level, entry)][direction] = max(proposals[(level, entry)][direction], proposed)
             print(f"{level:10} {direction[:6]:6} {port:18} {outside:8.1f} {budget:7.0f} {margin:7.1f} {slack:10.1f} "
                   f"{proposed:5.0f}")
-            if slack < 0 and margin >= 0:
+            if slack < 0 or margin < 0:
                 failed = True
+        print(f"{unconstrained} partition pins have no timed path through them")
         print("proposed budgets (ps), worst port of each group:")
         for (level, entry), values in sorted(proposals.items()):
             print(f"  {level} [{entry}]: input {values['input']:.0f}, output {values['output']:.0f}")
