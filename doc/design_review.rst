@@ -352,17 +352,32 @@ plan and the interface specification alone.
        and sets the new Bloom filter, so the page's own crossing in the new
        epoch is discarded as a Bloom hit and the page ranks last.
      - low
-     - None yet. The page still migrates; only its rank in the new epoch is
-       wrong.
-     - open
+     - None. The slice keeps a queued report across its filter clear and
+       puts the page into its new filter when the report is taken, so the top
+       alone cannot give such a page its rank in the new epoch. A fix needs
+       both partitions, the slice dropping the reports still queued at its
+       filter clear and the intake dropping those decided after the strobe.
+       The behaviour as built is specified in the interface specification,
+       section Candidates and launches. The page still migrates in the new
+       epoch, ranked by its old time.
+     - open. Testbench run ``epochs``, a crossing record 1, 2, 4, 5, 15 and
+       16 cycles before the strobe, the page again 100 cycles after it and
+       another page 200 cycles after it: heap entries, reports taken, Bloom
+       discards and launch order as specified
    * - R2-04
      - A stream that puts a new page in one bank and word every cycle while
        the bank's sweep is unfinished at epoch count 512 loses about 63
        records per epoch, since the bank is blocked in odd cycles.
      - low
      - None. The loss is bounded by 64 records per bank per epoch and is
-       counted in the slice's drop counters.
-     - open: no testbench run has this stream
+       counted in the slice's drop counters. The interface specification
+       (section Records) and the plan (section Lazy halving and sweep) state
+       the bound.
+     - testbench run ``epochs``, a new page in one bank and word in every
+       cycle for 900 cycles, from a reset (a word of row 2, the same bank in
+       every row) and from a strobe (a word of row 0): 45 and 49 records
+       dropped, all on a full conflict queue, as the slice's cycle model
+       gives, and counted plus dropped equal to the records offered
    * - R2-05
      - The new registers beside each slice make the configuration inputs
        short paths into a slice whose registers are clocked 50 to 88 ps after

@@ -201,6 +201,12 @@ records in every cycle. A slice drops and counts a record only when its
 conflict queue is full, which a simulation of uniform random pages at full
 load saw 1 to 2 times per million cycles.
 
+A stream that brings a new page to one bank in every cycle from a strobe or a
+reset keeps that bank's sweep waiting until epoch count 512. The bank is then
+blocked in odd cycles until its sweep ends, and the records that the stream
+loses meanwhile are bounded by 64 per bank per epoch. Every lost record is
+counted in ``SLICE_CNT(s,1)`` or ``SLICE_CNT(s,2)``.
+
 Far read request
 ================
 
@@ -264,7 +270,10 @@ with ``s_cmt_far_page`` and ``s_cmt_near_frame`` and holds all three until it
 has seen ``s_cmt_ack`` high. The controller raises ``s_cmt_ack`` when the
 remap is applied and holds it until ``s_cmt_req`` falls. With ``s_cmt_ack``
 high in cycle k, ``s_cmt_req`` is low from k+2. With ``s_cmt_ack`` low again in
-cycle m, the next request can rise in m+2 at the earliest.
+cycle m, the next request can rise in m+2 at the earliest. ``s_cmt_far_page``
+and ``s_cmt_near_frame`` change only in the cycle in which ``s_cmt_req``
+rises, and keep the values of the last request while it is low. Before the
+first request after a reset their value is undefined.
 
 A commit request is raised only after every near write of its migration has
 been accepted. With the last near write of a clean pass accepted in cycle w,
@@ -301,9 +310,19 @@ Migration timing
        return dropped in r
      - frame handed to the free-frame queue in w+4 or r+4
 
-The copy engine accepts a descriptor only into an idle slot. A freed slot is
-offered from the cycle after it frees. With one idle slot the engine takes at
+The copy engine accepts a descriptor only into an idle slot, the lowest one. A
+freed slot is offered from the cycle after it frees. While two or more slots
+are idle its descriptor ready is high in every cycle. With exactly one idle
+slot the ready is high only in every second cycle, and the engine takes at
 most one descriptor every second cycle.
+
+The launcher pops only after a cycle with the descriptor ready high, and the
+next pop comes 4 cycles after the descriptor is accepted at the earliest, so
+launches are at least 7 cycles apart. With pages in the heap, a frame queued,
+the drain window over and two or more idle slots, a write of
+``CTRL.launch_en`` acknowledged in cycle A starts a migration whose first far
+read is presented in A-1. With exactly one idle slot the first far read comes
+in A-1 or A, as the phase of the ready falls.
 
 Register port
 =============
@@ -577,6 +596,40 @@ goes to the copy engine from p+3. If it fails, the page is dropped and
 counted in ``RPT_ACTIVE`` or ``RPT_RECENT``, and the frame stays in the queue.
 Pages with the same time and slice leave the pop order free.
 
+A report belongs to the epoch in which the intake decides it, not to the epoch
+of its crossing. A report decided after the strobe of cycle s is inserted into
+the new epoch's heap with the time of its crossing in the old epoch, and it
+sets the new Bloom filter. The page then ranks behind every page that crossed
+earlier in the new epoch, and none of its crossings in the new epoch enters the
+heap. It is a candidate of the new epoch once, with its old time, and is still
+launched unless the heap is emptied first. With the intake and the report
+queues empty, the outcome for a page whose report comes from a record at the
+pins in cycle t is:
+
+.. list-table:: Crossing record in cycle t against the strobe in cycle s
+   :header-rows: 1
+   :widths: 22 78
+
+   * - record
+     - outcome
+   * - t up to s-16
+     - decided before the strobe and emptied with the heap. The page's next
+       crossing in the new epoch is reported and inserted with its new time.
+   * - t from s-15 to s-5
+     - taken from the slice in t+11, decided in s+2 to s+10 and inserted with
+       its old time. The slice reports the page's next crossing again, and the
+       intake discards it on a Bloom hit (``RPT_BLOOM``).
+   * - t from s-4 to s-2
+     - taken from the slice in s+7 to s+9, after the slice's recently-reported
+       filter was cleared, so the page enters the new filter of that slice.
+       Decided in s+11 to s+13 and inserted with its old time. The slice
+       does not report the page again in the new epoch.
+   * - t from s-1
+     - counts in the new epoch, with a time from s
+
+Reports that wait in the intake queue or in a slice's report queue move the
+window to earlier records.
+
 Reset
 =====
 
@@ -626,6 +679,25 @@ window are dropped, credited and counted. The next commit request waits until
 
 Because a withdrawn commit may have been applied, software rebuilds the
 free-frame queue from the controller's remap table after an engine reset.
+
+No partition has a reset of its own at the ports. Each slice, the copy engine
+and each region of the top take their reset from the one synchronizer behind
+``rst_n``, through a register of their own, so every partition is reset with
+the engine and leaves reset in cycle 4, one cycle after the top's own logic. A
+partition is never reset alone, and the table above is the only reset that
+the ports show.
+
+The testbench checks the table in two runs. Run ``resets`` applies the reset
+in mid-traffic twice, once with reads outstanding in every slot and a commit
+waiting for its acknowledge, and once for the minimum 8 cycles while copies
+run. After each it presents records in cycles 0, 2 and 3 and a register read
+held from cycle 0, which is acknowledged in cycle 15 with the register's reset
+value. After the first it checks that only the records of cycle 3 are counted,
+and that the late returns of reads from before the reset, sent as soon as the
+link holds a credit, are dropped, credited and counted. Run ``credits`` checks
+the 8 credit pulses in cycles 5 to 12 after a reset. Every run checks that
+each output valid, request, acknowledge and credit is low while ``rst_n`` is
+low and in cycle 0.
 
 Ordering contract
 =================
@@ -759,7 +831,8 @@ resource. Cycle names are those of the sections above.
    * - report decision against the epoch strobe
      - no decision in the strobe cycle or the cycle after. A report inserted
        before the strobe is emptied with the heap. A report decided after it
-       uses the cleared Bloom filter.
+       uses the cleared Bloom filter and enters the new heap with its old
+       time, as section Candidates and launches states.
    * - ``FREE_PUSH`` against an aborted frame in the same cycle
      - both are taken. The refusal test uses the count before both, and the
        aborted frame leaves the queue first.

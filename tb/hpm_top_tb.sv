@@ -266,6 +266,25 @@ module hpm_top_tb;
       reg_acks++;
   end
 
+  // the remap fields change only in the cycle that s_cmt_req rises, from the first request after a reset on
+  logic [79:0] remap_q;
+  bit          cmt_req_q = 1'b0;
+  bit          remap_loaded = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      remap_loaded = 1'b0;
+    end else begin
+      if (remap_loaded && {s_cmt_far_page, s_cmt_near_frame} !== remap_q && !(s_cmt_req && !cmt_req_q))
+        fail($sformatf("remap fields changed from %h to %h with s_cmt_req %0d, not as a request rose", remap_q,
+                       {s_cmt_far_page, s_cmt_near_frame}, s_cmt_req));
+      if (s_cmt_req)
+        remap_loaded = 1'b1;
+    end
+    remap_q <= {s_cmt_far_page, s_cmt_near_frame};
+    cmt_req_q <= s_cmt_req;
+  end
+
   // records to the pins
   function automatic logic [47:0] record_of(logic [39:0] page, int line, bit write);
     return {1'b1, write, 6'(line), page};
@@ -495,6 +514,112 @@ module hpm_top_tb;
   function automatic logic [39:0] group(int number, int index);
     int key = 64 * number + index;
     return 40'((key << 11) | key);
+  endfunction
+
+  // row index of a page with every seed at 0, from the hash masks of the specification
+  localparam logic [39:0] HASH_MASK [4][11] = '{
+    '{40'h545aa0d9bd, 40'h38af440078, 40'ha6ed74a827, 40'hf588437bbe, 40'h08d6121d2c, 40'h5c43c45fc3,
+      40'h4209b29253, 40'h947da87969, 40'hb875291cc9, 40'h28a8581447, 40'hb88f420900},
+    '{40'h5cac23c31c, 40'hf990494dfa, 40'h549500a0c5, 40'he1428393e4, 40'h2b06866c2c, 40'hf6a3d79696,
+      40'h5551acbc6d, 40'hec581851a2, 40'h9db2dbaaf1, 40'hd60e38b052, 40'hbb49c6a410},
+    '{40'h48f5222765, 40'hf786cef40e, 40'h39d8cbfe1c, 40'h68570dbdf3, 40'h65c48e0c66, 40'hdaaa292a63,
+      40'h2b702cefe4, 40'h2359e07aaf, 40'hdd30b6e727, 40'h4181576bfa, 40'had48fb126b},
+    '{40'h126c5fb51a, 40'h77366e51e2, 40'h6ce29c7d30, 40'hc4ca38e3cb, 40'h7203838012, 40'h73d575291b,
+      40'hd4cc962558, 40'haeb3c2415f, 40'h4e835cead3, 40'hb98637ca77, 40'h364626e504}};
+
+  function automatic logic [10:0] row_index(int row, logic [39:0] page);
+    logic [10:0] index;
+    for (int position = 0; position < 11; position++)
+      index[position] = ^(page & HASH_MASK[row][position]);
+    return index;
+  endfunction
+
+  // candidate pages for searches by index, from a generator of their own
+  int unsigned search_state = 32'h1F2E3D4C;
+
+  function automatic logic [39:0] search_page();
+    logic [39:0] page;
+    for (int half = 0; half < 2; half++) begin
+      search_state = search_state ^ (search_state << 13);
+      search_state = search_state ^ (search_state >> 17);
+      search_state = search_state ^ (search_state << 5);
+      page = {page[19:0], 20'(search_state)};
+    end
+    return {4'hA, page[35:0]};
+  endfunction
+
+  // a page whose index bits [10:2] in row 0 are word_key: one bank and word of that row
+  function automatic logic [39:0] page_in_word(logic [8:0] word_key);
+    logic [39:0] page;
+    logic [10:0] index;
+    do begin
+      page = search_page();
+      index = row_index(0, page);
+    end while (index[10:2] != word_key);
+    return page;
+  endfunction
+
+  // a page whose index bits meet `count` equations over GF(2), its other bits from `base`; the index is linear in
+  // the page
+  function automatic logic [39:0] solve_page(logic [39:0] equation [20], logic value [20], int count,
+                                             logic [39:0] base);
+    int          pivot [20];
+    logic [39:0] page;
+
+    for (int k = 0; k < count; k++) begin
+      pivot[k] = -1;
+      for (int column = 0; column < 40; column++)
+        if (pivot[k] < 0 && equation[k][column])
+          pivot[k] = column;
+      if (pivot[k] >= 0)
+        for (int other = 0; other < count; other++)
+          if (other != k && equation[other][pivot[k]]) begin
+            equation[other] = equation[other] ^ equation[k];
+            value[other] = value[other] ^ value[k];
+          end
+    end
+
+    page = base;
+    for (int k = 0; k < count; k++)
+      if (pivot[k] >= 0)
+        page[pivot[k]] = 1'b0;
+    for (int k = 0; k < count; k++)
+      if (pivot[k] >= 0)
+        page[pivot[k]] = value[k] ^ (^(equation[k] & page));
+    return page;
+  endfunction
+
+  // a page on counter key[1:0] of bank key[4:2] in every row
+  function automatic logic [39:0] page_on_counter(logic [4:0] key, logic [39:0] base);
+    logic [39:0] equation [20];
+    logic        value [20];
+    int          count = 0;
+
+    for (int row = 0; row < 4; row++)
+      for (int position = 0; position < 11; position++)
+        if (position < 2 || position > 7) begin
+          equation[count] = HASH_MASK[row][position];
+          value[count] = (position < 2) ? key[position] : key[position - 6];
+          count++;
+        end
+    return solve_page(equation, value, count, base);
+  endfunction
+
+  // a page in word `word` of bank `bank` in row `word_row`, and in bank `bank` of the other rows
+  function automatic logic [39:0] page_in_bank_word(int word_row, logic [2:0] bank, logic [5:0] word,
+                                                    logic [39:0] base);
+    logic [39:0] equation [20];
+    logic        value [20];
+    int          count = 0;
+    logic [8:0]  key = {bank, word};
+
+    for (int row = 0; row < 4; row++)
+      for (int position = (row == word_row) ? 2 : 8; position < 11; position++) begin
+        equation[count] = HASH_MASK[row][position];
+        value[count] = key[position - 2];
+        count++;
+      end
+    return solve_page(equation, value, count, base);
   endfunction
 
   task automatic start_engine(int drain);
@@ -831,6 +956,50 @@ module hpm_top_tb;
       end
     end
     expect_register("HEAP_FULL", HEAP_FULL, 0);
+
+    run_bank_pairs();
+  endtask
+
+  // a page in both lanes of one cycle adds 2 in one command, so with every counter at 0 after a reset threshold 4
+  // reports it at its second pair and not at its first; each slice gets one page on each counter of each bank, in
+  // every row
+  task automatic run_bank_pairs();
+    logic [31:0] accepted_start;
+    logic [31:0] accepted_end;
+    longint counts [4][5];
+
+    start_engine(16);
+    reg_write(CTRL, 32'h1);
+    reg_write(THRESHOLD, 4);
+    wait_cycles(100);
+    reg_read(RPT_ACCEPTED, accepted_start);
+    for (int link = 0; link < 4; link++)
+      for (int key = 0; key < 32; key++) begin
+        logic [39:0] page;
+        page = page_on_counter(5'(key), search_page());
+        for (int row = 0; row < 4; row++) begin
+          logic [10:0] index;
+          index = row_index(row, page);
+          check_equal($sformatf("bank and counter of page %h in row %0d", page, row), {index[10:8], index[1:0]},
+                      key);
+        end
+        // one pair every 6 cycles over all slices, slower than the heap takes reports, so that no report finds a
+        // report queue full
+        for (int pair = 0; pair < 2; pair++) begin
+          inject(cycle + 4 + 24 * key + 6 * link + 3 * pair, link, 0, page, 1, 1'b0);
+          inject(cycle + 4 + 24 * key + 6 * link + 3 * pair, link, 1, page, 2, 1'b0);
+        end
+      end
+    wait_cycles(24 * 32 + 100);
+    reg_read(RPT_ACCEPTED, accepted_end);
+    check_equal("pages in both lanes twice reported at threshold 4", accepted_end - accepted_start, 128);
+    read_slice_counters(counts);
+    for (int slice = 0; slice < 4; slice++) begin
+      check_equal($sformatf("slice %0d records of the pairs counted", slice), counts[slice][COUNTED], 128);
+      check_equal($sformatf("slice %0d reports lost to a full filter", slice), counts[slice][FILTER_FULL], 0);
+      check_equal($sformatf("slice %0d reports that found the report queue full", slice), counts[slice][QUEUE_FULL],
+                  0);
+    end
   endtask
 
   // reset values, access rules, and writes against running traffic
@@ -1350,7 +1519,101 @@ module hpm_top_tb;
     expect_copy_counter("commits", COMMITS, u_memory.commits);
     expect_register("LAUNCHES", LAUNCHES, 3 + 1 + 2 * 3 + 4 + 1 + 8);
     expect_link_quiet();
+
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 20;
+    u_memory.return_in_order = 1;
+    pass_limit_every_slot(5);
+    for (int higher = 1; higher < 8; higher++)
+      launch_two_idle(23 + higher, higher);
+    reg_write(CTRL, 32'h3);
+    expect_link_quiet();
   endtask
+
+  // every slot kept dirty at once: each aborts after exactly the pass limit
+  task automatic pass_limit_every_slot(int passes);
+    logic [31:0] aborts_start;
+    longint first;
+
+    copy_counter(PASS_ABORTS, aborts_start);
+    reg_write(PASS_LIMIT, 32'(passes));
+    for (int slot = 0; slot < 8; slot++)
+      report_page(group(31, slot), cycle + 2 + 2 * slot);
+    for (int slot = 0; slot < 8; slot++)
+      wait_first_read(group(31, slot), 2000, first);
+    for (int count = 0; count < 1400; count += 8) begin
+      for (int slot = 0; slot < 8; slot++)
+        inject(cycle + 2 + slot, slot % 4, 1, group(31, slot), 0, 1'b1);
+      wait_cycles(8);
+    end
+    wait_idle(3000);
+    for (int slot = 0; slot < 8; slot++) begin
+      check_true($sformatf("page %h kept dirty committed", group(31, slot)), !u_memory.committed(group(31, slot)));
+      check_equal($sformatf("near writes of page %h kept dirty", group(31, slot)),
+                  u_memory.page_writes_of(group(31, slot)), 64 + passes - 1);
+    end
+    expect_copy_counter("pass-limit aborts in every slot", PASS_ABORTS, aborts_start + 8);
+    reg_write(PASS_LIMIT, 4);
+  endtask
+
+  // slot 0 and slot `higher` idle, the other six still waiting for a slow line: with exactly two idle slots a
+  // launch takes as long as in an idle engine, in both alignments to the reset
+  task automatic launch_two_idle(int number, int higher);
+    logic [39:0] page;
+    longint first;
+    int heap;
+    int free;
+    int busy;
+    bit drain;
+    int waited;
+    logic [7:0] busy_expected = ~(8'h01 | (8'h01 << higher));
+
+    reg_write(CTRL, 32'h1);
+    for (int slot = 0; slot < 8; slot++) begin
+      page = group(number, slot);
+      if (slot == 0 || slot == higher)
+        u_memory.poison(page, 6'd10);
+      else
+        u_memory.slow_line[{page, 6'd0}] = 1000;
+      report_page(page, cycle + 2 + 2 * slot);
+    end
+    wait_cycles(60);
+    reg_write(CTRL, 32'h3);
+    for (int slot = 0; slot < 8; slot++)
+      wait_first_read(group(number, slot), 400, first);
+    reg_write(CTRL, 32'h1);
+    for (int slot = 1; slot < 8; slot++)
+      if (slot != higher) begin
+        waited = 0;
+        while (u_memory.accepts_of(group(number, slot)) < 64 && waited < 1000) begin
+          wait_cycles(1);
+          waited++;
+        end
+      end
+    waited = 0;
+    do begin
+      read_status(heap, free, busy, drain);
+      waited++;
+    end while (busy != int'(busy_expected) && waited < 20);
+
+    for (int parity = 0; parity < 2; parity++) begin
+      page = group(number, 8 + parity);
+      u_memory.poison(page, 6'd0);
+      report_page(page, cycle + 2);
+      wait_cycles(60);
+      read_status(heap, free, busy, drain);
+      check_equal("heap entries before the launch into two idle slots", heap, 1);
+      check_equal("busy slots before the launch into two idle slots", busy, busy_expected);
+      enable_launching(parity);
+      wait_first_read(page, 400, first);
+      check_equal($sformatf("first far read into idle slots 0 and %0d, alignment %0d, cycles from the acknowledge",
+                            higher, parity), first - reg_ack_cycle, LAUNCH_FIRST_READ);
+      reg_write(CTRL, 32'h1);
+      wait_cycles(40);
+    end
+    wait_idle(3000);
+  endtask
+
 
   // the recent list after a reset, every slot copies a written line again, and a slot taken while a record
   // names its last page copies once
@@ -1607,6 +1870,11 @@ module hpm_top_tb;
       inject(cycle + 1, lane / 2, lane % 2, 40'h00_0F00_0000 + 40'(lane), lane, lane % 3 == 0);
     @(negedge clk);
     rst_n = 1'b1;
+    // records in the last cycle that the top ignores and in the first that it takes
+    for (int lane = 0; lane < 8; lane++) begin
+      inject(cycle + 2, lane / 2, lane % 2, 40'h00_0F10_0000 + 40'(lane), lane, 1'b0);
+      inject(cycle + 3, lane / 2, lane % 2, 40'h00_0F20_0000 + 40'(lane), lane, 1'b0);
+    end
     w_reg_req = 1'b1;
     w_reg_write = 1'b0;
     w_reg_addr = 16'(register_number);
@@ -1666,7 +1934,8 @@ module hpm_top_tb;
     check_initial_credits("mid-traffic reset", 1'b0);
     read_slice_counters(start_counts);
     for (int slice = 0; slice < 4; slice++)
-      check_equal($sformatf("slice %0d counted after the reset", slice), start_counts[slice][COUNTED], 0);
+      check_equal($sformatf("slice %0d counted after the reset, records of cycle 3 alone", slice),
+                  start_counts[slice][COUNTED], 2);
 
     // late returns are dropped, credited and counted
     u_memory.ack_min = 2;
@@ -1719,8 +1988,8 @@ module hpm_top_tb;
     wait_cycles(60);
     read_slice_counters(end_counts);
     for (int slice = 0; slice < 4; slice++)
-      check_equal($sformatf("slice %0d counted since the reset", slice), end_counts[slice][COUNTED],
-                  records_presented[slice]);
+      check_equal($sformatf("slice %0d counted since the reset", slice),
+                  end_counts[slice][COUNTED] - start_counts[slice][COUNTED], records_presented[slice]);
 
     // a return with a tag that is not outstanding, after the window
     wait_idle(2000);
@@ -1953,6 +2222,141 @@ module hpm_top_tb;
     expect_register("RPT_ACCEPTED in the next epoch", RPT_ACCEPTED, expected(5) + 6);
     expect_register("RPT_BLOOM", RPT_BLOOM, 0);
     expect_register("EPOCHS", EPOCHS, 3);
+
+    run_blocked_bank();
+    run_late_crossings();
+  endtask
+
+  // a new page in one bank and word in every cycle, on lane a of one link: in row 0 alone, or in row 2 with the
+  // same bank in every row
+  function automatic void word_stream(longint first, int link, logic [8:0] word_key, int cycles, bit every_row);
+    for (int offset = 0; offset < cycles; offset++)
+      inject(first + offset, link, 0,
+             every_row ? page_in_bank_word(2, word_key[8:6], word_key[5:0], search_page()) : page_in_word(word_key),
+             offset % 64, 1'b0);
+  endfunction
+
+  task automatic read_slice(input int slice, output longint values [5]);
+    logic [31:0] value;
+    for (int counter = 0; counter < 5; counter++) begin
+      slice_counter(slice, counter, value);
+      values[counter] = longint'(value);
+    end
+  endtask
+
+  // the stream keeps the bank from its sweep until epoch count 512, after a reset and after a strobe; the
+  // records lost while the sweep ends are counted and bounded
+  task automatic run_blocked_bank();
+    int link = 2;
+    int cycles = 900;
+    longint counts_start [5];
+    longint counts_end [5];
+    longint lost [2];
+    longint base;
+
+    for (int counter = 0; counter < 5; counter++)
+      counts_start[counter] = 0;
+    apply_reset(8);
+    word_stream(reset_end + 3, link, 9'h0A5, cycles, 1'b1);
+    for (int round = 0; round < 2; round++) begin
+      longint counted;
+      longint full;
+      longint blocked;
+      string what = (round == 0) ? "after a reset" : "after a strobe";
+      if (round == 1) begin
+        reg_write(EPOCH_LEN, 1024);
+        base = reg_ack_cycle + EPOCH_BOUNDARY + 1024;
+        read_slice(link, counts_start);
+        word_stream(base - 8, link, 9'h0A5, cycles, 1'b0);
+      end else begin
+        base = reset_end + 3;
+      end
+      while (cycle < base + cycles + 60)
+        wait_cycles(1);
+      read_slice(link, counts_end);
+      counted = counts_end[COUNTED] - counts_start[COUNTED];
+      full = counts_end[DROP_CONFLICT] - counts_start[DROP_CONFLICT];
+      blocked = counts_end[DROP_BLOCKED] - counts_start[DROP_BLOCKED];
+      lost[round] = full + blocked;
+      $display("bench: one bank and word in every cycle %s: %0d counted, %0d dropped on a full queue, %0d on a blocked bank",
+               what, counted, full, blocked);
+      check_equal($sformatf("records of the stream %s counted plus dropped", what), counted + full + blocked, cycles);
+      check_true($sformatf("%0d records of the stream %s dropped, more than 64", lost[round], what), lost[round] <= 64);
+      // the slice's cycle model loses 45 records of the stream after a reset and 49 after a strobe, all on a
+      // full queue, for these pages and for others of the same word
+      check_equal($sformatf("records of the stream %s dropped on a full queue", what), full, (round == 0) ? 45 : 49);
+      check_equal($sformatf("records of the stream %s dropped on a blocked bank", what), blocked, 0);
+    end
+  endtask
+
+  // a crossing in the last cycles of an epoch, decided by the top after the strobe, against a crossing of the
+  // same page 100 cycles into the new epoch and of another page 200 cycles in
+  task automatic run_late_crossings();
+    int offsets [6] = '{1, 2, 4, 5, 15, 16};
+    longint strobe;
+    logic [31:0] accepted_start;
+    logic [31:0] accepted_end;
+    logic [31:0] bloom_start;
+    logic [31:0] bloom_end;
+    longint first;
+    int heap;
+    int free;
+    int busy;
+    bit drain;
+
+    start_engine(16);
+    reg_write(CTRL, 32'h1);
+    reg_write(THRESHOLD, 1);
+    push_frames(2 * $size(offsets));
+    u_memory.latency_min = 8;
+    u_memory.latency_max = 8;
+    reg_write(EPOCH_LEN, 1024);
+    strobe = reg_ack_cycle + EPOCH_BOUNDARY + 1 + 1024;
+    for (int trial = 0; trial < $size(offsets); trial++) begin
+      longint at;
+      int offset;
+      logic [39:0] late;
+      logic [39:0] other;
+      bit old_time;
+      bit bloom_hit;
+      logic [39:0] first_page;
+      logic [39:0] second_page;
+      at = strobe + 1024 * trial;
+      offset = offsets[trial];
+      late = group(23, 2 * trial);
+      other = group(23, 2 * trial + 1);
+      // from 2 to 15 cycles before the strobe the report enters the new heap with its old time
+      old_time = (offset >= 2 && offset <= 15);
+      bloom_hit = (offset >= 5 && offset <= 15);
+      first_page = old_time ? other : late;
+      second_page = old_time ? late : other;
+      while (cycle < at - 200)
+        wait_cycles(1);
+      inject(at - offset, 0, 0, late, 0, 1'b0);
+      inject(at + 100, 0, 1, late, 1, 1'b0);
+      inject(at + 200, 1, 0, other, 0, 1'b0);
+      reg_read(RPT_ACCEPTED, accepted_start);
+      reg_read(RPT_BLOOM, bloom_start);
+      while (cycle < at + 300)
+        wait_cycles(1);
+      read_status(heap, free, busy, drain);
+      reg_read(RPT_ACCEPTED, accepted_end);
+      reg_read(RPT_BLOOM, bloom_end);
+      check_equal($sformatf("record %0d cycles before the strobe: heap entries", offset), heap, 2);
+      check_equal($sformatf("record %0d cycles before the strobe: reports taken", offset),
+                  accepted_end - accepted_start, (offset >= 5) ? 3 : 2);
+      check_equal($sformatf("record %0d cycles before the strobe: Bloom discards", offset),
+                  bloom_end - bloom_start, bloom_hit);
+      reg_write(CTRL, 32'h3);
+      wait_first_read(second_page, 400, first);
+      check_true($sformatf("record %0d cycles before the strobe: page %h launched before page %h", offset,
+                           first_page, second_page),
+                 u_memory.first_read_now(first_page) >= 0 && u_memory.first_read_now(first_page) < first);
+      reg_write(CTRL, 32'h1);
+      wait_commit(late, 600);
+      wait_commit(other, 600);
+    end
+    reg_write(EPOCH_LEN, 65536);
   endtask
 
   // sets CTRL.launch_en with the acknowledge an even or odd number of cycles after the reset, so that the
@@ -2019,6 +2423,14 @@ module hpm_top_tb;
       wait_commit(40'(expected(256 + index)), 2000);
       check_equal($sformatf("frame of launch %0d", index), u_memory.frame_of(40'(expected(256 + index))),
                   frame + 40'(index));
+    end
+    begin
+      longint spacing = 1000;
+      for (int index = 1; index < launches && index < u_memory.page_order.size(); index++)
+        if (u_memory.first_read_now(u_memory.page_order[index]) - u_memory.first_read_now(u_memory.page_order[index - 1]) < spacing)
+          spacing = u_memory.first_read_now(u_memory.page_order[index]) - u_memory.first_read_now(u_memory.page_order[index - 1]);
+      $display("bench: launches at least %0d cycles apart", spacing);
+      check_true($sformatf("launches %0d cycles apart", spacing), spacing >= 7);
     end
     check_true("page with the Bloom bits of two other pages launched",
                u_memory.first_read_now(40'(expected(11))) < 0);

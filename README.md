@@ -80,17 +80,15 @@ Build products go to `build/`, which may be a link to a cache folder.
 
 ## Known weaknesses
 
-- Mutants that survive the testbench, with the reason each has no check: in the slice, a status word
-  that only read select 8 shows (the top never drives select 8), and a clearing-sweep restart two
-  words back right after a slice reset, which traffic could see only if it kept that bank busy from the
-  reset past epoch count 512; in the copy engine, a wrong free-frame bit while `free_valid` is low, a
-  descriptor accepted one cycle later when exactly two slots are idle (the specification gives launch
-  spacing only as about 8 cycles), the commit page and frame changing while the commit request is low
-  (the interface gives them no meaning then), and a pass count that is wrong only after a pass-limit
-  abort until the next allocation clears it; at the top, an adder of one bank of slice 1 (the bank
-  probes cover each bank in one slice only), the launcher's active re-check and a pending-map bit
-  of an aborting slot, which no output can show, and a control mutant that holds copy slot 2's pass
-  count at its allocation value, not yet analysed.
+- Mutants that survive the testbench, none of which an output can show: in the slice, a status word
+  that only read select 8 shows (the top never drives select 8); in the copy engine, a wrong free-frame
+  bit while `free_valid` is low (the top takes the frame only with `free_valid`); at the top, a
+  pending-map bit of an aborting slot (an aborting slot issues no read, and the next allocation sets
+  every bit), the pass count of idle copy slot 2 set to 1 (nothing reads the pass count of an idle
+  slot, and its allocation sets 1), and the launcher's re-check against the active pages, whose only
+  effect is its count in `RPT_ACTIVE` and which no input reaches, because the intake already discards
+  the report of an active or launching page and the Bloom filter lets a page into the heap once per
+  epoch.
 - The slice's cycle model dropped 1 to 2 records per million cycles at full uniform random load
   (2,000,000 cycles); the workload run sees none.
 - Timing: the top's port paths get no common-path credit against the register that the port budgets
