@@ -40,7 +40,8 @@ hpm_top_BLOCKS := $(BUILD)/hpm_slice/abstract/hpm_slice.lef $(BUILD)/hpm_slice/a
 	$(BUILD)/hpm_copy/abstract/hpm_copy.lef $(BUILD)/hpm_copy/abstract/hpm_copy_slow.lib
 hpm_top_CORNER_BLOCKS := $(BUILD)/hpm_slice/views/hpm_slice.lef $(BUILD)/hpm_slice/views/hpm_slice_slow.lib \
 	$(BUILD)/hpm_slice/views/hpm_slice_fast.lib $(BUILD)/hpm_copy/views/hpm_copy.lef \
-	$(BUILD)/hpm_copy/views/hpm_copy_slow.lib $(BUILD)/hpm_copy/views/hpm_copy_fast.lib
+	$(BUILD)/hpm_copy/views/hpm_copy_slow.lib $(BUILD)/hpm_copy/views/hpm_copy_fast.lib \
+	$(BUILD)/hpm_slice/final/clocks.tsv $(BUILD)/hpm_copy/final/clocks.tsv
 
 LEF_DIR := $(PLATFORM_DIR)/lef
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
@@ -149,6 +150,9 @@ $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/inputs.sha
 
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# a partition's clock report comes with its final database, and the top balances its clock by it
+$(foreach level,hpm_slice hpm_copy,$(eval $(BUILD)/$(level)/final/clocks.tsv: $(BUILD)/$(level)/final/$(level).odb))
 
 # each level's abstract and views are written together
 define view_files

@@ -19,9 +19,10 @@ bench:
 ci:
 	scripts/ci.sh
 
-# whole sign-off of each level from its final layout, partitions first, then the project's own checks
+# whole sign-off of each level from its final layout, partitions first, recording its figures in
+# runs/signoff.csv, then the project's own checks
 signoff-%: %-final
-	$(SIGNOFF) run signoff/$*.toml -j 8 --out $(BUILD)/signoff/$*
+	$(SIGNOFF) run signoff/$*.toml -j 8 --record --out $(BUILD)/signoff/$*
 
-signoff: signoff-hpm_slice signoff-hpm_copy signoff-hpm_top
-	$(MAKE) -k checks flat-timing clock-report ir-grid
+signoff:
+	$(MAKE) -k signoff-hpm_slice signoff-hpm_copy signoff-hpm_top checks flat-timing clock-report ir-grid

@@ -19,32 +19,32 @@ set_case_analysis 0 [get_ports scan_en]
 # drive and load at every port
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# the far read request and credit run 150 um up the centre column to the north pins
+set_load 20 [get_ports {rd_req_valid rd_req_addr* rd_req_tag* rd_ret_credit}]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # partition budgets: each covers the top's side of its boundary in flat timing of the routed levels at the
-# slow corner (make flat-timing), with at least 20 ps to spare; where the partition's side is the tighter
-# one it gets part of the flat slack
+# slow corner (make flat-timing), with some ps to spare, since the top's side moves by 20 to 50 ps from one
+# layout to the next; where the partition's side is the tighter one it gets part of the flat slack
 
-# far read request and return, wired to the north pins 150 um away over the centre column; the request's
-# valid goes through the top's request logic first
-set_input_delay {*}$outside -max 540 [get_ports {rd_req_ready rd_ret_valid rd_ret_tag* rd_ret_poison rd_ret_data*}]
+# far read request and return, wired to the north pins 150 um away over the centre column
+set_input_delay {*}$outside -max 575 [get_ports {rd_req_ready rd_ret_valid rd_ret_tag* rd_ret_poison rd_ret_data*}]
 set_input_delay {*}$outside -min 0 [get_ports {rd_req_ready rd_ret_valid rd_ret_tag* rd_ret_poison rd_ret_data*}]
-set_output_delay {*}$outside -max 620 [get_ports {rd_req_addr* rd_req_tag* rd_ret_credit}]
-set_output_delay {*}$outside -max 655 [get_ports rd_req_valid]
+set_output_delay {*}$outside -max 635 [get_ports {rd_req_valid rd_req_addr* rd_req_tag* rd_ret_credit}]
 set_output_delay {*}$outside -min 0 [get_ports {rd_req_valid rd_req_addr* rd_req_tag* rd_ret_credit}]
 
 # near write and remap commit, through the top's port buffers under the engine
 set_input_delay {*}$outside -max 410 [get_ports {wr_ready cmt_ack}]
-# flat timing found the near-write outputs 47 ps short of hold at the top's pins (the derates over 800 ps of
-# clock on both sides), so the partition keeps that hold margin inside, on the inputs as on the scan pins
+# without a margin here flat timing missed hold by 5 ps on these paths at the fast corner, where the top's own
+# timing with the engine's model met it, so the partition keeps a hold margin inside, on inputs and outputs
 set_input_delay {*}$outside -min -30 [get_ports {wr_ready cmt_ack}]
-set_output_delay {*}$outside -max 535 [get_ports {wr_valid wr_addr* wr_data* cmt_req cmt_far_page* cmt_near_frame*}]
+set_output_delay {*}$outside -max 575 [get_ports {wr_valid wr_addr* wr_data* cmt_req cmt_far_page* cmt_near_frame*}]
 set_output_delay {*}$outside -min -40 [get_ports {wr_valid wr_addr* wr_data* cmt_req cmt_far_page* cmt_near_frame*}]
 
 # write records in, active pages and aborted frames out
-set_input_delay {*}$outside -max 485 [get_ports snp_*]
+set_input_delay {*}$outside -max 505 [get_ports snp_*]
 set_input_delay {*}$outside -min 0 [get_ports snp_*]
 set_output_delay {*}$outside -max 585 [get_ports {act_* free_*}]
 set_output_delay {*}$outside -min 0 [get_ports {act_* free_*}]

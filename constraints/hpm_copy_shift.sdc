@@ -19,6 +19,8 @@ set_case_analysis 1 [get_ports scan_en]
 # drive and load at every port
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# the far read request and credit run 150 um up the centre column to the north pins
+set_load 20 [get_ports {rd_req_valid rd_req_addr* rd_req_tag* rd_ret_credit}]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

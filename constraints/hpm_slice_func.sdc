@@ -24,8 +24,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # partition budgets: each covers the top's side of its boundary in flat timing of the routed levels at the
-# slow corner (make flat-timing), with at least 20 ps to spare; where the partition's side is the tighter
-# one it gets part of the flat slack
+# slow corner (make flat-timing), with some ps to spare, since the top's side moves by 20 to 50 ps from one
+# layout to the next; where the partition's side is the tighter one it gets part of the flat slack
 
 # records from the ingress registers, configuration and the reset, registered at the pins
 set_input_delay {*}$outside -max 485 [get_ports {rec_data* cfg_* rst_n}]
@@ -34,7 +34,7 @@ set_input_delay {*}$outside -min 0 [get_ports {rec_data* cfg_* rst_n}]
 # report port and status; the status read data crosses to the register block in the centre column
 set_input_delay {*}$outside -max 333 [get_ports rpt_ready]
 set_input_delay {*}$outside -min 0 [get_ports rpt_ready]
-set_output_delay {*}$outside -max 575 [get_ports {rpt_valid rpt_data*}]
+set_output_delay {*}$outside -max 595 [get_ports {rpt_valid rpt_data*}]
 set_output_delay {*}$outside -max 620 [get_ports sts_rdata*]
 set_output_delay {*}$outside -min 0 [get_ports {rpt_valid rpt_data* sts_rdata*}]
 

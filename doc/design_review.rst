@@ -387,3 +387,109 @@ plan and the interface specification alone.
        sign-off timing.
      - the top's hold slack at FF: met in its whole sign-off run of
        2026-12-21 (every mode and corner)
+
+Review of the clock distribution
+--------------------------------
+
+The clock distribution and its latency budget (plan, section Clock
+distribution) were reviewed from the plan, the flow scripts and the layout's
+reports, by reading them and recomputing the figures, with the aim of
+breaking the budget. The reviewed layout is the one of the run record "Clock
+trunk"; the rows give what was changed after the review.
+
+.. list-table:: Findings on the clock distribution
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R3-01
+     - The plan gave the trunk's nets twice the width and spacing, but the
+       router wrote all 870 um of them as taper at the least width.
+     - high
+     - The rule is taken out of the flow and the claim out of the plan. The
+       trunk is routed at the least width, and its arrivals are measured as
+       routed.
+     - the routed balance in the route and ECO stages
+   * - R3-02
+     - A partition's registers were taken to arrive at its pin plus its own
+       tree's mean latency, but that latency was measured with the
+       partition's clock pin driven by the BUFx4 of its constraints, while
+       the top drives it with a BUFx16f. Flat timing put every partition 10
+       to 11 ps earlier than the top's model of it.
+     - high
+     - Each partition's clock report takes the top's pin buffer as the
+       pin's driver (setting clock_port_driver), and the top's clock stages
+       read that report as a stamped input.
+     - flat timing's clock report
+   * - R3-03
+     - The groups were balanced at the slow corner only. At the fast corner
+       the copy engine, whose tree was LVT, ran 37 ps ahead of the slices,
+       which cost hold cells at the top.
+     - medium
+     - The copy engine's tree and the delay cells are SLVT like the other
+       trees. The spread of the group means at the fast corner is given in
+       the plan with the slow one.
+     - flat timing's clock report at both corners
+   * - R3-04
+     - The latency budget table mixed figures of different runs and stages,
+       and left out the delay cells and the copy engine's pin.
+     - medium
+     - The table is rebuilt from one layout, with rows for the trunk, the
+       delay cells and each group, at both corners.
+     - plan, section Clock distribution
+   * - R3-05
+     - The memories are not 50 ps ahead of the registers inside the
+       partitions: the slice's range from 55 ps late to 79 ps early.
+     - medium
+     - The memories' reach for a tree net is 80 um in the partitions (40
+       before). The plan gives the lead as measured. Hold and setup at the
+       memories are judged by each partition's sign-off timing.
+     - the partitions' sign-off slack
+   * - R3-06
+     - The clock gates of the top are placed by their registers' arrival at
+       the tree step and are not measured again after the routed balance.
+     - medium
+     - None yet: the routed balance leaves the gates where they are. The
+       gated registers' mean is reported by flat timing beside the
+       free-running ones'.
+     - open
+   * - R3-07
+     - The balance had no report of what it could not reach, and marked the
+       wrong net for routing when it added delay ahead of a partition's pin
+       buffer.
+     - medium
+     - The marked net is the pin buffer's input net. The arrival of every
+       group after the last round is written to the stage log. With a
+       tolerance of 10 ps and fine cells of about 16 ps the rounds no longer
+       swing round the aim. The flow does not fail on a residual.
+     - route and ECO stage logs
+   * - R3-08
+     - The slice's registers spread over about 46 ps, above the tree
+       builder's skew limit of 30 ps, while the plan gave means only.
+     - low
+     - The plan gives each group's range.
+     - flat timing's clock report
+   * - R3-09
+     - A clock gate moved ahead of its registers gives its enable path less
+       time.
+     - low
+     - None needed: the gates' enables are timed as setup checks, which the
+       sign-off slack includes.
+     - sign-off slack
+   * - R3-10
+     - No slew figure was recorded for the trunk's long nets.
+     - low
+     - The sign-off command's clock check judges the clock slew at every
+       register pin.
+     - sign-off clocks
+   * - R3-11
+     - Flat timing runs mode func only, and the partitions' clock reports
+       were not stamped inputs of the top's stages.
+     - low
+     - The clock reports are now stamped inputs. Mode shift is timed by each
+       level's sign-off run, not flat.
+     - open for shift mode flat

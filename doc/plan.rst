@@ -161,6 +161,78 @@ period in the constraints. The minimum low time of the pin, and the behaviour
 at the ports during and after a reset, are given in the interface
 specification, section Reset.
 
+Clock distribution
+------------------
+
+Every register of the engine, in the top and in the partitions, is clocked at
+the same mean arrival, so that no path between levels gains or loses time by
+skew and the 5% derates apply to as short a clock as the floorplan allows.
+The structure follows the floorplan:
+
+- The clock pin lies in the middle of the south edge, under the middle of the
+  copy engine. Its buffer is the root of the trunk.
+- The root drives three branches: west and east along the south strip, each
+  midway between the clock pins of its two slices, and north over the copy
+  engine on M7 to the bottom of the centre column.
+- Each slice has its clock pin in the middle of its south edge, over the south
+  strip, and the copy engine in the middle of its north edge, under the north
+  branch. Each partition pin has a buffer of its own at the pin.
+- The north branch drives two taps, one for the registers of the centre column
+  and one for the pin registers of the north strip and the register port. The
+  tree builder builds the trees below the taps only.
+
+The slices have the deepest trees, so their registers set the arrival. The
+copy engine's pin buffer and each tap get delay cells ahead of them until
+their registers' mean arrival is within 8 ps of the slices'. The tree builder
+does not balance a gated branch against the free-running ones, so each clock
+gate of the top is moved to the tree net that brings its registers nearest to
+the free-running mean. The memories stay 50 ps ahead of the registers. The
+placement's estimate of the wires differs from the routed wires by up to 45 ps
+on the top's trees, so the groups are balanced again on the extracted
+parasitics of the routed database, before any hold repair at the top.
+
+.. list-table:: Latency budget at the slow corner, late arrival
+   :header-rows: 1
+
+   * - part
+     - budget (ps)
+     - measured (ps)
+   * - pin to the slices' pins: root, branch of 200 um, pin buffer
+     - 150
+     - 136 to 138
+   * - slice's own tree, mean
+     - 250
+     - 271
+   * - slices' registers
+     - 400
+     - 398
+   * - copy engine's own tree, mean
+     - 200
+     - 193
+   * - centre column tap's tree
+     - 150
+     - 139 to 153
+   * - north strip tap's tree
+     - 170
+     - 168 to 174
+
+The measured figures come from the layout of the run record "Clock trunk: the
+clock distribution planned from the floorplan": the trees' own latencies at
+the tree step, and the arrivals from flat timing with extracted parasitics. The
+stock tree from a pin beside the copy engine put the registers at 739 ps on
+average. A path between two groups pays the late derate on its launch clock
+and the early derate on its capture clock beyond their common part, about
+2 x 5% x 400 = 40 ps now against 74 ps with the stock tree.
+
+The slices' trees use SLVT buffers in clusters of up to 64 sinks within 80 um,
+and the copy engine's LVT buffers. With the stock RVT buffers the slice's tree
+was 12 levels and 379 to 391 ps deep, and the copy engine's 254 to 272 ps.
+
+The pin registers of the north strip and the register port are the top's port
+registers. They hang on one tap, so their skew is that tap's tree's, 7 ps at
+the tree step, against the specification's limit of 5% of the period
+(41.65 ps) around their mean.
+
 Modes and test
 ==============
 
@@ -438,7 +510,10 @@ other cycle of the bank, and each sweep ends by epoch count 642. The
 minimum epoch of 1,024 cycles leaves room for it. Blocking only every other
 cycle keeps a page that is present in both lanes of every cycle from starving
 the sweep of its banks. Such a page waits in its queue entry in the
-blocked cycles and issues in groups of 4, and nothing is dropped.
+blocked cycles and issues in groups of 4, and nothing is dropped. A stream
+that brings a new page to one bank in every cycle cannot merge. It fills the
+conflict queue in the blocked cycles and loses records until the sweep ends,
+at most 64 per bank per epoch, and the drop counters count every one.
 
 Reset clears no register file. After a reset each bank's sweep writes zeros
 into every word, and a group that reaches a word not yet cleared treats it as
@@ -575,6 +650,15 @@ heap, and the filter is cleared at the epoch strobe. The filter lets a page
 that spans links, and so is reported by several slices, enter the heap once. A
 false positive only loses a candidate and is counted. At 128 inserts per epoch
 the false positive rate is about 1.4%.
+
+A report decided after an epoch strobe is inserted into the new heap with the
+time of its crossing in the old epoch and sets the new Bloom filter. Its slice
+has already put the page into its own new filter if it handed the report over
+after its filter clear. The page is then a candidate of the new epoch once,
+ranked by its old time, and its crossings in the new epoch do not enter the
+heap. Ranking it by its new crossing would need the slice to drop the reports
+still queued at its filter clear and the intake to drop the reports decided
+after the strobe, and is not done.
 
 The recently-committed list holds the far pages of the 16 most recent commit
 requests, taken at the rising edge of the copy engine's commit request,
@@ -915,8 +999,8 @@ Pins
      - M5, M7
    * - south
      - near write and commit under the copy engine's own pins, scan chains
-       under each partition's scan pins, clock, reset and the top's scan
-       ports in the channel west of the copy engine
+       under each partition's scan pins, the clock under the middle of the
+       copy engine, reset and the top's scan ports in the channel west of it
      - 747
      - M3, M5, M7
    * - west
@@ -1040,45 +1124,75 @@ Partition budgets
 -----------------
 
 Each partition's inputs and outputs are registered inside the partition next
-to their pins. A boundary path is a flop, a wire and a flop. The first
-budgets give each side 40% of the period, 333 ps, which leaves 167 ps for the
-wire and the uncertainty. Long top-level wires get flops in the north strip.
-The budgets are rebudgeted from flat timing with extracted parasitics, and
-flat timing must meet the same targets.
+to their pins, except the ports wired straight to top pins (the far read, the
+near write and commit, and scan). The first budgets gave each side 40% of the
+period, 333 ps. They were then rebudgeted from flat timing of the routed
+levels with extracted parasitics (``make flat-timing``). Each budget covers
+the top's side of its boundary in flat timing with some margin, and where the
+partition's side is the tighter one it gets part of the flat slack.
 
-The ports that join a partition pin to a top pin without a register take the
-top's port budget plus the delay of the top wire between them. The first
-timing behind the top's clock tree set these values:
+The top's side starts at the partition's pin, so it includes the wire that the
+partition's output cell drives, and that cell follows the partition's own
+budget and load. It moved by 20 to 50 ps from one layout to the next while the
+budgets were set. The far read request and credit outputs are therefore
+constrained with a load of 20 fF, the wire up the centre column, in place of
+the 5 fF of every other port.
 
-.. list-table:: Partition ports wired to top pins
+.. list-table:: Partition budgets (external delay, ps)
    :header-rows: 1
 
-   * - ports
-     - budget (ps)
-     - top wire
-   * - copy engine far read request and return
-     - 475
-     - 150 um to the north pins, 100 ps with repeaters
-   * - copy engine near write and commit
-     - 355
-     - straight down to the south pins, 20 ps
-   * - scan ports of every partition
+   * - partition
+     - ports
+     - input
+     - output
+   * - slice
+     - records, configuration, reset
+     - 485
+     - 
+   * - slice
+     - report port
+     - 333
+     - 595
+   * - slice
+     - status read data
+     - 
+     - 620
+   * - copy engine
+     - far read request and return
+     - 575
+     - 635
+   * - copy engine
+     - near write and commit
+     - 410
+     - 575
+   * - copy engine
+     - write records, active pages, aborted frames
+     - 505
+     - 585
+   * - copy engine
+     - descriptors, configuration, status, reset
+     - 515
+     - 425
+   * - every partition
+     - scan, mode ``func``
      - 470
-     - straight down to the south pins, 20 ps
+     - 470
 
-The top can add no delay on a partition pin wired to a top pin 2 um away,
-while a partition's registers are clocked 50 to 88 ps after the top's own at
-the slow corner. The partitions therefore keep a hold margin on those pins,
-with a minimum input delay of -30 ps on ``scan_in``, ``wr_ready`` and
-``cmt_ack`` and a minimum output delay of -20 ps on ``scan_out``.
+Every register of the engine is clocked at the same mean arrival (section
+Clock distribution), so the partitions keep no hold margin at their pins, with
+one exception. The copy engine's near write and commit ports keep a minimum
+input delay of -30 ps and a minimum output delay of -40 ps: without them flat
+timing missed hold on those paths by 5 ps at the fast corner, where the top's
+own timing with the engine's model met it. The budgets against the top's side
+in flat timing are in the integration notes, section Partition budgets.
 
 Ready paths
 -----------
 
 ``s_wr_ready``, ``n_rd_req_ready`` and the descriptor ready drive the
 two-entry skid buffer at their output without a register. Inside the copy
-engine, ``wr_ready`` has 833 - 355 - 25 = 453 ps and ``rd_req_ready`` has
-833 - 475 - 25 = 333 ps for the buffer's select logic and setup. The
+engine, ``wr_ready`` has 833 - 410 - 25 = 398 ps and ``rd_req_ready`` has
+833 - 575 - 25 = 233 ps for the buffer's select logic and setup. The
 descriptor ready comes from a register in the copy engine and has the 40%
 budget at the launcher. Placed timing measures these paths.
 

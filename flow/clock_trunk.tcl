@@ -21,8 +21,6 @@ proc pin_place {iterm} {
 }
 
 proc build_clock_trunk {block blocks trunk_cell pin_cell strip_top} {
-  # the trunk's long wires at twice the width and spacing, for half the resistance and less coupling
-  create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
 
   set clock_net [[$block findBTerm clk] getNet]
   set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
@@ -105,11 +103,6 @@ proc build_clock_trunk {block blocks trunk_cell pin_cell strip_top} {
     }
     lappend taps $tap
     puts "clock trunk: tap $group with [llength $sinks] sinks at ([format %.1f $x], [format %.1f $y])"
-  }
-  foreach net [$block getNets] {
-    if {[string match clock_trunk_* [$net getName]]} {
-      assign_ndr -ndr clock_trunk -net [$net getName]
-    }
   }
   return $taps
 }
@@ -304,15 +297,16 @@ proc rebalance_routed_clock {block blocks coarse coarse_ps fine fine_ps toleranc
       set ::clock_delay_count [expr {max($::clock_delay_count, $index)}]
     }
   }
+  # the groups without delay cells, the slices, set the aim
   set groups [clock_groups $block $blocks]
   set target 0.0
   dict for {group arrival} $groups {
-    if {$group ni {centre north}} { set target [expr {max($target, $arrival)}] }
+    if {![llength [clock_delay_chain $block $group]]} { set target [expr {max($target, $arrival)}] }
   }
   set touched {}
   dict for {group arrival} $groups {
     set lag [expr {$target - $arrival}]
-    puts "clock trunk: routed, $group at [format %.1f $arrival] ps, [format %+.1f [expr {-$lag}]] ps from the partitions' latest"
+    puts "clock trunk: routed, $group at [format %.1f $arrival] ps, [format %+.1f [expr {-$lag}]] ps from the aim"
     if {abs($lag) <= $tolerance} continue
     set chain [clock_delay_chain $block $group]
     if {$lag > 0} {
@@ -326,9 +320,11 @@ proc rebalance_routed_clock {block blocks coarse coarse_ps fine fine_ps toleranc
       if {$group in {centre north}} {
         set head [$block findInst clock_tap_$group]
       } else {
-        set head [expr {[llength $chain] ? [lindex $chain 0] : ""}]
+        foreach iterm [[[[$block findInst $group] findITerm clk] getNet] getITerms] {
+          if {[$iterm isOutputSignal]} { set head [$iterm getInst] }
+        }
       }
-      if {$head ne ""} { lappend touched [[[$head findITerm A] getNet] getName] }
+      lappend touched [[[$head findITerm A] getNet] getName]
       delay_clock_group $block $group $cells $master
       for {set index $first} {$index <= $::clock_delay_count} {incr index} {
         lappend touched clock_delay_$index
@@ -399,5 +395,13 @@ proc balance_routed_clock {block blocks spef corners rules bottom top} {
       return
     }
     route_clock_changes $block $nets $bottom $top
+  }
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+  dict for {group arrival} [clock_groups $block $blocks] {
+    puts "clock trunk: routed, left with $group at [format %.1f $arrival] ps"
   }
 }

@@ -36,7 +36,11 @@ if {[llength $blocks]} {
   report_block_clocks [ord::get_db_block] $blocks
 }
 
-# clock arrival at each register, for the clock report
+# clock arrival at each register, for the clock report and the top's balance; a partition's clock pin
+# is driven as the top drives it
+if {[info exists clock_port_driver]} {
+  set_driving_cell -lib_cell $clock_port_driver -pin Y [get_ports clk]
+}
 set clocks [open $build/final/clocks.tsv w]
 puts $clocks "level\tpin\tlatency_ps"
 foreach pin [sta::all_registers -clock_pins] {

@@ -30,8 +30,9 @@ What changed
 - The top's trunk (flow/clock_trunk.tcl): a root buffer at the pin, a west and an east branch in the
   south strip, each midway between two slices' pins, a north branch over the copy engine, a buffer at
   every partition pin, and two taps in the centre column, one for the column's registers and one for the
-  north strip's. The trunk's nets have twice the width and spacing. The tree builder builds only the taps'
-  trees and the trees behind the three clock gates.
+  north strip's. The tree builder builds only the taps' trees and the
+  trees behind the three clock gates. A rule of twice the width and spacing for the trunk's nets was
+  tried and left out: the router wrote its 870 um as taper at the least width.
 - Balance: the copy engine's pin buffer and the taps get delay cells until each group is within 8 ps of
   the slices' registers; the clock gates are moved to the tree net that brings their registers to the
   free-running mean. The placement's estimate left the top's taps 40 to 45 ps late once routed, and the

@@ -7,29 +7,23 @@ synth = "build/hpm_copy/synth/hpm_copy.v"
 def = "build/hpm_copy/final/hpm_copy.def"
 gds = "build/hpm_copy/final/hpm_copy.gds"
 
-# partition budgets from flat timing: each covers the top's side of its boundary with 20 ps or more to spare
-[[timing.port]]
-name = ["rd_req_valid"]
-modes = ["func"]
-input_ns = [0.0, 0.54]
-output_ns = [0.0, 0.655]
-
+# partition budgets from flat timing: each covers the top's side of its boundary in flat timing
 [[timing.port]]
 name = ["rd_req_*", "rd_ret_*"]
 modes = ["func"]
-input_ns = [0.0, 0.54]
-output_ns = [0.0, 0.62]
+input_ns = [0.0, 0.575]
+output_ns = [0.0, 0.635]
 
 [[timing.port]]
 name = ["wr_*", "cmt_*"]
 modes = ["func"]
 input_ns = [0.0, 0.41]
-output_ns = [0.0, 0.535]
+output_ns = [0.0, 0.575]
 
 [[timing.port]]
 name = ["snp_*", "act_*", "free_*"]
 modes = ["func"]
-input_ns = [0.0, 0.485]
+input_ns = [0.0, 0.505]
 output_ns = [0.0, 0.585]
 
 [[timing.port]]

@@ -7,7 +7,7 @@ synth = "build/hpm_slice/synth/hpm_slice.v"
 def = "build/hpm_slice/final/hpm_slice.def"
 gds = "build/hpm_slice/final/hpm_slice.gds"
 
-# partition budgets from flat timing: each covers the top's side of its boundary with 20 ps or more to spare
+# partition budgets from flat timing: each covers the top's side of its boundary in flat timing
 [[timing.port]]
 name = ["rec_*", "cfg_*", "rst_n"]
 modes = ["func"]
@@ -24,7 +24,7 @@ output_ns = [0.0, 0.62]
 name = ["rpt_*"]
 modes = ["func"]
 input_ns = [0.0, 0.333]
-output_ns = [0.0, 0.575]
+output_ns = [0.0, 0.595]
 
 # scan ports reach the top's scan pins: the top's 450 ps plus 20 ps of wire
 [[timing.port]]

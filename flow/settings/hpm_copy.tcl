@@ -47,7 +47,9 @@ set slew_margin 10
 # the 4 to 6 ps that flat timing finds worse inside a partition than alone
 set clock_wire_layer M5
 set clock_max_skew 30
-set clock_tree_options {-buf_list {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L}
+# the top's buffer at the clock pin, which the clock report takes as the pin's driver
+set clock_port_driver BUFx16f_ASAP7_75t_SL
+set clock_tree_options {-buf_list {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL}
 set hold_margin 12
 set hold_repair_from cts
 # setup slack kept in hand after the tree, in ps, for what routing takes (40 to 80 ps on the copy engine)
@@ -56,7 +58,7 @@ set setup_margin 30
 set pass_through_um 0
 # memories are clocked this many ps ahead of the registers, from a tree net within reach (um)
 set macro_clock_lead 50
-set macro_clock_reach 40.0
+set macro_clock_reach 80.0
 set macro_clock_buffer BUFx6f_ASAP7_75t_R
 
 # repairs may sharpen edges against switching neighbours

@@ -48,6 +48,8 @@ set slew_margin 0
 # the 4 to 6 ps that flat timing finds worse inside a partition than alone
 set clock_wire_layer M5
 set clock_max_skew 30
+# the top's buffer at the clock pin, which the clock report takes as the pin's driver
+set clock_port_driver BUFx16f_ASAP7_75t_SL
 set clock_tree_options {-buf_list {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL -sink_clustering_size 64 -sink_clustering_max_diameter 80}
 set hold_margin 12
 set hold_repair_from cts
@@ -57,7 +59,7 @@ set setup_margin 30
 set pass_through_um 0
 # memories are clocked this many ps ahead of the registers, from a tree net within reach (um)
 set macro_clock_lead 50
-set macro_clock_reach 40.0
+set macro_clock_reach 80.0
 set macro_clock_buffer BUFx6f_ASAP7_75t_R
 
 # repairs may sharpen edges against switching neighbours

@@ -62,8 +62,8 @@ set clock_max_skew 30
 # registers to the slices' (ps each, at the slow corner); registers above this height take the north tap
 set clock_trunk_cell BUFx24_ASAP7_75t_SL
 set clock_pin_cell BUFx16f_ASAP7_75t_SL
-set clock_delay_cells {BUFx4_ASAP7_75t_R 40.0 BUFx2_ASAP7_75t_SL 16.0}
-set clock_tolerance 8.0
+set clock_delay_cells {BUFx4_ASAP7_75t_SL 22.0 BUFx2_ASAP7_75t_SL 16.0}
+set clock_tolerance 10.0
 set clock_north_from 200.0
 # clock gates move to an earlier tree net within this many um
 set clock_gate_reach 150.0
@@ -89,6 +89,6 @@ set noise_cures 0
 set buffer_inputs 1
 set buffer_outputs 1
 # the last repair on the routed database: setup and hold slack aimed at, in ps; sign-off timed the port
-# paths 4.0 ps under the flow's own timing (run of 17:56)
-set eco_setup_margin 5
+# paths 4.0 to 5.5 ps under the flow's own timing (runs of 17:56 and 21:30)
+set eco_setup_margin 10
 set eco_hold_margin 4
