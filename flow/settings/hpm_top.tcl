@@ -89,6 +89,7 @@ set noise_cures 0
 set buffer_inputs 1
 set buffer_outputs 1
 # the last repair on the routed database: setup and hold slack aimed at, in ps; sign-off timed the port
-# paths 4.0 to 5.5 ps under the flow's own timing (runs of 17:56 and 21:30)
+# paths' setup 4.0 to 5.5 ps under the flow's own timing (runs of 17:56 and 21:30), and the hold of the
+# scan inputs into the copy engine 6.4 ps under it (run of 23:00)
 set eco_setup_margin 10
-set eco_hold_margin 4
+set eco_hold_margin 10
