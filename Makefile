@@ -47,6 +47,8 @@ LEF_DIR := $(PLATFORM_DIR)/lef
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_GDS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+# the routed pictures draw M1 to M7 and the outlines, since the top's power straps on M8 and M9 cover the rest
+PICTURE_LAYERS := 19 20 30 40 50 60 70 235
 CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
 
@@ -115,7 +117,8 @@ $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).odb
 		--lef $(TECH_LEF) $(CELL_LEFS) $$(foreach macro,$$($(1)_MACROS),$(LEF_DIR)/$$(macro).lef) \
 			$$(filter %.lef,$$($(1)_CORNER_BLOCKS)) \
 		--gds $(CELL_GDS) $$($(1)_GDS) --allow-empty 'fake.*' --blocks $$($(1)_BOXES) > $(BUILD)/$(1)/final/gds.log 2>&1
-	$(KLAYOUT_PYTHON) flow/gds_picture.py $$@ $(BUILD)/$(1)/final/$(1).png --tech $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(KLAYOUT_PYTHON) flow/gds_picture.py $$@ $(BUILD)/$(1)/final/$(1).png --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--width 1400 --layers $(PICTURE_LAYERS)
 
 # the project's own floorplan and scan check, the equivalence check and the early sign-off run
 $(1)-check: $(BUILD)/$(1)/place/$(1).odb

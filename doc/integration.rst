@@ -10,20 +10,20 @@ logic and two SRAM macros. The ports and their behaviour are specified in the
 Cleat-HPM interface specification, and the design in the Cleat-HPM
 specification.
 
-The macro is not signed off yet. The figures below come from the runs named
-in each table, and the open items stand in ``signoff/pending``. Every figure
-that a later layout changes sits in a table, with the run that produced it.
+The figures below describe the layout of commit 9794bf7. Each table names the
+run that produced it. The sign-off figures of this layout come from its
+release run, and the rows that hold them say "see the release record".
 
 Outline and pins
 ================
 
-.. list-table:: Outline (hand-off build of 2026-12-21 20:22, runs/2026-12-21-handoff-views.rst)
+.. list-table:: Outline (layout of commit 9794bf7, hand-off build of 2026-12-21 23:02)
    :header-rows: 1
 
    * - item
      - value
    * - size
-     - 646.92 x 220.32 um
+     - 646.056 x 220.32 um
    * - signal layers used inside
      - M1 to M7
    * - power layers
@@ -48,7 +48,7 @@ edge, layer, position, its index in its neighbour's port order
 (``port_order``) and its rank along the edge (``edge_rank``, west to east or
 south to north). The table below summarizes it.
 
-.. list-table:: Pin order (hand-off build of 2026-12-21 20:22)
+.. list-table:: Pin order (layout of commit 9794bf7, hand-off build of 2026-12-21 23:02)
    :header-rows: 1
    :widths: 10 22 48 20
 
@@ -57,44 +57,45 @@ south to north). The table below summarizes it.
      - ports, in order along the edge
      - neighbour
    * - north
-     - 2.7 to 117.8
+     - 2.7 to 117.6
      - ``n_rec0_data[0]`` to ``[95]``, above slice 0
      - link 0
    * - north
-     - 126.6 to 241.7
+     - 126.4 to 241.3
      - ``n_rec1_data[0]`` to ``[95]``, above slice 1
      - link 1
    * - north
-     - 242.5 to 404.4
+     - 242.1 to 404.0
      - ``n_rd_req_addr``, ``n_rd_req_ready``, ``n_rd_req_tag``,
        ``n_rd_req_valid``, ``n_rd_ret_credit``, ``n_rd_ret_data``,
        ``n_rd_ret_poison``, ``n_rd_ret_tag``, ``n_rd_ret_valid``
      - far read request and return
    * - north
-     - 405.2 to 520.3
+     - 404.7 to 519.6
      - ``n_rec2_data[0]`` to ``[95]``, above slice 2
      - link 2
    * - north
-     - 529.1 to 644.2
+     - 528.4 to 643.3
      - ``n_rec3_data[0]`` to ``[95]``, above slice 3
      - link 3
    * - south
-     - 6.3 to 238.2
+     - 6.2 to 237.9
      - ``scan_in`` and ``scan_out`` of chains 8 to 23, under slices 0 and 1
      - test
    * - south
-     - 243.0 to 249.2
+     - 242.6 to 248.8
      - ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``, ``scan_en``,
-       ``rst_n``, ``clk``
-     - test, clock and reset
+       ``rst_n``
+     - test and reset
    * - south
-     - 250.9 to 395.5
+     - 250.5 to 395.6
      - ``s_wr_addr``, ``s_wr_data``, ``s_wr_ready``, ``s_wr_valid``,
        ``s_cmt_ack``, ``s_cmt_far_page``, ``s_cmt_near_frame``,
-       ``s_cmt_req``, with chains 40 to 47 between 380.2 and 396.0
-     - DDR5 controllers
+       ``s_cmt_req``, with ``clk`` at 323.1 and chains 40 to 47 between
+       380.0 and 395.6
+     - DDR5 controllers, clock
    * - south
-     - 408.7 to 640.6
+     - 408.2 to 639.9
      - ``scan_in`` and ``scan_out`` of chains 24 to 39, under slices 2 and 3
      - test
    * - west
@@ -113,57 +114,107 @@ specification.
 The south pins of the near write and commit lie under the copy engine's own
 pins. The near write's data comes out in eight stripes of 64 bits, each under
 its buffer macro. Stripes 0 to 2 (``s_wr_data[0]`` to ``[191]``) interleave
-with ``s_wr_addr``, stripes 3 to 6 with the commit buses, and stripe 7 lies
-east of ``s_cmt_req``. Each bus keeps ascending bit order, and the first bits
-of the buses follow the controllers' order. The scan pins of a partition lie
+with ``s_wr_addr``. Stripes 3 to 6 interleave with the commit buses, and the
+clock pin lies between stripes 3 and 4. Stripe 7 lies between ``scan_in[47]``
+and ``scan_out[47]``, among the copy engine's scan pins. Each bus keeps ascending bit order, and the first bits of
+the buses follow the controllers' order. The scan pins of a partition lie
 under that partition's own scan pins. Slices 2 and 3 are mirrored, so their
 chains run east to west.
+
+Several inputs carry the wire inside the macro in their pin capacitance, up
+to 28.3 fF on ``w_reg_wdata``, 20.0 fF on ``n_rd_ret_data`` and 14.1 fF on
+``w_reg_addr`` in the slow model. In flat timing a BUFx4 driver took 25.6 ps
+at SS into the 28.3 fF of ``w_reg_wdata[20]``, so the chip's drivers must be
+sized for these loads.
 
 Clock
 =====
 
 ``clk`` is the memory controller's clock, half the 2.4 GHz DRAM clock, at
-833 ps in mode ``func`` and 10 ns in mode ``shift``. Its pin is on the south
-edge at x = 249.228 um on M5. It is the only clock, and no clock is divided
-or generated inside.
+833 ps in mode ``func`` and 10 ns in mode ``shift``. Its pin is in the middle
+of the south edge, at x = 323.052 um on M5, under the middle of the copy
+engine. It is the only clock, and no clock is divided or generated inside.
 
-The clock tree is built inside the macro. The insertion delay below runs from
-the ``clk`` pin to the registers next to the ports, and the port budgets count
-from the mean of it.
+The clock tree is built inside the macro. The pin's buffer is the root of a
+trunk with three branches: west and east along the south strip to the slices'
+clock pins (each in the middle of its slice's south edge), and north over the
+copy engine to its clock pin (in the middle of its north edge) and to two
+taps. One tap feeds the registers of the centre column, the other those of
+the north strip. Each group is delayed to the slices'
+mean arrival, as the Cleat-HPM specification, section Clock distribution,
+describes.
 
-.. list-table:: Clock at the port registers (whole sign-off run of the top, 2026-12-21 17:56, runs/2026-12-21-signoff-2.rst)
+.. list-table:: Clock arrival at the registers, by level (layout and flat timing of commit 9794bf7, 2026-12-21 23:00)
+   :header-rows: 1
+
+   * - level
+     - registers
+     - SS mean (range) (ps)
+     - FF mean (range) (ps)
+   * - top
+     - 7,174
+     - 426.9 (356.7 to 439.2)
+     - 283.2 (230.4 to 294.8)
+   * - each slice
+     - 12,784
+     - 429.1 to 432.2 (337.0 to 455.6)
+     - 295.8 to 298.5 (216.3 to 320.2)
+   * - copy engine
+     - 7,171
+     - 437.9 (414.9 to 459.8)
+     - 289.2 (263.0 to 299.3)
+   * - whole engine
+     - 65,481
+     - 431.2 (337.0 to 459.8)
+     - 294.9 (216.3 to 320.2)
+
+The table below gives the clock at the port registers, from the ``clk`` pin
+to their clock pins. They are taken as the 457 registers that take a record or
+register-port input, or drive the register port's read data, through buffers
+alone: 376 record registers of the north strip and 81 of the register port.
+The top's final stage gives the same arrivals at SS as flat timing.
+
+.. list-table:: Clock at the port registers (layout and flat timing of commit 9794bf7, 2026-12-21 23:00)
    :header-rows: 1
 
    * - corner
      - mean insertion delay (ps)
-     - skew at the 482 port registers (ps)
+     - range (ps)
+     - skew (ps)
      - limit (ps)
    * - SS
-     - 674.0
-     - 50.3
-     - 41.7
-   * - TT
-     - 493.0
-     - 33.2
+     - 430.5
+     - 417.8 to 437.1
+     - 19.3
      - 41.7
    * - FF
-     - 387.7
-     - 22.3
+     - 286.5
+     - 278.9 to 292.5
+     - 13.6
+     - 41.7
+   * - TT
+     - see the release record
+     - see the release record
+     - see the release record
+     - 41.7
+   * - sign-off check of the port skew, every corner
+     - see the release record
+     - see the release record
+     - see the release record
      - 41.7
 
-The port skew at SS misses its limit (5% of the period) and is on the pending
-list. The clock slew at the register pins is at most 33.3 ps at TT (limit 60
-ps) in the same run.
+The records' registers alone span 12.0 ps at SS and the register port's
+16.1 ps. The limit is 5% of the period.
 
 The timing models hold the insertion delay in their arcs, counted from the
 ``clk`` pin. The clock pin is not driven in the models, so the chip's clock
-driver adds its own delay ahead of every arc. In the flat run the
-constraints' BUFx4 driver added 14.9 ps at SS and 6.8 ps at FF.
+driver adds its own delay ahead of every arc. In flat timing the constraints'
+BUFx4 driver added 4.5 ps at SS and 2.6 ps at FF.
 
 Reset
 =====
 
-``rst_n`` is on the south edge at x = 248.912 um on M7. It is asynchronous at
+``rst_n`` is on the south edge at x = 248.784 um on M7. It is asynchronous at
 the pin and passes a two-flop synchronizer. ``clk`` must run while ``rst_n``
 is low, and ``rst_n`` must stay low for at least 8 cycles. The valid,
 request, acknowledge and credit outputs fall as soon as the pin falls. The
@@ -186,8 +237,9 @@ Port budgets and timing at the edges
 
 Each port budget is the external delay on the chip's side, counted from the
 mean clock arrival at the engine's port registers. A north input may
-therefore reach its pin up to 375 ps after that mean arrival, which at SS is
-674.0 ps after the edge at the ``clk`` pin (table above).
+therefore reach its pin up to 375 ps after that mean arrival, which the
+constraints place 432.2 ps after the edge at the ``clk`` pin at SS in flat
+timing.
 
 .. list-table:: Port budgets (the specification's)
    :header-rows: 1
@@ -211,12 +263,13 @@ therefore reach its pin up to 375 ps after that mean arrival, which at SS is
      - ``scan_in``, ``scan_out``
      - 4,000
 
-The flat run times every level's routed netlist with its own parasitics
-under the top's constraints. Its worst slack at the ports of each group is
-below. A negative figure is time that the engine still lacks inside with the
-full budget outside.
+Flat timing times every level's routed netlist with its own parasitics under
+the top's constraints. Its worst slack at the ports of each group is below.
+Every port meets its budget. The least slack is 10.8 ps at SS, at the register
+port's write data, and the worst hold slack of the whole engine is 10.4 ps at
+FF.
 
-.. list-table:: Worst flat slack at the ports (flat timing of the hand-off build, 2026-12-21 20:22, runs/2026-12-21-handoff-views.rst)
+.. list-table:: Worst flat slack at the ports (layout and flat timing of commit 9794bf7, 2026-12-21 23:00)
    :header-rows: 1
 
    * - ports
@@ -225,34 +278,50 @@ full budget outside.
      - hold at FF, inputs (ps)
      - hold at FF, outputs (ps)
    * - north records ``n_rec*_data``
-     - -36.5
+     - 87.9
      -
-     - 51.8
+     - 24.5
      -
    * - north far read ``n_rd_*``
-     - -37.6
-     - 121.0
-     - 77.9
-     - 6.5
+     - 79.0
+     - 117.2
+     - 43.3
+     - 58.4
    * - south ``s_*``
-     - -47.8
-     - -10.2
-     - 85.7
-     - -8.2
+     - 106.0
+     - 111.9
+     - 39.0
+     - 34.8
    * - west ``w_*``
-     - -44.8
-     - 14.0
-     - 29.6
-     - 37.3
+     - 10.8
+     - 22.4
+     - 21.9
+     - 64.3
    * - scan in mode ``func``
-     - -31.1
-     - -21.6
-     - 43.6
-     - -3.3
+     - 86.9
+     - 15.3
+     - 25.8
+     - 27.4
 
-The whole sign-off run of the top (2026-12-21 17:56,
-runs/2026-12-21-signoff-2.rst) missed setup by 27.7 ps, on the register
-port's and the links' pin registers.
+.. list-table:: Sign-off slacks (release run of commit 9794bf7)
+   :header-rows: 1
+
+   * - level
+     - setup WNS at SS (ps)
+     - hold WNS at FF (ps)
+     - run
+   * - ``hpm_slice``
+     - see the release record
+     - see the release record
+     - see the release record
+   * - ``hpm_copy``
+     - see the release record
+     - see the release record
+     - see the release record
+   * - ``hpm_top``
+     - see the release record
+     - see the release record
+     - see the release record
 
 Partition budgets
 =================
@@ -264,7 +333,12 @@ The table below sets each port's budget against flat timing. The top side is
 the time that flat timing gives the top's side of the boundary, the margin is
 the budget less the top side, and the proposed budget leaves each side half
 of the boundary path's flat slack. A partition's scan ports and clock are left
-out.
+out, and so are the 14 bits of each slice's ``rec_data`` that the slice does
+not use (``[46:40]`` and ``[94:88]``).
+
+Every top side lies within its budget, by 38.5 ps at least (``free_valid`` of
+the copy engine), and every boundary path meets with 79.0 ps or more
+(``rd_ret_tag`` of the copy engine).
 
 The table is written by ``scripts/handoff_budgets.py`` from
 ``build/flat/budgets.txt``, which ``make flat-timing`` produces. It must be
@@ -274,7 +348,7 @@ written again after each new flat run::
 
 .. partition budgets table: written by scripts/handoff_budgets.py, do not edit by hand
 
-.. list-table:: Partition budgets against flat timing at SS (flat timing flat-3 of 2026-12-21 17:00, runs/2026-12-21-flat-3.rst)
+.. list-table:: Partition budgets against flat timing at SS (layout and flat timing of commit 9794bf7, 2026-12-21 23:00)
    :header-rows: 1
 
    * - partition
@@ -288,355 +362,355 @@ written again after each new flat run::
    * - ``hpm_copy``
      - input
      - ``cfg_drain_cycles``
-     - 370.7
+     - 240.5
      - 515
-     - 144.3
-     - 198.7
-     - 475
+     - 274.5
+     - 341.0
+     - 415
    * - ``hpm_copy``
      - input
      - ``cfg_pass_limit``
-     - 348.1
+     - 227.9
      - 515
-     - 166.9
-     - 227.5
-     - 465
+     - 287.1
+     - 361.1
+     - 410
    * - ``hpm_copy``
      - input
      - ``cfg_rd_addr``
-     - 349.6
+     - 281.0
      - 515
-     - 165.4
-     - 241.9
-     - 475
-   * - ``hpm_copy``
-     - input
-     - ``cmt_ack``
-     - 471.3
-     - 435
-     - -36.3
-     - 2.2
-     - 475
-   * - ``hpm_copy``
-     - input
-     - ``desc_data``
-     - 299.8
-     - 515
-     - 215.2
-     - 280.5
-     - 445
-   * - ``hpm_copy``
-     - input
-     - ``desc_valid``
-     - 314.8
-     - 515
-     - 200.2
-     - 242.3
+     - 234.0
+     - 309.7
      - 440
    * - ``hpm_copy``
      - input
-     - ``rd_req_ready``
-     - 561.3
-     - 580
-     - 18.7
-     - -31.7
-     - 565
+     - ``cmt_ack``
+     - 360.5
+     - 410
+     - 49.5
+     - 191.4
+     - 460
    * - ``hpm_copy``
      - input
-     - ``rd_ret_data``
-     - 574.8
-     - 580
-     - 5.2
-     - -34.4
-     - 575
-   * - ``hpm_copy``
-     - input
-     - ``rd_ret_poison``
-     - 573.8
-     - 580
-     - 6.2
-     - -27.8
-     - 575
-   * - ``hpm_copy``
-     - input
-     - ``rd_ret_tag``
-     - 588.7
-     - 580
-     - -8.7
-     - -25.7
-     - 590
-   * - ``hpm_copy``
-     - input
-     - ``rd_ret_valid``
-     - 574.0
-     - 580
-     - 6.0
-     - -37.6
-     - 575
-   * - ``hpm_copy``
-     - input
-     - ``rst_n``
-     - 325.3
+     - ``desc_data``
+     - 206.4
      - 515
-     - 189.7
-     - 277.4
-     - 465
+     - 308.6
+     - 377.2
+     - 395
    * - ``hpm_copy``
      - input
-     - ``snp_line``
-     - 485.8
-     - 555
-     - 69.2
-     - 70.2
-     - 525
+     - ``desc_valid``
+     - 161.9
+     - 515
+     - 353.1
+     - 403.6
+     - 365
    * - ``hpm_copy``
      - input
-     - ``snp_page``
-     - 510.3
-     - 555
-     - 44.7
-     - 34.7
-     - 530
-   * - ``hpm_copy``
-     - input
-     - ``snp_valid``
-     - 469.1
-     - 555
-     - 85.9
-     - 75.1
+     - ``rd_req_ready``
+     - 452.2
+     - 575
+     - 122.8
+     - 109.2
      - 510
    * - ``hpm_copy``
      - input
+     - ``rd_ret_data``
+     - 497.8
+     - 575
+     - 77.2
+     - 86.8
+     - 545
+   * - ``hpm_copy``
+     - input
+     - ``rd_ret_poison``
+     - 484.3
+     - 575
+     - 90.7
+     - 118.3
+     - 545
+   * - ``hpm_copy``
+     - input
+     - ``rd_ret_tag``
+     - 509.7
+     - 575
+     - 65.3
+     - 79.0
+     - 550
+   * - ``hpm_copy``
+     - input
+     - ``rd_ret_valid``
+     - 481.5
+     - 575
+     - 93.5
+     - 98.3
+     - 535
+   * - ``hpm_copy``
+     - input
+     - ``rst_n``
+     - 257.3
+     - 515
+     - 257.7
+     - 330.8
+     - 425
+   * - ``hpm_copy``
+     - input
+     - ``snp_line``
+     - 373.8
+     - 505
+     - 131.2
+     - 220.7
+     - 485
+   * - ``hpm_copy``
+     - input
+     - ``snp_page``
+     - 383.5
+     - 505
+     - 121.5
+     - 207.2
+     - 490
+   * - ``hpm_copy``
+     - input
+     - ``snp_valid``
+     - 344.6
+     - 505
+     - 160.4
+     - 232.9
+     - 465
+   * - ``hpm_copy``
+     - input
      - ``wr_ready``
-     - 466.2
-     - 435
-     - -31.2
-     - -47.8
-     - 470
+     - 348.2
+     - 410
+     - 61.8
+     - 106.0
+     - 405
    * - ``hpm_copy``
      - output
      - ``act_page``
-     - 519.9
+     - 524.1
      - 585
-     - 65.1
-     - 132.9
-     - 590
+     - 60.9
+     - 157.0
+     - 605
    * - ``hpm_copy``
      - output
      - ``act_valid``
-     - 512.2
+     - 480.8
      - 585
-     - 72.8
-     - 130.3
-     - 580
-   * - ``hpm_copy``
-     - output
-     - ``cmt_far_page``
-     - 561.5
-     - 525
-     - -36.5
-     - 58.2
-     - 595
-   * - ``hpm_copy``
-     - output
-     - ``cmt_near_frame``
-     - 557.7
-     - 525
-     - -32.7
-     - 88.9
-     - 605
-   * - ``hpm_copy``
-     - output
-     - ``cmt_req``
-     - 545.8
-     - 525
-     - -20.8
-     - 72.3
-     - 585
-   * - ``hpm_copy``
-     - output
-     - ``desc_ready``
-     - 171.9
-     - 425
-     - 253.1
-     - 439.3
-     - 395
-   * - ``hpm_copy``
-     - output
-     - ``free_frame``
-     - 322.7
-     - 585
-     - 262.3
-     - 378.6
-     - 515
-   * - ``hpm_copy``
-     - output
-     - ``free_valid``
-     - 636.0
-     - 585
-     - -51.0
-     - 42.7
-     - 660
-   * - ``hpm_copy``
-     - output
-     - ``rd_req_addr``
-     - 540.0
-     - 620
-     - 80.0
-     - 121.0
-     - 605
-   * - ``hpm_copy``
-     - output
-     - ``rd_req_tag``
-     - 526.4
-     - 620
-     - 93.6
-     - 121.1
-     - 590
-   * - ``hpm_copy``
-     - output
-     - ``rd_req_valid``
-     - 500.3
-     - 620
-     - 119.7
-     - 169.6
-     - 590
-   * - ``hpm_copy``
-     - output
-     - ``rd_ret_credit``
-     - 511.1
-     - 620
-     - 108.9
-     - 162.8
-     - 595
-   * - ``hpm_copy``
-     - output
-     - ``sts_rdata``
-     - 296.8
-     - 425
-     - 128.2
-     - 369.6
-     - 485
-   * - ``hpm_copy``
-     - output
-     - ``wr_addr``
-     - 664.2
-     - 525
-     - -139.2
-     - -10.2
-     - 665
-   * - ``hpm_copy``
-     - output
-     - ``wr_data``
-     - 523.2
-     - 525
-     - 1.8
-     - 91.2
+     - 104.2
+     - 178.0
      - 570
    * - ``hpm_copy``
      - output
+     - ``cmt_far_page``
+     - 529.5
+     - 575
+     - 45.5
+     - 111.9
+     - 590
+   * - ``hpm_copy``
+     - output
+     - ``cmt_near_frame``
+     - 500.3
+     - 575
+     - 74.7
+     - 142.6
+     - 575
+   * - ``hpm_copy``
+     - output
+     - ``cmt_req``
+     - 477.9
+     - 575
+     - 97.1
+     - 143.1
+     - 550
+   * - ``hpm_copy``
+     - output
+     - ``desc_ready``
+     - 264.1
+     - 425
+     - 160.9
+     - 342.8
+     - 440
+   * - ``hpm_copy``
+     - output
+     - ``free_frame``
+     - 243.4
+     - 585
+     - 341.6
+     - 445.2
+     - 470
+   * - ``hpm_copy``
+     - output
+     - ``free_valid``
+     - 546.5
+     - 585
+     - 38.5
+     - 159.2
+     - 630
+   * - ``hpm_copy``
+     - output
+     - ``rd_req_addr``
+     - 547.5
+     - 635
+     - 87.5
+     - 124.6
+     - 610
+   * - ``hpm_copy``
+     - output
+     - ``rd_req_tag``
+     - 538.8
+     - 635
+     - 96.2
+     - 117.2
+     - 600
+   * - ``hpm_copy``
+     - output
+     - ``rd_req_valid``
+     - 537.6
+     - 635
+     - 97.4
+     - 149.0
+     - 615
+   * - ``hpm_copy``
+     - output
+     - ``rd_ret_credit``
+     - 541.0
+     - 635
+     - 94.0
+     - 143.5
+     - 615
+   * - ``hpm_copy``
+     - output
+     - ``sts_rdata``
+     - 261.1
+     - 425
+     - 163.9
+     - 419.2
+     - 475
+   * - ``hpm_copy``
+     - output
+     - ``wr_addr``
+     - 468.4
+     - 575
+     - 106.6
+     - 152.7
+     - 545
+   * - ``hpm_copy``
+     - output
+     - ``wr_data``
+     - 499.7
+     - 575
+     - 75.3
+     - 125.2
+     - 565
+   * - ``hpm_copy``
+     - output
      - ``wr_valid``
-     - 504.8
-     - 525
-     - 20.2
-     - 105.2
-     - 560
+     - 482.8
+     - 575
+     - 92.2
+     - 139.7
+     - 555
    * - ``hpm_slice``
      - input
      - ``cfg_addr``
-     - 333.2
+     - 284.5
      - 485
-     - 151.8
-     - 173.3
+     - 200.5
+     - 268.0
      - 420
    * - ``hpm_slice``
      - input
      - ``cfg_epoch``
-     - 367.1
+     - 358.6
      - 485
-     - 117.9
-     - 124.9
-     - 430
+     - 126.4
+     - 205.3
+     - 465
    * - ``hpm_slice``
      - input
      - ``cfg_rd_addr``
-     - 294.4
+     - 274.7
      - 485
-     - 190.6
-     - 193.6
-     - 395
+     - 210.3
+     - 279.6
+     - 415
    * - ``hpm_slice``
      - input
      - ``cfg_track_en``
-     - 312.0
+     - 370.7
      - 485
-     - 173.0
-     - 150.9
-     - 390
+     - 114.3
+     - 178.1
+     - 460
    * - ``hpm_slice``
      - input
      - ``cfg_wdata``
-     - 376.4
+     - 296.3
      - 485
-     - 108.6
-     - 121.5
-     - 440
+     - 188.7
+     - 248.4
+     - 425
    * - ``hpm_slice``
      - input
      - ``cfg_write``
-     - 320.9
+     - 251.8
      - 485
-     - 164.1
-     - 194.0
-     - 420
+     - 233.2
+     - 277.2
+     - 395
    * - ``hpm_slice``
      - input
      - ``rec_data``
-     - 375.2
+     - 313.7
      - 485
-     - 109.8
-     - 138.1
-     - 445
+     - 171.3
+     - 218.6
+     - 425
    * - ``hpm_slice``
      - input
      - ``rpt_ready``
-     - 218.2
+     - 226.0
      - 333
-     - 114.8
-     - 96.6
-     - 270
+     - 107.0
+     - 166.5
+     - 310
    * - ``hpm_slice``
      - input
      - ``rst_n``
-     - 280.8
+     - 268.0
      - 485
-     - 204.2
-     - 267.7
-     - 415
+     - 217.0
+     - 298.0
+     - 420
    * - ``hpm_slice``
      - output
      - ``rpt_data``
-     - 555.6
-     - 575
-     - 19.4
-     - 90.8
-     - 605
+     - 555.3
+     - 595
+     - 39.7
+     - 127.8
+     - 620
    * - ``hpm_slice``
      - output
      - ``rpt_valid``
-     - 454.3
-     - 575
-     - 120.7
-     - 243.4
-     - 580
+     - 339.5
+     - 595
+     - 255.5
+     - 317.8
+     - 500
    * - ``hpm_slice``
      - output
      - ``sts_rdata``
-     - 574.7
-     - 575
-     - 0.3
-     - 84.8
+     - 533.5
      - 620
+     - 86.5
+     - 128.0
+     - 600
 
 .. end of the partition budgets table
 
@@ -645,9 +719,10 @@ Power
 
 The macro's supplies are ``VDD`` and ``VSS``, on M9 straps that run north to
 south over the whole height. Each partition has its own grid up to its top
-layer, and the top's grid reaches down to the partitions' pins.
+layer, with its supply pins there (M5 in a slice, M6 in the copy engine). The
+top's M6 straps meet the slices' pins and its M7 straps the copy engine's.
 
-.. list-table:: Top power grid (flow settings of the top)
+.. list-table:: Top power grid, per rail (flow settings of the top, layout of commit 9794bf7)
    :header-rows: 1
 
    * - layer
@@ -657,65 +732,69 @@ layer, and the top's grid reaches down to the partitions' pins.
      - 0.12
      - 10.8
    * - M6
-     - 0.288
-     - 10.8
+     - 0.576
+     - 5.4
    * - M7
-     - 0.288
-     - 10.8
+     - 0.576
+     - 5.4
    * - M8
-     - 1.6
-     - 20.0
+     - 2.0
+     - 6.0
    * - M9
-     - 1.6
-     - 20.0
+     - 2.0
+     - 6.0
 
-The abstract gives 33 ``VDD`` and 34 ``VSS`` straps on M9. The macro must be
-fed by bumps on its M9 straps, 40 um apart in both directions for each rail,
-with the ground bumps offset by half a pitch from the supply bumps. This
-gives 96 supply and 80 ground bumps over the outline. A bump's 16 um pad meets
-its strap along the pad's width, and the IR-drop analysis feeds each strap at
-a point every 2 um under the pad (848 ``VDD`` and 720 ``VSS`` points).
+The M6 straps are left out over a 12 um band along each slice's north edge,
+where the top's horizontal buses run. The abstract gives 107 ``VDD`` and 107
+``VSS`` straps on M9, each rail at a 6.0 um pitch, the ``VSS`` straps 3.0 um
+west of the ``VDD`` straps.
+
+The macro must be fed by bumps on its M9 straps, 40 um apart in both
+directions for each rail, with the ground bumps offset by half a pitch from
+the supply bumps. This gives 96 supply and 75 ground bumps over the outline.
+A bump's 16 um pad meets every strap of its rail that lies under it, three in
+general and two at the west edge, and the IR-drop analysis feeds each of those
+straps at a point every 2 um along the pad (2,491 ``VDD`` and 2,025 ``VSS``
+points). The points are generated by ``flow/bumps.py`` from the top's final
+DEF into the top's sign-off configuration.
 
 The static IR-drop limit of 3% is shared between the levels, since their
 drops add. A partition may drop 0.75% and the top 2.25%. Every figure
 below is an estimate, because the SRAM power rests on the specification's
 estimates for abstract models.
 
-.. list-table:: Power and static IR drop (estimates)
+.. list-table:: Power and static IR drop (estimates, release run of commit 9794bf7)
    :header-rows: 1
 
    * - level
      - power (mW)
-     - IR drop
+     - IR drop, sign-off command
+     - IR drop, ``make ir-grid``
      - limit
-     - run
    * - ``hpm_slice``
-     - 271.6
-     - 0.538%
-     - 0.75%
-     - whole sign-off run of the slice, 2026-12-21 18:40
-   * - ``hpm_copy``
-     - 79.2
-     - 0.683%
-     - 0.75%
-     - whole sign-off run of the copy engine, 2026-12-21 16:51
-   * - ``hpm_top``
-     - 1,200.0 at TT in the workload run, 1,178.3 of it in the partitions
-       and SRAMs
-     - not measured
-     - 2.25%
-     - whole sign-off run of the top, 2026-12-21 17:56
-   * - flat sum
+     - see the release record
+     - see the release record
      -
-     - not measured
+     - 0.75%
+   * - ``hpm_copy``
+     - see the release record
+     - see the release record
+     -
+     - 0.75%
+   * - ``hpm_top``
+     - see the release record
+     - see the release record
+     - see the release record
+     - 2.25%
+   * - flat
+     -
+     -
+     - see the release record
      - 3%
-     - ``make ir-sum`` after the run of 17:56
 
-The sign-off command's analysis of the top feeds each partition's whole
-current into one node in the partition's middle and read 36.2% on ``VDD`` and
-33.9% on ``VSS`` there. That figure is not the drop at the partitions' pins,
-so the top's drop and the flat sum are not measured yet. Both stand on the
-pending list. All runs are described in runs/2026-12-21-signoff-2.rst.
+``make ir-grid`` solves the top's grid with each partition drawing its current
+over its own pin shapes, and adds the partitions' own drops for the flat
+figure.
 
 Scan
 ====
@@ -725,25 +804,29 @@ and at 0 in mode ``func``. The chains shift at 100 MHz. The top's two reset
 synchronizer flops stay out of the chains, so that each stage feeds only the
 next.
 
-.. list-table:: Scan chains
+.. list-table:: Scan chains (stitch lists of the placed databases, layout of commit 9794bf7)
    :header-rows: 1
 
    * - chains
      - level
+     - flops per chain
      - pins
    * - 0 to 7
      - the top's own
-     - south, between 243.0 and 248.2 um
+     - 896 to 897
+     - south, between 242.6 and 248.1 um
    * - 8 + 8i to 15 + 8i
      - slice i
+     - 1,594
      - south, under the slice
    * - 40 to 47
      - copy engine
-     - south, under the copy engine
+     - 895 to 896
+     - south, under the copy engine, between 380.0 and 395.6 um
 
-No chain holds more than 2,000 flops, and the longest holds 1,594 (scan shift
-simulation, ``make scan``, as the README's table of targets gives it). In
-mode ``func`` the scan inputs into the partitions have a setup false path,
+No chain holds more than 2,000 flops. The scan shift simulation (``make
+scan``) was not run on this layout, and its result is in the release record.
+In mode ``func`` the scan inputs into the partitions have a setup false path,
 because with ``scan_en`` low they reach no flop's state. The timing model
 leaves that exception out, so it holds setup arcs on ``scan_in[8]`` to
 ``[47]`` that mode ``func`` does not need.
@@ -754,8 +837,8 @@ Hand-off views
 ``make handoff`` builds the views into ``build/handoff`` from the final
 databases of the three levels. It first checks that the partitions' timing
 views and the top's final database were made from the current final
-databases, and it stops if they were not. It took 43 s on 4 threads on
-2026-12-21, and 75 s beside other jobs.
+databases, and it stops if they were not. On the layout of commit 9794bf7 it
+took 28 s on 4 threads.
 
 .. list-table:: Views
    :header-rows: 1
@@ -800,40 +883,50 @@ The memories (``fakeram_256x128``, ``fakeram_256x64`` and the partitions'
 are empty in the GDS. The GDS check of ``make handoff`` lists them and fails
 on any other master that is missing or empty.
 
+Model against flat timing
+-------------------------
+
 The models were compared port by port with flat timing (``make
 handoff-compare``). At each port the comparison takes the flat run's own
 arrival and required time and the model's arc, with the flat run's clock
-driver ahead of the model and the chip's 5% derate on its output arcs.
-Against the session it was written from, every model arc agrees within 1.7
-ps.
+driver ahead of the model and the chip's 5% derate on its output arcs. A port
+where the model is more optimistic than the clock's hold uncertainty (10 ps)
+fails.
 
-.. list-table:: Model slack less flat slack (hand-off build of 2026-12-21 20:22, runs/2026-12-21-handoff-views.rst)
+.. list-table:: Model slack less flat slack (layout of commit 9794bf7, model comparison of 2026-12-21 23:03, runs/2026-12-21-handoff-views.rst)
    :header-rows: 1
 
    * - ports
      - setup at SS (ps)
      - hold at FF (ps)
    * - records ``n_rec*_data``, into the top's registers
-     - +3.6 to +10.0
-     - -4.8 to -1.9
+     - +1.0 to +8.4
+     - -3.7 to -0.5
    * - far read inputs ``n_rd_req_ready`` and ``n_rd_ret_*``, into the copy
        engine
-     - +3.5 to +20.2
-     - -10.1 to -4.9
+     - +1.8 to +23.2
+     - -8.4 to -1.3
    * - ``s_wr_ready`` and ``s_cmt_ack``, into the copy engine
-     - +6.7 to +7.5
-     - -5.2 to -4.6
+     - -12.4 to +2.1
+     - -1.7 to -1.2
    * - register port ``w_*`` inputs, into the top's registers
-     - +7.9 to +19.1
-     - -8.3 to -3.7
-   * - ``scan_in`` in mode ``func``
-     - +5.5 to +14.8
-     - -5.3 to -1.9
+     - +7.9 to +29.7
+     - -9.9 to -2.8
+   * - ``scan_in`` in mode ``func`` (the top's 8 chains at setup, all 48 at
+       hold)
+     - +1.5 to +14.5
+     - -4.4 to +0.1
    * - every output
-     - -10.5 to -2.2
-     - -0.6 to +4.5
+     - -3.1 to +1.5
+     - -2.3 to +1.4
 
 A positive figure means that the model is more optimistic than flat timing.
-The model gives every input more setup slack than flat timing, up to 20.2 ps
-at the read-return inputs, and the outputs up to 4.5 ps more hold slack.
-These margins must be kept when the macro is timed by its models.
+The comparison fails, most at ``w_reg_wdata[20]`` (+29.7 ps at setup). The
+excess at the inputs is the delay of the constraints' BUFx4 driving cell into
+each input's load, which flat timing holds at every input and the comparison
+leaves out (7.4 to 30.3 ps on ``w_reg_wdata`` at SS). With that delay taken
+off, every input agrees within -5.5 to +4.1 ps at setup, apart from
+``s_wr_ready`` (-14.6 ps, pessimistic), and within -2.2 to +1.7 ps at hold. A
+chip timer that drives the model's input pins adds the same delay, so the
+models themselves are not found optimistic. The failure stands until the
+comparison counts that delay.

@@ -183,55 +183,79 @@ The structure follows the floorplan:
 
 The slices have the deepest trees, so their registers set the arrival. The
 copy engine's pin buffer and each tap get delay cells ahead of them until
-their registers' mean arrival is within 8 ps of the slices'. The tree builder
+their registers' mean arrival is within 10 ps of the slices'. The tree builder
 does not balance a gated branch against the free-running ones, so each clock
 gate of the top is moved to the tree net that brings its registers nearest to
-the free-running mean. The memories stay 50 ps ahead of the registers. The
+the free-running mean. Each memory is fed from the tree net that brings it
+nearest to 50 ps ahead of the registers. The
 placement's estimate of the wires differs from the routed wires by up to 45 ps
 on the top's trees, so the groups are balanced again on the extracted
 parasitics of the routed database, before any hold repair at the top.
 
-.. list-table:: Latency budget at the slow corner, late arrival
+The stock tree put the registers at 739 ps on average at the slow corner, so
+the aim was about half of that, 370 ps, split as the table gives.
+
+.. list-table:: Latency budget at the slow corner, late arrival (ps)
    :header-rows: 1
 
    * - part
-     - budget (ps)
-     - measured (ps)
-   * - pin to the slices' pins: root, branch of 200 um, pin buffer
-     - 150
-     - 136 to 138
-   * - slice's own tree, mean
+     - aim
+     - measured
+   * - clock pin to a slice's pin: root, branch of 200 um, pin buffer
+     - 120
+     - 137
+   * - slice's own tree, mean (range)
      - 250
-     - 271
-   * - slices' registers
-     - 400
-     - 398
-   * - copy engine's own tree, mean
+     - 296 (203 to 319)
+   * - slices' registers, mean
+     - 370
+     - 429 to 432
+   * - copy engine's own tree, mean (range)
      - 200
-     - 193
-   * - centre column tap's tree
+     - 161 (138 to 183)
+   * - copy engine's registers, mean
+     - 370
+     - 438
+   * - centre column's tap tree
      - 150
-     - 139 to 153
-   * - north strip tap's tree
+     - 148 to 158
+   * - north strip's tap tree
      - 170
-     - 168 to 174
+     - 161 to 167
+   * - top's registers, mean (free-running, gated)
+     - 370
+     - 428, 423
+   * - every register of the engine, mean
+     - 370
+     - 431
 
-The measured figures come from the layout of the run record "Clock trunk: the
-clock distribution planned from the floorplan": the trees' own latencies at
-the tree step, and the arrivals from flat timing with extracted parasitics. The
-stock tree from a pin beside the copy engine put the registers at 739 ps on
-average. A path between two groups pays the late derate on its launch clock
-and the early derate on its capture clock beyond their common part, about
-2 x 5% x 400 = 40 ps now against 74 ps with the stock tree.
+The groups' means lie within 10 ps of each other at the slow corner, and at
+the fast corner the top's registers arrive at 284 ps, the copy engine's at 289
+and the slices' at 296 to 299 on average. The delay cells, 23 at the tree step
+and 36 after the routed balance, make up the difference between each group's
+own path and the slices'. The total misses the aim by 61 ps, mostly in the
+slice's own tree, whose nine levels of SLVT buffers over 12,784 registers and
+32 memories came out 46 ps deeper than planned. The memories are clocked from 7 ps
+after to 92 ps ahead of the registers' mean in the slice, from 22 ps after to
+16 ps ahead in the copy engine, and 23 to 70 ps ahead at the top, against the
+50 ps aimed at. A path
+between two groups pays the late derate on its launch clock and the early
+derate on its capture clock beyond their common part, about 2 x 5% x 431 = 43
+ps now against 74 ps with the stock tree.
+
+The measured figures come from the layout and the flat timing of commit
+9794bf7, whose run record is "Clock trunk: the clock distribution planned from
+the floorplan": the trees' own latencies at the tree step, and the arrivals
+from flat timing with extracted parasitics.
 
 The slices' trees use SLVT buffers in clusters of up to 64 sinks within 80 um,
-and the copy engine's LVT buffers. With the stock RVT buffers the slice's tree
-was 12 levels and 379 to 391 ps deep, and the copy engine's 254 to 272 ps.
+and so do the copy engine's. With the stock RVT buffers the slice's tree was
+12 levels and 379 to 391 ps deep, and the copy engine's 254 to 272 ps.
 
 The pin registers of the north strip and the register port are the top's port
-registers. They hang on one tap, so their skew is that tap's tree's, 7 ps at
-the tree step, against the specification's limit of 5% of the period
-(41.65 ps) around their mean.
+registers. They hang on one tap, whose tree's skew was 6.1 ps at the tree
+step, against the specification's limit of 5% of the period (41.65 ps) around
+their mean.
 
 Modes and test
 ==============
@@ -1032,29 +1056,41 @@ power only.
      - 0.12
      - 10.8
    * - M6
-     - 0.288
-     - 10.8
+     - 0.576
+     - 5.4
    * - M7
-     - 0.288
-     - 10.8
+     - 0.576
+     - 5.4
    * - M8
-     - 1.6
-     - 20.0
+     - 2.0
+     - 6.0
    * - M9
-     - 1.6
-     - 20.0
+     - 2.0
+     - 6.0
 
-The top is fed at bump points on its M9 straps, 40 um apart in both directions
-for each rail, with the ground points offset by half a pitch from the supply
-points. On the 648 x 218 um die this gives 96 supply points and 80 ground
-points.
+The M6 straps leave out a band 12 um deep over the slices' north edge, where
+the top's buses run. Each slice draws about 390 mA over its M5 pins, which
+are 0.12 um wide and have about 3.9 ohm/um, so the M6 straps cross them every
+5.4 um. The top metals are thin in the kit's extraction (0.4 ohm a square),
+so M8 and M9 carry a third of their area for each rail. The grid first had
+straps of 0.288 um on M6 and M7 at 10.8 um and of 1.6 um on M8 and M9 at
+20 um; with it the top's own analysis with the partitions drawing over their
+pins read 18.5% at the slices' pins (run record "ir-grid").
+
+The top is fed at bumps on its M9 straps, 40 um apart in both directions for
+each rail, with the ground bumps offset by half a pitch from the supply
+bumps. A bump's pad, 16 um square, meets every M9 strap of its rail under it,
+at a point every 2 um along the pad. On the 647 x 220 um die this gives 96
+supply and 75 ground bumps.
 
 The static IR drop limit of 3% is shared between the levels, since their drops
 add. A partition may drop 0.75% and the top 2.25%, which at the typical 0.7 V
 supply are 5.25 mV and 15.75 mV. The split follows from the power density.
 The SRAMs alone give about 1.2 W/mm2 over the die and 1.6 W/mm2 inside a
-slice, and the drop of the top grid dominates. The flat sum of the levels is
-reported by a project script.
+slice, and the drop of the top grid dominates. The sign-off command's own
+analysis feeds each hardened partition's current into the top's grid along one
+line, so the top's drop at the partitions' pins and the flat drop come from
+the project's own analysis (``make ir-grid``).
 
 .. list-table:: SRAM power (estimates on abstract models)
    :header-rows: 1

@@ -20,11 +20,10 @@ Clock report of the layout before this change (make clock-report, runs/2026-12-2
 What changed
 ------------
 
-- The partitions' trees: SLVT buffers of BUFx6f to BUFx24 in the slice, with sink clusters of up to 64
-  within 80 um, and LVT buffers in the copy engine. The slice's tree fell from 12 levels and 379 to 391 ps
-  to 9 levels and 242 to 265 ps at the tree step, the copy engine's from 254 to 272 ps to 175 to 195 ps.
-  Trials with inverters only (17 levels, 278 to 290 ps) and with the clock pin at a corner (no change)
-  were not kept.
+- The partitions' trees: SLVT buffers of BUFx6f to BUFx24, and in the slice sink clusters of up to 64
+  within 80 um. The slice's tree went from 12 levels and 379 to 391 ps to 9 levels and 252 to 274 ps at the
+  tree step, the copy engine's from 254 to 272 ps to 155 to 169 ps. Trials with inverters only (17
+  levels, 278 to 290 ps) and with the clock pin at a corner (no change) were not kept.
 - The partitions' clock pins moved to the middle of an edge that faces the top's trunk: the slice's south
   edge and the copy engine's north edge. The top's clock pin moved under the middle of the copy engine.
 - The top's trunk (flow/clock_trunk.tcl): a root buffer at the pin, a west and an east branch in the
@@ -40,21 +39,30 @@ What changed
   groups are therefore balanced again on the extracted parasitics of the routed database, in the route
   stage and again in the ECO stage, and the top repairs hold only in the ECO stage.
 
-Balance on the routed database of the final layout (eco.log):
+Balance on the routed database of the final layout (commit 9794bf7, route stage's last round and ECO
+stage, eco.log):
 
 .. code-block:: text
 
-   clock trunk: routed, u_copy at 406.6 ps, -2.0 ps from the partitions' latest
-   clock trunk: routed, u_slice0 at 408.4 ps, -0.1 ps from the partitions' latest
-   clock trunk: routed, u_slice3 at 405.0 ps, -3.6 ps from the partitions' latest
-   clock trunk: routed, centre at 409.6 ps, +1.1 ps from the partitions' latest
-   clock trunk: routed, north at 402.6 ps, -6.0 ps from the partitions' latest
+   clock trunk: routed, u_copy at 440.5 ps, +7.5 ps from the aim
+   clock trunk: routed, u_slice0 at 432.9 ps, -0.1 ps from the aim
+   clock trunk: routed, u_slice3 at 429.9 ps, -3.1 ps from the aim
+   clock trunk: routed, centre at 426.5 ps, -6.5 ps from the aim
+   clock trunk: routed, north at 430.6 ps, -2.4 ps from the aim
+
+The route stage's first round found the north strip's tap 90 ps and the centre column's 34 ps late on
+the routed wires, and took out delay cells in two rounds.
+
+A review of this structure (design review, R3-01 to R3-11) found the trunk's wide-wire rule unapplied by
+the router, the partitions' clock reports taken with the wrong pin driver (10 ps), the copy engine's LVT
+tree running 37 ps ahead at the fast corner, and figures of mixed runs in the plan. Those were mended
+before the final layout.
 
 Before and after
 ----------------
 
-Flat timing of the three levels with extracted parasitics (make flat-timing and make clock-report, layout
-of 22:00, 8 threads; late arrival at the slow corner, early at the fast one).
+Flat timing of the three levels with extracted parasitics (make flat-timing and make clock-report on the
+layout of commit 9794bf7, 8 threads; late arrival at the slow corner, early at the fast one).
 
 .. list-table::
    :header-rows: 1
@@ -64,37 +72,39 @@ of 22:00, 8 threads; late arrival at the slow corner, early at the fast one).
      - trunk
    * - mean register arrival, flat, slow (ps)
      - 739.0
-     - 397.8
+     - 431.2
    * - mean register arrival, flat, fast (ps)
      - 440.3
-     - 268.8
+     - 294.9
    * - group means, slow: top / copy / slices (ps)
      - 724 / 629 / 748 to 763
-     - 407 / 396 / 398
+     - 428 / 438 / 429 to 432
+   * - group means, fast: top / copy / slices (ps)
+     - 414 / 369 / 449 to 459
+     - 283 / 289 / 296 to 299
    * - derate cost between two groups, 2 x 5% of the mean (ps)
      - 74
-     - 40
+     - 43
    * - flat setup slack, slow (ps)
      - -47.8
-     - +14.6
+     - +10.8
    * - flat hold slack, fast (ps)
      - -8.2
-     - +10.5
+     - +10.4
    * - slice, flow's final setup / hold (ps)
      - +21.5 / +10.4
-     - +48.7 / +11.1
+     - +27.9 / +11.5
    * - copy engine, flow's final setup / hold (ps)
      - +0.4 / +7.4
-     - +10.6 / +8.9
+     - +1.1 / +5.1
    * - top, flow's final setup / hold (ps)
      - -23.7 / +5.3
-     - +19.8 / +12.9
-   * - top's hold cells
+     - +11.2 / +11.4
+   * - top's hold cells, delay cells of the clock
      - not counted
-     - 2,789
+     - 3,784, 36
 
-The top's port registers in the north strip hang on one tap; its tree's skew was 6.5 ps at the tree step.
-The sign-off figures of port skew and slack are in the sign-off records of the same layout.
+The top's port registers in the north strip hang on one tap; its tree's skew was 6.1 ps at the tree step.
+The sign-off figures of port skew, clock slew and slack of the same layout are in the release record.
 
-Not checked here: the clock's slew and the port skew by the sign-off command's own measure, which its
-whole run gives; the trunk at the typical corner.
+Not checked here: the trunk at the typical corner, and flat timing of mode shift.

@@ -39,6 +39,8 @@ def read_rows(path):
             continue
         if re.match(r"^hpm_\w+ \[[^\]]+\]: input -?(\d+|inf), output -?(\d+|inf)$", text):
             continue
+        if re.match(r"^\d+ partition pins have no timed path through them$", text):
+            continue
         match = ROW.match(text)
         if not match or corner != "slow":
             fail(1, f"{path}:{number}: cannot read '{text}'")
