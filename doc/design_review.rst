@@ -330,11 +330,13 @@ plan and the interface specification alone.
        tracking enable and the slices' read data cross the same distance in
        one cycle.
      - medium
-     - None yet. The failing path was the data bus through 11 buffers behind
-       the register block; the strobe and enable are single nets from one
-       register. Their slack is to be shown by the top's sign-off timing and
-       the flat timing run.
-     - open: the top's timing is not closed
+     - None needed. The strobe and enable are single nets from one register,
+       and the read data one bus; flat timing with extracted parasitics at the
+       slow corner (commit 9794bf7) gives the whole boundary path through the
+       slices' pins a slack of +205.3 ps for ``cfg_epoch``, +178.1 ps for
+       ``cfg_track_en`` and +128.0 ps for ``sts_rdata``, with the top's side
+       within the slices' budgets by 126.4, 114.3 and 86.5 ps.
+     - flat timing's budgets report (``make flat-timing``)
    * - R2-02
      - The page compare with the conflict queue is made in S1, a cycle before
        S2 allocates and frees entries, so a page could take a second entry or

@@ -4,9 +4,10 @@
 # centre column's registers and the north strip's registers each get a tap of their own; the tree builder
 # then builds only the taps' trees. Each group is delayed at its tap to the slices' registers, the latest.
 
+# each new cell's output net takes the cell's name with _y: a net and a cell of one name clash in the netlist
 proc clock_cell {block master name net x y} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_y]
   $output setSigType CLOCK
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus PLACED
@@ -168,7 +169,7 @@ proc clock_groups {block blocks} {
     dict set groups [$inst getName] [expr {[get_property $pin arrival_max_rise] + [block_clock_inside $master]}]
   }
   foreach group {centre north} {
-    dict set groups $group [mean_arrival [tap_registers clock_tap_$group]]
+    dict set groups $group [mean_arrival [tap_registers clock_tap_${group}_y]]
   }
   return $groups
 }
@@ -190,7 +191,7 @@ proc delay_clock_group {block group cells master} {
     set net [$input getNet]
     set name clock_delay_[incr ::clock_delay_count]
     set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_y]
     $output setSigType CLOCK
     $delay setLocation $x $y
     $delay setPlacementStatus PLACED
@@ -234,7 +235,7 @@ proc balance_clock_groups {block blocks coarse coarse_ps fine fine_ps tolerance}
 proc rehang_clock_gates {block reach} {
   set free {}
   foreach group {centre north} {
-    set free [concat $free [tap_registers clock_tap_$group]]
+    set free [concat $free [tap_registers clock_tap_${group}_y]]
   }
   set target [mean_arrival $free]
   set reach [ord::microns_to_dbu $reach]
@@ -327,7 +328,7 @@ proc rebalance_routed_clock {block blocks coarse coarse_ps fine fine_ps toleranc
       lappend touched [[[$head findITerm A] getNet] getName]
       delay_clock_group $block $group $cells $master
       for {set index $first} {$index <= $::clock_delay_count} {incr index} {
-        lappend touched clock_delay_$index
+        lappend touched clock_delay_${index}_y
       }
       continue
     }
