@@ -259,6 +259,42 @@ Not checked:
 - The top's SRAMs draw evenly at the vias on their pins. Their real current map is unknown.
 - Only the typical corner's power at 0.7 V was analysed. Current density was not judged.
 
-``scripts/ir_sum.py`` (``make ir-sum``) is kept. It adds each partition's own drop to the sign-off
-command's figure at the partition and still exits 3 on the lumped partitions. ``make ir-grid`` takes its
-place in ``make signoff``.
+``scripts/ir_sum.py`` (``make ir-sum``), which added each partition's own drop to the sign-off command's
+figure and exited 3 on the lumped partitions, was removed; ``make ir-grid`` takes its place in
+``make signoff``.
+
+The grid over the partitions
+----------------------------
+
+The analysis above put most of the drop in four places: the M9 strap without a bump (45 mV), the thin M7
+and M6 straps and their vias (37 mV), the two-cut via down to the slice's pin (13.5 mV), and the slice's
+M5 pins, 0.12 um wide, where no M6 strap crossed them (24.6 mV at their south ends and over the 44 um
+band at their north ends). The grid was changed at those places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - before (width / pitch, um)
+     - after
+   * - M6
+     - 0.288 / 10.8, none over the slices' north 44 um
+     - 0.576 / 5.4, none over the slices' north 12 um
+   * - M7
+     - 0.288 / 10.8
+     - 0.576 / 5.4
+   * - M8, M9
+     - 1.6 / 20 (at most 2.0 wide by the rules)
+     - 2.0 / 6.0
+
+The bump model meets every M9 strap of its rail under a 16 um pad, in place of one strap a bump: with
+straps 6 um apart a pad lies over two or three of them. Trials at the placement of the top, with the
+power of the top's run of 17:56 and typical power for the cells added since: the denser straps alone
+gave 3.7% at the slices' pins (the 24 um band at their north ends), a 12 um band 2.1% (VDD) and 2.8%
+(VSS, at the slices' south ends, where the ground bumps lie 20 um further), and the pad model 1.6% and
+2.1%.
+
+The release (commit c2369f3, ``make ir-grid`` with the power of its own sign-off runs): the top's worst
+drop 1.63% on VDD and 1.99% on VSS, both at a slice's pins; flat, with each partition's own drop added,
+2.16% and 2.49%; the top's own rows 1.18% and 1.35%. The sign-off command's lumped analysis of the same
+layout reads 9.2% and 8.7%.

@@ -573,3 +573,48 @@ Each row is a run that decided something. Timing is at the slow corner (SS) unle
      - 0
      - 0 router
      - 23 steps passed, 0 failed, about 20 minutes
+   * - 2026-12-21 clock-trunk
+     - all
+     - final, flat timing (commit 9794bf7)
+     - slice +27.9, copy +1.1, top +11.2; flat +10.8
+     - -
+     - slice +11.5, copy +5.1, top +11.4; flat +10.4 (FF)
+     - 0
+     - 0 router
+     - flat mean clock arrival 739.0 -> 431.2 ps at SS
+   * - 2026-12-21 budgets
+     - hpm_slice, hpm_copy
+     - nine partition passes, flat timing
+     - flat +10.8
+     - -
+     - flat +10.4 (FF)
+     - 0
+     - 0 router
+     - every top side within its budget, least margin 38.5 ps
+   * - 2026-12-21 ir-grid
+     - hpm_top
+     - own grid analysis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 18.5% VDD at the slices' pins (old grid) -> 1.63% VDD, 1.99% VSS; flat 2.16%, 2.49%
+   * - 2026-12-21 handoff-views
+     - hpm_top
+     - make handoff, make handoff-compare
+     - -
+     - -
+     - -
+     - -
+     - -
+     - views built; the model comparison fails by up to 29.7 ps (the input driver's delay left out)
+   * - 2026-12-21 release
+     - all
+     - whole sign-off of each level (commits 9794bf7 and c2369f3)
+     - slice +49.7, copy +15.5, top +20.8
+     - 0
+     - slice +11.0, copy +9.7, top +9.5 (FF)
+     - 0
+     - drc pass, 0 router
+     - SIGNOFF PASS, SIGNOFF PASS, SIGNOFF OPEN (ir, a fault of the command)

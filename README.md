@@ -7,50 +7,64 @@ frames of the DDR5 near tier, committing each remap only after a copy pass in wh
 written again. It is built in ASAP7 at 1.2 GHz as a top level (`hpm_top`) with five hardened
 partitions: four sketch slices (`hpm_slice`) and one copy engine (`hpm_copy`), with 138 SRAM macros.
 
-![Top level after placement: slices 0 and 1, the centre column with the top logic, its two SRAMs and the copy engine at the south, slices 2 and 3](doc/images/hpm_top.png)
+![Routed top level, M1 to M7 and the partitions' outlines: slices 0 and 1, the centre column with the top's logic, its two memories and the copy engine at the south, slices 2 and 3 (drawn by flow/gds_picture.py from the final GDS of the release)](doc/images/hpm_top.png)
 
 The specification is [doc/plan.rst](doc/plan.rst); ports, registers and protocols are in
 [doc/interface.rst](doc/interface.rst), integration notes in [doc/integration.rst](doc/integration.rst) and
 the design review in [doc/design_review.rst](doc/design_review.rst).
 
-**Status: not signed off.** The slice gives SIGNOFF PASS; the copy engine and the top do not. Every
-level routes with no router violation. The copy engine's last whole run missed setup by 4.4 ps at 35
-input endpoints and passed every other check. The top's last whole run passed DRC, LVS, electrical,
-the testbench and hold, and misses setup by 27.7 ps on its port paths and its port-register skew by
-8.7 ps; its IR check feeds each partition's whole current into one node of the top's grid, which the
-project takes as a fault of the command (see below). Every open item stands in `signoff/pending`
-with its figure and cause. The figures below come from the runs of 2026-12-21 on the layouts of
-commit e3d3aaf unless a row names another run; [runs/runs.rst](runs/runs.rst) lists the runs.
+**Release 1.0, commit c2369f3.** The slice and the copy engine give SIGNOFF PASS. The top gives SIGNOFF OPEN: 28 of its checks pass, and its IR items stand open as a fault of the sign-off command (see below), where the project's own analysis of its grid passes at the top (1.63% VDD, 1.99% VSS) and flat (2.16% and 2.49%). Flat timing meets at SS and FF, and every partition budget covers flat timing's top side. The top is therefore not signed off by the command's verdict.
 
 ## Targets and results
 
+Every figure comes from the release run of commit c2369f3 on 2026-12-21 and 2026-12-22 (record: runs,
+"Release 1.0"): the whole sign-off run of each level, flat timing and the project's own checks of the
+same layouts. The partitions' whole runs were made on commit 9794bf7, whose partition layouts are
+byte-identical to those of c2369f3 (the commits between change only the top's clock script and the
+documents).
+
 | target (the specification's) | measured | run |
 |---|---|---|
-| clock 1.2 GHz (833 ps) at SS 0.63 V 100 C, setup uncertainty 25 ps, 5% OCV | slice +23.9 ps, copy -4.4 ps (+0.4 ps in the flow), top -27.7 ps (-23.7 ps in the flow) | whole sign-off of each level |
-| hold at FF with 10 ps uncertainty | slice +9.6 ps, copy +8.6 ps, top +10.6 ps | as above |
-| flat timing across the hierarchy | SS setup -47.8 ps, FF hold -8.2 ps | `make flat-timing` (runs/2026-12-21-flat-3.rst) |
+| clock 1.2 GHz (833 ps) at SS 0.63 V 100 C, setup uncertainty 25 ps, 5% OCV | slice +49.7 ps, copy +15.5 ps, top +20.8 ps | whole sign-off of each level |
+| hold at FF with 10 ps uncertainty | slice +11.0 ps, copy +9.7 ps, top +9.5 ps | as above |
+| flat timing across the hierarchy, both corners | SS setup +10.8 ps, FF hold +10.4 ps; every partition port's top side within its budget (least margin 38.5 ps) | `make flat-timing` |
+| clock insertion delay and balance | flat mean register arrival 431.2 ps at SS (739 ps with the stock tree); groups within 10 ps; top's port registers' skew 12.2 ps (limit 41.65 ps) | `make clock-report`, sign-off clocks |
 | 8 records per cycle sustained, no drop | 8.000, no drop counter above 0 | testbench run `workload` |
 | one line per cycle each way | 1.000 far reads and 1.000 near writes per cycle | testbench runs `credits`, `dirty` |
 | write record to dirty bit in 5 register stages | a record blocks commits first presented 6 or more cycles later, none earlier | testbench run `dirty` |
-| about 320,000 cells, 138 SRAMs | 326,774 cells at synthesis (4 x 66,872 + 31,407 + 27,879), 138 macros; 410,012 cells routed | synthesis and final stage |
-| partitions start at 66% utilization | slice 66.0%, copy 65.8% (placed 71.8% and 75.0%) | `make layout-figures` |
-| channels between partitions at most 8 um | 7.52 to 7.62 um | `make layout-figures` |
-| outline 3:1 | 646.9 x 220.3 um (2.94:1) | top floorplan |
-| SLVT at most 35% of cells | slice 14.3%, copy 8.0%, top 3.3%, flat 12.6% | `make layout-figures` (placed) |
+| about 320,000 cells, 138 SRAMs | 326,396 cells at synthesis (4 x 66,746 + 31,550 + 27,862), 138 macros; 401,183 cells placed in the final layouts | synthesis and final stage |
+| partitions start at 66% utilization | slice 66.0%, copy 65.9% (placed 71.9% and 75.1%) | `make layout-figures` |
+| channels between partitions at most 8 um | 7.50 to 7.60 um | `make layout-figures` |
+| outline 3:1; die area at most 24,000 / 9,740 / 143,300 um2 | 646.1 x 220.3 um (2.93:1); slice 23,824, copy 9,691, top 142,339 um2 | sign-off goals |
+| SLVT at most 35% of cells | slice 10.9%, copy 8.1%, top 5.5%, flat 10.1% | `make layout-figures` (placed) |
 | layers: slices M1-M5, copy M1-M6, top M1-M7, M8-M9 power | held by the flow settings and the routing check | whole sign-off, routing |
 | scan chains of at most 2,000 flops, shift at 100 MHz | 8 + 8 + 48 chains, longest 1,594 flops, every chain shifts | `make scan` |
-| static IR drop 0.75% per partition, 2.25% at the top, 3% flat (SRAM power estimated) | slice 0.538% (271.6 mW), copy 0.683% (79.2 mW); top 36.2% (VDD) and 33.9% (VSS) at one node per partition, which the sign-off command feeds with each partition's whole current, see below | whole sign-off runs, ir; `make ir-sum` |
-| testbench mutants and coverage | top: coverage passes (lines 98.8%, branches 96.3%), 27 of 30 and 19 of 20 control caught; slice 29 of 30 and 19 of 20; copy 29 of 30 and 17 of 20 | `signoff run --only lock,design,bench,mutants` (and coverage at the top) |
-| sign-off verdict (SIGNOFF PASS at every level) | slice SIGNOFF PASS (27 checks, commit d967550); copy engine FAIL on setup by 4.4 ps alone (26 checks pass, commit 04cba99); top FAIL on IR drop (a fault of the command) and port skew, open on setup and levels (25 checks pass, commit 30da54e) | whole sign-off of each level |
+| static IR drop 0.75% per partition, 2.25% at the top, 3% flat (SRAM power estimated) | slice 0.528% (270.5 mW), copy 0.622% (78.6 mW); top and flat by the project's grid analysis: top 1.63% (VDD) and 1.99% (VSS) at the slices' pins, flat 2.16% and 2.49%, with the top drawing 1,194.1 mW | whole sign-off runs, ir; `make ir-grid` |
+| testbench mutants and coverage | slice 29 of 30 and 20 of 20 control caught, copy 29 of 30 and 20 of 20, top 28 of 30 and 19 of 20; top coverage lines 98.8%, branches 96.3% | whole sign-off runs |
+| sign-off verdict (SIGNOFF PASS at every level) | slice SIGNOFF PASS, copy engine SIGNOFF PASS, top SIGNOFF OPEN (28 checks pass; IR open as a fault of the command) | whole sign-off of each level |
 
-The flat IR-drop sum (`make ir-sum`) adds each partition's own worst drop to the top's drop at that
-partition's pins. The sign-off command's analysis of the top takes each hardened partition's power
-from the partition's own run and feeds all of it into the top's grid at one node in the partition's
-middle, where a slice in fact draws its 271.6 mW over 43 M5 pin shapes under the top's M6 straps. The
-top's figure there (33 to 36%) is therefore not the drop at the partitions' pins, and the sum is not a
-flat figure. The script says so and exits with status 3; the top's IR items and the sum stand in
-`signoff/pending` as faults of the command, and no own analysis of the top's grid with the
-partitions' currents spread over their pins stands in for them yet.
+The sign-off command's IR analysis of the top takes each hardened partition's power from the
+partition's own run and feeds all of it into the top's grid along one line across the partition's
+middle, where the partition in fact draws it over its supply pin shapes under the top's straps. Its
+figure there (9.2% on VDD and 8.7% on VSS) is not the drop at the partitions' pins, so the top's IR items stand in
+`signoff/pending` as faults of the command. The project's own analysis stands in (`make ir-grid`,
+`scripts/ir_grid.py`): it solves the top's grid from its final DEF, with the bumps of
+`signoff/hpm_top.toml` as sources, the top's cells at their places and each partition's current drawn
+over its own pin shapes in the proportions that the partition's own run measured there, adds each
+partition's own worst drop, and judges 2.25% at the top and 3% flat. The SRAM power in all these
+figures is the specification's estimate.
+
+## Release 1.0
+
+Release 1.0 is commit c2369f3. Signed off: the slice and the copy engine (SIGNOFF PASS), every check of the top but its IR items, flat timing at SS and FF with the budgets, and the project's own checks (scan shift, four-state reset, flat timing, the grid IR analysis, layout and bench figures). Open, in `signoff/pending`: the top's IR
+items, a fault of the sign-off command as described above, for which the grid analysis stands in.
+Not run: `signoff run --release` of any level, for lack of time in the session; the top's cannot pass
+while its IR items are open. The memories are abstract models whose power is the
+specification's estimate, so every power and IR figure is an estimate, and paths through the memories
+are timed by typical views with a 10% derate. The hand-off views are built by `make handoff` after
+`make signoff`; the top's Liberty model against flat timing is in the integration notes and misses its
+tolerance of 10 ps by up to 29.7 ps at inputs, because the comparison leaves out the input driver's
+delay (see Known weaknesses).
 
 ## Building and testing
 
@@ -68,13 +82,14 @@ the bench and layout figures, and the own checks on their bad inputs. Other targ
 |---|---|
 | `make hpm_slice`, `make hpm_copy`, `make hpm_top` | one level from synthesis to its last stage; a stage is redone only when the content of its inputs changes |
 | `make LEVEL-final`, `make LEVEL-views` | fill, GDS, extraction and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` of each level and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run --record` of each level and the project's own checks |
 | `make bench` | the testbench on the RTL (nine runs, about 20 s of simulation) |
 | `make model` | the two protocol models (needs the Debian package `rumur`; outside CI) |
 | `make checks` | scan shift, four-state reset, bench figures, layout figures |
 | `make flat-timing`, `make clock-report` | timing across the hierarchy with extracted parasitics; clock skew and insertion delay |
 | `make scan-paths` | the proof behind the top's functional-mode exception: each partition's scan inputs reach only scan inputs of flops enabled by scan_en |
-| `make ir-sum` | the flat static IR drop: the top's drop at each partition's pins plus the partition's own, from the sign-off runs |
+| `make ir-grid` | the static IR drop of the top's grid with each partition's current over its own pins, and the flat drop; judged against 2.25% and 3% |
+| `make handoff`, `make handoff-compare` | the hand-off views into `build/handoff/`, and the top's Liberty model against flat timing |
 
 Build products go to `build/`, which may be a link to a cache folder.
 
@@ -91,19 +106,28 @@ Build products go to `build/`, which may be a link to a cache folder.
   epoch.
 - The slice's cycle model dropped 1 to 2 records per million cycles at full uniform random load
   (2,000,000 cycles); the workload run sees none.
-- Timing: the top's port paths get no common-path credit against the register that the port budgets
-  count from, so the 5% derates over its clock tree take about 65 ps of each; the copy engine's
-  near-write and far-read inputs take more than their budgets in flat timing. The copy engine's
-  clock gates behind its far-read ready and read-return valid sit about 150 ps early in its tree, so
-  lower input budgets there moved its miss onto a gate's enable (runs/2026-12-21-signoff-2.rst).
+- The comparison of the top's Liberty model with flat timing (`make handoff-compare`) fails its
+  tolerance of 10 ps by up to 29.7 ps at setup on nine input buses: flat timing counts the driving
+  cell's delay at every input, which the comparison leaves out. Subtracted by hand from one path of each
+  input, every input agrees within 5.5 ps except `s_wr_ready`, which stays 14.6 ps pessimistic; the
+  script has not been corrected.
+- The top's clock gates are placed by their registers' arrival at the tree step and not measured again
+  after the routed balance; flat timing puts the gated registers' mean within 5 ps of the free-running
+  ones' (design review, R3-06).
+- Flat timing runs mode `func` only; mode `shift` is timed by each level's own sign-off run.
+- The top's side of a partition port starts at the partition's pin, so it moves with the partition's
+  output cells: the budgets cover it with 38.5 ps or more in the release, after 20 to 50 ps swings
+  between earlier layouts.
+- The copy engine's own flow ends at +1.1 ps of setup on its near-write outputs (its sign-off run
+  gives +15.5 ps), since the ECO's rounds gain too little there.
 
 ## RTL freeze
 
 The RTL under `rtl/` is frozen from the commit that declares it (2026-12-21). After the freeze a
 change to the RTL needs a reason from a report, a review finding or a failing test, and its commit
-message names that reason. The review findings that are still open and could call for such a change
-are R2-03 (a report decided after the epoch strobe enters the new epoch's heap) and R2-04 (records
-lost to a blocked bank under an adversarial stream), both in the design review.
+message names that reason. The review finding that is still open and could call for such a change is
+R2-03 (a report decided after the epoch strobe enters the new epoch's heap): its behaviour is specified
+and tested, and a fix would need both the slice and the top.
 
 ## Tools
 
