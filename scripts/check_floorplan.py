@@ -209,6 +209,8 @@ def check_channels(report, settings, components, sizes):
 
 def pattern_edge(settings, port):
     base = re.sub(r"\[\d+\]$", "", port)
+    if base == "clk" and "clock_pin_edge" in settings:
+        return settings["clock_pin_edge"]
     for edge in ("north", "south", "west", "east"):
         for group in settings.get(f"{edge}_pins", []):
             for pattern in group.split("|"):
