@@ -115,6 +115,14 @@ Flat figures (own checks of the same run):
    * - layout figures (make layout-figures)
      - start utilization 66.0% and 65.9%, SLVT 10.9%, 8.1%, 5.5%, flat 10.1%, channels 7.50 to 7.60 um: PASS
 
+CI
+--
+
+A clean clone of commit 46de2c3 (the release's design and flow, with the records, the CI's package list and
+a fix to the floorplan check, whose clock-pin entry the first CI of commit f7fe0c1 failed at two
+partitions) passed CI with an empty home: 23 steps, 0 failed, 17 minutes. Its final DEFs of the three
+levels are byte-identical (sha256) to the release run's.
+
 Pictures
 --------
 
