@@ -54,6 +54,10 @@ over its own pin shapes in the proportions that the partition's own run measured
 partition's own worst drop, and judges 2.25% at the top and 3% flat. The SRAM power in all these
 figures is the specification's estimate.
 
+Power at every level is the activity of the testbench run `workload` on the final netlist, the
+throughput run at 8 records per cycle (12,770 ns of it): slice 270.5 mW, copy engine 78.6 mW, top
+1,194.1 mW with its partitions, at the typical corner.
+
 ## Release 1.0
 
 Release 1.0 is commit c2369f3. Signed off: the slice and the copy engine (SIGNOFF PASS), every check of the top but its IR items, flat timing at SS and FF with the budgets, and the project's own checks (scan shift, four-state reset, flat timing, the grid IR analysis, layout and bench figures). Open, in `signoff/pending`: the top's IR
