@@ -20,8 +20,8 @@ the design review in [doc/design_review.rst](doc/design_review.rst).
 Every figure comes from the release run of commit c2369f3 on 2026-12-21 and 2026-12-22 (record: runs,
 "Release 1.0"): the whole sign-off run of each level, flat timing and the project's own checks of the
 same layouts. The partitions' whole runs were made on commit 9794bf7, whose partition layouts are
-byte-identical to those of c2369f3 (the commits between change only the top's clock script and the
-documents).
+byte-identical to those of c2369f3 (the commits between change only the top's clock script, the
+picture script and the documents).
 
 | target (the specification's) | measured | run |
 |---|---|---|
@@ -60,8 +60,10 @@ throughput run at 8 records per cycle (12,770 ns of it): slice 270.5 mW, copy en
 
 ## Release 1.0
 
-Release 1.0 is commit c2369f3. Signed off: the slice and the copy engine (SIGNOFF PASS), every check of the top but its IR items, flat timing at SS and FF with the budgets, and the project's own checks (scan shift, four-state reset, flat timing, the grid IR analysis, layout and bench figures). Open, in `signoff/pending`: the top's IR
-items, a fault of the sign-off command as described above, for which the grid analysis stands in.
+Release 1.0 is commit c2369f3. Signed off (SIGNOFF PASS): the slice and the copy engine. Passing, but
+not a verdict of the command: every check of the top but its IR items, flat timing at SS and FF with the
+budgets, and the project's own checks (scan shift, four-state reset, flat timing, the grid IR analysis,
+layout and bench figures). Open, in `signoff/pending`: the top's IR items, a fault of the sign-off command as described above, for which the grid analysis stands in.
 `signoff run --release` of the slice gives SIGNOFF PASS (29 checks, its figures within 2% of the
 recorded ones); that of the copy engine and the top was not run, for lack of time in the session, and
 the top's cannot pass while its IR items are open. The memories are abstract models whose power is the
