@@ -132,10 +132,10 @@ flow/gds_picture.py with M1 to M7 and the outlines (``--layers 19 20 30 40 50 60
 Not run
 -------
 
-- ``signoff run --release`` of the copy engine and the top, for lack of time in the session. The top's
-  cannot pass while its IR items are open. The slice's, in a checkout of commit c2369f3 on the release
-  build (2026-12-22 01:09 to 01:28), gave ``SIGNOFF PASS hpm_slice: 29 passed; not applicable: frozen,
-  antenna, rebuilt, levels, faults``, its record check passing on the release's figures.
+- ``signoff run --release`` of the top, which cannot pass while its IR items are open. Those of the slice
+  and the copy engine, in a checkout of commit c2369f3 on the release build (2026-12-22 01:09 to 01:55),
+  gave ``SIGNOFF PASS hpm_slice: 29 passed`` and ``SIGNOFF PASS hpm_copy: 29 passed`` (not applicable:
+  frozen, antenna, rebuilt, levels, faults), their record checks passing on the release's figures.
 - ``make handoff`` on this run's build; it was run on the working build of the same layout (records of
   the hand-off views), whose model comparison fails by up to 29.7 ps for the reason given there.
 - A second ``make signoff`` of commit c2369f3 alone from an empty build, which would repeat the

@@ -64,9 +64,9 @@ Release 1.0 is commit c2369f3. Signed off (SIGNOFF PASS): the slice and the copy
 not a verdict of the command: every check of the top but its IR items, flat timing at SS and FF with the
 budgets, and the project's own checks (scan shift, four-state reset, flat timing, the grid IR analysis,
 layout and bench figures). Open, in `signoff/pending`: the top's IR items, a fault of the sign-off command as described above, for which the grid analysis stands in.
-`signoff run --release` of the slice gives SIGNOFF PASS (29 checks, its figures within 2% of the
-recorded ones); that of the copy engine and the top was not run, for lack of time in the session, and
-the top's cannot pass while its IR items are open. The memories are abstract models whose power is the
+`signoff run --release` of the slice and of the copy engine gives SIGNOFF PASS (29 checks each, their
+figures within 2% of the recorded ones); that of the top was not run, since it cannot pass while its
+IR items are open. The memories are abstract models whose power is the
 specification's estimate, so every power and IR figure is an estimate, and paths through the memories
 are timed by typical views with a 10% derate. The hand-off views are built by `make handoff` after
 `make signoff`; the top's Liberty model against flat timing is in the integration notes and misses its
