@@ -224,6 +224,15 @@ test-checks:
 	$(PYTHON) scripts/liberty_vs_flat.py --slow tests/cases/handoff_bad/model.lib tests/cases/handoff_bad/clock.txt \
 		tests/cases/handoff_bad/flat_slow --fast tests/cases/handoff_bad/model.lib tests/cases/handoff_bad/clock.txt \
 		tests/cases/handoff_bad/flat_fast --sdc tests/cases/handoff_bad/model.sdc --tolerance 10; test $$? -eq 3
+	$(PYTHON) scripts/liberty_vs_flat.py --slow tests/cases/handoff_bad/model.lib tests/cases/handoff_bad/clock.txt \
+		tests/cases/handoff_bad/flat_slow --fast tests/cases/handoff_bad/model.lib tests/cases/handoff_bad/clock.txt \
+		tests/cases/handoff_bad/flat_fast --sdc tests/cases/handoff_bad/driver.sdc --tolerance 10; test $$? -eq 1
+	$(PYTHON) scripts/liberty_vs_flat.py --slow tests/cases/handoff_bad/model.lib tests/cases/handoff_bad/clock.txt \
+		tests/cases/handoff_bad/flat_slow --fast tests/cases/handoff_bad/model.lib tests/cases/handoff_bad/clock.txt \
+		tests/cases/handoff_bad/flat_fast --sdc tests/cases/handoff_bad/driver.sdc --tolerance 10 \
+		--driver-slow tests/cases/handoff_bad/driver_slow.lib --driver-fast tests/cases/handoff_bad/driver_fast.lib \
+		> $(BUILD)/handoff/bad/driver.txt; test $$? -eq 3
+	grep -q 'most optimistic port of the model: setup w_reg_ack, +12.8 ps' $(BUILD)/handoff/bad/driver.txt
 	$(PYTHON) scripts/handoff_budgets.py tests/cases/handoff_bad/budgets.txt tests/cases/handoff_bad/none.rst --run bad; \
 		test $$? -eq 1
 
@@ -274,6 +283,10 @@ handoff:
 		cp $(BUILD)/$(level)/final/$(level).spef $(HANDOFF)/spef/ && ) true
 	$(PYTHON) scripts/handoff_manifest.py write $(HANDOFF)
 
+# the library of the cell that the constraints drive the inputs with
+DRIVER_LIB_SLOW := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
+DRIVER_LIB_FAST := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz
+
 # the top's timing model against flat timing at its ports, setup at the slow corner and hold at the fast;
 # a port where the model is more optimistic than the clock's hold uncertainty (10 ps) fails
 handoff-compare: handoff
@@ -282,4 +295,5 @@ handoff-compare: handoff
 	$(call flat_timing,fast,$(HANDOFF)/flat/fast)
 	$(PYTHON) scripts/liberty_vs_flat.py --slow $(HANDOFF)/hpm_top_slow.lib $(HANDOFF)/work/clock_slow.txt $(HANDOFF)/flat/slow \
 		--fast $(HANDOFF)/hpm_top_fast.lib $(HANDOFF)/work/clock_fast.txt $(HANDOFF)/flat/fast \
-		--sdc constraints/hpm_top_func.sdc --out $(HANDOFF)/work/liberty_vs_flat.tsv --tolerance 10
+		--sdc constraints/hpm_top_func.sdc --driver-slow $(DRIVER_LIB_SLOW) --driver-fast $(DRIVER_LIB_FAST) \
+		--out $(HANDOFF)/work/liberty_vs_flat.tsv --tolerance 10

@@ -3,16 +3,20 @@
 arc gives with the flat run's own arrival and required time at that port, beside the flat slack. Setup
 is compared at the slow corner and hold at the fast one; the report gives each port bus, or group, once.
 
-usage: liberty_vs_flat.py --slow LIB CLOCK FLAT --fast LIB CLOCK FLAT --sdc SDC [--out TSV] [--tolerance PS]
+usage: liberty_vs_flat.py --slow LIB CLOCK FLAT --fast LIB CLOCK FLAT --sdc SDC
+                         [--driver-slow LIB] [--driver-fast LIB] [--out TSV] [--tolerance PS]
 
 LIB is the model of the corner, CLOCK the clock arrival at the first loads of the clock port in the
-model's own session, FLAT the flat run's folder (top_ports.tsv and summary.txt).
+model's own session, FLAT the flat run's folder (top_ports.tsv and summary.txt). Where the constraints
+drive the inputs through a cell, the cell's library at each corner is needed: a timer that reads the
+model adds the cell's load-dependent delay into the model's pin capacitance ahead of the input's arcs.
 
 Exit status: 0 compared; 1 a file that cannot be read; 2 ports that the model and flat timing do not
 share; 3 a port where the model is more optimistic than flat timing by more than the tolerance.
 """
 import argparse
 import bisect
+import gzip
 import math
 import re
 import sys
@@ -38,10 +42,13 @@ class Group:
 
 def parse_liberty(path):
     try:
-        text = open(path).read()
+        with (gzip.open if path.endswith(".gz") else open)(path, "rt") as stream:
+            text = stream.read()
     except OSError as error:
         fail(1, f"{path}: {error}")
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S).replace("\\\n", " ")
+    # a simple attribute may end at the line's end without its semicolon, as in the kit's own libraries
+    text = re.sub(r"^([ \t]*[A-Za-z_]\w*[ \t]*:[^;\n{}]*[^;\s{}])[ \t]*$", r"\1;", text, flags=re.M)
     tokens = TOKEN.findall(text)
     position = 0
 
@@ -159,6 +166,23 @@ def model_arcs(path):
     return pins
 
 
+def driver_arcs(path, cell_name, pin_name):
+    """The delay tables of the driving cell's arcs into its output pin."""
+    library = parse_liberty(path)
+    templates = {group.args[0]: group for group in library.find("lu_table_template")}
+    cells = [cell for cell in library.find("cell") if cell.args and cell.args[0] == cell_name]
+    if len(cells) != 1:
+        fail(1, f"{path}: {len(cells)} cells named {cell_name}")
+    pins = [pin for pin in cells[0].find("pin") if pin.args and pin.args[0] == pin_name]
+    if len(pins) != 1:
+        fail(1, f"{path}: {cell_name} has {len(pins)} pins named {pin_name}")
+    tables = [Table(table, templates) for timing in pins[0].find("timing")
+              for table in timing.groups if table.kind in ("cell_rise", "cell_fall")]
+    if not tables:
+        fail(1, f"{path}: {cell_name}/{pin_name} has no delay table")
+    return tables
+
+
 def flat_ports(path):
     ports = {}
     try:
@@ -201,6 +225,19 @@ def constraints(path):
         if not match:
             fail(1, f"{path}: no {key}")
         found[key] = float(match.group(1))
+    drivers = re.findall(r"^set_driving_cell\s.*$", text, re.M)
+    found["driver"] = None
+    if len(drivers) > 1:
+        fail(1, f"{path}: {len(drivers)} driving cells, where one for every input is read")
+    if drivers:
+        cell = re.search(r"-lib_cell\s+(\S+)", drivers[0])
+        pin = re.search(r"-pin\s+(\S+)", drivers[0])
+        transition = re.search(r"-input_transition_(?:rise|fall)|-input_transition\s+([\d.]+)", drivers[0])
+        if not (cell and pin) or not re.search(r"\[all_inputs\]\s*$", drivers[0]):
+            fail(1, f"{path}: cannot read '{drivers[0]}'")
+        if transition and transition.group(1) is None:
+            fail(1, f"{path}: cannot read '{drivers[0]}'")
+        found["driver"] = (cell.group(1), pin.group(1), float(transition.group(1)) if transition else 0.0)
     return found
 
 
@@ -219,7 +256,11 @@ def clock_arrivals(path):
     return values["clock_port_late_ps"], values["clock_port_early_ps"]
 
 
-def compare(model, flat, check, sdc, clock_slew, driver):
+def derate_of(sdc, check):
+    return sdc["late_derate" if check == "setup" else "early_derate"]
+
+
+def compare(model, flat, check, sdc, clock_slew, driver, input_driver):
     """Per port: (flat slack, slack by the model's arc) for setup or hold, or a reason for none. The flat
     run drives the clock port through the constraints' driving cell, which the model leaves to its user:
     its delay (late, early) comes ahead of every arc of the model."""
@@ -245,11 +286,22 @@ def compare(model, flat, check, sdc, clock_slew, driver):
                 continue
             constraint = max(table.lookup(related_pin_transition=clock_slew, constrained_pin_transition=data_slew)
                              for table in arcs[kind])
+            # flat timing's arrival at an input is the external delay alone. The driving cell adds its delay
+            # into the port's load less its delay unloaded, as the timer counts it, and a timer that reads
+            # the model finds that load in the pin's capacitance
+            arrival = row["arrival_max" if check == "setup" else "arrival_min"]
+            if input_driver is not None:
+                tables, transition = input_driver
+                load = model[port]["capacitance"]
+                delays = [derate_of(sdc, check) * (table.lookup(input_net_transition=transition, total_output_net_capacitance=load)
+                                                   - table.lookup(input_net_transition=transition, total_output_net_capacitance=0.0))
+                          for table in tables]
+                arrival += max(delays) if check == "setup" else min(delays)
             # the model's constraint arcs leave out the clock uncertainty, which the flat slack holds
             if check == "setup":
-                model_slack = sdc["period"] + early - sdc["setup_uncertainty"] - constraint - row["arrival_max"]
+                model_slack = sdc["period"] + early - sdc["setup_uncertainty"] - constraint - arrival
             else:
-                model_slack = row["arrival_min"] - late - constraint - sdc["hold_uncertainty"]
+                model_slack = arrival - late - constraint - sdc["hold_uncertainty"]
         else:
             kind = "late" if check == "setup" else "early"
             if kind not in arcs:
@@ -258,7 +310,7 @@ def compare(model, flat, check, sdc, clock_slew, driver):
             # the model's clock-to-output arcs hold no on-chip variation: the user's derate on cell delays
             # applies to them as to any cell, and is applied here in the same way. The output's own
             # capacitance (its wire inside) counts into the load, as the tables' first index shows
-            derate = sdc["late_derate" if check == "setup" else "early_derate"]
+            derate = derate_of(sdc, check)
             load = sdc["load"] + model[port]["capacitance"]
             delays = [derate * table.lookup(input_net_transition=clock_slew, total_output_net_capacitance=load)
                       for table in arcs[kind]]
@@ -281,6 +333,8 @@ def main():
     parser.add_argument("--slow", nargs=3, required=True, metavar=("LIB", "CLOCK", "FLAT"))
     parser.add_argument("--fast", nargs=3, required=True, metavar=("LIB", "CLOCK", "FLAT"))
     parser.add_argument("--sdc", required=True)
+    parser.add_argument("--driver-slow", metavar="LIB")
+    parser.add_argument("--driver-fast", metavar="LIB")
     parser.add_argument("--out")
     parser.add_argument("--tolerance", type=float, default=None)
     args = parser.parse_args()
@@ -288,8 +342,15 @@ def main():
     sdc = constraints(args.sdc)
     rows = []
     worst_optimism = (-math.inf, "")
-    for check, (lib, clock, folder) in (("setup", args.slow), ("hold", args.fast)):
+    for check, (lib, clock, folder), driver_lib in (("setup", args.slow, args.driver_slow),
+                                                    ("hold", args.fast, args.driver_fast)):
         model = model_arcs(lib)
+        input_driver = None
+        if sdc["driver"] is not None:
+            cell, pin, transition = sdc["driver"]
+            if driver_lib is None:
+                fail(1, f"{args.sdc} drives the inputs through {cell}, whose library is not given for {check}")
+            input_driver = (driver_arcs(driver_lib, cell, pin), transition)
         ports = f"{folder}/top_ports.tsv"
         flat = flat_ports(ports)
         flat_late, flat_early = clock_arrivals(f"{folder}/summary.txt")
@@ -301,7 +362,7 @@ def main():
         if "clk" not in flat:
             fail(1, f"{ports}: no clk port")
         clock_slew = flat["clk"]["slew_max"]
-        results = compare(model, flat, check, sdc, clock_slew, driver)
+        results = compare(model, flat, check, sdc, clock_slew, driver, input_driver)
         print(f"{check}: the clock driver adds {driver[0]:.1f} ps late and {driver[1]:.1f} ps early ahead of the model")
         buses = {}
         for port, result in results.items():

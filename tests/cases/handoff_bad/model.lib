@@ -20,6 +20,7 @@ library (hpm_top_bad) {
     }
     pin("w_reg_req") {
       direction : input;
+      capacitance : 10.0;
       timing() {
         related_pin : "clk";
         timing_type : setup_rising;
