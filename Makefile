@@ -235,18 +235,28 @@ test-checks:
 	grep -q 'most optimistic port of the model: setup w_reg_ack, +12.8 ps' $(BUILD)/handoff/bad/driver.txt
 	$(PYTHON) scripts/handoff_budgets.py tests/cases/handoff_bad/budgets.txt tests/cases/handoff_bad/none.rst --run bad; \
 		test $$? -eq 1
+	$(PYTHON) scripts/flat_slack.py tests/cases/flat_shift_bad/slow_met tests/cases/flat_shift_bad/fast_met
+	! $(PYTHON) scripts/flat_slack.py tests/cases/flat_shift_bad/slow tests/cases/flat_shift_bad/fast_met
+	! $(PYTHON) scripts/flat_slack.py tests/cases/flat_shift_bad/slow_met tests/cases/flat_shift_bad/fast
+	for list in short_line missing_column bad_latency gate_mismatch; do \
+		! $(PYTHON) scripts/clock_report.py tests/cases/clock_report_bad/$$list.tsv || exit 1; done
 
-# flat timing across the levels at both corners, the partitions' budgets against it, and the clocks
+# flat timing across the levels at both corners, the partitions' budgets against it, and the clocks; scan
+# shift is timed flat too, and must meet setup at the slow corner and hold at the fast one
 .PHONY: flat-timing clock-report ir-grid
 flat-timing: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).odb)
-	mkdir -p $(BUILD)/flat/slow $(BUILD)/flat/fast
+	mkdir -p $(BUILD)/flat/slow $(BUILD)/flat/fast $(BUILD)/flat/shift_slow $(BUILD)/flat/shift_fast
 	$(call flat_timing,slow,$(BUILD)/flat/slow)
 	$(call flat_timing,fast,$(BUILD)/flat/fast)
+	$(call flat_timing,slow,$(BUILD)/flat/shift_slow,shift)
+	$(call flat_timing,fast,$(BUILD)/flat/shift_fast,shift)
 	$(PYTHON) scripts/flat_budgets.py $(BUILD)/flat/slow $(BUILD)/flat/fast > $(BUILD)/flat/budgets.txt; \
 		status=$$?; cat $(BUILD)/flat/budgets.txt; exit $$status
+	$(PYTHON) scripts/flat_slack.py $(BUILD)/flat/shift_slow $(BUILD)/flat/shift_fast
 clock-report:
 	$(PYTHON) scripts/clock_report.py $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/clocks.tsv) \
-		$(BUILD)/flat/slow/clocks.tsv $(BUILD)/flat/fast/clocks.tsv | tee $(BUILD)/flat/clocks.txt
+		$(BUILD)/flat/slow/clocks.tsv $(BUILD)/flat/fast/clocks.tsv > $(BUILD)/flat/clocks.txt; \
+		status=$$?; cat $(BUILD)/flat/clocks.txt; exit $$status
 # the top's grid solved with each partition drawing its current over its own pin shapes, and the flat drop
 ir-grid:
 	mkdir -p $(BUILD)/flat

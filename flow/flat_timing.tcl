@@ -1,8 +1,12 @@
 # flat timing of the whole engine at one corner: every level's final netlist linked under the top, each
-# level's extracted parasitics on its own instances, the top's constraints; writes, under OUT:
+# level's extracted parasitics on its own instances, the top's constraints of one mode; writes, under OUT:
 # summary.txt, setup.txt, hold.txt, ports.tsv (each partition pin with its flat timing), top_ports.tsv,
-# clocks.tsv
+# clocks.tsv (with the clock gate, if any, ahead of each register)
 set corner $::env(CORNER)
+set mode func
+if {[info exists ::env(FLAT_MODE)] && $::env(FLAT_MODE) ne ""} {
+  set mode $::env(FLAT_MODE)
+}
 set out $::env(FLAT_OUT)
 set platform $::env(PLATFORM_DIR)
 file mkdir $out
@@ -29,10 +33,13 @@ dict for {instance level} $partitions {
 }
 
 set ::clock_tree_built 1
-read_sdc constraints/hpm_top_func.sdc
+read_sdc constraints/hpm_top_$mode.sdc
 # the top's false path into the partitions' scan pins names them as the ends of its paths, which they are
-# not once the partitions are flat: here it runs through them to the chains' first flops
-set_false_path -setup -from [get_ports scan_in*] -through [get_pins {u_slice*/scan_in* u_copy/scan_in*}]
+# not once the partitions are flat: here it runs through them to the chains' first flops. Shift mode has
+# no such exception, because these are the chains' first shift paths and their setup is timed
+if {$mode eq "func"} {
+  set_false_path -setup -from [get_ports scan_in*] -through [get_pins {u_slice*/scan_in* u_copy/scan_in*}]
+}
 # the partitions' register files have a typical view only, as in their own constraints
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
@@ -42,16 +49,62 @@ report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 20 -format end > $out/hold_end.txt
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 > $out/hold.txt
 
-# clock arrival at every register clock pin, by level
+# the leaf pin that drives a load pin, from the timing graph, which runs through the hierarchy
+proc driver_pin {pin} {
+  set driver ""
+  set edges [[lindex [$pin vertices] 0] in_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] eq "wire"} {
+      set driver [[$edge from] pin]
+    }
+  }
+  $edges finish
+  if {$driver eq ""} {
+    error "flat timing: no driver for [get_full_name $pin]"
+  }
+  return $driver
+}
+
+# the nearest clock gate above a clock net, or "-", found by walking up through buffers and inverters
+# to the clock port; each net, named by its driver, is walked once
+proc gate_above {driver} {
+  global net_gate cell_kind
+  set key [get_full_name $driver]
+  if {[info exists net_gate($key)]} {
+    return $net_gate($key)
+  }
+  if {[$driver is_top_level_port]} {
+    return [set net_gate($key) -]
+  }
+  set instance [$driver instance]
+  set master [get_property $instance ref_name]
+  if {[string match ICG* $master]} {
+    return [set net_gate($key) [get_full_name $instance]]
+  }
+  if {![info exists cell_kind($master)]} {
+    set cell [lindex [get_lib_cells */$master] 0]
+    set cell_kind($master) [expr {$cell ne "" && ([$cell is_buffer] || [$cell is_inverter])}]
+  }
+  if {!$cell_kind($master)} {
+    error "flat timing: clock path through $master [get_full_name $instance], neither buffer, inverter nor clock gate"
+  }
+  set input [get_pins -of_objects $instance -filter "direction == input"]
+  return [set net_gate($key) [gate_above [driver_pin $input]]]
+}
+
+# clock arrival at every register clock pin, by level, and the clock gate it passes
 set clocks [open $out/clocks.tsv w]
-puts $clocks "level\tpin\tlatency_ps"
+puts $clocks "level\tpin\tlatency_ps\tgated\tgate"
 foreach pin [sta::all_registers -clock_pins] {
   set name [get_full_name $pin]
   set level top
   dict for {instance partition} $partitions {
     if {[string match $instance/* $name]} { set level $instance }
   }
-  puts $clocks "$level\t$name\t[format %.1f [get_property $pin arrival_max_rise]]"
+  set gate [gate_above [driver_pin $pin]]
+  set gated [expr {$gate ne "-"}]
+  puts $clocks "$level\t$name\t[format %.1f [get_property $pin arrival_max_rise]]\t$gated\t$gate"
 }
 close $clocks
 
@@ -127,6 +180,7 @@ foreach leaf [leaf_pins [get_nets -of_objects [get_ports clk]]] {
 
 set summary [open $out/summary.txt w]
 puts $summary "corner $corner"
+puts $summary "mode $mode"
 puts $summary "setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
 puts $summary "setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
 puts $summary "hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
