@@ -27,5 +27,7 @@ handoff_views = LEVEL=$(1) STAGE=handoff CORNER=$(2) HANDOFF_DIR=$(3) THREADS=$(
 handoff_constraints = LEVEL=$(1) STAGE=handoff CORNER=slow MODE=$(2) HANDOFF_DIR=$(3) THREADS=$(THREADS) \
 	laypnr -exit -no_splash -threads $(THREADS) tools/stage.tcl > $(3)/work/constraints_$(1)_$(2).log 2>&1
 
-# $(call flat_timing,CORNER,OUT): the whole engine flat at one corner, from every level's final files
-flat_timing = CORNER=$(1) FLAT_OUT=$(2) laypnr -exit -no_splash -threads $(THREADS) flow/flat_timing.tcl > $(2)/flat.log 2>&1
+# $(call flat_timing,CORNER,OUT[,MODE]): the whole engine flat at one corner, from every level's final files,
+# with the top's constraints of MODE (func if not given)
+flat_timing = CORNER=$(1) FLAT_OUT=$(2) FLAT_MODE=$(3) laypnr -exit -no_splash -threads $(THREADS) flow/flat_timing.tcl \
+	> $(2)/flat.log 2>&1
