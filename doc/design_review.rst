@@ -2,13 +2,13 @@
 Design review
 =============
 
-The plan was reviewed before any design work, from the requirements and the
-plan alone. Concrete cases were worked through it and its budgets were
-recomputed. Each finding was confirmed against the plan, and the plan was
-changed. Rows DR-13
+The specification was reviewed before any design work, from the
+specification alone. Concrete cases were worked through it and its budgets were
+recomputed. Each finding was confirmed against the specification, and the
+specification was changed. Rows DR-13
 to DR-17 come from a second review of the refined interfaces. Rows DR-18 to
 DR-20 were found later by the testbench and by the slice's cycle model. The
-table after the findings lists the other changes made to the plan during the
+table after the findings lists the other changes made to the specification during the
 RTL design.
 
 The review checked these points and found them sound: the macro and partition
@@ -257,9 +257,9 @@ rate at 128 inserts (about 1.4%).
 Changes during the RTL design
 -----------------------------
 
-These changes to the plan come with the RTL. The reference model follows the
-changes to the slice and the copy engine. The changes have not yet had the
-review that the plan had.
+These changes to the specification come with the RTL. The reference model
+follows the changes to the slice and the copy engine. The changes were
+reviewed as the next section describes.
 
 .. list-table:: Changes
    :header-rows: 1
@@ -312,8 +312,8 @@ review that the plan had.
 Review of the changes
 ---------------------
 
-The changes above were reviewed in the same way, from the requirements, the
-plan and the interface specification alone.
+The changes above were reviewed in the same way, from the specification and
+the interface specification alone.
 
 .. list-table:: Findings on the changes
    :header-rows: 1
@@ -343,11 +343,10 @@ plan and the interface specification alone.
        merge into an entry freed in the previous cycle.
      - medium
      - No fault in the design. S2 corrects the S1 compares for the entries
-       allocated and freed at the end of the previous cycle. The plan's
+       allocated and freed at the end of the previous cycle. The specification's
        pipeline table now says so.
      - directed cycle tests of the slice alone with both cases at depths 2 to
-       5, run outside the repository and seen to fail on two altered copies
-       of the issue logic; testbench run ``conflicts``
+       5, run outside the repository and not kept; testbench run ``conflicts``
    * - R2-03
      - A report of a crossing in the last cycles of an epoch is decided by the
        top after the strobe. It enters the new epoch's heap with an old key
@@ -373,7 +372,7 @@ plan and the interface specification alone.
      - low
      - None. The loss is bounded by 64 records per bank per epoch and is
        counted in the slice's drop counters. The interface specification
-       (section Records) and the plan (section Lazy halving and sweep) state
+       (section Records) and the specification (section Lazy halving and sweep) state
        the bound.
      - testbench run ``epochs``, a new page in one bank and word in every
        cycle for 900 cycles, from a reset (a word of row 2, the same bank in
@@ -393,8 +392,8 @@ plan and the interface specification alone.
 Review of the clock distribution
 --------------------------------
 
-The clock distribution and its latency budget (plan, section Clock
-distribution) were reviewed from the plan, the flow scripts and the layout's
+The clock distribution and its latency budget (specification, section Clock
+distribution) were reviewed from the specification, the flow scripts and the layout's
 reports, by reading them and recomputing the figures, with the aim of
 breaking the budget. The reviewed layout is the one of the run record "Clock
 trunk"; the rows give what was changed after the review.
@@ -409,10 +408,10 @@ trunk"; the rows give what was changed after the review.
      - fix or reason for none
      - covered by
    * - R3-01
-     - The plan gave the trunk's nets twice the width and spacing, but the
+     - The specification gave the trunk's nets twice the width and spacing, but the
        router wrote all 870 um of them as taper at the least width.
      - high
-     - The rule is taken out of the flow and the claim out of the plan. The
+     - The rule is taken out of the flow and the claim out of the specification. The
        trunk is routed at the least width, and its arrivals are measured as
        routed.
      - the routed balance in the route and ECO stages
@@ -434,7 +433,7 @@ trunk"; the rows give what was changed after the review.
      - medium
      - The copy engine's tree and the delay cells are SLVT like the other
        trees. The spread of the group means at the fast corner is given in
-       the plan with the slow one.
+       the specification with the slow one.
      - flat timing's clock report at both corners
    * - R3-04
      - The latency budget table mixed figures of different runs and stages,
@@ -442,13 +441,13 @@ trunk"; the rows give what was changed after the review.
      - medium
      - The table is rebuilt from one layout, with rows for the trunk, the
        delay cells and each group, at both corners.
-     - plan, section Clock distribution
+     - specification, section Clock distribution
    * - R3-05
      - The memories are not 50 ps ahead of the registers inside the
        partitions: the slice's range from 55 ps late to 79 ps early.
      - medium
      - The memories' reach for a tree net is 80 um in the partitions (40
-       before). The plan gives the lead as measured. Hold and setup at the
+       before). The specification gives the lead as measured. Hold and setup at the
        memories are judged by each partition's sign-off timing.
      - the partitions' sign-off slack
    * - R3-06
@@ -471,9 +470,9 @@ trunk"; the rows give what was changed after the review.
      - route and ECO stage logs
    * - R3-08
      - The slice's registers spread over about 46 ps, above the tree
-       builder's skew limit of 30 ps, while the plan gave means only.
+       builder's skew limit of 30 ps, while the specification gave means only.
      - low
-     - The plan gives each group's range.
+     - The specification gives each group's range.
      - flat timing's clock report
    * - R3-09
      - A clock gate moved ahead of its registers gives its enable path less

@@ -1241,7 +1241,7 @@ inputs per slice, about 22,700 cells. Instead, the clock tree feeds the
 register-file clock pins about 50 ps ahead of the lane registers. The read
 path gains the same 50 ps. The S5 loop of 240 ps clock-to-output with derate,
 forward, halving, select and saturating add needs about 630 ps of the 770 ps
-available before the advance, by the plan's estimate. In the slice's layout
+available before the advance, by estimate. In the slice's layout
 the register files are clocked ahead by buffers of their own, which cut the
 hold buffers of the clock tree step from 5,849 to 2,572.
 
@@ -1278,8 +1278,7 @@ Testbench
 ---------
 
 The self-checking SystemVerilog testbench of ``hpm_top`` is written from this
-specification and the interface specification by an engineer other than the
-RTL's authors. It drives the records and the register port, and holds far
+specification and the interface specification, not from the RTL. It drives the records and the register port, and holds far
 memory behind a credited link with random ready, random and out-of-order
 return latency, poison, late returns across a reset and returns with unknown
 tags. It holds near memory with random ready and the controller's side of the
@@ -1455,7 +1454,7 @@ slot count. Ending the drain window early while a read from before the
 reset is still at the link lets the old return land on a reused tag, so
 software may shorten the drain time only when no such read can return.
 
-The models decide what the plan left open. A re-check that finds dirty lines
+The models decide what the specification left open. A re-check that finds dirty lines
 starts the next pass and counts toward the pass limit. An aborting slot still
 writes near the lines already in its buffer. The controller applies a remap
 from the first cycle of its request and redirects writes of the page to the

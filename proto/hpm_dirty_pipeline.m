@@ -8,7 +8,7 @@ const
   -- registers from the pins to the slot match register (ingress, strip, snoop, match)
   DEPTH: 4;
 
-  -- rules of the plan, each can be turned off to show why it is needed
+  -- design rules, each can be turned off to show why it is needed
   RECHECK_AT_GRANT: true;
   REQUESTED_AT_DIRTY: true;
   CLEAR_AT_PRESENT: true;

@@ -9,7 +9,7 @@ const
   REQUEST_ENTRIES: 2;
   RESETS: 2;
 
-  -- rules of the plan, each can be turned off to show why it is needed
+  -- design rules, each can be turned off to show why it is needed
   RECHECK_AT_GRANT: true;
   DRAIN_UNTIL_EMPTY: true;
   FREE_AFTER_DRAIN: true;

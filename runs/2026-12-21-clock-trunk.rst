@@ -7,7 +7,7 @@ the slices, whose own trees were 12 levels deep. Every register of the engine wa
 after the pin at the slow corner, so the 5% derates took about 74 ps out of every path between two groups
 of registers, and hold repair at the fast corner put delay into paths that the slow corner then missed.
 
-Clock report of the layout before this change (make clock-report, runs/2026-12-21-flat-3.rst):
+Clock report of the layout before this change (make clock-report, run record flat-3):
 
 .. code-block:: text
 
@@ -55,7 +55,7 @@ the routed wires, and took out delay cells in two rounds.
 
 A review of this structure (design review, R3-01 to R3-11) found the trunk's wide-wire rule unapplied by
 the router, the partitions' clock reports taken with the wrong pin driver (10 ps), the copy engine's LVT
-tree running 37 ps ahead at the fast corner, and figures of mixed runs in the plan. Those were mended
+tree running 37 ps ahead at the fast corner, and figures of mixed runs in the specification. Those were mended
 before the final layout.
 
 Before and after

@@ -52,8 +52,7 @@ Resistances
 The platform LEF gives no ``RESISTANCE``, so the sheet resistance of each metal is the platform's RC table
 (``setRC.tcl``, ohm per um) times the layer's minimum width in the technology LEF, and a via's resistance
 is the table's per-cut value divided by its number of cuts. The table stops at M7, so M8 and M9 take M7's
-value. These are the values that the sign-off command's own IR scripts set, rounded there to three
-digits.
+value.
 
 .. list-table::
    :header-rows: 1
@@ -177,53 +176,8 @@ current alone. Of the worst drop, 40% arises in M9 and M8, where only every othe
 40% in M7, M6 and the vias down to the partition, and a fifth in the partition's own pin shapes. The grid
 was not changed.
 
-Cross-check against the sign-off analysis
------------------------------------------
-
-With ``--lumped`` each partition draws at one node joined to the middle of each of its pin shapes, as the
-sign-off analysis does (its current file shows ``u_slice3`` fed along the line y = 107.46 on all 43 VDD
-pins).
-The same inputs then give:
-
-.. list-table:: Lumped partitions, drop at the partition's node (mV)
-   :header-rows: 1
-
-   * - instance
-     - VDD sign-off
-     - VDD here
-     - VSS sign-off
-     - VSS here
-   * - ``u_slice0``
-     - 237.2
-     - 253.9
-     - 234.5
-     - 245.9
-   * - ``u_slice1``
-     - 235.1
-     - 252.3
-     - 229.6
-     - 240.5
-   * - ``u_slice2``
-     - 235.8
-     - 252.6
-     - 231.2
-     - 241.4
-   * - ``u_slice3``
-     - 253.2 (36.17%)
-     - 272.8 (38.97%)
-     - 237.6 (33.94%)
-     - 247.9 (35.41%)
-   * - ``u_copy``
-     - 74.2
-     - 80.4
-     - 92.9
-     - 93.1
-
-Here the drops are 4 to 8% higher. The sign-off analysis meshes the wide straps and via arrays across
-their width, which this network does not. Node by node, the top's own rows agree closely: of the 137,200
-VDD and 136,956 VSS cell positions that both analyses report, the drops here differ from the sign-off
-analysis's by 0.7 mV on average (rms 1.8 mV VDD, 2.4 mV VSS, correlation 0.994 and 0.990), and the worst
-row drop is 123.1 mV here against 126.4 mV there (VDD), 119.2 against 123.3 mV (VSS).
+Other drawings
+--------------
 
 With ``--no-partitions`` the top's own 34.4 mW alone give 3.11% (21.8 mV) on VDD and 2.91% on VSS, both at
 the M4 pins of the free-frame SRAM (``u_free``), and 1.92% and 2.08% on the top's rows. A hand estimate

@@ -2,7 +2,7 @@ Whole sign-off runs of 2026-12-21, second series
 ================================================
 
 The runs of this series take the sources of one commit from a clean worktree, so that edits made
-while a run goes on cannot reach it, and read the layout from the shared build folder. Eight cores
+while a run goes on cannot reach it, and read the layout from the common build folder. Eight cores
 each, one run at a time. The lines below are excerpts of the command's own summary.
 
 Slice (14:54, earlier layout with M5 straps 5.4 um apart)

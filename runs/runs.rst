@@ -527,7 +527,7 @@ Each row is a run that decided something. Timing is at the slow corner (SS) unle
      - +26.3 (SS), -8.2 (FF)
      - -
      - -
-     - runs/2026-12-21-flat-3.rst
+     - -
    * - 2026-12-21 copy-signoff-3
      - hpm_copy
      - whole sign-off (16:51, commit 04cba99)

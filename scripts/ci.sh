@@ -56,6 +56,9 @@ step floorplan-check-fails make test-check-floorplan
 step scan-paths make scan-paths
 step scan make scan
 step layout-figures make layout-figures
+step flat-timing make flat-timing
+step clock-report make clock-report
+step handoff-compare make handoff-compare
 step own-checks-fail make test-checks
 
 wait "$function_pid"

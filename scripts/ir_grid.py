@@ -816,15 +816,6 @@ def build_rail(design, rail, mode):
         _, x, y, orient = design.components[name]
         lef = design.masters[master]
         amps = design.partition_watts[name] / design.volts
-        if mode == "lumped":
-            # one node joined to the middle of every pin shape, as the sign-off analysis meets a block
-            middles = [grid.node_on(number, (grid.wires[number]["box"][0] + grid.wires[number]["box"][2]) // 2,
-                                    (grid.wires[number]["box"][1] + grid.wires[number]["box"][3]) // 2)
-                       for number in pin_wires[name]]
-            for node in middles[1:]:
-                grid.join(middles[0], node)
-            sinks.append((middles[0], amps))
-            continue
         layer, draws, total = pin_draws(design.runs / master / "ir" / f"{rail}.current.csv", lef["pins"][rail],
                                         dbu)
         if abs(total - amps) > CURRENT_BALANCE * amps:
@@ -879,13 +870,10 @@ def main():
     parser.add_argument("--lef", action="append", default=[], type=Path, help="more LEF files")
     parser.add_argument("--out", type=Path, metavar="STEM", help="the table and the report as STEM.tsv, STEM.txt")
     parser.add_argument("--nodes", type=Path, metavar="STEM", help="every node's drop as STEM.RAIL.tsv")
-    drawing = parser.add_mutually_exclusive_group()
-    drawing.add_argument("--lumped", action="store_true",
-                         help="each partition draws at one node joined to the middle of each of its pin shapes")
-    drawing.add_argument("--no-partitions", action="store_true", help="the top's own cells and macros alone")
+    parser.add_argument("--no-partitions", action="store_true", help="the top's own cells and macros alone")
     arguments = parser.parse_args()
     arguments.tech_lef = arguments.tech_lef or arguments.platform / "lef" / "asap7_tech_1x_201209.lef"
-    mode = "lumped" if arguments.lumped else "alone" if arguments.no_partitions else "pins"
+    mode = "alone" if arguments.no_partitions else "pins"
 
     started = time.time()
     lines = []
@@ -902,7 +890,7 @@ def main():
 
     volts, dbu = design.volts, design.dbu
     drawn_at = {"pins": "over their pin shapes as their own runs fed them",
-                "lumped": "at one node joined to the middle of each pin shape", "alone": "not at all"}[mode]
+                "alone": "not at all"}[mode]
     say(f"ir grid: {design.def_path}, supply {volts:g} V at corner {design.corner} "
         f"(from {design.runs / design.top / 'ir' / 'VDD.log'}), partitions drawn {drawn_at}")
     say("sheet resistance (ohm/sq): " + ", ".join(f"{layer} {design.sheet[layer]:.4g}" for layer in sorted(

@@ -83,7 +83,8 @@ It runs the reference model's tests, the testbench through the sign-off command 
 (coverage and mutants at the top), the flow of every level at full size, the early sign-off of each
 placed level, the floorplan and scan check, the equivalence of each level's last netlist with its RTL,
 the proof behind the top's scan exception, the scan shift simulation, the four-state reset simulation,
-the bench and layout figures, and the own checks on their bad inputs. Other targets:
+the bench and layout figures, flat timing in both modes with the clock report, the hand-off views with
+the top's model against flat timing, and the own checks on their bad inputs. Other targets:
 
 | target | what it does |
 |---|---|
