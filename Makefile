@@ -1,5 +1,3 @@
-# Cleat-HPM: synthesis and layout of the three levels (the tools' commands are in tools/tools.mk)
-
 -include project.mk
 include tools/tools.mk
 
@@ -24,18 +22,18 @@ hpm_copy_MACROS := fakeregfile_128x64
 hpm_copy_BOXES :=
 hpm_copy_BLOCKS :=
 
-# the last stage that each level reaches for now, whose netlist the equivalence check takes
+# last stage of each level
 hpm_slice_LAST := final
 hpm_copy_LAST := final
 hpm_top_LAST := final
 
-# the partitions are black boxes with their RTL ports
+# partitions as black boxes
 hpm_top_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/slice/hpm_slice.sv rtl/copy/hpm_copy.sv
 hpm_top_MACROS := fakeram_256x128 fakeram_256x64
 hpm_top_GDS := $(BUILD)/hpm_slice/final/hpm_slice.gds $(BUILD)/hpm_copy/final/hpm_copy.gds
 hpm_top_BOXES := hpm_slice hpm_copy
-# the top is placed with the partitions' abstracts from their placements (ideal clocks, as its own), and
-# builds its clock tree and routes with the views of their routed databases
+# the top is placed with abstracts of the partitions' placements (ideal clocks, as its own) and
+# timed from its clock tree on with the views of their routed databases.
 hpm_top_BLOCKS := $(BUILD)/hpm_slice/abstract/hpm_slice.lef $(BUILD)/hpm_slice/abstract/hpm_slice_slow.lib \
 	$(BUILD)/hpm_copy/abstract/hpm_copy.lef $(BUILD)/hpm_copy/abstract/hpm_copy_slow.lib
 hpm_top_CORNER_BLOCKS := $(BUILD)/hpm_slice/views/hpm_slice.lef $(BUILD)/hpm_slice/views/hpm_slice_slow.lib \
@@ -47,7 +45,7 @@ LEF_DIR := $(PLATFORM_DIR)/lef
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_GDS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
-# the routed pictures draw M1 to M7 and the outlines, since the top's power straps on M8 and M9 cover the rest
+# routed pictures leave out M8 and M9, whose power straps would cover the rest.
 PICTURE_LAYERS := 19 20 30 40 50 60 70 235
 CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -56,7 +54,8 @@ CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_2
 all: $(LEVELS)
 synth floorplan place cts route views check equivalence early picture: %: $(LEVEL)-%
 
-# one level, stage by stage; a stage runs again only when the content of its inputs changes
+# each stage depends on a hash stamp of its inputs, so that it runs again only when their content
+# changes.
 define level_rules
 
 $(1): $(1)-$$($(1)_LAST)
@@ -97,7 +96,7 @@ $(BUILD)/$(1)/route/inputs.sha: $(BUILD)/$(1)/cts/$(1).odb $$($(1)_CORNER_BLOCKS
 $(BUILD)/$(1)/route/$(1).odb: $(BUILD)/$(1)/route/inputs.sha
 	$$(call layout,$(1),route)
 
-# the last misses mended on the routed database
+# routed repair
 $(1)-eco: $(BUILD)/$(1)/eco/$(1).odb
 $(BUILD)/$(1)/eco/inputs.sha: $(BUILD)/$(1)/route/$(1).odb $$($(1)_CORNER_BLOCKS) FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/route/$(1).odb $$($(1)_CORNER_BLOCKS) flow/common.tcl flow/settings/$(1).tcl \
@@ -105,7 +104,7 @@ $(BUILD)/$(1)/eco/inputs.sha: $(BUILD)/$(1)/route/$(1).odb $$($(1)_CORNER_BLOCKS
 $(BUILD)/$(1)/eco/$(1).odb: $(BUILD)/$(1)/eco/inputs.sha
 	$$(call layout,$(1),eco)
 
-# parasitics, the files that sign-off reads, and the GDS with the kit's cells and the partitions' own
+# final files and GDS
 $(1)-final: $(BUILD)/$(1)/final/$(1).gds
 $(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/eco/$(1).odb $$($(1)_CORNER_BLOCKS) $$($(1)_GDS) FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/eco/$(1).odb $$($(1)_CORNER_BLOCKS) $$($(1)_GDS) flow/common.tcl \
@@ -120,7 +119,7 @@ $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).odb
 	$(KLAYOUT_PYTHON) flow/gds_picture.py $$@ $(BUILD)/$(1)/final/$(1).png --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--width 1400 --layers $(PICTURE_LAYERS)
 
-# the project's own floorplan and scan check, the equivalence check and the early sign-off run
+# checks and early sign-off
 $(1)-check: $(BUILD)/$(1)/place/$(1).odb
 	$(PYTHON) scripts/check_floorplan.py $(1) $(BUILD)/$(1)/place/$(1).def
 $(1)-equivalence: $(BUILD)/$(1)/$$($(1)_LAST)/$(1).odb
@@ -128,7 +127,7 @@ $(1)-equivalence: $(BUILD)/$(1)/$$($(1)_LAST)/$(1).odb
 $(1)-early: $(BUILD)/$(1)/place/$(1).odb
 	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place/$(1).def --out $(BUILD)/early/$(1)
 
-# picture of the placement and its congestion, for the run records
+# placement picture
 $(1)-picture: $(BUILD)/$(1)/place/$(1).odb
 	$(PYTHON) flow/picture.py $(BUILD)/$(1)/place/$(1).def $(BUILD)/$(1)/place/$(1).png $(CELL_LEFS) \
 		$$(foreach macro,$$($(1)_MACROS),$(LEF_DIR)/$$(macro).lef) $$(filter %.lef,$$($(1)_BLOCKS)) \
@@ -154,23 +153,23 @@ $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/inputs.sha
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# a partition's clock report comes with its final database, and the top balances its clock by it
+# partition clock reports
 $(foreach level,hpm_slice hpm_copy,$(eval $(BUILD)/$(level)/final/clocks.tsv: $(BUILD)/$(level)/final/$(level).odb))
 
-# each level's abstract and views are written together
+# libraries written with the LEF
 define view_files
 $(foreach corner,slow typical fast,$(BUILD)/$(1)/$(2)/$(1)_$(corner).lib): $(BUILD)/$(1)/$(2)/$(1).lef
 endef
 $(foreach level,hpm_slice hpm_copy,$(foreach dir,abstract views,$(eval $(call view_files,$(level),$(dir)))))
 
-# the floorplan check must fail on a placed level that breaks every rule
+# floorplan check, bad input
 .PHONY: test-check-floorplan
 test-check-floorplan:
 	! $(PYTHON) scripts/check_floorplan.py bad tests/cases/floorplan_bad/bad.def \
 		--settings tests/cases/floorplan_bad/settings.tcl --limits tests/cases/floorplan_bad/limits.toml \
 		--objects tests/cases/floorplan_bad/none
 
-# the project's own checks beside sign-off: scan shift simulation, four-state run after reset, figures
+# checks beside sign-off
 .PHONY: checks scan xcheck figures layout-figures test-checks
 checks: scan xcheck figures layout-figures
 scan: $(foreach level,$(LEVELS),$(level)-scan)
@@ -191,7 +190,7 @@ hpm_top-layout-figures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place/$(leve
 	$(PYTHON) scripts/layout_figures.py hpm_top --partition-def hpm_slice=$(BUILD)/hpm_slice/place/hpm_slice.def \
 		--partition-def hpm_copy=$(BUILD)/hpm_copy/place/hpm_copy.def
 
-# each of these checks must fail on its bad input
+# checks on bad inputs
 test-checks:
 	! THREADS=$(THREADS) tools/scan_shift.sh hpm_copy $(BUILD)/checks/bad/scan --netlist tests/cases/scan_bad/hpm_copy.v \
 		--order tests/cases/scan_bad/scan_chains.tsv
@@ -241,8 +240,7 @@ test-checks:
 	for list in short_line missing_column bad_latency gate_mismatch; do \
 		! $(PYTHON) scripts/clock_report.py tests/cases/clock_report_bad/$$list.tsv || exit 1; done
 
-# flat timing across the levels at both corners, the partitions' budgets against it, and the clocks; scan
-# shift is timed flat too, and must meet setup at the slow corner and hold at the fast one
+# flat timing, budgets and clocks
 .PHONY: flat-timing clock-report ir-grid
 flat-timing: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).odb)
 	mkdir -p $(BUILD)/flat/slow $(BUILD)/flat/fast $(BUILD)/flat/shift_slow $(BUILD)/flat/shift_fast
@@ -257,20 +255,19 @@ clock-report:
 	$(PYTHON) scripts/clock_report.py $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/clocks.tsv) \
 		$(BUILD)/flat/slow/clocks.tsv $(BUILD)/flat/fast/clocks.tsv > $(BUILD)/flat/clocks.txt; \
 		status=$$?; cat $(BUILD)/flat/clocks.txt; exit $$status
-# the top's grid solved with each partition drawing its current over its own pin shapes, and the flat drop
+# static IR drop
 ir-grid:
 	mkdir -p $(BUILD)/flat
 	$(PYTHON) scripts/ir_grid.py --config signoff/hpm_top.toml --runs $(BUILD)/signoff --out $(BUILD)/flat/ir_grid
 
-# the partitions' scan inputs reach only scan pins of flops whose enable is scan_en, which the top's false path needs
+# the top's false path on the partitions' scan inputs holds only while they reach nothing but scan pins.
 .PHONY: scan-paths
 scan-paths:
 	mkdir -p $(BUILD)/checks
 	$(PYTHON) scripts/scan_paths.py $(foreach level,hpm_slice hpm_copy,$(BUILD)/$(level)/final/$(level).v) \
 		> $(BUILD)/checks/scan_paths.txt 2>&1; status=$$?; cat $(BUILD)/checks/scan_paths.txt; exit $$status
 
-# hand-off of the engine to chip integration, from every level's final database into build/handoff; the
-# partitions' views and the top's final database must come from the current final databases
+# hand-off to chip integration
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff handoff-compare
 handoff:
@@ -293,12 +290,11 @@ handoff:
 		cp $(BUILD)/$(level)/final/$(level).spef $(HANDOFF)/spef/ && ) true
 	$(PYTHON) scripts/handoff_manifest.py write $(HANDOFF)
 
-# the library of the cell that the constraints drive the inputs with
+# input driver libraries
 DRIVER_LIB_SLOW := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
 DRIVER_LIB_FAST := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz
 
-# the top's timing model against flat timing at its ports, setup at the slow corner and hold at the fast;
-# a port where the model is more optimistic than the clock's hold uncertainty (10 ps) fails
+# the model may be optimistic at a port by at most the hold uncertainty (10 ps).
 handoff-compare: handoff
 	mkdir -p $(HANDOFF)/flat/slow $(HANDOFF)/flat/fast
 	$(call flat_timing,slow,$(HANDOFF)/flat/slow)

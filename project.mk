@@ -1,26 +1,23 @@
-# project targets: protocol models, reference model tests, testbench, CI and sign-off
-
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 
 .PHONY: model test-model bench ci signoff signoff-%
 
-# protocol models (outside CI: needs the rumur package)
+# protocol models, outside CI
 model:
 	$(PYTHON) proto/run_models.py
 
 test-model:
 	$(PYTHON) -m pytest -q model/tests
 
-# the testbench on the RTL, through the sign-off command
+# testbench on the RTL
 bench:
 	$(SIGNOFF) run signoff/hpm_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/bench/hpm_top
 
 ci:
 	scripts/ci.sh
 
-# whole sign-off of each level from its final layout, partitions first, recording its figures in
-# runs/signoff.csv, then the project's own checks
+# whole sign-off and checks
 signoff-%: %-final
 	$(SIGNOFF) run signoff/$*.toml -j 8 --record --out $(BUILD)/signoff/$*
 

@@ -1,10 +1,4 @@
-# the top's clock: a planned trunk from the clock pin under the middle of the copy engine. The pin's buffer
-# drives a branch west and a branch east along the south strip, each midway between the clock pins of its
-# two slices, and a branch north over the copy engine to the centre column. There the copy engine's pin, the
-# centre column's registers and the north strip's registers each get a tap of their own; the tree builder
-# then builds only the taps' trees. Each group is delayed at its tap to the slices' registers, the latest.
-
-# each new cell's output net takes the cell's name with _y: a net and a cell of one name clash in the netlist
+# output nets take the cell's name with _y, because a net and a cell of one name clash in the netlist.
 proc clock_cell {block master name net x y} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set output [odb::dbNet_create $block ${name}_y]
@@ -29,7 +23,7 @@ proc build_clock_trunk {block blocks trunk_cell pin_cell strip_top} {
   set core [$block getCoreArea]
   set core_bottom [ord::dbu_to_microns [$core yMin]]
 
-  # every load leaves the port's net first
+  # loads off the port net
   set loads {}
   foreach iterm [$clock_net getITerms] {
     lappend loads $iterm
@@ -39,7 +33,7 @@ proc build_clock_trunk {block blocks trunk_cell pin_cell strip_top} {
   }
   set root [clock_cell $block $trunk_cell clock_trunk_root $clock_net $port_x $core_bottom]
 
-  # the partitions' pins and the registers by where they stand
+  # loads sorted by place
   set slices {}
   set copy {}
   set north {}
@@ -62,7 +56,7 @@ proc build_clock_trunk {block blocks trunk_cell pin_cell strip_top} {
     }
   }
 
-  # west and east: one branch midway between each pair of slices' pins, a buffer at each pin
+  # west and east branches
   set west {}
   set east {}
   foreach iterm $slices {
@@ -82,7 +76,7 @@ proc build_clock_trunk {block blocks trunk_cell pin_cell strip_top} {
     }
   }
 
-  # north over the copy engine: its pin, then a tap for the centre column and one for the north strip
+  # north branch and taps
   lassign [pin_place $copy] copy_x copy_y
   set branch [clock_cell $block $trunk_cell clock_trunk_north $root $port_x [expr {$copy_y + 1.0}]]
   set net [clock_cell $block $pin_cell block_clock_buffer_$index $branch $copy_x [expr {$copy_y + 1.0}]]
@@ -108,7 +102,7 @@ proc build_clock_trunk {block blocks trunk_cell pin_cell strip_top} {
   return $taps
 }
 
-# the outputs of the clock gates behind the taps, which need trees of their own
+# gated nets behind the taps
 proc gated_clock_nets {taps} {
   set nets {}
   foreach tap $taps {
@@ -129,7 +123,7 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# register clock pins behind a net, through the tree's buffers and, if asked, the clock gates
+# registers behind a net
 proc tap_registers {tap_name {through_gates 0}} {
   set pins {}
   foreach pin [sta::all_registers -clock_pins] {
@@ -159,7 +153,7 @@ proc tap_registers {tap_name {through_gates 0}} {
   return $pins
 }
 
-# arrival of each group's registers; a partition's registers at its pin plus its own tree's mean latency
+# mean arrival of each group
 proc clock_groups {block blocks} {
   set groups {}
   foreach inst [$block getInsts] {
@@ -174,8 +168,7 @@ proc clock_groups {block blocks} {
   return $groups
 }
 
-# each early group gets delay cells ahead of its tap or pin buffer, coarse ones while it lags by more than
-# one, then fine ones, until it is within the tolerance of the latest group at the start
+# delay a group's clock
 proc delay_clock_group {block group cells master} {
   if {$group in {centre north}} {
     set cell [$block findInst clock_tap_$group]
@@ -202,6 +195,7 @@ proc delay_clock_group {block group cells master} {
   }
 }
 
+# balance to the latest group
 proc balance_clock_groups {block blocks coarse coarse_ps fine fine_ps tolerance} {
   set ::clock_delay_count 0
   set target ""
@@ -230,8 +224,8 @@ proc balance_clock_groups {block blocks coarse coarse_ps fine fine_ps tolerance}
   puts "clock trunk: $::clock_delay_count delay cells, aim [format %.1f $target] ps"
 }
 
-# the tree builder balances no gated branch against the rest: each clock gate moves to the tree net whose
-# arrival brings its registers nearest to the mean of the free-running ones
+# each clock gate is moved to the tree net that brings its registers nearest the free-running mean,
+# because the tree builder does not balance gated branches against the rest.
 proc rehang_clock_gates {block reach} {
   set free {}
   foreach group {centre north} {
@@ -264,7 +258,7 @@ proc rehang_clock_gates {block reach} {
   }
 }
 
-# the delay cells ahead of a group's tap or pin buffer, nearest the tap first
+# a group's delay cells
 proc clock_delay_chain {block group} {
   if {$group in {centre north}} {
     set cell [$block findInst clock_tap_$group]
@@ -288,9 +282,7 @@ proc clock_delay_chain {block group} {
   return $chain
 }
 
-# routing moves the groups apart again, since each tree's wires come out unlike the placement's estimate:
-# on the routed database with extracted parasitics, a group later than the partitions loses delay cells
-# and an early one gets more; returns the nets whose wires must be routed again
+# rebalance on extracted parasitics, because routing moves the groups apart again.
 proc rebalance_routed_clock {block blocks coarse coarse_ps fine fine_ps tolerance} {
   set ::clock_delay_count 0
   foreach inst [$block getInsts] {
@@ -298,7 +290,7 @@ proc rebalance_routed_clock {block blocks coarse coarse_ps fine fine_ps toleranc
       set ::clock_delay_count [expr {max($::clock_delay_count, $index)}]
     }
   }
-  # the groups without delay cells, the slices, set the aim
+  # the groups without delay cells (the slices) set the aim.
   set groups [clock_groups $block $blocks]
   set target 0.0
   dict for {group arrival} $groups {
@@ -332,7 +324,7 @@ proc rebalance_routed_clock {block blocks coarse coarse_ps fine fine_ps toleranc
       }
       continue
     }
-    # cells come out nearest the tap first, coarse or fine, while the excess still covers them
+    # late group sheds delay cells
     set excess [expr {-$lag}]
     foreach cell $chain {
       set delay [expr {[[$cell getMaster] getName] eq $coarse ? $coarse_ps : $fine_ps}]
@@ -358,7 +350,7 @@ proc rebalance_routed_clock {block blocks coarse coarse_ps fine fine_ps toleranc
   }]
 }
 
-# the rebalanced clock nets routed again, with every other cell held where it is
+# reroute changed clock nets
 proc route_clock_changes {block nets bottom top} {
   set held {}
   foreach inst [$block getInsts] {
@@ -380,7 +372,7 @@ proc route_clock_changes {block nets bottom top} {
   detailed_route -bottom_routing_layer $bottom -top_routing_layer $top
 }
 
-# rounds of that on the routed database, each on freshly extracted parasitics at both corners
+# routed balance rounds
 proc balance_routed_clock {block blocks spef corners rules bottom top} {
   global clock_delay_cells clock_tolerance
   foreach round {1 2 3} {

@@ -4,8 +4,7 @@ set platform $::env(PLATFORM_DIR)
 set build build/$level
 source flow/settings/$level.tcl
 
-# timing at the slow corner, or at one other that a stage asks for; from the clock tree on, at the slow
-# and the fast corner together, so that setup and hold are repaired alike
+# corners and libraries
 set corners slow
 if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
   set corners $::env(CORNER)
@@ -32,6 +31,6 @@ foreach corner $corners {
   }
 }
 
-# DFFHQx4 has no scan twin, and scan flops come only from the scan swap; the HB delay cells are kept out
-# of repairs, which had put them on late paths as buffers
+# repairs may not use DFFHQx4 (no scan twin) or scan flops (the scan swap makes them). The HB delay
+# cells are barred because repairs had used them as buffers on late paths.
 set_dont_use {DFFHQx4_* DFFLQx4_* SDF* DHL* DLL* HB*}

@@ -11,11 +11,12 @@ if {$pass_through_um > 0} {
   source flow/pass_through.tcl
 }
 
+# detach macro clocks
 source flow/macro_clock.tcl
 set block [ord::get_db_block]
 set detached [detach_macro_clocks $block $macros]
 
-# the clock is routed on the upper layers, whose resistance is a third of the platform's clock estimate
+# clock RC from the upper layers, whose resistance is a third of the platform's clock estimate.
 set_wire_rc -clock -layer $clock_wire_layer
 set trunk [expr {[info exists clock_trunk_cell]}]
 if {$trunk} {
@@ -27,7 +28,7 @@ if {$trunk} {
   clock_tree_synthesis -max_skew $clock_max_skew {*}$clock_tree_options
 }
 
-# port budgets count from the tree's mean arrival from here on, so the constraints are read again
+# constraints are read again because the port budgets now count from the tree's mean arrival.
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
 estimate_parasitics -placement
@@ -46,6 +47,8 @@ report_macro_clocks $block $macros $macro_clock_lead
 if {[llength $blocks]} {
   report_block_clocks $block $blocks
 }
+
+# repair
 repair_timing -setup -setup_margin $setup_margin
 if {$hold_repair_from ne "eco"} {
   repair_timing -hold -hold_margin $hold_margin

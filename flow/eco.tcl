@@ -1,7 +1,5 @@
 source flow/common.tcl
 
-# the last misses, mended on the routed database with extracted parasitics: the repair sizes and adds
-# cells, routes the changed nets again and extracts anew, and takes back a round that loses
 read_db $build/route/$level.odb
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
@@ -14,6 +12,7 @@ if {$pass_through_um > 0} {
   source flow/pass_through.tcl
 }
 
+# routed repair
 remove_fillers
 lassign [split $signal_layers -] bottom top
 if {[info exists clock_trunk_cell]} {
@@ -23,6 +22,7 @@ if {[info exists clock_trunk_cell]} {
 }
 routed_repair $eco_setup_margin $eco_hold_margin $platform/rcx_patterns.rules $bottom $top
 
+# fillers and checks
 set fillers {}
 foreach flavour {R L SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

@@ -5,19 +5,20 @@ set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
 source $platform/setRC.tcl
 
-# parasitics of the routed wires, read back at both corners
+# extraction at both corners
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final/$level.spef
 foreach corner $corners {
   read_spef -corner $corner $build/final/$level.spef
 }
 
-# the files that sign-off, the top and the hand-off read
+# files for sign-off and hand-off
 write_db $build/final/$level.odb
 write_def $build/final/$level.def
 write_verilog $build/final/$level.v
 write_sdc $build/final/$level.sdc
 
+# timing reports
 source flow/report.tcl
 foreach corner $corners {
   report_checks -path_delay max -corner $corner -format end -group_path_count 10 > $build/final/setup_$corner.txt
@@ -36,8 +37,7 @@ if {[llength $blocks]} {
   report_block_clocks [ord::get_db_block] $blocks
 }
 
-# clock arrival at each register, for the clock report and the top's balance; a partition's clock pin
-# is driven as the top drives it
+# register clock arrivals
 if {[info exists clock_port_driver]} {
   set_driving_cell -lib_cell $clock_port_driver -pin Y [get_ports clk]
 }

@@ -1,7 +1,3 @@
-# flat timing of the whole engine at one corner: every level's final netlist linked under the top, each
-# level's extracted parasitics on its own instances, the top's constraints of one mode; writes, under OUT:
-# summary.txt, setup.txt, hold.txt, ports.tsv (each partition pin with its flat timing), top_ports.tsv,
-# clocks.tsv (with the clock gate, if any, ahead of each register)
 set corner $::env(CORNER)
 set mode func
 if {[info exists ::env(FLAT_MODE)] && $::env(FLAT_MODE) ne ""} {
@@ -13,6 +9,7 @@ file mkdir $out
 set corner_tag [dict get {slow SS typical TT fast FF} $corner]
 set partitions {u_slice0 hpm_slice u_slice1 hpm_slice u_slice2 hpm_slice u_slice3 hpm_slice u_copy hpm_copy}
 
+# libraries
 foreach flavour {LVT RVT SLVT} {
   foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${flavour}_${corner_tag}_nldm_*.lib*]] {
     read_liberty $lib
@@ -22,6 +19,7 @@ foreach macro {fakeregfile_64x64 fakeregfile_128x64 fakeram_256x128 fakeram_256x
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 
+# netlists and parasitics
 foreach level {hpm_slice hpm_copy hpm_top} {
   read_verilog build/$level/final/$level.v
 }
@@ -34,22 +32,22 @@ dict for {instance level} $partitions {
 
 set ::clock_tree_built 1
 read_sdc constraints/hpm_top_$mode.sdc
-# the top's false path into the partitions' scan pins names them as the ends of its paths, which they are
-# not once the partitions are flat: here it runs through them to the chains' first flops. Shift mode has
-# no such exception, because these are the chains' first shift paths and their setup is timed
+# the top's false path into the partitions' scan pins is carried on to the chains' first flops,
+# which end those paths once the partitions are flat. Shift mode times these paths.
 if {$mode eq "func"} {
   set_false_path -setup -from [get_ports scan_in*] -through [get_pins {u_slice*/scan_in* u_copy/scan_in*}]
 }
-# the partitions' register files have a typical view only, as in their own constraints
+# register files are derated by 10% as in the partitions' constraints, since they have a typical view only.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
 
+# path reports
 report_checks -path_delay max -group_path_count 20 -format end > $out/setup_end.txt
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $out/setup.txt
 report_checks -path_delay min -group_path_count 20 -format end > $out/hold_end.txt
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 > $out/hold.txt
 
-# the leaf pin that drives a load pin, from the timing graph, which runs through the hierarchy
+# driver of a load pin
 proc driver_pin {pin} {
   set driver ""
   set edges [[lindex [$pin vertices] 0] in_edge_iterator]
@@ -66,8 +64,7 @@ proc driver_pin {pin} {
   return $driver
 }
 
-# the nearest clock gate above a clock net, or "-", found by walking up through buffers and inverters
-# to the clock port; each net, named by its driver, is walked once
+# clock gate above a net
 proc gate_above {driver} {
   global net_gate cell_kind
   set key [get_full_name $driver]
@@ -93,7 +90,7 @@ proc gate_above {driver} {
   return [set net_gate($key) [gate_above [driver_pin $input]]]
 }
 
-# clock arrival at every register clock pin, by level, and the clock gate it passes
+# register clock arrivals
 set clocks [open $out/clocks.tsv w]
 puts $clocks "level\tpin\tlatency_ps\tgated\tgate"
 foreach pin [sta::all_registers -clock_pins] {
@@ -108,8 +105,7 @@ foreach pin [sta::all_registers -clock_pins] {
 }
 close $clocks
 
-# each partition pin, timed at the leaf pins of its net: for an input, the latest arrival at the loads
-# inside the partition; for an output, the earliest required time at the loads outside it
+# partition pin timing
 proc leaf_pins {net} {
   set leaves {}
   foreach leaf [get_pins -quiet -of_objects $net] {
@@ -156,7 +152,7 @@ dict for {instance level} $partitions {
 }
 close $ports
 
-# each port of the top with its arrival, slack and slew at both path ends, for the top's own timing model
+# top port timing
 set top_ports [open $out/top_ports.tsv w]
 puts $top_ports "port\tdirection\tarrival_max\tarrival_min\tslack_max\tslack_min\tslew_max"
 foreach port [concat [all_inputs] [all_outputs]] {
@@ -168,7 +164,7 @@ foreach port [concat [all_inputs] [all_outputs]] {
 }
 close $top_ports
 
-# the clock's arrival at the first loads of its port, which holds the driving cell's delay
+# clock arrival at port loads
 set clock_late {}
 set clock_early {}
 foreach leaf [leaf_pins [get_nets -of_objects [get_ports clk]]] {
@@ -178,6 +174,7 @@ foreach leaf [leaf_pins [get_nets -of_objects [get_ports clk]]] {
   }
 }
 
+# summary
 set summary [open $out/summary.txt w]
 puts $summary "corner $corner"
 puts $summary "mode $mode"

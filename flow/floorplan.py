@@ -12,7 +12,7 @@ import sys
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.270
 
-# track offset and pitch across the layer's direction, from the platform's track script
+# track offset and pitch
 TRACKS = {
     "M3": (0.009, 0.036),
     "M4": (0.012, 0.048),
@@ -274,8 +274,7 @@ def plan_copy(settings, macros, ports, cell_area):
     centres = []
     for index, macro in enumerate(stripes):
         pair = index // 2
-        # neighbouring pairs stand back to back, a little apart, since the placer moves a macro onto its
-        # pin tracks
+        # pairs stand back to back with a small gap, because the placer moves a macro onto its pin tracks.
         back = settings["stripe_back_gap"] / 2
         if index % 2 == 0:
             x = plan.margin + pair * pair_width + (back if index > 0 else 0.0)
@@ -285,7 +284,7 @@ def plan_copy(settings, macros, ports, cell_area):
             plan.place_macro(macro["name"], x, y, "R0", macro_width)
         centres.append(x + macro_width / 2)
 
-    # north: each stripe's 64 return bits over it, the rest in port order in the stretches between
+    # north pins
     layers = settings["pin_layers"]
     span = settings["stripe_pin_span"]
     data = plan.bits("rd_ret_data")
@@ -303,7 +302,7 @@ def plan_copy(settings, macros, ports, cell_area):
         north += plan.bits(pattern)
     plan.fill("north", north, gaps, layers)
 
-    # south: each stripe's 64 write bits under it, then near write and commit in the stretches
+    # south pins
     data = plan.bits("wr_data")
     gaps = []
     edge_start = plan.margin
@@ -312,7 +311,7 @@ def plan_copy(settings, macros, ports, cell_area):
         gaps.append((edge_start, centre - span / 2))
         edge_start = centre + span / 2
     gaps.append((edge_start, plan.width - plan.margin))
-    # the top's clock pin lies under the middle of the engine
+    # gap for the top's clock
     gaps = plan.clear_middle(gaps)
     south = []
     for pattern in settings["south_pins"]:
@@ -346,8 +345,8 @@ def plan_slice(settings, macros, ports, cell_area):
     gap = (stack_height - 4 * macro_height) / 3
     if gap < 0:
         sys.exit(f"floorplan.py: a core {plan.core_height:.1f} um high leaves no room for the bank stacks")
-    # stacks of neighbouring groups stand back to back, a little apart, since the placer moves a macro
-    # onto its pin tracks
+    # neighbouring groups stand back to back with a small gap, because the placer moves a macro onto
+    # its pin tracks.
     back = settings["stack_back_gap"] / 2
     for row in rows:
         west = plan.margin + row * group_width + back
@@ -360,7 +359,7 @@ def plan_slice(settings, macros, ports, cell_area):
             else:
                 plan.place_macro(macro["name"], east, y, "R0", macro_width)
 
-    # north: records, configuration, status and reports; south: the scan chains, over the top's scan pins
+    # north and south pins
     for edge in ("north", "south"):
         gaps = [(plan.margin, plan.width - plan.margin)]
         if settings["clock_pin_edge"] == edge:
@@ -418,7 +417,7 @@ def plan_top(settings, macros, ports, cell_area):
     centre_left = places["u_copy"][0]
     centre_right = centre_left + copy["width"]
 
-    # memories on the centre column's edges, over the copy engine, pins towards the column's middle
+    # memories over the copy engine
     above = bottom + copy["height"] + settings["memory_gap"]
     for name, memory in memories.items():
         if re.search(settings["heap_pattern"], name.replace("\\", "")):
@@ -429,14 +428,14 @@ def plan_top(settings, macros, ports, cell_area):
     layers = settings["pin_layers"]
     top = plan.height - plan.margin
 
-    # north: links 0 to 3 over their slices, the far read request and return over the centre column
+    # north pins
     for link, name in enumerate(["u_slice0", "u_slice1", "u_slice2", "u_slice3"]):
         left, _, block_width, _, _ = places[name]
         plan.pins("north", plan.bits(f"n_rec{link}_data"), left, left + block_width, layers)
     far = plan.bits("n_rd_req_*") + plan.bits("n_rd_ret_*")
     plan.pins("north", far, centre_left - channel, centre_right + channel, layers)
 
-    # south: near write and commit under the copy engine's own pins
+    # near write and commit pins
     copy_pins = lef_pins(settings["copy_lef"])
     south_x = []
     for port in plan.bits("s_*"):
@@ -446,8 +445,7 @@ def plan_top(settings, macros, ports, cell_area):
         south_x.append(centre_left + pin_x)
         plan.pin_at("south", port, layer, centre_left + pin_x)
 
-    # south: each partition's scan chains under its scan pins, the clock in the middle under the copy
-    # engine, where the trunk starts, the top's own chains, reset and scan enable in the channel west of it
+    # scan, clock and reset pins
     for name, first in (("u_slice0", 8), ("u_slice1", 16), ("u_slice2", 24), ("u_slice3", 32), ("u_copy", 40)):
         left, _, block_width, _, orientation = places[name]
         lef = settings["copy_lef"] if name == "u_copy" else settings["slice_lef"]
@@ -462,7 +460,7 @@ def plan_top(settings, macros, ports, cell_area):
     own = plan.bits("scan_in") + plan.bits("scan_out") + plan.bits("scan_en") + plan.bits("rst_n")
     plan.pins("south", own, centre_left - channel + 0.5, centre_left - 0.5, layers)
 
-    # west: the register port, beside the north strip, with its pin registers at the strip's west end
+    # register port on the west
     plan.pins("west", plan.bits("w_*"), top - settings["west_span"], top, settings["west_layers"])
     strip = bottom + slice_height
     plan.region("west_edge", settings["west_edge_cells"], plan.margin, strip, plan.margin + settings["west_edge_width"],

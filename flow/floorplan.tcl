@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-# technology, cells, macros and hardened partitions
+# technology and abstracts
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
@@ -17,7 +17,7 @@ link_design $level
 read_sdc constraints/${level}_func.sdc
 source $platform/setRC.tcl
 
-# what the planner needs: cell area, macros and blocks, ports bit by bit
+# objects for the planner
 set block [ord::get_db_block]
 set objects [open $build/floorplan/objects.tsv w]
 set cell_area 0.0
@@ -46,10 +46,11 @@ source $platform/openRoad/make_tracks.tcl
 # macros, keep-outs and pins
 source $build/floorplan/plan.tcl
 
-# taps every tap_distance along the rows, none in the macros' halos
+# tap cells
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
 
+# power grid and scan flops
 source flow/grid.tcl
 source flow/scan_swap.tcl
 

@@ -50,7 +50,7 @@ def main():
     parser.add_argument("--blocks", nargs="*", default=[])
     args = parser.parse_args()
 
-    # the technology's LEF paths count from the DEF's folder, so every LEF is named here
+    # every LEF is named here, because the technology's LEF paths count from the DEF's folder.
     technology = db.Technology()
     technology.load(args.tech)
     options = technology.load_layout_options
@@ -60,7 +60,7 @@ def main():
     layout.read(args.layout, options)
     top = layout.cell(args.top) if args.top else layout.top_cell()
 
-    # the cells' LEF shapes give way to their drawn layouts; vias and the top stay as read
+    # LEF views cleared
     kept = {top.cell_index()}
     for cell in layout.each_cell():
         if cell.cell_index() in kept or cell.name.startswith("VIA_") or "_DEF_FILL" in cell.name:
@@ -68,6 +68,7 @@ def main():
             continue
         cell.clear()
 
+    # cells filled from GDS
     filled = set(kept)
     for path in args.gds:
         source_layout = db.Layout()
@@ -79,8 +80,8 @@ def main():
             filled.add(mine.cell_index())
             fill(mine, source_layout, source, layout, filled)
 
-    # a hardened block placed flipped (FN, FS, S) comes from the DEF reader turned about its placement point,
-    # not moved back into its box: move each such instance so that its box starts at that point
+    # the DEF reader turns a flipped block (FN, FS, S) about its placement point without moving it back
+    # into its box, so each such instance is moved to start at that point.
     places = block_places(args.layout, args.blocks)
     for instance in list(top.each_inst()):
         name = layout.cell(instance.cell_index).name
@@ -96,6 +97,7 @@ def main():
             print(f"gds_merge: {name} at {box.left:.3f} {box.bottom:.3f} is no placement of the DEF", file=sys.stderr)
             return 1
 
+    # cells without layout
     allowed = re.compile(args.allow_empty) if args.allow_empty else None
     errors = 0
     for index in top.called_cells():
@@ -108,11 +110,11 @@ def main():
             print(f"gds_merge: no layout for {cell.name}", file=sys.stderr)
             errors += 1
 
-    # only the top's tree is written
+    # write the top's tree
     output = db.Layout()
     output.dbu = layout.dbu
     output.create_cell(top.name).copy_tree(top)
-    # no time stamps, so that the same layout gives the same file
+    # no time stamps, so that the same layout gives the same file.
     save = db.SaveLayoutOptions()
     save.gds2_write_timestamps = False
     output.write(args.output, save)

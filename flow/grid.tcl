@@ -1,16 +1,16 @@
-# power grid: rails on M1 and M2 under the rows, straps up to the level's top supply layer, pins there
+# supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# rails
 define_pdn_grid -name core -voltage_domains CORE -pins $grid_pins
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_connect -grid core -layers {M1 M2}
 
-# each strap: layer, width, spacing, pitch, offset and, where the rules need it, the cut pitch of the
-# vias down to the strap below
+# straps, layer by layer
 set lower M2
 foreach strap $grid_straps {
   lassign $strap layer width spacing pitch offset cut_pitch
@@ -23,12 +23,11 @@ foreach strap $grid_straps {
   set lower $layer
 }
 
-# memories: their M4 supply pins meet the M5 straps
+# memory supply pins
 define_pdn_grid -name macros -macro -cells $macros -voltage_domains CORE -halo [concat $macro_halo $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
 
-# hardened partitions: the straps of the top cross their supply pins; a third word is the cut pitch
-# of the vias that the rules need between those layers
+# partition supply pins
 foreach {cell layers} $grid_blocks {
   define_pdn_grid -name $cell -macro -cells $cell -voltage_domains CORE
   if {[llength $layers] > 2} {
@@ -40,11 +39,8 @@ foreach {cell layers} $grid_blocks {
 
 pdngen
 
-
-# straps left out over bands of the partitions, where the top's horizontal buses run: each band is a
-# cell, a layer and a depth from the cell's north edge. A strap loses its part over a run of neighbouring
-# partitions, channels and core edge included, so that no short piece of it is left floating, and the
-# vias that land on that part go with it.
+# straps are cut out over the partitions' north bands, where the top's buses run. A cut spans
+# neighbouring partitions and channels, so that no short floating piece is left.
 set block [ord::get_db_block]
 set reach [ord::microns_to_dbu 8.5]
 set core [$block getCoreArea]

@@ -5,8 +5,7 @@ set work $out/work
 set platform $::env(PLATFORM_DIR)
 source flow/settings/$level.tcl
 
-# libraries of this corner only: with several corners in one session the fast model takes the slow
-# corner's clock-to-output
+# one corner a session, because with several the fast model took the slow corner's clock-to-output.
 set corner_tag [dict get {slow SS typical TT fast FF} $corner]
 foreach flavour {LVT RVT SLVT} {
   foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${flavour}_${corner_tag}_nldm_*.lib*]] {
@@ -20,21 +19,20 @@ foreach partition $blocks {
   read_liberty build/$partition/views/${partition}_$corner.lib
 }
 
-# ASAP7 has one RC set, so the one extraction serves every corner
+# one extraction serves every corner, since the kit has a single RC set.
 read_db build/$level/final/$level.odb
 read_spef build/$level/final/$level.spef
 set ::clock_tree_built 1
 
-# constraints of one mode, written out with the clock arrivals resolved, so that they read without the
-# sign-off command's procedures
+# mode constraints are written back resolved, so that they read without the sign-off command's
+# procedures.
 if {[info exists ::env(MODE)]} {
   read_sdc constraints/${level}_$::env(MODE).sdc
   write_sdc $out/sdc/${level}_$::env(MODE).sdc
   return
 }
 
-# the timing model from constraints without the driving cells, which it would otherwise fold into
-# every arc
+# the driving cells are left out of the model's constraints, because it would fold them into every arc.
 set text [open constraints/${level}_func.sdc]
 set model [open $work/model_$corner.sdc w]
 foreach line [split [read $text] \n] {
@@ -46,7 +44,7 @@ read_sdc $work/model_$corner.sdc
 set_propagated_clock [all_clocks]
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
 
-# abstract, and the partitions and memories that its obstructions must cover
+# abstract and macro boxes
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
   set boxes [open $work/macros.tsv w]
@@ -64,8 +62,7 @@ if {$corner eq "slow"} {
   close $boxes
 }
 
-# the clock's arrival at the first loads of its port here, where no cell drives the port, against which
-# the flat run's arrival gives the delay that a user's clock driver adds ahead of the model
+# clock arrival, port undriven
 set late {}
 set early {}
 foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports clk]]] {

@@ -1,9 +1,5 @@
-# memories are clocked ahead of the registers by macro_clock_lead ps, so that their inputs meet the
-# macros' hold time without delay cells and their read paths gain the same time. Their clock pins leave
-# the clock net while the tree is built (the tree builder would balance them on a macro tree of their
-# own), and are then joined to the tree net near each macro whose arrival is nearest to the registers'
-# mean arrival less the lead.
-
+# macro clock pins leave the clock net while the tree is built, because the tree builder would
+# give them a balanced tree of their own.
 proc detach_macro_clocks {block macros} {
   set detached {}
   set clock_net [[$block findBTerm clk] getNet]
@@ -18,7 +14,7 @@ proc detach_macro_clocks {block macros} {
   return $detached
 }
 
-# nets of the tree that an even number of inverters separates from the clock port, with their driver
+# non-inverted tree nets
 proc tree_nets {block} {
   set found {}
   set queue [list [list [[$block findBTerm clk] getNet] 0 ""]]
@@ -30,8 +26,7 @@ proc tree_nets {block} {
     }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
-      # the buffers of the macros' and partitions' own clock pins lead to no register: a buffer that chose
-      # its own output net would drive itself
+      # pin buffers are skipped, because a buffer that picked its own output net would drive itself.
       if {[string match *_clock_buffer_* [[$iterm getInst] getName]]} continue
       set master [[$iterm getInst] getMaster]
       set name [$master getName]
@@ -46,8 +41,7 @@ proc tree_nets {block} {
   return $found
 }
 
-# each macro gets a clock buffer of its own beside its clock pins (both pins of a register file load
-# 50 fF), fed from the tree net whose arrival, with the buffer's delay, is nearest to the target
+# candidate tree nets
 proc tree_candidates {block} {
   set candidates {}
   foreach item [tree_nets $block] {
@@ -59,6 +53,7 @@ proc tree_candidates {block} {
   return $candidates
 }
 
+# nearest arrival within reach
 proc nearest_arrival {candidates px py reach delay target} {
   set best ""
   set best_cost 1e30
@@ -74,6 +69,8 @@ proc nearest_arrival {candidates px py reach delay target} {
   return $best
 }
 
+# each macro gets a clock buffer of its own beside its clock pins, because both pins of a
+# register file load 50 fF.
 proc attach_macro_clocks {block detached lead reach buffer buffer_delay} {
   set target [expr {[mean_clock_arrival clk slow] - $lead}]
   set candidates [tree_candidates $block]
@@ -113,7 +110,7 @@ proc attach_macro_clocks {block detached lead reach buffer buffer_delay} {
   puts "macro clock: $index macros fed by buffers of their own, aiming at [format %.1f $target] ps"
 }
 
-# a second choice with each buffer's own delay and wire, as timed after the first
+# retarget with measured delays
 proc retarget_macro_clocks {block lead reach} {
   set target [expr {[mean_clock_arrival clk slow] - $lead}]
   set candidates [tree_candidates $block]
@@ -153,9 +150,8 @@ proc report_macro_clocks {block macros lead} {
   puts "macro clock: macros' clock pins at [format %.1f $least] to [format %.1f $most] ps, aim [format %.1f $target] ps"
 }
 
-# a hardened partition's registers are clocked at its clock pin plus its own tree's mean latency, which
-# its final stage measured; the model's clock-tree path holds only the early register-file and clock-gate
-# pins, so the top balances by this figure
+# partition latency from its own clock report, because the timing model's clock path holds only the
+# early register-file and clock-gate pins.
 proc block_clock_inside {master} {
   set own {}
   set file [open build/$master/final/clocks.tsv]

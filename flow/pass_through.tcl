@@ -1,5 +1,5 @@
-# a net that joins a partition's pin straight to a port a few microns away gets no repair cells: the top
-# has no rows between the two, and a cell placed elsewhere would make the wire many times as long
+# short nets from a partition pin to a port get no repair cells, because the top has no rows
+# between the two.
 set block [ord::get_db_block]
 set reach [ord::microns_to_dbu $pass_through_um]
 set kept 0

@@ -8,10 +8,11 @@ if {!$noise_cures} {
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# a first placement gives the scan order
+# placement for the scan order
 global_placement -density $place_density -random_seed 1
 source flow/scan_stitch.tcl
 
+# timing-driven placement
 global_placement -timing_driven -density $place_density -random_seed 1
 if {$buffer_inputs} {
   buffer_ports -inputs
@@ -33,6 +34,6 @@ write_db $build/place/$level.odb
 write_def $build/place/$level.def
 write_verilog $build/place/$level.v
 
-# congestion of a trial global route, for the run record; the saved database has no routes
+# trial route for congestion
 global_route -allow_congestion -verbose
 congestion_map $build/place/congestion.rpt

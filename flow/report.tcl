@@ -1,4 +1,4 @@
-# figures of a stage, one 'name value' a line, and the worst paths
+# cell counts and areas
 set block [ord::get_db_block]
 set cells 0
 set cell_area 0.0
@@ -23,6 +23,7 @@ set core [$block getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 set die [$block getDieArea]
 
+# stage figures
 set figures [open $build/$stage/figures.txt w]
 puts $figures "cells $cells"
 puts $figures "flops $flops"
@@ -38,6 +39,7 @@ puts $figures "slew_violations [sta::max_slew_violation_count]"
 puts $figures "capacitance_violations [sta::max_capacitance_violation_count]"
 close $figures
 
+# worst paths
 report_checks -path_delay max -group_path_count 20 -format end > $build/$stage/endpoints.txt
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $build/$stage/worst_path.txt
 report_check_types -max_slew -max_capacitance -violators > $build/$stage/electrical.txt

@@ -12,9 +12,10 @@ if {$pass_through_um > 0} {
   source flow/pass_through.tcl
 }
 
+# global route
 global_route -verbose -congestion_report_file $build/route/congestion.rpt
 
-# repair on the wires of the global route, then route the changed nets again
+# repair, then detailed route
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design {*}$repair_design_options -slew_margin $slew_margin
@@ -28,14 +29,14 @@ estimate_parasitics -global_routing
 lassign [split $signal_layers -] bottom top
 detailed_route -output_drc $build/route/drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top
 
-# the top's clock groups balanced again on the routed wires, before any hold repair sees them
+# routed clock balance
 if {[info exists clock_trunk_cell]} {
   source flow/macro_clock.tcl
   source flow/clock_trunk.tcl
   balance_routed_clock [ord::get_db_block] $blocks $build/route/clock.spef $corners $platform/rcx_patterns.rules $bottom $top
 }
 
-# fill the gaps of the rows, then join the new cells to the supplies
+# fillers
 set fillers {}
 foreach flavour {R L SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

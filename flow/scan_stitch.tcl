@@ -1,8 +1,6 @@
-# chains by location: the scan flops are cut into vertical strips of equal count, one chain a strip;
-# a chain runs away from the edge of the scan pins in the west half of its strip and back in the east
-# half, so that both of its ends lie near that edge
 set block [ord::get_db_block]
 
+# scan flops and their places
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -14,7 +12,7 @@ if {$count > $scan_chains * $scan_chain_max} {
   error "scan: $count flops do not fit in $scan_chains chains of $scan_chain_max"
 }
 
-# order within a half strip: bands of scan_band microns, alternately west to east and east to west
+# serpentine order by band
 proc serpentine {flops band direction} {
   set rows {}
   foreach flop $flops {
@@ -30,7 +28,7 @@ proc serpentine {flops band direction} {
   return $order
 }
 
-# scan_out is tied low in the netlist: the tie cell or buffer that drove it goes
+# drop the old scan_out driver
 proc free_output {net} {
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} { $term disconnect }
@@ -41,7 +39,8 @@ set band [ord::microns_to_dbu $scan_band]
 set scan_out_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set by_x [lsort -integer -index 1 $flops]
 set longest 0
-# the shift order, chain by chain, for the scan shift simulation
+# each chain takes a vertical strip of flops, running away from the scan edge in the west half and
+# back in the east half, to keep both of its ends near the scan pins.
 set chain_report [open $build/$stage/scan_chains.tsv w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set first [expr {$chain * $count / $scan_chains}]
@@ -71,7 +70,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
 
-  # the chain's end gets a buffer of its own, so that the port's load stays off the functional net
+  # the chain ends in a buffer of its own to keep the port's load off the functional net.
   set out_term [$block findBTerm "scan_out\[$chain\]"]
   set out_net [$out_term getNet]
   $out_term disconnect
@@ -90,7 +89,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 close $chain_report
 
-# tie cells and buffers left without loads
+# cells left without loads
 set removed 1
 while {$removed} {
   set removed 0

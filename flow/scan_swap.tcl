@@ -1,8 +1,7 @@
-# every DFFHQNxN becomes the SDFHxN of its flavour, with its scan enable on scan_en;
-# the scan inputs stay open until the chains are stitched by location after global placement
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# scan enable net
 set enable_term [$block findBTerm scan_en]
 set scan_enable [$enable_term getNet]
 if {$scan_enable eq "NULL"} {
@@ -10,6 +9,7 @@ if {$scan_enable eq "NULL"} {
   $enable_term connect $scan_enable
 }
 
+# swap to scan flops
 set swapped 0
 set skipped 0
 foreach inst [$block getInsts] {

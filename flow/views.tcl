@@ -1,9 +1,9 @@
 source flow/common.tcl
+
+# one corner a session, because with several every view took the slow corner's delays.
 set corner [lindex $corners 0]
 
-# the abstract that the top is placed with comes from the placement, with an ideal clock like the top's;
-# the views for the top's clock tree, routing and sign-off come from the final database and its extracted
-# parasitics, so that the model's arcs hold the partition's own clock latency
+# views of the placement keep an ideal clock, as the top has when it is placed.
 set source $::env(VIEW_SOURCE)
 set out $build/$::env(VIEW_DIR)
 read_db $build/$source/$level.odb
@@ -12,8 +12,8 @@ if {$source ne "place"} {
   set ::clock_tree_built 1
 }
 
-# the model's arcs must not hold the driver that the constraints put on the clock port, so it is read
-# from a copy of the constraints without the driving cells
+# the driving cells are left out of the model's constraints, because its arcs must not hold the
+# clock port's driver.
 set text [open constraints/${level}_func.sdc]
 set model [open $out/model_$corner.sdc w]
 foreach line [split [read $text] \n] {
@@ -29,7 +29,7 @@ if {$source eq "place"} {
   read_spef $build/$source/$level.spef
 }
 
-# one corner a session, since a session with several gives every view the slow corner's delays
+# abstract and timing model
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
 }
