@@ -107,7 +107,7 @@ rate at 128 inserts (about 1.4%).
      - * testbench runs ``workload`` and ``credits``, one read per cycle
          while lines are left, each near write 4 cycles after its return,
          random ready on both ports with exact data
-       * timing of the ready paths in the flat run (planned)
+       * timing of the ready paths in flat timing (run record "Release 1.0")
    * - DR-07
      - The IR split was upside down. The SRAMs alone give about 1.3 W/mm2
        over the die. With logic at about 2 W/mm2 the top grid fed from bumps
@@ -116,8 +116,9 @@ rate at 128 inserts (about 1.4%).
      - high
      - 0.75% inside each partition and 2.25% at the top. The top is fed at
        bump points 40 um apart per rail on its M9 straps.
-     - * IR sign-off at each level with the bump feed points (planned)
-       * flat IR sum (planned)
+     - * IR sign-off of each partition with the bump feed points, and the
+         grid analysis of the top (run record "Release 1.0")
+       * flat IR drop by the grid analysis (same run)
    * - DR-08
      - Every register-file input needed 50 ps of hold plus derate, about 5
        delay cells per input at the fast corner. At 4,544 inputs that was
@@ -139,7 +140,7 @@ rate at 128 inserts (about 1.4%).
        flops.
      - * trial global route of the first top placement, clean, 114% at
          the tightest spot over slice 1
-       * detailed route of the top (planned)
+       * detailed route of the top (run record "Release 1.0")
    * - DR-10
      - At the start of an epoch every page still above the threshold reported
        on its first access. The slice queues and a heap draining one insert

@@ -825,7 +825,7 @@ next.
      - south, under the copy engine, between 380.0 and 395.6 um
 
 No chain holds more than 2,000 flops. The scan shift simulation (``make
-scan``) was not run on this layout, and its result is in the release record.
+scan``) shifts every chain in the release run (run record "Release 1.0").
 In mode ``func`` the scan inputs into the partitions have a setup false path,
 because with ``scan_en`` low they reach no flop's state. The timing model
 leaves that exception out, so it holds setup arcs on ``scan_in[8]`` to

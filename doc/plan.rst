@@ -1117,7 +1117,8 @@ the project's own analysis (``make ir-grid``).
      - 174.0
 
 These figures are the specification's estimates and rest on abstract SRAM
-models. Logic power is to be measured from the activity of the workload run.
+models. Logic power is taken from the activity of the workload run (run record
+"Release 1.0").
 
 Timing
 ======

@@ -9,9 +9,10 @@ partitions: four sketch slices (`hpm_slice`) and one copy engine (`hpm_copy`), w
 
 ![Routed top level, M1 to M7 and the partitions' outlines: slices 0 and 1, the centre column with the top's logic, its two memories and the copy engine at the south, slices 2 and 3 (drawn by flow/gds_picture.py from the final GDS of the release)](doc/images/hpm_top.png)
 
-The specification is [doc/plan.rst](doc/plan.rst); ports, registers and protocols are in
-[doc/interface.rst](doc/interface.rst), integration notes in [doc/integration.rst](doc/integration.rst) and
-the design review in [doc/design_review.rst](doc/design_review.rst).
+The design is specified in the [Cleat-HPM specification](doc/plan.rst), its ports, registers and
+protocols in the [interface specification](doc/interface.rst). The [integration notes](doc/integration.rst)
+serve the team that places the engine, and the [design review](doc/design_review.rst) lists the findings
+and what was done about them.
 
 **Release 1.0, commit c2369f3.** The slice and the copy engine give SIGNOFF PASS. The top gives SIGNOFF OPEN: 28 of its checks pass, and its IR items stand open as a fault of the sign-off command (see below), where the project's own analysis of its grid passes at the top (1.63% VDD, 1.99% VSS) and flat (2.16% and 2.49%). Flat timing meets at SS and FF, and every partition budget covers flat timing's top side. The top is therefore not signed off by the command's verdict.
 
