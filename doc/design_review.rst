@@ -455,10 +455,14 @@ trunk"; the rows give what was changed after the review.
      - The clock gates of the top are placed by their registers' arrival at
        the tree step and are not measured again after the routed balance.
      - medium
-     - None yet: the routed balance leaves the gates where they are. The
-       gated registers' mean is reported by flat timing beside the
-       free-running ones'.
-     - open
+     - The gates stay where they are. Flat timing now names the gate ahead
+       of each register, and the clock report gives each gate's mean
+       against the free-running registers of its group. At SS the top's
+       gates lie 17.5 ps ahead (``u_free``), 10.4 ps ahead (``u_heap``) and
+       6.0 ps behind (``u_regs``), the copy engine's worst 13.9 ps ahead and
+       one gate of 64 registers in each slice 32.6 ps behind. Flat timing
+       meets setup and hold with these offsets.
+     - clock report of the release run (run record "Release 1.0")
    * - R3-07
      - The balance had no report of what it could not reach, and marked the
        wrong net for routing when it added delay ahead of a partition's pin
@@ -492,6 +496,7 @@ trunk"; the rows give what was changed after the review.
      - Flat timing runs mode func only, and the partitions' clock reports
        were not stamped inputs of the top's stages.
      - low
-     - The clock reports are now stamped inputs. Mode shift is timed by each
-       level's sign-off run, not flat.
-     - open for shift mode flat
+     - The clock reports are now stamped inputs. Flat timing also runs mode
+       shift, and fails on negative setup at SS or hold at FF: +59.9 ps and
+       +10.4 ps.
+     - flat timing of the release run (run record "Release 1.0")

@@ -10,14 +10,18 @@ logic and two SRAM macros. The ports and their behaviour are specified in the
 Cleat-HPM interface specification, and the design in the Cleat-HPM
 specification.
 
-The figures below describe the layout of commit 9794bf7. Each table names the
-run that produced it. The sign-off figures of this layout come from its
-release run, and the rows that hold them say "see the release record".
+Every figure below comes from the release run of commit 709aed7, 2026-12-22.
+That run built each level from synthesis to GDS and ran the sign-off of the
+slice, the copy engine and the top. It also ran flat timing in modes ``func``
+and ``shift``, the clock report and the grid IR analysis, and then built the
+hand-off views and compared the timing model with flat timing. Its layouts
+are byte-identical (SHA-256 of the GDS) to those of the release's first cut,
+commit c2369f3.
 
 Outline and pins
 ================
 
-.. list-table:: Outline (layout of commit 9794bf7, hand-off build of 2026-12-21 23:02)
+.. list-table:: Outline (release run of commit 709aed7, 2026-12-22)
    :header-rows: 1
 
    * - item
@@ -29,7 +33,7 @@ Outline and pins
    * - power layers
      - M8 and M9, with the supply pins on M9
    * - obstructions in the abstract
-     - M1 to M9 over the whole outline
+     - M1 to M9 and the implant layers over the whole outline
    * - north edge
      - 967 pins on M5 and M7
    * - south edge
@@ -48,7 +52,7 @@ edge, layer, position, its index in its neighbour's port order
 (``port_order``) and its rank along the edge (``edge_rank``, west to east or
 south to north). The table below summarizes it.
 
-.. list-table:: Pin order (layout of commit 9794bf7, hand-off build of 2026-12-21 23:02)
+.. list-table:: Pin order (release run of commit 709aed7, 2026-12-22)
    :header-rows: 1
    :widths: 10 22 48 20
 
@@ -104,28 +108,27 @@ south to north). The table below summarizes it.
        ``w_reg_wdata``, ``w_reg_write``
      - register master
 
-Every bus is in ascending bit order along its edge. Within the far read
-group, the near write, the commit and the register port, the ports follow
-each other in name order. The link layers must present their ports in
-this order, and the north pins then need no crossing. Note that the far read
-group is in name order, not in the order of the port table of the interface
-specification.
+Every bus other than ``scan_in`` and ``scan_out`` is in ascending bit order
+along its edge. Within the far read group, the near write, the commit and the
+register port, the ports follow each other in name order. The link layers must
+present their ports in this order, and the north pins then need no crossing.
+Note that the far read group is in name order, not in the order of the port
+table of the interface specification.
 
 The south pins of the near write and commit lie under the copy engine's own
 pins. The near write's data comes out in eight stripes of 64 bits, each under
 its buffer macro. Stripes 0 to 2 (``s_wr_data[0]`` to ``[191]``) interleave
 with ``s_wr_addr``. Stripes 3 to 6 interleave with the commit buses, and the
 clock pin lies between stripes 3 and 4. Stripe 7 lies between ``scan_in[47]``
-and ``scan_out[47]``, among the copy engine's scan pins. Each bus keeps ascending bit order, and the first bits of
-the buses follow the controllers' order. The scan pins of a partition lie
-under that partition's own scan pins. Slices 2 and 3 are mirrored, so their
-chains run east to west.
+and ``scan_out[47]``, among the copy engine's scan pins. Each bus keeps
+ascending bit order, and the first bits of the buses follow the controllers'
+order. The scan pins of a partition lie under that partition's own scan pins.
+Slices 2 and 3 are mirrored, so their chains run east to west.
 
 Several inputs carry the wire inside the macro in their pin capacitance, up
-to 28.3 fF on ``w_reg_wdata``, 20.0 fF on ``n_rd_ret_data`` and 14.1 fF on
-``w_reg_addr`` in the slow model. In flat timing a BUFx4 driver took 25.6 ps
-at SS into the 28.3 fF of ``w_reg_wdata[20]``, so the chip's drivers must be
-sized for these loads.
+to 28.3 fF on ``w_reg_wdata`` (bit 20), 20.0 fF on ``n_rd_ret_data`` and
+14.1 fF on ``w_reg_addr`` in the slow model. The chip's drivers must be sized
+for these loads.
 
 Clock
 =====
@@ -144,7 +147,7 @@ the north strip. Each group is delayed to the slices'
 mean arrival, as the Cleat-HPM specification, section Clock distribution,
 describes.
 
-.. list-table:: Clock arrival at the registers, by level (layout and flat timing of commit 9794bf7, 2026-12-21 23:00)
+.. list-table:: Clock arrival at the registers, by level (flat timing, release run of commit 709aed7, 2026-12-22)
    :header-rows: 1
 
    * - level
@@ -168,13 +171,60 @@ describes.
      - 431.2 (337.0 to 459.8)
      - 294.9 (216.3 to 320.2)
 
+The registers behind a clock gate have a mean arrival of their own. The table
+below gives, for each gate of the top and for the worst gate of each
+partition, the mean arrival of its registers less the mean of the
+free-running registers of the same level. A negative offset is early.
+
+.. list-table:: Gated against free-running registers (flat timing, release run of commit 709aed7, 2026-12-22)
+   :header-rows: 1
+
+   * - level
+     - gate
+     - registers
+     - offset at SS (ps)
+     - offset at FF (ps)
+   * - top
+     - ``u_free.u_free_gate``
+     - 120
+     - -17.5
+     - -11.8
+   * - top
+     - ``u_heap.u_heap_gate``
+     - 529
+     - -10.4
+     - -7.8
+   * - top
+     - ``u_regs.u_regfile_gate``
+     - 389
+     - +6.0
+     - +0.3
+   * - copy engine
+     - ``u_writer.u_skid.u_head_gate``, worst at SS
+     - 574
+     - -13.9
+     - not the worst, not listed
+   * - copy engine
+     - ``u_writer.u_skid.u_spare_gate``, worst at FF
+     - 574
+     - not the worst, not listed
+     - -14.0
+   * - each slice
+     - ``g_row[1].u_row.g_bank[0].u_bank.u_written_gate``
+     - 64
+     - +32.6
+     - +27.0
+
+These offsets lie inside the macro, and flat timing and the sign-off of each
+level meet setup and hold with them, so the integrator has nothing to do.
+
 The table below gives the clock at the port registers, from the ``clk`` pin
 to their clock pins. They are taken as the 457 registers that take a record or
 register-port input, or drive the register port's read data, through buffers
 alone: 376 record registers of the north strip and 81 of the register port.
 The top's final stage gives the same arrivals at SS as flat timing.
 
-.. list-table:: Clock at the port registers (layout and flat timing of commit 9794bf7, 2026-12-21 23:00)
+.. list-table:: Clock at the port registers (flat timing, release run of commit 709aed7, 2026-12-22)
    :header-rows: 1
 
    * - corner
@@ -186,30 +236,52 @@ The top's final stage gives the same arrivals at SS as flat timing.
      - 430.5
      - 417.8 to 437.1
      - 19.3
-     - 41.7
+     - 41.65
    * - FF
      - 286.5
      - 278.9 to 292.5
      - 13.6
-     - 41.7
-   * - TT
-     - see the release record
-     - see the release record
-     - see the release record
-     - 41.7
-   * - sign-off check of the port skew, every corner
-     - see the release record
-     - see the release record
-     - see the release record
-     - 41.7
+     - 41.65
 
 The records' registers alone span 12.0 ps at SS and the register port's
-16.1 ps. The limit is 5% of the period.
+16.1 ps. The limit is 5% of the period. Flat timing runs at SS and FF only,
+so there is no flat figure at TT.
+
+The sign-off check of the top's clocks takes its own set of 483 port
+registers, and gives the largest offset of a port register from their mean
+arrival at every corner.
+
+.. list-table:: Sign-off check of the port skew, mode ``func`` (release run of commit 709aed7, 2026-12-22)
+   :header-rows: 1
+
+   * - corner
+     - mean arrival (ps)
+     - latest register (ps)
+     - largest offset from the mean (ps)
+     - limit (ps)
+   * - SS
+     - 399.1
+     - 411.3
+     - 12.2
+     - 41.65
+   * - TT
+     - 313.0
+     - 324.1
+     - 11.1
+     - 41.65
+   * - FF
+     - 266.6
+     - 278.8
+     - 12.2
+     - 41.65
+
+The check passes at every corner, in modes ``func`` and ``shift``. The clock
+slew at TT is 29.0 ps at most (limit 60 ps).
 
 The timing models hold the insertion delay in their arcs, counted from the
 ``clk`` pin. The clock pin is not driven in the models, so the chip's clock
-driver adds its own delay ahead of every arc. In flat timing the constraints'
-BUFx4 driver added 4.5 ps at SS and 2.6 ps at FF.
+driver adds its own delay ahead of every arc. In the model comparison the
+constraints' BUFx4 driver added 4.5 ps at SS and 2.6 ps at FF (late edge).
 
 Reset
 =====
@@ -264,12 +336,37 @@ timing.
      - 4,000
 
 Flat timing times every level's routed netlist with its own parasitics under
-the top's constraints. Its worst slack at the ports of each group is below.
-Every port meets its budget. The least slack is 10.8 ps at SS, at the register
-port's write data, and the worst hold slack of the whole engine is 10.4 ps at
-FF.
+the top's constraints, in both modes. Every path meets.
 
-.. list-table:: Worst flat slack at the ports (layout and flat timing of commit 9794bf7, 2026-12-21 23:00)
+.. list-table:: Flat timing by mode (release run of commit 709aed7, 2026-12-22)
+   :header-rows: 1
+
+   * - mode
+     - setup WNS at SS (ps)
+     - worst setup path
+     - hold WNS at FF (ps)
+     - worst hold path
+   * - ``func``
+     - 10.8
+     - ``w_reg_wdata[21]`` to ``u_west.edge_wdata[21]``
+     - 10.4
+     - ``u_copy/u_writer.u_skid.head[469]`` to ``head[470]``, a scan chain hop
+   * - ``shift``
+     - 59.9
+     - ``rst_n`` to ``w_reg_ack``, under its one-period bound
+     - 10.4
+     - the same as in mode ``func``
+
+In mode ``shift`` the paths of the clock meet with 5,626.8 ps or more at SS,
+at ``scan_in[11]`` into slice 0's chain. The worst hold path and its slack are
+the same in both modes. Setup at FF and hold at SS have more slack (135.6 ps
+and 23.2 ps in mode ``func``, 180.2 ps and 23.2 ps in mode ``shift``).
+
+The worst flat slack at the ports of each group is below. Every port meets
+its budget. The least slack is 10.8 ps at SS, at the register port's write
+data.
+
+.. list-table:: Worst flat slack at the ports (release run of commit 709aed7, 2026-12-22)
    :header-rows: 1
 
    * - ports
@@ -302,26 +399,54 @@ FF.
      - 15.3
      - 25.8
      - 27.4
+   * - scan in mode ``shift``
+     - 5,626.8
+     - 5,632.3
+     - 25.8
+     - 27.4
 
-.. list-table:: Sign-off slacks (release run of commit 9794bf7)
+The sign-off of each level times its own netlist, the top with the
+partitions' timing models. Every level meets setup and hold at every corner
+in both modes.
+
+.. list-table:: Sign-off slacks (release run of commit 709aed7, 2026-12-22)
    :header-rows: 1
 
    * - level
+     - mode
      - setup WNS at SS (ps)
      - hold WNS at FF (ps)
-     - run
+     - verdict of the level
    * - ``hpm_slice``
-     - see the release record
-     - see the release record
-     - see the release record
+     - ``func``
+     - 49.7
+     - 11.0
+     - pass
+   * - ``hpm_slice``
+     - ``shift``
+     - 5,576.0
+     - 11.0
+     - pass
    * - ``hpm_copy``
-     - see the release record
-     - see the release record
-     - see the release record
+     - ``func``
+     - 15.5
+     - 9.7
+     - pass
+   * - ``hpm_copy``
+     - ``shift``
+     - 5,649.1
+     - 9.7
+     - pass
    * - ``hpm_top``
-     - see the release record
-     - see the release record
-     - see the release record
+     - ``func``
+     - 20.8
+     - 9.5
+     - open (IR drop, see Power)
+   * - ``hpm_top``
+     - ``shift``
+     - 53.8
+     - 9.6
+     - open (IR drop, see Power)
 
 Partition budgets
 =================
@@ -348,7 +473,7 @@ written again after each new flat run::
 
 .. partition budgets table: written by scripts/handoff_budgets.py, do not edit by hand
 
-.. list-table:: Partition budgets against flat timing at SS (layout and flat timing of commit 9794bf7, 2026-12-21 23:00)
+.. list-table:: Partition budgets against flat timing at SS (release run of commit 709aed7, 2026-12-22)
    :header-rows: 1
 
    * - partition
@@ -722,7 +847,7 @@ south over the whole height. Each partition has its own grid up to its top
 layer, with its supply pins there (M5 in a slice, M6 in the copy engine). The
 top's M6 straps meet the slices' pins and its M7 straps the copy engine's.
 
-.. list-table:: Top power grid, per rail (flow settings of the top, layout of commit 9794bf7)
+.. list-table:: Top power grid, per rail (flow settings of the top, release run of commit 709aed7, 2026-12-22)
    :header-rows: 1
 
    * - layer
@@ -763,38 +888,49 @@ drops add. A partition may drop 0.75% and the top 2.25%. Every figure
 below is an estimate, because the SRAM power rests on the specification's
 estimates for abstract models.
 
-.. list-table:: Power and static IR drop (estimates, release run of commit 9794bf7)
+.. list-table:: Power and static IR drop (estimates, release run of commit 709aed7, 2026-12-22)
    :header-rows: 1
 
    * - level
      - power (mW)
-     - IR drop, sign-off command
-     - IR drop, ``make ir-grid``
+     - IR drop, sign-off command (VDD, VSS)
+     - IR drop, ``make ir-grid`` (VDD, VSS)
      - limit
    * - ``hpm_slice``
-     - see the release record
-     - see the release record
+     - 270.5
+     - 0.53%, 0.50%
      -
      - 0.75%
    * - ``hpm_copy``
-     - see the release record
-     - see the release record
+     - 78.6
+     - 0.62%, 0.58%
      -
      - 0.75%
    * - ``hpm_top``
-     - see the release record
-     - see the release record
-     - see the release record
+     - 1,194.1, with the partitions
+     - 9.2%, 8.7% (open)
+     - 1.63%, 1.99%
      - 2.25%
    * - flat
      -
      -
-     - see the release record
+     - 2.16%, 2.49%
      - 3%
 
-``make ir-grid`` solves the top's grid with each partition drawing its current
-over its own pin shapes, and adds the partitions' own drops for the flat
-figure.
+Power is that of the testbench's workload at TT in mode ``func``. The top's
+figure counts each partition with the power of its own run, and 174.0 mW of
+the 1,194.1 mW are the SRAM estimates.
+
+The sign-off command feeds each partition's whole current into the top's
+grid along one line across the partition's middle, whereas the partition
+draws it over its supply pins under the top's straps. It therefore reads
+9.2% (64.4 mV, at slice 3) on ``VDD`` and 8.7% (60.7 mV, at slice 1) on
+``VSS``, and its IR check of the top stays open. ``make ir-grid`` stands in.
+It solves the top's grid with each partition drawing its current over its
+own pin shapes, and adds the partitions' own drops for the flat figure. Its
+worst drops lie at the slices' pins on the south edge (``VDD`` 11.4 mV at
+slice 2, ``VSS`` 13.9 mV at slice 0), and every figure is within its
+limit.
 
 Scan
 ====
@@ -804,7 +940,7 @@ and at 0 in mode ``func``. The chains shift at 100 MHz. The top's two reset
 synchronizer flops stay out of the chains, so that each stage feeds only the
 next.
 
-.. list-table:: Scan chains (stitch lists of the placed databases, layout of commit 9794bf7)
+.. list-table:: Scan chains (scan shift simulation and abstract, release run of commit 709aed7, 2026-12-22)
    :header-rows: 1
 
    * - chains
@@ -825,7 +961,11 @@ next.
      - south, under the copy engine, between 380.0 and 395.6 um
 
 No chain holds more than 2,000 flops. The scan shift simulation (``make
-scan``) shifts every chain in the release run (run record "Release 1.0").
+scan``) shifted a walking one through every chain of the top in 3,220 cycles
+at 10 ns, with no mismatch. In flat timing of mode ``shift`` the scan ports
+meet setup with 5,626.8 ps or more at SS and hold with 25.8 ps or more at FF
+(see Port budgets and timing at the edges).
+
 In mode ``func`` the scan inputs into the partitions have a setup false path,
 because with ``scan_en`` low they reach no flop's state. The timing model
 leaves that exception out, so it holds setup arcs on ``scan_in[8]`` to
@@ -837,8 +977,9 @@ Hand-off views
 ``make handoff`` builds the views into ``build/handoff`` from the final
 databases of the three levels. It first checks that the partitions' timing
 views and the top's final database were made from the current final
-databases, and it stops if they were not. On the layout of commit 9794bf7 it
-took 28 s on 4 threads.
+databases, and it stops if they were not. In the release run of commit
+709aed7, 2026-12-22, ``make handoff`` and ``make handoff-compare`` together
+took 44 s on 8 threads.
 
 .. list-table:: Views
    :header-rows: 1
@@ -847,7 +988,8 @@ took 28 s on 4 threads.
      - content
    * - ``hpm_top.lef``
      - abstract with every pin on its layer and obstructions over the outline
-       on M1 to M9, which cover the partitions and memories
+       on M1 to M9 and the implant layers, which cover the partitions and
+       memories
    * - ``hpm_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing model in mode ``func`` at SS (0.63 V, 100 C), TT (0.70 V, 25 C)
        and FF (0.77 V, 0 C)
@@ -887,46 +1029,49 @@ Model against flat timing
 -------------------------
 
 The models were compared port by port with flat timing (``make
-handoff-compare``). At each port the comparison takes the flat run's own
-arrival and required time and the model's arc, with the flat run's clock
-driver ahead of the model and the chip's 5% derate on its output arcs. A port
-where the model is more optimistic than the clock's hold uncertainty (10 ps)
-fails.
+handoff-compare``), setup at SS and hold at FF. At each port the comparison
+takes the flat run's own arrival and required time and the model's arc, with
+the flat run's clock driver ahead of the model and the chip's 5% derate on
+its output arcs. At each input it adds the delay of the constraints' driving
+cell (BUFx4) into the model's pin capacitance, as a timer that reads the
+model does. A port where the model is more optimistic than the clock's hold
+uncertainty (10 ps) fails.
 
-.. list-table:: Model slack less flat slack (layout of commit 9794bf7, model comparison of 2026-12-21 23:03, runs/2026-12-21-handoff-views.rst)
+.. list-table:: Model slack less flat slack (model comparison, release run of commit 709aed7, 2026-12-22)
    :header-rows: 1
 
    * - ports
      - setup at SS (ps)
      - hold at FF (ps)
    * - records ``n_rec*_data``, into the top's registers
-     - +1.0 to +8.4
-     - -3.7 to -0.5
+     - -2.8 to +0.3
+     - 0.0 to +1.1
    * - far read inputs ``n_rd_req_ready`` and ``n_rd_ret_*``, into the copy
        engine
-     - +1.8 to +23.2
-     - -8.4 to -1.3
+     - -10.4 to +0.9
+     - -0.7 to +5.2
    * - ``s_wr_ready`` and ``s_cmt_ack``, into the copy engine
-     - -12.4 to +2.1
-     - -1.7 to -1.2
+     - -14.8 to +0.9
+     - -0.7 to -0.6
    * - register port ``w_*`` inputs, into the top's registers
-     - +7.9 to +29.7
-     - -9.9 to -2.8
+     - -14.0 to 0.0
+     - +0.5 to +7.7
    * - ``scan_in`` in mode ``func`` (the top's 8 chains at setup, all 48 at
        hold)
-     - +1.5 to +14.5
-     - -4.4 to +0.1
+     - -11.2 to +0.3
+     - -0.7 to +4.9
    * - every output
      - -3.1 to +1.5
      - -2.3 to +1.4
 
 A positive figure means that the model is more optimistic than flat timing.
-The comparison fails, most at ``w_reg_wdata[20]`` (+29.7 ps at setup). The
-excess at the inputs is the delay of the constraints' BUFx4 driving cell into
-each input's load, which flat timing holds at every input and the comparison
-leaves out (7.4 to 30.3 ps on ``w_reg_wdata`` at SS). With that delay taken
-off, every input agrees within -5.5 to +4.1 ps at setup, apart from
-``s_wr_ready`` (-14.6 ps, pessimistic), and within -2.2 to +1.7 ps at hold. A
-chip timer that drives the model's input pins adds the same delay, so the
-models themselves are not found optimistic. The failure stands until the
-comparison counts that delay.
+``rst_n``, which has no input delay and is bounded by its maximum delay, and
+``scan_en``, which flat timing leaves untimed, are not compared. ``make
+handoff-compare`` passed. The most optimistic port is ``w_reg_wdata[20]`` at
+hold, by 7.7 ps.
+
+Inputs with a long wire inside the macro, such as ``w_reg_wdata[20]`` with
+28.3 fF of pin capacitance, read pessimistic at setup and slightly optimistic
+at hold. The model lumps the internal wire into the pin capacitance, so a
+timer sees more load on the driver than the effective capacitance that flat
+timing uses, and the input arrives later.

@@ -83,8 +83,8 @@ Levels and sizes
      - M1 to M7
 
 The engine holds 138 macros and about 323,000 cells by the estimate. The
-latest synthesis of every level gives 327,194 cells at depth 4. M8 and M9
-carry power only.
+synthesis of the release gives 326,396 logic cells at depth 4 (run record
+"Release 1.0"). M8 and M9 carry power only.
 
 Sketch depth
 ------------
@@ -133,9 +133,9 @@ by that 4% and adds the copy engine and the top as synthesized.
 Only depth 4 gives the specification's 138 macros. The cells are counted at
 the first full synthesis. The depth moves off 4 only if another depth brings
 the total nearer 320,000 cells, and that decision is recorded in the run
-records with the measured counts of both depths. The latest full synthesis of
-every level gives 327,194 cells at depth 4, about 7,000 above, while depth 3
-falls about 40,000 below. Depth 4 is the nearest and stays.
+records with the measured counts of both depths. The synthesis of the release
+gives 326,396 logic cells at depth 4, about 6,000 above, while depth 3 falls
+about 40,000 below. Depth 4 is the nearest and stays.
 
 Clocking and reset
 ==================
@@ -904,11 +904,11 @@ Partitions start at 66% utilization.
 The shapes follow from the data flow:
 
 - A slice is as tall as the row, with a core of 204.12 um (756 rows), and its
-  width follows from its area, about 120 um by the estimate. Its latest
-  layout measures 116.5 x 205.2 um.
+  width follows from its area, about 120 um by the estimate. In the release
+  it measures 116.1 x 205.2 um.
 - The copy engine's core is 146 um wide, the width that its north edge needs
   for about 1,470 pins on M5 and M3. Its height follows from its area, about
-  88 um by the estimate. Its latest layout measures 147.1 x 66.2 um.
+  88 um by the estimate. In the release it measures 147.1 x 65.9 um.
 - The top's logic and SRAMs fit in the center column above the copy engine,
   which is as wide as the copy engine. The ingress registers and the
   pipeline flops of the long wires stand in the north strip.
@@ -930,8 +930,8 @@ Outline
      - margin 2.16, slice 205.2, north strip 8.1, margin 2.16
      - 217.6
 
-The die is about 648 x 218 um, a ratio of 2.98. With the estimated areas it
-would be 667 x 218 um. The channels between neighbouring partitions are plain.
+The die of the release is 646.1 x 220.3 um, a ratio of 2.93. With the
+estimated areas it would be 667 x 218 um. The channels between neighbouring partitions are plain.
 They are set to 7.56 um (140 sites), so that they stay within the
 specification's 8 um after the layout tool moves each block onto its pin
 tracks. The north strip is 8.1 um, 30 rows.
@@ -1080,7 +1080,7 @@ pins read 18.5% at the slices' pins (run record "ir-grid").
 The top is fed at bumps on its M9 straps, 40 um apart in both directions for
 each rail, with the ground bumps offset by half a pitch from the supply
 bumps. A bump's pad, 16 um square, meets every M9 strap of its rail under it,
-at a point every 2 um along the pad. On the 647 x 220 um die this gives 96
+at a point every 2 um along the pad. On the 646 x 220 um die this gives 96
 supply and 75 ground bumps.
 
 The static IR drop limit of 3% is shared between the levels, since their drops
@@ -1330,8 +1330,8 @@ port, and that no near write carries stale, foreign or aborted data.
        the launch order of pages with known rates, and an epoch that starts
        with 160 pages above the threshold
 
-The nine runs take about 101,000 cycles and 16 s in total in the sign-off
-testbench check.
+The nine runs take about 101,000 cycles and about 15 s of simulation at each
+level in the sign-off testbench check of the release.
 The workload run presents 8 valid records in every cycle of a window of N
 cycles, lets the pipelines drain, reads back the counters and prints
 ``FIGURE records_per_cycle X``, with X the records counted into the sketches

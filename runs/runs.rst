@@ -609,7 +609,7 @@ Each row is a run that decided something. Timing is at the slow corner (SS) unle
      - -
      - -
      - views built; the model comparison fails by up to 29.7 ps (the input driver's delay left out)
-   * - 2026-12-21 release
+   * - 2026-12-21 release-first-cut
      - all
      - whole sign-off of each level (commits 9794bf7 and c2369f3)
      - slice +49.7, copy +15.5, top +20.8
@@ -627,3 +627,12 @@ Each row is a run that decided something. Timing is at the slow corner (SS) unle
      - 0
      - 0 router
      - 23 steps passed, 0 failed, 17 minutes; final DEFs byte-identical to the release's
+   * - 2026-12-22 release
+     - all
+     - make signoff of commit 709aed7 from an empty build, then make handoff handoff-compare
+     - slice +49.7, copy +15.5, top +20.8; flat +10.8
+     - 0
+     - slice +11.0, copy +9.7, top +9.5, flat +10.4 (FF)
+     - 0
+     - drc pass, 0 router
+     - SIGNOFF PASS, SIGNOFF PASS, SIGNOFF OPEN (ir, a fault of the command); GDS byte-identical to the first cut; model comparison passes (+7.7 ps)

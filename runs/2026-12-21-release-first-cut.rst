@@ -1,8 +1,9 @@
-Release 1.0
-===========
+Release 1.0, first cut
+======================
 
-Release 1.0 is commit c2369f3. Its figures come from one release run in clean checkouts with empty
-build folders, at 8 threads:
+The first cut of release 1.0 was commit c2369f3. The release itself is the later run of one commit from an
+empty build (run record "Release 1.0"), whose layouts are byte-identical to these. The first cut's
+figures came from runs in clean checkouts with empty build folders, at 8 threads:
 
 - ``make signoff`` of commit 9794bf7, started 2026-12-21 23:01: synthesis and layout of every level, then
   the whole sign-off runs of the slice (SIGNOFF PASS) and the copy engine (SIGNOFF PASS). The top's whole

@@ -14,32 +14,36 @@ protocols in the [interface specification](doc/interface.rst). The [integration 
 serve the team that places the engine, and the [design review](doc/design_review.rst) lists the findings
 and what was done about them.
 
-**Release 1.0, commit c2369f3.** The slice and the copy engine give SIGNOFF PASS. The top gives SIGNOFF OPEN: 28 of its checks pass, and its IR items stand open as a fault of the sign-off command (see below), where the project's own analysis of its grid passes at the top (1.63% VDD, 1.99% VSS) and flat (2.16% and 2.49%). Flat timing meets at SS and FF, and every partition budget covers flat timing's top side. The top is therefore not signed off by the command's verdict.
+**Release 1.0, commit 709aed7.** The slice and the copy engine give SIGNOFF PASS. The top gives SIGNOFF
+OPEN: 28 of its checks pass, and its IR items are open because the sign-off command feeds each
+partition's current into the top's grid along one line. The project's own grid analysis reads 1.63%
+(VDD) and 1.99% (VSS) at the top and 2.16% and 2.49% flat, within the limits. Flat timing meets at SS
+and FF in both modes, and every partition budget covers flat timing's top side. The top is therefore not
+signed off by the command's verdict.
 
 ## Targets and results
 
-Every figure comes from the release run of commit c2369f3 on 2026-12-21 and 2026-12-22 (record: runs,
-"Release 1.0"): the whole sign-off run of each level, flat timing and the project's own checks of the
-same layouts. The partitions' whole runs were made on commit 9794bf7, whose partition layouts are
-byte-identical to those of c2369f3 (the commits between change only the top's clock script, the
-picture script and the documents).
+Every figure comes from the release run (run record "Release 1.0"): one `make signoff` of commit
+709aed7 from an empty build folder on 2026-12-22, with the whole sign-off run of each level, flat timing
+and the project's own checks, followed by `make handoff handoff-compare`.
 
 | target (the specification's) | measured | run |
 |---|---|---|
 | clock 1.2 GHz (833 ps) at SS 0.63 V 100 C, setup uncertainty 25 ps, 5% OCV | slice +49.7 ps, copy +15.5 ps, top +20.8 ps | whole sign-off of each level |
 | hold at FF with 10 ps uncertainty | slice +11.0 ps, copy +9.7 ps, top +9.5 ps | as above |
-| flat timing across the hierarchy, both corners | SS setup +10.8 ps, FF hold +10.4 ps; every partition port's top side within its budget (least margin 38.5 ps) | `make flat-timing` |
-| clock insertion delay and balance | flat mean register arrival 431.2 ps at SS (739 ps with the stock tree); groups within 10 ps; top's port registers' skew 12.2 ps (limit 41.65 ps) | `make clock-report`, sign-off clocks |
+| flat timing across the hierarchy, both corners | mode func: SS setup +10.8 ps, FF hold +10.4 ps; mode shift: +59.9 ps and +10.4 ps; every partition port's top side within its budget (least margin 38.5 ps) | `make flat-timing` |
+| clock insertion delay and balance | flat mean register arrival 431.2 ps at SS (739 ps with the stock tree); groups within 10 ps; clock gates' registers from 17.5 ps early to 32.6 ps late against the free-running ones; top's port registers' skew 12.2 ps (limit 41.65 ps) | `make clock-report`, sign-off clocks |
 | 8 records per cycle sustained, no drop | 8.000, no drop counter above 0 | testbench run `workload` |
 | one line per cycle each way | 1.000 far reads and 1.000 near writes per cycle | testbench runs `credits`, `dirty` |
 | write record to dirty bit in 5 register stages | a record blocks commits first presented 6 or more cycles later, none earlier | testbench run `dirty` |
-| about 320,000 cells, 138 SRAMs | 326,396 cells at synthesis (4 x 66,746 + 31,550 + 27,862), 138 macros; 401,183 cells placed in the final layouts | synthesis and final stage |
+| about 320,000 cells, 138 SRAMs | 326,396 logic cells at synthesis (4 x 66,746 + 31,550 + 27,862), 138 macros; 401,183 cells placed in the final layouts | whole sign-off, size |
 | partitions start at 66% utilization | slice 66.0%, copy 65.9% (placed 71.9% and 75.1%) | `make layout-figures` |
 | channels between partitions at most 8 um | 7.50 to 7.60 um | `make layout-figures` |
 | outline 3:1; die area at most 24,000 / 9,740 / 143,300 um2 | 646.1 x 220.3 um (2.93:1); slice 23,824, copy 9,691, top 142,339 um2 | sign-off goals |
 | SLVT at most 35% of cells | slice 10.9%, copy 8.1%, top 5.5%, flat 10.1% | `make layout-figures` (placed) |
 | layers: slices M1-M5, copy M1-M6, top M1-M7, M8-M9 power | held by the flow settings and the routing check | whole sign-off, routing |
 | scan chains of at most 2,000 flops, shift at 100 MHz | 8 + 8 + 48 chains, longest 1,594 flops, every chain shifts | `make scan` |
+| hand-off views time as the flat design | the top's model within -14.8 to +7.7 ps of flat timing at every port (tolerance 10 ps) | `make handoff-compare` |
 | static IR drop 0.75% per partition, 2.25% at the top, 3% flat (SRAM power estimated) | slice 0.528% (270.5 mW), copy 0.622% (78.6 mW); top and flat by the project's grid analysis: top 1.63% (VDD) and 1.99% (VSS) at the slices' pins, flat 2.16% and 2.49%, with the top drawing 1,194.1 mW | whole sign-off runs, ir; `make ir-grid` |
 | testbench mutants and coverage | slice 29 of 30 and 20 of 20 control caught, copy 29 of 30 and 20 of 20, top 28 of 30 and 19 of 20; top coverage lines 98.8%, branches 96.3% | whole sign-off runs |
 | sign-off verdict (SIGNOFF PASS at every level) | slice SIGNOFF PASS, copy engine SIGNOFF PASS, top SIGNOFF OPEN (28 checks pass; IR open as a fault of the command) | whole sign-off of each level |
@@ -61,18 +65,19 @@ throughput run at 8 records per cycle (12,770 ns of it): slice 270.5 mW, copy en
 
 ## Release 1.0
 
-Release 1.0 is commit c2369f3. Signed off (SIGNOFF PASS): the slice and the copy engine. Passing, but
-not a verdict of the command: every check of the top but its IR items, flat timing at SS and FF with the
-budgets, and the project's own checks (scan shift, four-state reset, flat timing, the grid IR analysis,
-layout and bench figures). Open, in `signoff/pending`: the top's IR items, a fault of the sign-off command as described above, for which the grid analysis stands in.
-`signoff run --release` of the slice and of the copy engine gives SIGNOFF PASS (29 checks each, their
-figures within 2% of the recorded ones); that of the top was not run, since it cannot pass while its
-IR items are open. The memories are abstract models whose power is the
-specification's estimate, so every power and IR figure is an estimate, and paths through the memories
-are timed by typical views with a 10% derate. The hand-off views are built by `make handoff` after
-`make signoff`; the top's Liberty model against flat timing is in the integration notes and misses its
-tolerance of 10 ps by up to 29.7 ps at inputs, because the comparison leaves out the input driver's
-delay (see Known weaknesses).
+Release 1.0 is commit 709aed7. Its layouts are byte-identical to those of an earlier cut, commit c2369f3,
+whose figures had been made over two commits.
+
+| status | items |
+|---|---|
+| signed off (SIGNOFF PASS) | the slice and the copy engine, in their whole runs and in `signoff run --release` (see the run record) |
+| passing, but not a verdict of the command | every check of the top but its IR items; flat timing at SS and FF in modes func and shift with the budgets; the project's own checks (scan shift, four-state reset, the grid IR analysis, layout and bench figures); the model comparison of the hand-off |
+| open in `signoff/pending` | the top's IR items, a fault of the sign-off command as described above, for which the grid analysis stands in |
+| not run | `signoff run --release` of the top, which cannot pass while its IR items are open |
+
+The memories are abstract models whose power is the specification's estimate, so every power and IR
+figure is an estimate, and paths through the memories are timed by typical views with a 10% derate.
+The hand-off views are built by `make handoff` after `make signoff`.
 
 ## Building and testing
 
@@ -85,14 +90,14 @@ It runs the reference model's tests, the testbench through the sign-off command 
 placed level, the floorplan and scan check, the equivalence of each level's last netlist with its RTL,
 the proof behind the top's scan exception, the scan shift simulation, the four-state reset simulation,
 the bench and layout figures, flat timing in both modes with the clock report, the hand-off views with
-the top's model against flat timing, and the own checks on their bad inputs. Other targets:
+the top's model against flat timing, and the project's own checks on their bad inputs. Other targets:
 
 | target | what it does |
 |---|---|
 | `make hpm_slice`, `make hpm_copy`, `make hpm_top` | one level from synthesis to its last stage; a stage is redone only when the content of its inputs changes |
 | `make LEVEL-final`, `make LEVEL-views` | fill, GDS, extraction and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run --record` of each level and the project's own checks |
-| `make bench` | the testbench on the RTL (nine runs, about 20 s of simulation) |
+| `make bench` | the testbench on the RTL (nine runs, about 15 s of simulation) |
 | `make model` | the two protocol models (needs the Debian package `rumur`; outside CI) |
 | `make checks` | scan shift, four-state reset, bench figures, layout figures |
 | `make flat-timing`, `make clock-report` | timing across the hierarchy with extracted parasitics; clock skew and insertion delay |
@@ -104,26 +109,26 @@ Build products go to `build/`, which may be a link to a cache folder.
 
 ## Known weaknesses
 
-- Mutants that survive the testbench, none of which an output can show: in the slice, a status word
-  that only read select 8 shows (the top never drives select 8); in the copy engine, a wrong free-frame
-  bit while `free_valid` is low (the top takes the frame only with `free_valid`); at the top, a
-  pending-map bit of an aborting slot (an aborting slot issues no read, and the next allocation sets
-  every bit), the pass count of idle copy slot 2 set to 1 (nothing reads the pass count of an idle
-  slot, and its allocation sets 1), and the launcher's re-check against the active pages, whose only
-  effect is its count in `RPT_ACTIVE` and which no input reaches, because the intake already discards
-  the report of an active or launching page and the Bloom filter lets a page into the heap once per
-  epoch.
+Mutants that survive the testbench are listed below. None of them can be shown at an output.
+
+| level | mutant | why no output shows it |
+|---|---|---|
+| slice | a status word that only read select 8 shows | the top never drives select 8 |
+| copy engine | a wrong free-frame bit while `free_valid` is low | the top takes the frame only with `free_valid` |
+| top | a pending-map bit of an aborting slot | an aborting slot issues no read, and the next allocation sets every bit |
+| top | the pass count of idle copy slot 2 set to 1 | nothing reads the pass count of an idle slot, and its allocation sets 1 |
+| top | the launcher's re-check against the active pages | its only effect is its count in `RPT_ACTIVE`, which no input reaches, because the intake already discards the report of an active or launching page and the Bloom filter lets a page into the heap once per epoch |
+
 - The slice's cycle model dropped 1 to 2 records per million cycles at full uniform random load
   (2,000,000 cycles); the workload run sees none.
-- The comparison of the top's Liberty model with flat timing (`make handoff-compare`) fails its
-  tolerance of 10 ps by up to 29.7 ps at setup on nine input buses: flat timing counts the driving
-  cell's delay at every input, which the comparison leaves out. Subtracted by hand from one path of each
-  input, every input agrees within 5.5 ps except `s_wr_ready`, which stays 14.6 ps pessimistic; the
-  script has not been corrected.
-- The top's clock gates are placed by their registers' arrival at the tree step and not measured again
-  after the routed balance; flat timing puts the gated registers' mean within 5 ps of the free-running
-  ones' (design review, R3-06).
-- Flat timing runs mode `func` only; mode `shift` is timed by each level's own sign-off run.
+- The top's clock gates are placed by their registers' arrival at the tree step and are not moved after
+  the routed balance. Flat timing measures them: at SS the top's worst gate drives its registers 17.5
+  ps ahead of the free-running ones, the copy engine's 13.9 ps ahead and one gate in each slice 32.6 ps
+  behind. Timing is met with these offsets (design review, R3-06).
+- The top's timing model lumps the wire inside the top into each input's pin capacitance, so a timer
+  that drives the model sees the driver slower than flat timing does at inputs with long wires. On
+  `w_reg_wdata` the model is up to 14.0 ps pessimistic at setup and up to 7.7 ps optimistic at hold (bit
+  20, 28.3 fF), within the comparison's tolerance of 10 ps.
 - The top's side of a partition port starts at the partition's pin, so it moves with the partition's
   output cells: the budgets cover it with 38.5 ps or more in the release, after 20 to 50 ps swings
   between earlier layouts.
