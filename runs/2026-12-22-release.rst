@@ -25,6 +25,45 @@ Verdicts
            fail drop/VDD: 9.2019 % (at most 2.25), 64.4 mV at u_slice3 (586.164, 107.46) [open: tool: ...]
            fail drop/VSS: 8.6686 % (at most 2.25), 60.7 mV at u_slice1 (183.396, 107.464) [open: tool: ...]
 
+The top's checks in that run, in the order they ended:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 21 s
+   PASS  size         2 of 2 items passed, 28 s
+   PASS  structure    6 of 6 items passed, 30 s
+   PASS  design       14 of 14 items passed, 43 s
+   PASS  grid         7 of 7 items passed, 61 s
+   PASS  equiv        6 of 6 items passed, 80 s
+   PASS  bench        12 of 12 items passed, 213 s
+   PASS  parasitics   3 of 3 items passed, 229 s
+   PASS  electrical   13 of 13 items passed, 230 s
+   PASS  slack        36 of 36 items passed, 234 s
+   PASS  crossings    4 of 4 items passed, 235 s
+   PASS  corners      11 of 11 items passed, 239 s
+   PASS  power        3 of 3 items passed, 333 s
+   PASS  coverage     3 of 3 items passed, 390 s
+   PASS  rtl          6 of 6 items passed, 423 s
+   PASS  routing      6 of 6 items passed, 463 s
+   PASS  macros       19 of 19 items passed, 481 s
+   PASS  gatesim      18 of 18 items passed, 502 s
+   PASS  lvs          7 of 7 items passed, 557 s
+   OPEN  ir           0 of 2 items passed, 562 s
+   PASS  clocks       10 of 10 items passed, 655 s
+   PASS  exceptions   3 of 3 items passed, 655 s
+   PASS  constrained  19 of 19 items passed, 655 s
+   PASS  sdc          22 of 22 items passed, 656 s
+   PASS  mutants      2 of 2 items passed, 1559 s
+   PASS  drc          3 of 3 items passed, 1695 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+
 The top's IR items stay open in signoff/pending as a fault of the command, which feeds each partition's
 whole current into the top's grid along one line across the partition's middle (y = 107.46 um above). The
 same command (1.6d) read the same figures when its IR check was run again on the first cut's layout
