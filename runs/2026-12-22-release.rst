@@ -188,8 +188,16 @@ timer sees the driver slower than flat timing does.
 Release runs
 ------------
 
-``signoff run --release`` of the slice and of the copy engine ran in the same checkout after the hand-off
-(see below). That of the top was not run, since it cannot pass while its IR items are open.
+``signoff run --release`` of the slice and of the copy engine ran in the same checkout after the hand-off,
+one after the other at 8 threads (03:51 to 04:28). Their record checks compared every figure with
+runs/signoff.csv as the whole runs had written it::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS hpm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS hpm_copy: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+That of the top was not run, since it cannot pass while its IR items are open.
 
 CI
 --
