@@ -202,7 +202,11 @@ That of the top was not run, since it cannot pass while its IR items are open.
 CI
 --
 
-See below.
+A clean clone of commit 94b335b (the release's sources with its records) passed CI with an empty home and
+a bare environment (``env -i`` with the system path, ``CI=true`` and ``PYTHON_EXE``), 2026-12-22 04:34 to
+04:50: 26 steps, 0 failed, among them the new steps ``flat-timing`` (34 s), ``clock-report`` and
+``handoff-compare`` (39 s). Its final DEFs of the three levels are byte-identical (sha256) to the release
+run's.
 
 Not run
 -------

@@ -636,3 +636,12 @@ Each row is a run that decided something. Timing is at the slow corner (SS) unle
      - 0
      - drc pass, 0 router
      - SIGNOFF PASS, SIGNOFF PASS, SIGNOFF OPEN (ir, a fault of the command); GDS byte-identical to the first cut; model comparison passes (+7.7 ps)
+   * - 2026-12-22 clean-5
+     - all
+     - CI in a clean clone (commit 94b335b)
+     - slice +27.9, copy +1.1, top +11.2 (the flow's)
+     - -
+     - slice +11.5, copy +5.1, top +11.4 (FF, the flow's)
+     - 0
+     - 0 router
+     - 26 steps passed, 0 failed, 17 minutes; final DEFs byte-identical to the release's
