@@ -8,6 +8,7 @@ shift 2
 netlist=build/$level/place/$level.v
 order=build/$level/place/scan_chains.tsv
 partitions=()
+bench=tb
 if [ "$level" = hpm_top ]; then
   partitions=(hpm_slice=build/hpm_slice/place/hpm_slice.v:build/hpm_slice/place/scan_chains.tsv
               hpm_copy=build/hpm_copy/place/hpm_copy.v:build/hpm_copy/place/scan_chains.tsv)
@@ -16,7 +17,14 @@ while [ $# -gt 0 ]; do
   case $1 in
     --netlist) netlist=$2; shift 2 ;;
     --order) order=$2; shift 2 ;;
-    --partition) partitions+=("$2"); shift 2 ;;
+    --partition)
+      kept=()
+      for item in "${partitions[@]}"; do
+        [ "${item%%=*}" = "${2%%=*}" ] || kept+=("$item")
+      done
+      partitions=("${kept[@]}" "$2")
+      shift 2 ;;
+    --bench) bench=$2; shift 2 ;;
     *) echo "scan shift: unknown option $1"; exit 2 ;;
   esac
 done
@@ -39,7 +47,7 @@ $python scripts/scan_chains.py "$level" "$netlist" "$order" "$out" "${partition_
 tools/kit_cells.sh "$cells"
 
 files=("$cells"/primitives.v "$cells"/R_*.v "$cells"/L_*.v "$cells"/SL_*.v macros/*.v
-       tb/scan/scan_shift_check.sv "tb/scan/scan_tb_$level.sv" "$netlist")
+       "$bench/scan/scan_shift_check.sv" "$bench/scan/scan_tb_$level.sv" "$netlist")
 for item in "${partitions[@]}"; do
   path=${item#*=}
   files+=("${path%%:*}")

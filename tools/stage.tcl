@@ -23,4 +23,10 @@ proc routed_repair {setup_margin hold_margin rules bottom top} {
     -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]
 }
 
+# a functional ECO: registers, blocks and ports take the signals of the new netlist; the cells that still
+# serve stay, new ones get a place near their pins
+proc take_netlist {netlist} {
+  update_netlist $netlist
+}
+
 source flow/$::env(STAGE).tcl

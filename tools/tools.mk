@@ -31,3 +31,12 @@ handoff_constraints = LEVEL=$(1) STAGE=handoff CORNER=slow MODE=$(2) HANDOFF_DIR
 # with the top's constraints of MODE (func if not given)
 flat_timing = CORNER=$(1) FLAT_OUT=$(2) FLAT_MODE=$(3) laypnr -exit -no_splash -threads $(THREADS) flow/flat_timing.tcl \
 	> $(2)/flat.log 2>&1
+
+# $(call eco_layout,LEVEL,STAGE,DIR[,BLOCK_DIRS]): flow/STAGE.tcl on the level's build in DIR, with partitions from
+# the builds that BLOCK_DIRS names (NAME=DIR ...)
+eco_layout = LEVEL=$(1) STAGE=$(2) LEVEL_DIR=$(3) BLOCK_DIRS="$(4)" THREADS=$(THREADS) \
+	laypnr -exit -no_splash -threads $(THREADS) tools/stage.tcl > $(3)/$(2)/$(2).log 2>&1
+
+# $(call eco_views,LEVEL,DIR,CORNER): a partition's abstract and timing model of its routed build in DIR
+eco_views = LEVEL=$(1) STAGE=views VIEW_SOURCE=final VIEW_DIR=views LEVEL_DIR=$(2) CORNER=$(3) THREADS=$(THREADS) \
+	laypnr -exit -no_splash -threads $(THREADS) tools/stage.tcl > $(2)/views/views_$(3).log 2>&1

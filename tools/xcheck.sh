@@ -5,9 +5,13 @@ set -euo pipefail
 out=$1
 shift
 replacements=()
+design=design.json
+bench=tb
 while [ $# -gt 0 ]; do
   case $1 in
     --replace) replacements+=("$2"); shift 2 ;;
+    --design) design=$2; shift 2 ;;
+    --bench) bench=$2; shift 2 ;;
     *) echo "xcheck: unknown option $1"; exit 2 ;;
   esac
 done
@@ -19,7 +23,7 @@ rm -f "$out/sim.log"
 tools/kit_cells.sh "$cells"
 
 # the design's RTL as the sign-off configuration lists it, the kit's clock gate and the macro models
-$python -c 'import json, sys; print("\n".join(json.load(open("design.json"))["files"]))' > "$out/rtl.f"
+$python -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design" > "$out/rtl.f"
 for file in "${replacements[@]}"; do
   name=$(basename "$file")
   grep -q "/$name\$" "$out/rtl.f" || { echo "xcheck: $name is not an RTL file"; exit 2; }
@@ -30,7 +34,7 @@ done
   echo "$cells/L_asap7sc7p5t_SEQ_RVT_TT_220101.v"
   cat "$out/rtl.f"
   ls macros/*.v
-  echo tb/xcheck/xcheck_tb.sv
+  echo "$bench/xcheck/xcheck_tb.sv"
 } > "$out/files.f"
 
 status=0
