@@ -2,7 +2,21 @@ set level $::env(LEVEL)
 set stage $::env(STAGE)
 set platform $::env(PLATFORM_DIR)
 set build build/$level
+if {[info exists ::env(LEVEL_DIR)] && $::env(LEVEL_DIR) ne ""} {
+  set build $::env(LEVEL_DIR)
+}
 source flow/settings/$level.tcl
+
+# partitions from the release unless BLOCK_DIRS names another build of one
+proc block_dir {partition} {
+  if {[info exists ::env(BLOCK_DIRS)]} {
+    foreach pair $::env(BLOCK_DIRS) {
+      lassign [split $pair =] name dir
+      if {$name eq $partition} { return $dir }
+    }
+  }
+  return build/$partition
+}
 
 # corners and libraries
 set corners slow
@@ -10,7 +24,7 @@ if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
   set corners $::env(CORNER)
 }
 set block_views abstract
-if {$stage in {cts route eco final}} {
+if {$stage in {cts route eco final eco1}} {
   set corners {slow fast}
   define_corners {*}$corners
   set block_views views
@@ -27,7 +41,7 @@ foreach corner $corners {
     read_liberty {*}$corner_option $platform/lib/NLDM/$macro.lib
   }
   foreach partition $blocks {
-    read_liberty {*}$corner_option build/$partition/$block_views/${partition}_$corner.lib
+    read_liberty {*}$corner_option [block_dir $partition]/$block_views/${partition}_$corner.lib
   }
 }
 

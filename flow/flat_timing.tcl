@@ -19,15 +19,21 @@ foreach macro {fakeregfile_64x64 fakeregfile_128x64 fakeram_256x128 fakeram_256x
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 
-# netlists and parasitics
+# netlists and parasitics, from the release unless LEVEL_DIRS names another build of a level
+set level_dirs {hpm_slice build/hpm_slice hpm_copy build/hpm_copy hpm_top build/hpm_top}
+if {[info exists ::env(LEVEL_DIRS)]} {
+  foreach pair $::env(LEVEL_DIRS) {
+    dict set level_dirs {*}[split $pair =]
+  }
+}
 foreach level {hpm_slice hpm_copy hpm_top} {
-  read_verilog build/$level/final/$level.v
+  read_verilog [dict get $level_dirs $level]/final/$level.v
 }
 link_design hpm_top
 
-read_spef build/hpm_top/final/hpm_top.spef
+read_spef [dict get $level_dirs hpm_top]/final/hpm_top.spef
 dict for {instance level} $partitions {
-  read_spef -path $instance build/$level/final/$level.spef
+  read_spef -path $instance [dict get $level_dirs $level]/final/$level.spef
 }
 
 set ::clock_tree_built 1

@@ -154,7 +154,7 @@ proc report_macro_clocks {block macros lead} {
 # early register-file and clock-gate pins.
 proc block_clock_inside {master} {
   set own {}
-  set file [open build/$master/final/clocks.tsv]
+  set file [open [block_dir $master]/final/clocks.tsv]
   gets $file
   while {[gets $file line] >= 0} {
     lappend own [lindex [split $line \t] 2]

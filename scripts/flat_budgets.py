@@ -19,8 +19,8 @@ LEVELS = {"u_slice0": "hpm_slice", "u_slice1": "hpm_slice", "u_slice2": "hpm_sli
           "u_copy": "hpm_copy"}
 
 
-def port_entries(level):
-    with open(f"signoff/{level}.toml", "rb") as handle:
+def port_entries(level, configs):
+    with open(configs.get(level, f"signoff/{level}.toml"), "rb") as handle:
         entries = tomllib.load(handle).get("timing", {}).get("port", [])
     return [entry for entry in entries if "func" in entry.get("modes", ["func"]) and "input_ns" in entry]
 
@@ -54,7 +54,10 @@ def main():
     parser.add_argument("folders", nargs="+")
     parser.add_argument("--period", type=float, default=833.0)
     parser.add_argument("--uncertainty", type=float, default=25.0)
+    parser.add_argument("--config", action="append", default=[], metavar="LEVEL=FILE",
+                        help="a partition's configuration, where it is not signoff/LEVEL.toml")
     args = parser.parse_args()
+    configs = dict(pair.split("=", 1) for pair in args.config)
 
     failed = False
     for folder in args.folders:
@@ -93,7 +96,7 @@ def main():
               f"{'new':>5}")
         proposals = defaultdict(lambda: {"input": -math.inf, "output": -math.inf})
         for (level, direction, port), (outside, slack) in sorted(groups.items()):
-            entry, budget = budget_of(port_entries(level), port, direction)
+            entry, budget = budget_of(port_entries(level, configs), port, direction)
             if budget is None:
                 continue
             margin = budget - outside

@@ -669,6 +669,7 @@ def read_design(arguments):
     config = read_config(arguments.config)
     design = SimpleNamespace(config=config, runs=arguments.runs, top=arguments.top or arguments.config.stem)
     runs, top = design.runs, design.top
+    design.run_names = dict(pair.split("=", 1) for pair in arguments.run)
     design.volts = supply_volts(runs / top / "ir")
     design.corner = power_corner(runs / top / "report.json")
     design.limit = float(config["limits"]["ir_drop_pct"])
@@ -688,7 +689,7 @@ def read_design(arguments):
               if design.masters.get(master, {}).get("class") == "BLOCK"}
     design.watts, _ = instance_watts(runs / top / "power" / "instances.tsv")
     design.partitions = {name: master for name, (master, *_) in design.components.items()
-                         if master in blocks and (runs / master / "report.json").is_file()}
+                         if master in blocks and (runs / design.run_names.get(master, master) / "report.json").is_file()}
     design.macros = {name: master for name, (master, *_) in design.components.items()
                      if master in blocks and name not in design.partitions}
 
@@ -696,15 +697,15 @@ def read_design(arguments):
     design.partition_watts = {}
     design.partition_estimate = {}
     for name, master in design.partitions.items():
-        report = read_json(runs / master / "report.json")
+        report = read_json(runs / design.run_names.get(master, master) / "report.json")
         if "power_mw" not in report.get("figures", {}):
-            raise InputError(f"{runs / master / 'report.json'}: no figure power_mw")
+            raise InputError(f"{runs / design.run_names.get(master, master) / 'report.json'}: no figure power_mw")
         design.partition_watts[name] = report["figures"]["power_mw"] / 1000.0
-        level_volts = supply_volts(runs / master / "ir")
+        level_volts = supply_volts(runs / design.run_names.get(master, master) / "ir")
         if abs(level_volts - design.volts) > 1e-6:
             raise InputError(f"{master}: its analysis ran at {level_volts:g} V, the top's at {design.volts:g} V")
         level_macros = load_config(arguments.config.parent / f"{master}.toml").get("power", {}).get("macro_mw", {})
-        _, cells = instance_watts(runs / master / "power" / "instances.tsv")
+        _, cells = instance_watts(runs / design.run_names.get(master, master) / "power" / "instances.tsv")
         design.partition_estimate[name] = sum(level_macros.get(cell, 0.0) for cell in cells.values()) / 1000.0
     return design
 
@@ -816,7 +817,7 @@ def build_rail(design, rail, mode):
         _, x, y, orient = design.components[name]
         lef = design.masters[master]
         amps = design.partition_watts[name] / design.volts
-        layer, draws, total = pin_draws(design.runs / master / "ir" / f"{rail}.current.csv", lef["pins"][rail],
+        layer, draws, total = pin_draws(design.runs / design.run_names.get(master, master) / "ir" / f"{rail}.current.csv", lef["pins"][rail],
                                         dbu)
         if abs(total - amps) > CURRENT_BALANCE * amps:
             problems.append(f"{rail}: {name}: its own analysis feeds {1000 * total:.2f} mA at its pins, its power "
@@ -864,6 +865,8 @@ def main():
     parser.add_argument("--config", default="signoff/hpm_top.toml", type=Path)
     parser.add_argument("--top", help="the top's level name (default: the configuration's file name)")
     parser.add_argument("--runs", default="build/signoff", type=Path, help="folder of the levels' sign-off runs")
+    parser.add_argument("--run", action="append", default=[], metavar="MASTER=NAME",
+                        help="a partition's run folder under RUNS, where it is not the master's name")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"),
                         type=Path)
     parser.add_argument("--tech-lef", type=Path, help="default: PLATFORM/lef/asap7_tech_1x_201209.lef")
@@ -947,7 +950,7 @@ def main():
                     continue
                 node = max(nodes, key=lambda node: drop[node])
                 x, y = grid.node_xy[node]
-                own, _ = own_run(design.runs / design.partitions[name], rail)
+                own, _ = own_run(design.runs / design.run_names.get(design.partitions[name], design.partitions[name]), rail)
                 flat = drop[node] + own
                 status = "pass" if 100 * flat / volts <= FLAT_LIMIT_PCT else "FAIL"
                 say(f"{rail}: {name:9} pins {100 * drop[node] / volts:.3f} % ({1000 * drop[node]:.2f} mV) at "
