@@ -13,6 +13,22 @@ first cut", commit c2369f3), whose figures were made over two commits. The commi
 the flow's comments, so every stage ran again, and the layouts came out the same. The whole runs wrote
 the same figures into runs/signoff.csv, which is therefore unchanged.
 
+.. list-table:: Final GDS digests of release 1.0 (sha256)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - file
+     - sha256
+   * - hpm_slice.gds
+     - 6a79bc8e5670bea30c84dfbb39b4d1e157130cbfd3d47c39ded0672c4530cfe8
+   * - hpm_copy.gds
+     - 6e9c2ce2229f7acc7cfd5ca8aebd4d1e4d525d516a5e2f123eea3f4b1c705bf8
+   * - hpm_top.gds
+     - d75020cbc4d7a25b3e93e34f2c6a3b3e5ac1072b14416a6ae5b24ecde372a217
+
+The same three digests came from a rebuild of the layouts of commit 3a60198 from an empty build on
+2026-12-22 (``make hpm_slice hpm_copy`` and ``make hpm_top``, THREADS=8); that rebuild ran no sign-off.
+
 Verdicts
 --------
 
