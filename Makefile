@@ -303,3 +303,24 @@ handoff-compare: handoff
 		--fast $(HANDOFF)/hpm_top_fast.lib $(HANDOFF)/work/clock_fast.txt $(HANDOFF)/flat/fast \
 		--sdc constraints/hpm_top_func.sdc --driver-slow $(DRIVER_LIB_SLOW) --driver-fast $(DRIVER_LIB_FAST) \
 		--out $(HANDOFF)/work/liberty_vs_flat.tsv --tolerance 10
+
+# packages of make signoff, checked before anything is built
+PYTHON_PACKAGES := numpy:python3-numpy scipy:python3-scipy pytest:python3-pytest
+.PHONY: check-packages
+check-packages:
+	@missing=0; \
+	$(PYTHON) -c 'import sys; sys.exit(sys.version_info < (3, 11))' 2> /dev/null || \
+		{ echo "missing: Python 3.11 or later as $(PYTHON)"; missing=1; }; \
+	for entry in $(PYTHON_PACKAGES); do \
+		module=$${entry%%:*}; \
+		$(PYTHON) -c "import $$module" 2> /dev/null || { missing=1; echo "missing: Python module $$module for $(PYTHON);" \
+			"Debian: apt-get install $${entry#*:} (system Python), pip: $(PYTHON) -m pip install $$module"; }; \
+	done; \
+	$(KLAYOUT_PYTHON) -c 'import klayout.db, klayout.lay' 2> /dev/null || { missing=1; echo "missing: Python module klayout" \
+		"for $(KLAYOUT_PYTHON); pip: $(KLAYOUT_PYTHON) -m pip install klayout (Debian's klayout package holds it" \
+		"for the system Python in /usr/lib/klayout/pymod, to be put on PYTHONPATH)"; }; \
+	command -v patch > /dev/null || { missing=1; echo "missing: patch; Debian: apt-get install patch"; }; \
+	exit $$missing
+
+# functional ECO 1 on release 1.0
+include eco/eco1/rules.mk

@@ -21,5 +21,10 @@ ci:
 signoff-%: %-final
 	$(SIGNOFF) run signoff/$*.toml -j 8 --record --out $(BUILD)/signoff/$*
 
-signoff:
-	$(MAKE) -k signoff-hpm_slice signoff-hpm_copy signoff-hpm_top checks flat-timing clock-report ir-grid
+# release 1.0, then ECO 1 on its layouts: a failure in the release still lets the ECO run, and fails at the end
+signoff: check-packages
+	status=0; \
+	$(MAKE) -k signoff-hpm_slice signoff-hpm_copy signoff-hpm_top checks flat-timing clock-report ir-grid || status=1; \
+	$(MAKE) eco1-layout && $(MAKE) -k signoff-eco1-hpm_slice signoff-eco1-hpm_top eco1-checks eco1-flat-timing \
+		eco1-clock-report eco1-ir-grid eco1-handoff || status=1; \
+	exit $$status

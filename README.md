@@ -105,6 +105,18 @@ the top's model against flat timing, and the project's own checks on their bad i
 | `make ir-grid` | the static IR drop of the top's grid with each partition's current over its own pins, and the flat drop; judged against 2.25% and 3% |
 | `make handoff`, `make handoff-compare` | the hand-off views into `build/handoff/`, and the top's Liberty model against flat timing |
 
+`make signoff` first checks the packages below and stops, naming each one that is missing, before it
+builds anything. Python must be 3.11 or later. Debian's Python packages serve the system's `python3`, and
+a Python of its own gets them with `python3 -m pip install`.
+
+| package | used for | Debian | pip |
+|---|---|---|---|
+| NumPy | placement pictures, grid IR analysis | `python3-numpy` | `numpy` |
+| SciPy | grid IR analysis | `python3-scipy` | `scipy` |
+| pytest | reference model tests (`make test-model`, CI) | `python3-pytest` | `pytest` |
+| KLayout's Python module | GDS merge and pictures (run by `$PYTHON_EXE` where it is set) | `klayout` (module in `/usr/lib/klayout/pymod`, to be put on `PYTHONPATH`) | `klayout` |
+| patch | applying the ECO's patches | `patch` | |
+
 Build products go to `build/`, which may be a link to a cache folder.
 
 ## Known weaknesses
