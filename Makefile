@@ -267,10 +267,20 @@ scan-paths:
 	$(PYTHON) scripts/scan_paths.py $(foreach level,hpm_slice hpm_copy,$(BUILD)/$(level)/final/$(level).v) \
 		> $(BUILD)/checks/scan_paths.txt 2>&1; status=$$?; cat $(BUILD)/checks/scan_paths.txt; exit $$status
 
+# the README's picture of the top: partitions outlined, memories filled, the top's own upper wires
+README_PICTURE_LEFS := $(foreach macro,$(hpm_top_MACROS) $(hpm_slice_MACROS) $(hpm_copy_MACROS),$(LEF_DIR)/$(macro).lef)
+.PHONY: readme-picture
+readme-picture: $(BUILD)/hpm_top/final/hpm_top.gds
+	$(KLAYOUT_PYTHON) flow/readme_picture.py $(BUILD)/hpm_top/final/hpm_top.gds doc/images/hpm_top_readme.png \
+		--def $(BUILD)/hpm_top/final/hpm_top.def --lef $(README_PICTURE_LEFS)
+
 # hand-off to chip integration
 HANDOFF := $(BUILD)/handoff
-.PHONY: handoff handoff-compare
-handoff:
+.PHONY: handoff handoff-compare release-handoff release-handoff-compare
+handoff: release-handoff eco1-handoff
+handoff-compare: release-handoff-compare eco1-handoff-compare
+
+release-handoff:
 	$(PYTHON) scripts/handoff_manifest.py inputs $(BUILD) $(BUILD)/hpm_slice/views/inputs.sha \
 		$(BUILD)/hpm_copy/views/inputs.sha $(BUILD)/hpm_top/final/inputs.sha
 	rm -rf $(HANDOFF)/work $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc $(HANDOFF)/manifest.tsv \
@@ -288,14 +298,14 @@ handoff:
 	cp $(BUILD)/hpm_top/final/hpm_top.gds $(HANDOFF)/hpm_top.gds
 	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/final/$(level).v $(HANDOFF)/netlist/ && \
 		cp $(BUILD)/$(level)/final/$(level).spef $(HANDOFF)/spef/ && ) true
-	$(PYTHON) scripts/handoff_manifest.py write $(HANDOFF)
+	$(PYTHON) scripts/handoff_manifest.py write $(HANDOFF) 1.0
 
 # input driver libraries
 DRIVER_LIB_SLOW := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
 DRIVER_LIB_FAST := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz
 
 # the model may be optimistic at a port by at most the hold uncertainty (10 ps).
-handoff-compare: handoff
+release-handoff-compare: release-handoff
 	mkdir -p $(HANDOFF)/flat/slow $(HANDOFF)/flat/fast
 	$(call flat_timing,slow,$(HANDOFF)/flat/slow)
 	$(call flat_timing,fast,$(HANDOFF)/flat/fast)

@@ -5,6 +5,19 @@ set work $out/work
 set platform $::env(PLATFORM_DIR)
 source flow/settings/$level.tcl
 
+# the release's builds unless LEVEL_DIR and BLOCK_DIRS (NAME=DIR ...) name others, as for an ECO
+set build build/$level
+if {[info exists ::env(LEVEL_DIR)] && $::env(LEVEL_DIR) ne ""} {
+  set build $::env(LEVEL_DIR)
+}
+set block_dirs {}
+if {[info exists ::env(BLOCK_DIRS)]} {
+  foreach pair $::env(BLOCK_DIRS) {
+    lassign [split $pair =] name dir
+    dict set block_dirs $name $dir
+  }
+}
+
 # one corner a session, because with several the fast model took the slow corner's clock-to-output.
 set corner_tag [dict get {slow SS typical TT fast FF} $corner]
 foreach flavour {LVT RVT SLVT} {
@@ -16,12 +29,16 @@ foreach macro $macros {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 foreach partition $blocks {
-  read_liberty build/$partition/views/${partition}_$corner.lib
+  set partition_dir build/$partition
+  if {[dict exists $block_dirs $partition]} {
+    set partition_dir [dict get $block_dirs $partition]
+  }
+  read_liberty $partition_dir/views/${partition}_$corner.lib
 }
 
 # one extraction serves every corner, since the kit has a single RC set.
-read_db build/$level/final/$level.odb
-read_spef build/$level/final/$level.spef
+read_db $build/final/$level.odb
+read_spef $build/final/$level.spef
 set ::clock_tree_built 1
 
 # mode constraints are written back resolved, so that they read without the sign-off command's

@@ -4,7 +4,8 @@ manifest of what the folder holds.
 
 usage: handoff_manifest.py inputs BUILD STAMP..   each input under BUILD that a stamp lists must still
                                                 hold its hash (scripts and settings may have moved on)
-       handoff_manifest.py write DIR              README.rst and manifest.tsv of DIR
+       handoff_manifest.py write DIR [RELEASE]    README.rst and manifest.tsv of DIR, the README naming
+                                                the release if given
 
 Exit status: 0 done; 1 a stamp that cannot be read; 2 an input changed since the stamp was written, or
 missing; 3 a file of the hand-off missing or empty.
@@ -29,8 +30,8 @@ FILES = ([("hpm_top.lef", "abstract: pins on their layers, every layer obstructe
             for level in LEVELS for mode in MODES])
 
 README = """\
-Cleat-HPM hand-off views
-========================
+{title}
+{rule}
 
 These files describe ``hpm_top``, the hard macro of the Cleat-HPM engine, as built by ``make handoff``
 from the final databases of its three levels: the top and its hardened partitions ``hpm_slice`` (placed
@@ -110,7 +111,7 @@ def check_inputs(build, stamps):
     print(f"handoff_manifest: the inputs of {len(stamps)} stamps are current")
 
 
-def write(folder):
+def write(folder, release=None):
     folder = pathlib.Path(folder)
     problems = []
     for name, _ in FILES:
@@ -123,7 +124,8 @@ def write(folder):
         fail(3, f"{folder}: {', '.join(problems)}")
 
     rows = "\n".join(f"   * - ``{name}``\n     - {content}" for name, content in FILES)
-    (folder / "README.rst").write_text(README.format(rows=rows))
+    title = "Cleat-HPM hand-off views" + (f", release {release}" if release else "")
+    (folder / "README.rst").write_text(README.format(title=title, rule="=" * len(title), rows=rows))
     entries = []
     for name in ["README.rst"] + [name for name, _ in FILES]:
         path = folder / name
@@ -136,12 +138,13 @@ def write(folder):
 
 
 def main():
-    if len(sys.argv) < 3 or sys.argv[1] not in ("inputs", "write") or (sys.argv[1] == "inputs" and len(sys.argv) < 4):
-        fail(1, "usage: handoff_manifest.py inputs BUILD STAMP.. | write DIR")
+    if (len(sys.argv) < 3 or sys.argv[1] not in ("inputs", "write") or (sys.argv[1] == "inputs" and len(sys.argv) < 4)
+            or (sys.argv[1] == "write" and len(sys.argv) > 4)):
+        fail(1, "usage: handoff_manifest.py inputs BUILD STAMP.. | write DIR [RELEASE]")
     if sys.argv[1] == "inputs":
         check_inputs(sys.argv[2], sys.argv[3:])
     else:
-        write(sys.argv[2])
+        write(sys.argv[2], sys.argv[3] if len(sys.argv) > 3 else None)
 
 
 if __name__ == "__main__":

@@ -101,3 +101,38 @@ eco1-ir-grid:
 	mkdir -p $(ECO1)/flat
 	$(PYTHON) scripts/ir_grid.py --config signoff/hpm_top_eco1.toml --top hpm_top_eco1 --runs $(BUILD)/signoff \
 		--run hpm_slice=hpm_slice_eco1 --out $(ECO1)/flat/ir_grid
+
+# hand-off views of release 1.1: the ECO's slice and top with the release's copy engine
+ECO1_HANDOFF := $(ECO1)/handoff
+ECO1_HANDOFF_DIRS := hpm_slice=$(ECO1)/hpm_slice hpm_copy=$(BUILD)/hpm_copy hpm_top=$(ECO1)/hpm_top
+level_dir = $(patsubst $(1)=%,%,$(filter $(1)=%,$(ECO1_HANDOFF_DIRS)))
+
+.PHONY: eco1-handoff eco1-handoff-compare
+eco1-handoff:
+	$(PYTHON) scripts/handoff_manifest.py inputs $(BUILD) $(ECO1)/hpm_slice/views/inputs.sha \
+		$(BUILD)/hpm_copy/views/inputs.sha $(ECO1)/hpm_top/final/inputs.sha
+	rm -rf $(ECO1_HANDOFF)
+	mkdir -p $(ECO1_HANDOFF)/work $(ECO1_HANDOFF)/netlist $(ECO1_HANDOFF)/spef $(ECO1_HANDOFF)/sdc
+	$(foreach corner,slow typical fast,LEVEL_DIR=$(ECO1)/hpm_top BLOCK_DIRS="$(ECO1_BLOCK_DIRS)" \
+		$(call handoff_views,hpm_top,$(corner),$(ECO1_HANDOFF)) && ) true
+	$(foreach level,$(LEVELS),$(foreach mode,func shift,LEVEL_DIR=$(call level_dir,$(level)) \
+		BLOCK_DIRS="$(ECO1_BLOCK_DIRS)" $(call handoff_constraints,$(level),$(mode),$(ECO1_HANDOFF)) && )) true
+	$(PYTHON) scripts/pin_order.py $(ECO1_HANDOFF)/hpm_top.lef $(ECO1_SRC)/rtl/top/hpm_top.sv \
+		--macros $(ECO1_HANDOFF)/work/macros.tsv --out $(ECO1_HANDOFF)/hpm_top_pins.csv
+	$(KLAYOUT_PYTHON) scripts/handoff_gds.py $(ECO1)/hpm_top/final/hpm_top.gds --top hpm_top \
+		--def $(foreach level,$(LEVELS),$(call level_dir,$(level))/final/$(level).def) \
+		--block $(foreach level,hpm_slice hpm_copy,$(level)=$(call level_dir,$(level))/final/$(level).gds) \
+		--allow-empty 'fake.*'
+	cp $(ECO1)/hpm_top/final/hpm_top.gds $(ECO1_HANDOFF)/hpm_top.gds
+	$(foreach level,$(LEVELS),cp $(call level_dir,$(level))/final/$(level).v $(ECO1_HANDOFF)/netlist/ && \
+		cp $(call level_dir,$(level))/final/$(level).spef $(ECO1_HANDOFF)/spef/ && ) true
+	$(PYTHON) scripts/handoff_manifest.py write $(ECO1_HANDOFF) 1.1
+
+eco1-handoff-compare: eco1-handoff
+	mkdir -p $(ECO1_HANDOFF)/flat/slow $(ECO1_HANDOFF)/flat/fast
+	LEVEL_DIRS="$(ECO1_LEVEL_DIRS)" $(call flat_timing,slow,$(ECO1_HANDOFF)/flat/slow)
+	LEVEL_DIRS="$(ECO1_LEVEL_DIRS)" $(call flat_timing,fast,$(ECO1_HANDOFF)/flat/fast)
+	$(PYTHON) scripts/liberty_vs_flat.py --slow $(ECO1_HANDOFF)/hpm_top_slow.lib $(ECO1_HANDOFF)/work/clock_slow.txt \
+		$(ECO1_HANDOFF)/flat/slow --fast $(ECO1_HANDOFF)/hpm_top_fast.lib $(ECO1_HANDOFF)/work/clock_fast.txt \
+		$(ECO1_HANDOFF)/flat/fast --sdc constraints/hpm_top_func.sdc --driver-slow $(DRIVER_LIB_SLOW) \
+		--driver-fast $(DRIVER_LIB_FAST) --out $(ECO1_HANDOFF)/work/liberty_vs_flat.tsv --tolerance 10
