@@ -10,8 +10,11 @@ gds = "build/eco1/hpm_slice/final/hpm_slice.gds"
 [frozen]
 start = "build/hpm_slice/final/hpm_slice.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["eco1_*"]
-reason = "the ECO starts from the routed slice of release 1.0 and adds the patch's logic around it, so the pins, the outline, the clock tree and every placed cell stay as released"
+# the release cells that the netlist update replaces, and the patch's new register (its new gates and the
+# repair's buffers are not changes of the start's placement)
+except = ["_077780_", "_077781_", "_103294_", "_103296_", "_103302_", "_119120_", "_119452_", "remap8087", "remap8088",
+          "u_report.lost_queue[2]$_SDFF_PP0_"]
+reason = "the ECO starts from the routed slice of release 1.0 and adds the patch's logic around it, so the pins, the outline, the clock tree and every placed cell stay as released, except the nine cells of the old report queue logic that the patched netlist no longer holds and the one register it adds (the third bit of the queue loss count)"
 
 # partition budgets from flat timing: each covers the top's side of its boundary in flat timing
 [[timing.port]]
@@ -93,13 +96,16 @@ what = "unread_input"
 names = ["rec_data[40]", "rec_data[41]", "rec_data[42]", "rec_data[43]", "rec_data[44]", "rec_data[45]", "rec_data[46]", "rec_data[88]", "rec_data[89]", "rec_data[90]", "rec_data[91]", "rec_data[92]", "rec_data[93]", "rec_data[94]"]
 reason = "the slice port takes whole records as the top registers them; a slice counts pages, so the line and write bits of each record are not read"
 
+# ECO size, set from the patched RTL's synthesis before the layout run: 148 cells more than the release's
+# synthesis. Each new cell may bring up to three repair buffers, the patch replaces at most as many cells as it
+# adds, and each new or repaired cell touches about eight nets. No start cell may move.
 [[goal]]
 figure = "cells_added"
-max = 400
+max = 592
 
 [[goal]]
 figure = "cells_removed"
-max = 400
+max = 148
 
 [[goal]]
 figure = "cells_moved"
@@ -107,4 +113,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1500
+max = 1184
