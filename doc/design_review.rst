@@ -361,7 +361,10 @@ the interface specification alone.
        filter clear and the intake dropping those decided after the strobe.
        The behaviour as built is specified in the interface specification,
        section Candidates and launches. The page still migrates in the new
-       epoch, ranked by its old time.
+       epoch, ranked by its old time. Release 1.1 makes that fix. The slice
+       empties its report queue at its filter clear, and the intake drops the
+       reports of the ended epoch that it has not decided at the strobe, so
+       the page enters the new heap by its new crossing.
      - open. Testbench run ``epochs``, a crossing record 1, 2, 4, 5, 15 and
        16 cycles before the strobe, the page again 100 cycles after it and
        another page 200 cycles after it: heap entries, reports taken, Bloom

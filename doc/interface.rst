@@ -4,7 +4,10 @@ Cleat-HPM interface specification
 
 This document specifies what is seen at the ports and registers of
 ``hpm_top``, and the ports of its partitions. The function behind them is
-described in the Cleat-HPM specification.
+described in the Cleat-HPM specification. The document describes release 1.1.
+Release 1.0 differs only in the reports of crossings late in an epoch and in
+the counters that they feed, and the text gives its behaviour wherever it
+differs.
 
 Every port is synchronous to the rising edge of ``clk``. A value in cycle t is
 the value between the edge that starts t and the edge that ends t, and a
@@ -448,7 +451,9 @@ a write.
      - slice s (0 to 3), counter k: 0 records counted, 1 records dropped on
        a full conflict queue, 2 records dropped on a blocked bank, 3 reports
        lost to a full filter, 4 report attempts that found the report queue
-       full. k = 5 to 7 read 0.
+       full and reports dropped from the report queue at the filter clear of
+       each epoch. k = 5 to 7 read 0. Release 1.0 does not drop at the
+       clear.
    * - 0x040
      - ``RPT_ACCEPTED``
      - ro
@@ -491,6 +496,13 @@ a write.
      - ro
      - 0
      - epoch strobes
+   * - 0x048
+     - ``RPT_EPOCH``
+     - ro
+     - 0
+     - reports dropped at the intake because their crossing was in the
+       previous epoch. They are also counted in ``RPT_ACCEPTED``. Release
+       1.0 has no such register and reads 0 here.
    * - 0x050 + k
      - ``COPY_CNT(k)``
      - ro
@@ -518,8 +530,10 @@ compared with ``DRAIN_CYCLES``, both as they are in R+5.
 A counter of the top includes an event of cycle x in a read whose R+5 is x+2
 or later. The counter events are the descriptor transfer for ``LAUNCHES``,
 the strobe for ``EPOCHS``, the cycle after the slice port transfer for
-``RPT_ACCEPTED``, the decision cycle for the discards and ``HEAP_FULL``, and
-the push cycle for ``FREE_REFUSED``.
+``RPT_ACCEPTED``, the decision cycle for the discards and ``HEAP_FULL``, the
+push cycle for ``FREE_REFUSED``, and for ``RPT_EPOCH`` the strobe for the
+reports that the intake holds then and the cycle after the slice port
+transfer for the others.
 
 ``DRAIN_CYCLES`` can be written at any time, which lets software end the window
 early. It may be shortened only when no far read issued before the reset can
@@ -532,13 +546,18 @@ The epoch timer strobes every ``EPOCH_LEN`` cycles. After a reset the first
 strobe is in cycle 65,539, which is 3 + 65,536. A write of ``EPOCH_LEN``
 first at the pins in cycle R restarts the timer in R+5, and the strobes follow
 in R+6+L, R+6+2L and so on, with L the stored value. Writing the same value
-again also restarts the timer. If the timer would have strobed in R+5, the
-restart wins and that strobe does not happen.
+again also restarts the timer. If the timer would have strobed in R+6, the
+restart wins and that strobe does not happen. A strobe in R+5 still takes
+place.
 
 In the strobe cycle s the strobe reaches every slice, the heap is emptied and
 the Bloom filter is cleared at the end of s. Each slice halves its counters
 and clears its recently-reported filter as the Cleat-HPM specification,
-section Sketch slice, states.
+section Sketch slice, states. The filter is cleared at the end of s+6, and
+each slice empties its report queue in the same cycle. The intake drops the
+reports that it holds at the end of s and those transferred from the slices
+in s to s+6. Section Candidates and launches gives the outcome for these
+reports. Release 1.0 drops no report at the strobe.
 
 Tracking
 ========
@@ -567,7 +586,10 @@ A read of ``SLICE_CNT(s,k)`` first at the pins in cycle R includes every
 change that the slice made at the end of cycle R+6 or earlier. For a record at
 the top pins in cycle t that issues directly, the records counted include it
 if t is at most R+1, the drop counters if t is at most R+2, and the two report
-counters if t is at most R-3.
+counters if t is at most R-3. The reports that a slice drops at a filter
+clear at the end of cycle X are added to counter 4 at the end of X+1. A read
+first at the pins in cycle R therefore includes them if X is at most R+5,
+which for the clear after a strobe in cycle s means R at least s+1.
 
 Candidates and launches
 =======================
@@ -596,17 +618,73 @@ goes to the copy engine from p+3. If it fails, the page is dropped and
 counted in ``RPT_ACTIVE`` or ``RPT_RECENT``, and the frame stays in the queue.
 Pages with the same time and slice leave the pop order free.
 
-A report belongs to the epoch in which the intake decides it, not to the epoch
-of its crossing. A report decided after the strobe of cycle s is inserted into
-the new epoch's heap with the time of its crossing in the old epoch, and it
-sets the new Bloom filter. The page then ranks behind every page that crossed
-earlier in the new epoch, and none of its crossings in the new epoch enters the
-heap. It is a candidate of the new epoch once, with its old time, and is still
-launched unless the heap is emptied first. With the intake and the report
-queues empty, the outcome for a page whose report comes from a record at the
-pins in cycle t is:
+A report belongs to the epoch of its crossing. A slice counts the groups that
+it issues up to s+1 before the halving of a strobe in cycle s, and checks
+their crossings in S7 up to s+6, the cycle of its filter clear. The reports of
+these groups belong to the epoch that the strobe ends. The heap and the Bloom
+filter are emptied at the strobe, and every report of the ended epoch that
+the intake has not decided by s-1 is dropped and counted once:
+
+- the intake drops every report transferred from a slice up to s+6 that it
+  has not decided before the strobe, whether it waits in the intake at the
+  strobe or is transferred in s to s+6, and counts it in ``RPT_EPOCH``,
+- each slice drops the reports still in its report queue at the end of s+6,
+  those pushed in s+6 included, and counts them in ``SLICE_CNT`` with k = 4.
+  A slice drops at most 4 reports at a clear.
+
+A report transferred in s+6 leaves the slice's queue before the clear and is
+dropped by the intake, and its page does not enter the new filter. A page
+that crossed late in an epoch is thus held by neither the new heap nor the
+new filters, and it enters the new epoch's heap through its next crossing,
+ranked by its new time. With the intake queue and the report queues
+empty and the heap ready, the outcome for a page whose report comes from a
+record at the pins in cycle t that issues directly is:
 
 .. list-table:: Crossing record in cycle t against the strobe in cycle s
+   :header-rows: 1
+   :widths: 22 78
+
+   * - record
+     - outcome
+   * - t up to s-16
+     - taken from the slice in t+11, decided in t+15 and inserted before the
+       strobe. Emptied with the heap. The page's next crossing in the new
+       epoch is reported and inserted with its new time.
+   * - t from s-15 to s-5
+     - taken from the slice in t+11, which is s-4 to s+6, and dropped by the
+       intake. Counted in ``RPT_EPOCH`` for cycle s if t is at most s-12,
+       and for t+12 otherwise. The page's next crossing in the new epoch is
+       reported and inserted with its new time.
+   * - t from s-4 to s-2
+     - pushed into the slice's report queue in t+8, which is s+4 to s+6, and
+       dropped there at the end of s+6 before it can be taken. Counted in
+       the slice's ``SLICE_CNT`` with k = 4 at the end of s+7. The page's next
+       crossing in the new epoch is reported and inserted with its new time.
+   * - t from s-1
+     - counts in the new epoch, with a time from s
+
+A record that waits w cycles in the conflict queue, alone or merged into an
+entry, has the outcome of a record in t+w that issues directly, because both
+the halving and the epoch of its report follow the cycle in which its group
+issues. A record in s-2 that waits one cycle therefore counts after the
+halving and is reported in the new epoch with time 0. A report that waits in
+the intake queue or for the heap is decided later, which moves the boundary
+between the first two rows to earlier records. A report that waits in its
+slice's report queue also moves the boundary between the second and third
+rows to earlier records. The boundary at s-1 does not move with these waits.
+
+Release 1.0 drops no report at the strobe. There a report belongs to the
+epoch in which the intake decides it, and the slice keeps its report queue
+across its filter clear. A report decided after the strobe is inserted into
+the new epoch's heap with the time of its crossing in the old epoch, and it
+sets the new Bloom filter. The page then ranks behind every page that crossed
+earlier in the new epoch, and none of its crossings in the new epoch enters
+the heap. It is a candidate of the new epoch once, with its old time, and is
+still launched unless the heap is emptied first. With the same conditions the
+outcome in release 1.0 is:
+
+.. list-table:: Crossing record in cycle t against the strobe in cycle s
+   (release 1.0)
    :header-rows: 1
    :widths: 22 78
 
@@ -627,8 +705,8 @@ pins in cycle t is:
    * - t from s-1
      - counts in the new epoch, with a time from s
 
-Reports that wait in the intake queue or in a slice's report queue move the
-window to earlier records.
+In release 1.0, reports that wait in the intake queue or in a slice's report
+queue move the window to earlier records.
 
 Reset
 =====
@@ -798,7 +876,12 @@ resource. Cycle names are those of the sections above.
      - the push lands behind the remaining entries, and the accept frees no
        room in that cycle
    * - a report accepted in the cycle the filter clears
-     - the page does not enter the new filter
+     - the page does not enter the new filter, and the intake drops the
+       report and counts it in ``RPT_EPOCH``. Release 1.0 keeps the report.
+   * - a report waiting in the report queue, or pushed, in the cycle the
+       filter clears
+     - dropped and counted in ``SLICE_CNT`` with k = 4. In release 1.0 it
+       stays queued and its page enters the new filter when it is accepted.
    * - a seed write while records of a page wait in the queue
      - they keep their old indexes, and a new record of the page still merges
        into the entry
@@ -830,9 +913,11 @@ resource. Cycle names are those of the sections above.
        the heap is empty after the strobe.
    * - report decision against the epoch strobe
      - no decision in the strobe cycle or the cycle after. A report inserted
-       before the strobe is emptied with the heap. A report decided after it
-       uses the cleared Bloom filter and enters the new heap with its old
-       time, as section Candidates and launches states.
+       before the strobe is emptied with the heap. A report of the ended
+       epoch that is not decided before the strobe is dropped and counted, as
+       section Candidates and launches states. In release 1.0 it is decided
+       after the strobe, uses the cleared Bloom filter and enters the new
+       heap with its old time.
    * - ``FREE_PUSH`` against an aborted frame in the same cycle
      - both are taken. The refusal test uses the count before both, and the
        aborted frame leaves the queue first.
@@ -885,7 +970,8 @@ resource. Cycle names are those of the sections above.
        or launch already made stands. With ``launch_en`` cleared no pop
        starts from R+5, and a popped page still launches.
    * - ``EPOCH_LEN`` write against a strobe
-     - the restart wins and that strobe does not happen
+     - a strobe due in R+6 does not happen, and the next one is in R+6+L. A
+       strobe in R+5 takes place.
    * - a counter read against its event
      - a top counter includes an event of cycle x if R+5 is x+2 or later. A
        slice counter includes the changes made at the end of R+6 or earlier.

@@ -583,9 +583,14 @@ two enter. Each queued report keeps a place in the filter, and the 33rd page
 that crosses in an epoch is counted as lost.
 
 The filter is cleared at the end of cycle e+6, the S7 cycle of the last group
-issued before the strobe. A report accepted in e+6 does not enter the new
-filter. The report queue is not cleared at the strobe. A waiting report is
-delivered with its old time and enters the new filter when it is accepted.
+that counts before the halving, which issued in e+1. The report queue is
+emptied in the same cycle, because its reports belong to the epoch that the
+strobe ended. The reports still queued and those pushed in e+6 are dropped and
+counted with the attempts on a full report queue, at most 4 per clear. A
+report accepted in e+6 leaves the queue, does not enter the new filter and is
+dropped by the top. In release 1.0 the report queue is not cleared, and a
+waiting report is delivered with its old time and enters the new filter when
+it is accepted.
 
 Registers and counters
 ----------------------
@@ -600,8 +605,9 @@ still issue.
 Each slice keeps five 32-bit wrapping counters: records counted, records
 dropped on a full conflict queue, records dropped on a blocked bank, reports
 lost to a full filter, and report attempts that found the report queue full.
-A read select at the pins in cycle k gives on ``sts_rdata`` in k+2 the value
-held in k+1.
+The last one also counts the reports dropped at the filter clear, which
+release 1.0 does not drop. A read select at the pins in cycle k gives on
+``sts_rdata`` in k+2 the value held in k+1.
 
 .. list-table:: Slice counter updates
    :header-rows: 1
@@ -618,6 +624,8 @@ held in k+1.
      - S7 cycle + 1
    * - report attempts on a full report queue
      - S7 cycle + 1
+   * - reports dropped at the filter clear
+     - e+7
 
 Top
 ===
@@ -675,14 +683,22 @@ that spans links, and so is reported by several slices, enter the heap once. A
 false positive only loses a candidate and is counted. At 128 inserts per epoch
 the false positive rate is about 1.4%.
 
-A report decided after an epoch strobe is inserted into the new heap with the
-time of its crossing in the old epoch and sets the new Bloom filter. Its slice
-has already put the page into its own new filter if it handed the report over
-after its filter clear. The page is then a candidate of the new epoch once,
-ranked by its old time, and its crossings in the new epoch do not enter the
-heap. Ranking it by its new crossing would need the slice to drop the reports
-still queued at its filter clear and the intake to drop the reports decided
-after the strobe, and is not done.
+A report belongs to the epoch of its crossing. At the strobe the intake drops
+every report that it holds in its capture registers, queue and check stage,
+and for the seven cycles after the strobe it drops the reports that arrive
+from the slices. These reports were transferred at the slice ports from the
+strobe cycle to six cycles after it, before the slices emptied their report
+queues at the filter clear, and belong to the old epoch. Each dropped report
+is counted in ``RPT_EPOCH``. A page that crossed late in an epoch therefore
+enters the new heap only through a crossing in the new epoch, ranked by its
+new time.
+
+Release 1.0 drops no report at the strobe. A report decided after the strobe
+is inserted into the new heap with the time of its crossing in the old epoch
+and sets the new Bloom filter, and its slice has already put the page into
+its new filter if it handed the report over after its filter clear. The page
+is then a candidate of the new epoch once, ranked by its old time, and its
+crossings in the new epoch do not enter the heap.
 
 The recently-committed list holds the far pages of the 16 most recent commit
 requests, taken at the rising edge of the copy engine's commit request,
