@@ -47,10 +47,19 @@ proc pin_centre {inst added} {
   return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
+# a gate of the patched netlist may take the name of a start gate that it replaces; the update creates it
+# anew, unlocked, and it is renamed so that it counts as added and the start gate as removed
 set added {}
 foreach inst [$block getInsts] {
-  if {![dict exists $kept [$inst getName]]} {
-    dict set added [$inst getName] $inst
+  set name [$inst getName]
+  if {[dict exists $kept $name] && [$inst getPlacementStatus] ne "LOCKED"
+      && ![string match SDFH* [[$inst getMaster] getName]]} {
+    $inst rename eco1_$name
+    dict unset kept $name
+    set name eco1_$name
+  }
+  if {![dict exists $kept $name]} {
+    dict set added $name $inst
   }
 }
 set anchors {}
