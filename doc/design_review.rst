@@ -503,3 +503,164 @@ trunk"; the rows give what was changed after the review.
        shift, and fails on negative setup at SS or hold at FF: +59.9 ps and
        +10.4 ps.
      - flat timing of the release run (run record "Release 1.0")
+
+Review of release 1.1
+---------------------
+
+The change of release 1.1, in which a report keeps the epoch of its crossing,
+was reviewed from the requirements, the changed sections of the interface
+specification and the RTL patch, with the aim of breaking it. The review ran
+a directed testbench of its own on the patched RTL, outside the repository
+and not kept: 21 runs of 366,206 cycles in all, with 1,951,295 checks and no
+error. Six faults planted in copies of the patch were each caught. Launching
+stayed off, ``TIME_SHIFT`` stayed at 0 and the heap never filled in those
+runs.
+
+.. list-table:: Findings on release 1.1
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R4-01
+     - The outcome table's bounds, for single records at 14 offsets from s-30
+       to s+1 with the page's next crossing 100 cycles after the strobe.
+     - none
+     - The bounds hold as specified. Each page's next crossing is inserted
+       once with its new time, and no Bloom discard follows.
+     - testbench run ``epochs`` of release 1.1 (offsets s-16, s-15, s-5,
+       s-4, s-2 and s-1)
+   * - R4-02
+     - The release 1.0 testbench run ``epochs`` checks the release 1.0
+       outcome table and fails on the patched RTL with 6 errors.
+     - medium
+     - The testbench patch rewrites the run to the new table, with the
+       expected ``RPT_EPOCH`` and ``SLICE_CNT`` changes for each offset.
+     - testbench run ``epochs`` of release 1.1
+   * - R4-03
+     - A restart write of ``EPOCH_LEN`` against a strobe due in cycle n.
+       The release 1.0 text said that the restart cancels a strobe in R+5,
+       but it cancels the one in R+6, and one in R+5 takes place.
+     - low
+     - The Epoch section and the table of requests that meet are corrected.
+       The RTL did not change here.
+     - testbench run ``epochs`` of release 1.1
+   * - R4-04
+     - The read rule of the reports that a slice drops at its filter clear,
+       with reads in s-1, s and s+1.
+     - none
+     - The rule holds as specified (included from R = s+1).
+     - testbench run ``epochs`` of release 1.1, reads timed against the
+       counter's event
+   * - R4-05
+     - The read rule of ``RPT_EPOCH``, for a report flushed at the strobe and
+       for one dropped on arrival.
+     - none
+     - Both follow the rule of the top's counters with the events that the
+       specification names.
+     - testbench run ``epochs`` of release 1.1
+   * - R4-06
+     - Whether every report is counted exactly once, as decided, dropped at
+       the intake or dropped at a slice clear.
+     - none
+     - The identities held at every quiet point. The register details now
+       give the sum that a user can check from the registers alone.
+     - testbench run ``epochs`` of release 1.1, the change of each counter
+       for every record of the table
+   * - R4-07
+     - Records that wait in the conflict queue, at t from s-17 to s-1.
+     - none
+     - Each behaves as a record that issues directly when it leaves the
+       queue, as specified.
+     - testbench run ``epochs`` of release 1.1, two pages of one slice
+       that meet in a bank, the second issuing after the strobe
+   * - R4-08
+     - Four slices reporting in one cycle across the strobe, with one and two
+       reports each.
+     - none
+     - A group may be split between the intake's drops and the slices'
+       drops by the round-robin order. Every page enters the new heap once.
+     - testbench run ``epochs`` of release 1.1, four slices reporting in
+       one cycle
+   * - R4-09
+     - Queues full at the strobe: an intake flush of 16 reports, full report
+       queues at the clear and takes dropped in s+1 to s+7.
+     - none
+     - No report of the new epoch is dropped and none of the old epoch
+       survives.
+     - in part: testbench run ``epochs`` of release 1.1 fills one slice's
+       report queue at the strobe. A flush of 16 reports from the intake
+       queue was run only by the review's own testbench.
+   * - R4-10
+     - A reset at nine points from s-12 to s+9, with reports queued in the
+       slices and the intake.
+     - none
+     - Both new counters read 0 after the reset and no earlier report is
+       transferred or decided.
+     - testbench run ``resets`` of release 1.1, resets 1 cycle before and
+       1, 3 and 7 cycles after the strobe
+   * - R4-11
+     - A report of the old epoch inserted into the new heap or setting the
+       new Bloom filter, checked at every decision of random traffic with
+       restarts over 14 to 18 strobes a run.
+     - none
+     - Never seen.
+     - not by the project's testbench, which has no random traffic across
+       strobes. Only the review's own testbench ran it.
+   * - R4-12
+     - The length of the intake's drop window. A window of 6 cycles keeps the
+       report transferred in s+6 and brings back the fault of R2-03.
+     - none
+     - 7 is needed. A window of 8 behaves the same, because no report can be
+       transferred in s+7. The value is now a named constant with its reason.
+     - testbench run ``epochs`` of release 1.1, the record at s-5
+   * - R4-13
+     - The slice's new clear count sits behind the report queue's push
+       logic, which makes ``lost_queue`` the deepest path of the report
+       stage. Before repair it missed the period by 154 ps.
+     - medium
+     - None. The ECO stage's repair closes it, and the sign-off slack of the
+       slice's ECO layout judges it.
+     - whole sign-off of the slice's ECO layout, slack
+   * - R4-14
+     - The intake's new drop count starts from the strobe, whose net also
+       clears the 2,048 Bloom bits. Before repair it missed the period by
+       740 ps.
+     - medium
+     - None. The ECO stage's repair closes it with buffers on the strobe's
+       net, and the sign-off slack and the ECO size goals of the top judge it.
+     - whole sign-off of the top's ECO layout, slack and goals
+   * - R4-15
+     - The ECO's size against the goals of the top's ECO configuration.
+     - low
+     - The goals were set from the patch's synthesized growth before the
+       layout run. The whole sign-off judges them.
+     - whole sign-off of the top's ECO layout, goals
+   * - R4-16
+     - Style of the new lines: an unnamed 7, one line over the files' length
+       and a comment that strings facts together.
+     - low
+     - Fixed in the patch.
+     - none (style is not checked)
+   * - R4-17
+     - ``SLICE_CNT`` counter 4 now counts two causes that software cannot
+       tell apart.
+     - low
+     - None. The specification names both causes and the bound of 4 drops
+       per clear.
+     - testbench run ``epochs`` of release 1.1
+   * - R4-18
+     - The changed sections of the interface specification against the
+       patched RTL.
+     - none
+     - Consistent on every point read. The sentence of R4-06 was added.
+     - the runs above
+   * - R4-19
+     - The release 1.0 testbench run ``registers`` treats 0x048 as unmapped
+       and passes only because no drop has happened by then.
+     - low
+     - The testbench patch moves 0x048 to the read-only counters.
+     - testbench run ``registers`` of release 1.1

@@ -535,6 +535,13 @@ push cycle for ``FREE_REFUSED``, and for ``RPT_EPOCH`` the strobe for the
 reports that the intake holds then and the cycle after the slice port
 transfer for the others.
 
+Every report transferred from a slice is counted in ``RPT_ACCEPTED``, and is
+then either dropped and counted in ``RPT_EPOCH`` or decided. A decided report
+is inserted into the heap or counted in exactly one of ``RPT_ACTIVE``,
+``RPT_RECENT``, ``RPT_BLOOM`` and ``HEAP_FULL``. ``RPT_ACTIVE`` and
+``RPT_RECENT`` also count the pages dropped at a launch, which are not
+decisions.
+
 ``DRAIN_CYCLES`` can be written at any time, which lets software end the window
 early. It may be shortened only when no far read issued before the reset can
 still return.
