@@ -35,9 +35,21 @@ function_checks() {
     step "signoff-$level" signoff run "signoff/$level.toml" --only "$partition_checks" -j 4 --out "build/ci/signoff/$level"
   done
   step figures python3 scripts/figures.py build/ci/signoff/hpm_top
+
+  # ECO 1: model tests and testbench on the patched sources
+  step eco1-model-tests python3 -m pytest -q build/eco1/src/model/tests
+  step signoff-hpm_top_eco1 signoff run signoff/hpm_top_eco1.toml --only "$top_checks" -j 4 \
+    --out build/ci/signoff/hpm_top_eco1
+  step signoff-hpm_slice_eco1 signoff run signoff/hpm_slice_eco1.toml --only "$partition_checks" -j 4 \
+    --out build/ci/signoff/hpm_slice_eco1
+  step eco1-xcheck make eco1-xcheck
+
   step xcheck make xcheck
   echo "$passed $failed ${failures[*]}" > build/ci/function.result
 }
+
+# the ECO's patches are applied before the testbench checks start, which read the patched sources
+step eco1-src make eco1-src
 
 # the testbench checks run beside the layout flow, on their own cores
 function_checks > build/ci/function.out 2>&1 &
@@ -47,6 +59,8 @@ function_pid=$!
 step flow-hpm_slice make hpm_slice
 step flow-hpm_copy make hpm_copy
 step flow-hpm_top make hpm_top
+step eco1-synth make eco1-synth
+step eco1-layout make eco1-layout
 for level in hpm_slice hpm_copy hpm_top; do
   step "early-$level" make "$level-early"
   step "floorplan-$level" make "$level-check"
@@ -58,6 +72,9 @@ step scan make scan
 step layout-figures make layout-figures
 step flat-timing make flat-timing
 step clock-report make clock-report
+step eco1-scan make eco1-scan
+step eco1-flat-timing make eco1-flat-timing
+step eco1-clock-report make eco1-clock-report
 step handoff-compare make handoff-compare
 step own-checks-fail make test-checks
 
