@@ -86,8 +86,67 @@ dict for {name inst} $added {
   }
   $inst setPlacementStatus PLACED
 }
+# new loads on a start net hang behind a buffer of their own beside them, so that the start's paths keep
+# their loads; without it the strobe's net to the slices took the intake's new gates and repair buffers,
+# and the slices' cfg_epoch arrived 46 ps later than in the release, over the slice's input budget
+proc pin_name {term} {
+  return [string map {[ \\[ ] \\]} "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+}
+set isolated 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set start_driver 0
+  set start_loads 0
+  set new_loads {}
+  foreach term [$net getITerms] {
+    set name [[$term getInst] getName]
+    if {[$term isOutputSignal]} {
+      if {[dict exists $kept $name]} { set start_driver 1 }
+    } elseif {[dict exists $added $name]} {
+      lappend new_loads $term
+    } else {
+      incr start_loads
+    }
+  }
+  if {!$start_driver || $start_loads == 0 || $new_loads eq {}} continue
+  set x 0
+  set y 0
+  set pins {}
+  foreach term $new_loads {
+    lassign [[$term getInst] getLocation] lx ly
+    incr x $lx
+    incr y $ly
+    lappend pins [get_pins [pin_name $term]]
+  }
+  set count [llength $new_loads]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pins -buffer_name eco1_isolate -net_name eco1_isolate \
+    -location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
+  incr isolated
+}
+puts "eco1: new loads of $isolated start nets behind their own buffers"
 detailed_placement
 check_placement
+
+# the repairs below may size start cells in place, but buffer only the new nets, so that the start's
+# paths keep their wires
+set start_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set new_driver 0
+  set start_loads 0
+  foreach term [$net getITerms] {
+    set start [dict exists $kept [[$term getInst] getName]]
+    if {[$term isOutputSignal]} {
+      if {!$start} { set new_driver 1 }
+    } elseif {$start} {
+      incr start_loads
+    }
+  }
+  if {!$new_driver && $start_loads > 0} {
+    $net setDoNotTouch 1
+    lappend start_nets $net
+  }
+}
 
 # new gates by name; registers keep the names of the RTL
 proc name_new_cells {block kept} {
@@ -117,6 +176,10 @@ name_new_cells $block $kept
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top
 routed_repair $eco_setup_margin $eco_hold_margin $rules $bottom $top
 name_new_cells $block $kept
+
+foreach net $start_nets {
+  $net setDoNotTouch 0
+}
 
 # fill, checks and files as the release's final stage
 set fillers {}
