@@ -630,9 +630,13 @@ runs.
        clears the 2,048 Bloom bits. Before repair it missed the period by
        740 ps.
      - medium
-     - None. The ECO stage's repair closes it with buffers on the strobe's
-       net, and the sign-off slack and the ECO size goals of the top judge it.
-     - whole sign-off of the top's ECO layout, slack and goals
+     - The ECO stage hangs the new loads of every start net behind a buffer
+       of their own and lets the repairs buffer only new nets, so the new
+       logic takes the strobe from its own branch. A first layout without
+       this had buffered the strobe's net to the slices and put the top's
+       side of ``cfg_epoch`` 7.5 ps over the slice's input budget.
+     - whole sign-off of the top's ECO layout, slack and goals, and flat
+       timing's budgets (``make eco1-flat-timing``)
    * - R4-15
      - The ECO's size against the goals of the top's ECO configuration.
      - low

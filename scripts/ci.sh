@@ -3,6 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
+rm -f build/ci/*.result
 
 # every make call at one thread count, since the count is an input of each layout stage
 export THREADS=8
@@ -29,6 +30,9 @@ step() {
 }
 
 function_checks() {
+  passed=0
+  failed=0
+  failures=()
   step model-tests python3 -m pytest -q model/tests
   step signoff-hpm_top signoff run signoff/hpm_top.toml --only "$top_checks" -j 4 --out build/ci/signoff/hpm_top
   for level in hpm_slice hpm_copy; do
@@ -36,24 +40,32 @@ function_checks() {
   done
   step figures python3 scripts/figures.py build/ci/signoff/hpm_top
 
-  # ECO 1: model tests and testbench on the patched sources
+  step xcheck make xcheck
+  echo "$passed $failed ${failures[*]}" > build/ci/function.result
+}
+
+# the same for release 1.1, on the patched sources
+eco1_function_checks() {
+  passed=0
+  failed=0
+  failures=()
   step eco1-model-tests python3 -m pytest -q build/eco1/src/model/tests
   step signoff-hpm_top_eco1 signoff run signoff/hpm_top_eco1.toml --only "$top_checks" -j 4 \
     --out build/ci/signoff/hpm_top_eco1
   step signoff-hpm_slice_eco1 signoff run signoff/hpm_slice_eco1.toml --only "$partition_checks" -j 4 \
     --out build/ci/signoff/hpm_slice_eco1
   step eco1-xcheck make eco1-xcheck
-
-  step xcheck make xcheck
-  echo "$passed $failed ${failures[*]}" > build/ci/function.result
+  echo "$passed $failed ${failures[*]}" > build/ci/eco1_function.result
 }
 
 # the ECO's patches are applied before the testbench checks start, which read the patched sources
 step eco1-src make eco1-src
 
-# the testbench checks run beside the layout flow, on their own cores
+# the testbench checks of both releases run beside the layout flow, on their own cores
 function_checks > build/ci/function.out 2>&1 &
 function_pid=$!
+eco1_function_checks > build/ci/eco1_function.out 2>&1 &
+eco1_function_pid=$!
 
 # layout at full size: partitions first, then the top
 step flow-hpm_slice make hpm_slice
@@ -78,12 +90,17 @@ step eco1-clock-report make eco1-clock-report
 step handoff-compare make handoff-compare
 step own-checks-fail make test-checks
 
-wait "$function_pid"
-cat build/ci/function.out
-read -r function_passed function_failed function_failures < build/ci/function.result || true
-passed=$((passed + ${function_passed:-0}))
-failed=$((failed + ${function_failed:-1}))
-failures+=(${function_failures:-})
+for lane in function eco1_function; do
+  if [ "$lane" = function ]; then wait "$function_pid"; else wait "$eco1_function_pid"; fi
+  cat "build/ci/$lane.out"
+  lane_passed=
+  lane_failed=
+  lane_failures=
+  read -r lane_passed lane_failed lane_failures < "build/ci/$lane.result" || true
+  passed=$((passed + ${lane_passed:-0}))
+  failed=$((failed + ${lane_failed:-1}))
+  failures+=(${lane_failures:-})
+done
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
