@@ -1348,6 +1348,21 @@ port, and that no near write carries stale, foreign or aborted data.
 
 The nine runs take about 101,000 cycles and about 15 s of simulation at each
 level in the sign-off testbench check of the release.
+
+The testbench of release 1.1 is the same with a patch that follows the
+outcome table of release 1.1. Its run ``epochs`` drives a crossing record at
+s-16, s-15, s-12, s-6, s-5, s-4, s-3, s-2 and s-1 against a strobe in s, and
+checks the reports taken, the changes of ``RPT_EPOCH``, ``SLICE_CNT(0,4)``
+and ``RPT_BLOOM``, the heap entries and the launch order, in which the page's
+next crossing ranks between two pages crossing one cycle before and after
+it. It reads both counters in the cycles around their events, lets four
+slices report in one cycle with reports waiting in the intake and an
+overfull report queue at the strobe, and writes ``EPOCH_LEN`` against a
+strobe due in R+5 and in R+6. The run ``resets`` adds resets 1 cycle before
+and 1, 3 and 7 cycles after a strobe with reports in the slices and the
+intake, and ``registers`` treats 0x048 as a read-only counter. The nine runs
+take about 20 s of simulation in the sign-off testbench check of release
+1.1's slice.
 The workload run presents 8 valid records in every cycle of a window of N
 cycles, lets the pipelines drain, reads back the counters and prints
 ``FIGURE records_per_cycle X``, with X the records counted into the sketches
