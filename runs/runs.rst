@@ -645,3 +645,21 @@ Each row is a run that decided something. Timing is at the slow corner (SS) unle
      - 0
      - 0 router
      - 26 steps passed, 0 failed, 17 minutes; final DEFs byte-identical to the release's
+   * - 2026-12-22 clean-6
+     - all
+     - CI in a clean clone (commit 32270a7), the first with release 1.1
+     - slice ECO +4.6, top ECO +10.9 (the flow's); release 1.0 as clean-5
+     - -
+     - slice ECO +11.5, top ECO +11.3 (FF, the flow's)
+     - 0
+     - 0 router
+     - 37 steps passed, 0 failed, 41.6 minutes (over the 30-minute aim); an earlier CI at commit 251f85d failed the ECO's flat budgets (``cfg_epoch`` 7.5 ps over), which commit 32270a7 fixed
+   * - 2026-12-22 release-1.1
+     - slice, top (ECO)
+     - make signoff from an empty build: release 1.0, then the ECO layouts and their whole sign-off runs
+     - slice +27.4, top +20.6; flat +4.6
+     - 0
+     - slice +11.0, top +9.4, flat +10.4 (FF)
+     - 0
+     - slice drc pass; top drc not ended when recorded
+     - release 1.0 byte-identical with its verdicts; slice ECO SIGNOFF PASS; top ECO 27 checks pass, ir open (tool), drc not ended

@@ -33,6 +33,23 @@ hpm_slice,setup_slack_ns,0.049664
 hpm_slice,synth_cells,66791
 hpm_slice,timed_endpoints,60600
 hpm_slice,wire_length_um,482375
+hpm_slice_eco1,bench_far_read_lines_per_cycle,1
+hpm_slice_eco1,bench_near_write_lines_per_cycle,1
+hpm_slice_eco1,bench_record_to_commit_cycles,6
+hpm_slice_eco1,bench_record_to_commit_unblocked_max,5
+hpm_slice_eco1,bench_records_per_cycle,8
+hpm_slice_eco1,cell_area_um2,10066.5
+hpm_slice_eco1,core_area_um2,23477.9
+hpm_slice_eco1,die_area_um2,23823.7
+hpm_slice_eco1,excepted_endpoints,0
+hpm_slice_eco1,exceptions,2
+hpm_slice_eco1,hold_slack_ns,0.011047
+hpm_slice_eco1,period_ns,0.833
+hpm_slice_eco1,power_mw,270.494
+hpm_slice_eco1,setup_slack_ns,0.027395
+hpm_slice_eco1,synth_cells,66939
+hpm_slice_eco1,timed_endpoints,60604
+hpm_slice_eco1,wire_length_um,482901
 hpm_top,bench_far_read_lines_per_cycle,1
 hpm_top,bench_near_write_lines_per_cycle,1
 hpm_top,bench_record_to_commit_cycles,6

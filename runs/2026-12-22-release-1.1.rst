@@ -1,0 +1,208 @@
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with one functional ECO: a report keeps the epoch of its crossing (design review
+R2-03 and R4). The change is the patch set in ``eco/eco1/``, made on release 1.0's routed slice and top by
+the scripted stage ``flow/eco1.tcl``. The copy engine, the ports and the outline are release 1.0's.
+
+Every figure below comes from one ``make signoff THREADS=8`` in a clean checkout with an empty build
+folder, started 2026-12-22 20:35, unless marked. Its last part, the DRC check of the top's ECO layout and
+the checks after it, had not ended at 01:05 on 2026-12-23, when this record was written. Figures marked
+"partial run" come from ``signoff run --only frozen,slack,equiv`` on the same ECO layout (the same GDS
+digests), and flat timing, the clock report, the scan shift and the hand-off comparison of release 1.1
+from the working checkout's runs on that layout. It rebuilt release 1.0 from synthesis to GDS, ran the
+whole sign-off of its three levels and its own checks, then made the ECO of the slice and the top, ran their
+whole sign-off runs with ``--record`` and the project's checks on them, and built the hand-off views of
+release 1.1. The checkout started at commit 251f85d and was moved to commit 32270a7 while release 1.0's
+part ran. That commit changed only ``flow/eco1.tcl``, which no stage of release 1.0 reads, so the whole ECO
+part ran at 32270a7. A CI run in another clean checkout shared the machine for most of the run.
+
+Release 1.0 first
+-----------------
+
+The final GDS of release 1.0 came out byte-identical to the release's, with the digests of the run record
+"Release 1.0", and its three whole sign-off runs gave the release's verdicts and left runs/signoff.csv
+unchanged. Flat timing (+10.8 ps at SS, +10.4 ps hold at FF), the budgets (least margin 38.5 ps) and the
+grid IR analysis (top 1.63% and 1.99%, flat 2.16% and 2.49%) came out as in that record.
+
+.. code-block:: text
+
+   SIGNOFF PASS hpm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS hpm_copy: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN hpm_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+ECO size
+--------
+
+The goals were set from the patched RTL's synthesis before the layout run: at most four cells added for
+each cell of synthesized growth (the cell and up to three repair buffers), as many removed as the growth,
+no start cell moved, and eight rerouted nets for each cell of growth. The netlist update counts the cells
+of the patched netlist that the routed database did not hold, and the cells it no longer holds; the layout
+figures are those of the sign-off command's frozen check against release 1.0's routed layout.
+
+.. list-table:: ECO size per level
+   :header-rows: 1
+   :widths: 12 22 16 14 22 14
+
+   * - level
+     - synthesis, release 1.0 to 1.1
+     - registers
+     - netlist update
+     - layout: cells added, removed, moved; nets rerouted
+     - goals
+   * - slice
+     - 66,823 to 66,971 cells (+148)
+     - 12,752 to 12,753
+     - 30 in, 9 out
+     - 79, 9, 0; 164
+     - 592, 148, 0; 1,184
+   * - top
+     - 27,879 to 28,077 cells (+198)
+     - 7,172 to 7,212
+     - 322 in, 28 out
+     - 550, 28, 0; 775
+     - 792, 198, 0; 1,584
+
+The ``[frozen]`` tables keep ports, pins, pin order, outline, clock tree and placement. Their except lists
+name the start cells that the netlist update replaced (9 in the slice, 28 in the top) and the patch's new
+registers (1 and 40); the new gates and the repair's buffers are not changes of the start's placement.
+
+Cause and fix
+-------------
+
+Two faults of the ECO stage were found on the way to this run, each by a check:
+
+- A gate of the patched netlist can take the name of a start gate that it replaces. The netlist update
+  created it anew and unlocked, and the placer moved six such gates of the top's intake by up to 35 um, so
+  the frozen check failed on placement. The stage now renames such a gate and places it as new (commit
+  82e99d8), and the start gate counts as removed.
+- The intake's new gates were joined to the strobe's net that also leads to the slices, and the repair
+  buffered that net. The slices' ``cfg_epoch`` then arrived 46 ps later than in the release, 7.5 ps over
+  the slice's input budget, and flat timing's budget check failed in CI. The stage now hangs the new loads
+  of each start net behind a buffer of its own and lets the repairs buffer only new nets (commit 32270a7).
+  The top side of ``cfg_epoch`` is 365.2 ps against its budget of 485 ps, and the top's ECO shrank from
+  766 to 550 added cells and from 1,499 to 775 rerouted nets.
+
+Timing, area and power
+----------------------
+
+.. list-table:: Release 1.0 against release 1.1 (whole sign-off runs)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - figure
+     - slice 1.0
+     - slice 1.1
+     - top 1.0
+     - top 1.1
+   * - setup slack at SS, ps
+     - +49.7
+     - +27.4
+     - +20.8
+     - +20.6 (partial run)
+   * - hold slack at FF, ps
+     - +11.0
+     - +11.0
+     - +9.5
+     - +9.4 (partial run)
+   * - logic cells at synthesis (sign-off count)
+     - 66,746
+     - 66,868
+     - 27,862
+     - not read
+   * - cells placed in the final layout
+     - 79,891
+     - 79,961
+     - 38,997
+     - not read
+   * - cell area, um2
+     - 10,061.1
+     - 10,066.5
+     - 5,277.0
+     - not read
+   * - wire length, um
+     - 482,375
+     - 482,901
+     - 589,433
+     - not read
+   * - power at TT, run workload, mW
+     - 270.5
+     - 270.5
+     - 1,194.1
+     - not read (power check passes)
+   * - IR drop, sign-off command (VDD, VSS)
+     - 0.528%, 0.500%
+     - 0.528%, 0.500%
+     - 9.20%, 8.67% (open, tool)
+     - 9.20%, 8.67% (open, tool)
+
+Flat timing of release 1.1 (``make eco1-flat-timing``): mode func at SS setup +4.6 ps (a slice's ``count_queue[10]``, against
++10.8 ps in release 1.0), at FF hold +10.4 ps; mode shift +59.9 ps and +10.4 ps; every partition port's
+top side within its budget, least margin 38.6 ps (``u_copy`` ``free_valid``), and ``cfg_epoch`` at 365.2
+ps against 485. The clock report gives a flat mean register arrival of 431.3 ps at SS (431.2 in release
+1.0), and the clock gates' registers from 17.7 ps early to 32.5 ps late against the free-running ones.
+The scan shift passes on every chain (8 + 8 + 48 chains, the longest 1,595 flops, the slice's new
+register stitched beside its anchor), and the four-state reset check passes on the patched RTL. The
+hand-off model of release 1.1 is at most 7.7 ps optimistic against flat timing at any port (tolerance 10
+ps), as in release 1.0.
+
+Verdicts
+--------
+
+.. code-block:: text
+
+   SIGNOFF PASS hpm_slice_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   hpm_top_eco1, as far as it had run: 27 checks passed (lock, placement, size, structure, grid,
+   equiv, crossings, design, frozen, parasitics, bench, electrical, slack, corners, rtl, coverage,
+   macros, power, routing, gatesim, exceptions, clocks, constrained, sdc, lvs, mutants, and goals
+   in the partial run), ir open as in release 1.0, drc not ended
+
+The top's IR items
+------------------
+
+The command's IR result on the top's ECO layout is read as on release 1.0's. Its voltage file gives
+each partition's supply terminal as one node at the instance's centre (``u_slice3,VDD,M1,586.1640,107.4600``),
+and its current file joins that node to the partition's M5 pin shapes at y = 107.46 um (518 such
+segments on VDD; 6.0 mA and 2.8 mA each way on u_slice3's shape at x = 586.135 um). It reads 9.202% (64.4
+mV) on VDD at u_slice3 and 8.669% (60.7 mV) on VSS at u_slice1, as in release 1.0, so the pending rows
+stay. The grid analysis of release 1.1 (``make eco1-ir-grid``) needs the top's whole run and had not run
+when this record was written.
+
+GDS digests
+-----------
+
+.. list-table:: Final GDS digests of release 1.1 (sha256)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - file
+     - sha256
+   * - hpm_slice.gds (ECO)
+     - 8fb9a6df2f3b046703f86b78253e8a031eaae0804af64a52c5f0ec84f2608838
+   * - hpm_copy.gds (release 1.0's)
+     - 6e9c2ce2229f7acc7cfd5ca8aebd4d1e4d525d516a5e2f123eea3f4b1c705bf8
+   * - hpm_top.gds (ECO)
+     - f073e5547e24c41eaf170f2a827a79eeb437e2ee42b2fe2510d38dc3d5eb84ef
+
+Pictures
+--------
+
+doc/images/hpm_slice_eco1.png and hpm_top_eco1.png are the final GDS of the slice and the top of release
+1.1, drawn by flow/gds_picture.py with M1 to M7 and the outlines, as those of release 1.0.
+
+Not run or not met
+------------------
+
+- ``signoff run --release`` of the ECO configurations. One of the slice's was started in the working
+  checkout and stopped, because together with two whole runs of the top it ran the machine out of memory
+  (the kernel ended one of those top runs, which was a duplicate of this record's).
+- ``make layout-figures`` on the ECO layouts: it reads the placed databases, and the ECO keeps the
+  release's placement, so the SLVT share and utilization figures of release 1.1 are not measured.
+- Gate-level simulation of the patched netlists outside the sign-off command's own gatesim check.
+- The hand-off model comparison (``make eco1-handoff-compare``) ran in the working checkout on the same
+  ECO layouts (identical GDS digests), not in this run, which ends with ``make eco1-handoff``.
+- The review's random traffic across strobes and its intake flush of 16 reports are not in the
+  project's testbench (design review R4-09 and R4-11).
+- CI at commit ce40148, which puts the testbench checks of release 1.1 in a lane of their own, was
+  stopped to leave the machine to this run; CI at commit 32270a7 passed all 37 steps in 2,494 s
+  (41.6 minutes), over the 30-minute aim.

@@ -14,6 +14,9 @@ protocols in the [interface specification](doc/interface.rst). The [integration 
 serve the team that places the engine, and the [design review](doc/design_review.rst) lists the findings
 and what was done about them.
 
+**Release 1.1** is release 1.0 with one functional ECO on its routed slice and top, in which a report
+keeps the epoch of its crossing (section Release 1.1). The slice's ECO layout gives SIGNOFF PASS. The top's ECO layout is not signed off: in its whole run every check that ended passed except the IR items, open as in release 1.0, and the DRC check had not ended when this was written (run record "Release 1.1").
+
 **Release 1.0, commit 709aed7.** The slice and the copy engine give SIGNOFF PASS. The top gives SIGNOFF
 OPEN: 28 of its checks pass, and its IR items are open because the sign-off command feeds each
 partition's current into the top's grid along one line. The project's own grid analysis reads 1.63%
@@ -23,30 +26,33 @@ signed off by the command's verdict.
 
 ## Targets and results
 
-Every figure comes from the release run (run record "Release 1.0"): one `make signoff` of commit
-709aed7 from an empty build folder on 2026-12-22, with the whole sign-off run of each level, flat timing
-and the project's own checks, followed by `make handoff handoff-compare`.
+The figures of release 1.0 come from its release run (run record "Release 1.0"): one `make signoff`
+of commit 709aed7 from an empty build folder on 2026-12-22, with the whole sign-off run of each level,
+flat timing and the project's own checks, followed by `make handoff handoff-compare`. Those of release
+1.1 come from the run record "Release 1.1": one `make signoff` from an empty build folder, which rebuilt
+release 1.0 with the same figures and then made and signed off the ECO. The copy engine is release 1.0's
+in both.
 
-| target (the specification's) | measured | run |
-|---|---|---|
-| clock 1.2 GHz (833 ps) at SS 0.63 V 100 C, setup uncertainty 25 ps, 5% OCV | slice +49.7 ps, copy +15.5 ps, top +20.8 ps | whole sign-off of each level |
-| hold at FF with 10 ps uncertainty | slice +11.0 ps, copy +9.7 ps, top +9.5 ps | as above |
-| flat timing across the hierarchy, both corners | mode func: SS setup +10.8 ps, FF hold +10.4 ps; mode shift: +59.9 ps and +10.4 ps; every partition port's top side within its budget (least margin 38.5 ps) | `make flat-timing` |
-| clock insertion delay and balance | flat mean register arrival 431.2 ps at SS (739 ps with the stock tree); groups within 10 ps; clock gates' registers from 17.5 ps early to 32.6 ps late against the free-running ones; top's port registers' skew 12.2 ps (limit 41.65 ps) | `make clock-report`, sign-off clocks |
-| 8 records per cycle sustained, no drop | 8.000, no drop counter above 0 | testbench run `workload` |
-| one line per cycle each way | 1.000 far reads and 1.000 near writes per cycle | testbench runs `credits`, `dirty` |
-| write record to dirty bit in 5 register stages | a record blocks commits first presented 6 or more cycles later, none earlier | testbench run `dirty` |
-| about 320,000 cells, 138 SRAMs | 326,396 logic cells at synthesis (4 x 66,746 + 31,550 + 27,862), 138 macros; 401,183 cells placed in the final layouts | whole sign-off, size |
-| partitions start at 66% utilization | slice 66.0%, copy 65.9% (placed 71.9% and 75.1%) | `make layout-figures` |
-| channels between partitions at most 8 um | 7.50 to 7.60 um | `make layout-figures` |
-| outline 3:1; die area at most 24,000 / 9,740 / 143,300 um2 | 646.1 x 220.3 um (2.93:1); slice 23,824, copy 9,691, top 142,339 um2 | sign-off goals |
-| SLVT at most 35% of cells | slice 10.9%, copy 8.1%, top 5.5%, flat 10.1% | `make layout-figures` (placed) |
-| layers: slices M1-M5, copy M1-M6, top M1-M7, M8-M9 power | held by the flow settings and the routing check | whole sign-off, routing |
-| scan chains of at most 2,000 flops, shift at 100 MHz | 8 + 8 + 48 chains, longest 1,594 flops, every chain shifts | `make scan` |
-| hand-off views time as the flat design | the top's model within -14.8 to +7.7 ps of flat timing at every port (tolerance 10 ps) | `make handoff-compare` |
-| static IR drop 0.75% per partition, 2.25% at the top, 3% flat (SRAM power estimated) | slice 0.528% (270.5 mW), copy 0.622% (78.6 mW); top and flat by the project's grid analysis: top 1.63% (VDD) and 1.99% (VSS) at the slices' pins, flat 2.16% and 2.49%, with the top drawing 1,194.1 mW | whole sign-off runs, ir; `make ir-grid` |
-| testbench mutants and coverage | slice 29 of 30 and 20 of 20 control caught, copy 29 of 30 and 20 of 20, top 28 of 30 and 19 of 20; top coverage lines 98.8%, branches 96.3% | whole sign-off runs |
-| sign-off verdict (SIGNOFF PASS at every level) | slice SIGNOFF PASS, copy engine SIGNOFF PASS, top SIGNOFF OPEN (28 checks pass; IR open as a fault of the command) | whole sign-off of each level |
+| target (the specification's) | release 1.0 | release 1.1 | run |
+|---|---|---|---|
+| clock 1.2 GHz (833 ps) at SS 0.63 V 100 C, setup uncertainty 25 ps, 5% OCV | slice +49.7 ps, copy +15.5 ps, top +20.8 ps | slice +27.4 ps, copy as 1.0, top +20.6 ps | whole sign-off of each level |
+| hold at FF with 10 ps uncertainty | slice +11.0 ps, copy +9.7 ps, top +9.5 ps | slice +11.0 ps, copy as 1.0, top +9.4 ps | as above |
+| flat timing across the hierarchy, both corners | mode func: SS setup +10.8 ps, FF hold +10.4 ps; mode shift: +59.9 ps and +10.4 ps; every partition port's top side within its budget (least margin 38.5 ps) | mode func: SS setup +4.6 ps, FF hold +10.4 ps; mode shift: +59.9 ps and +10.4 ps; every partition port's top side within its budget (least margin 38.6 ps) | `make flat-timing` |
+| clock insertion delay and balance | flat mean register arrival 431.2 ps at SS (739 ps with the stock tree); groups within 10 ps; clock gates' registers from 17.5 ps early to 32.6 ps late against the free-running ones; top's port registers' skew 12.2 ps (limit 41.65 ps) | flat mean register arrival 431.3 ps at SS; clock gates' registers from 17.7 ps early to 32.5 ps late; sign-off clock checks pass at both levels | `make clock-report`, sign-off clocks |
+| 8 records per cycle sustained, no drop | 8.000, no drop counter above 0 | 8.000, no drop counter above 0 (testbench of release 1.1) | testbench run `workload` |
+| one line per cycle each way | 1.000 far reads and 1.000 near writes per cycle | 1.000 and 1.000 (testbench of release 1.1) | testbench runs `credits`, `dirty` |
+| write record to dirty bit in 5 register stages | a record blocks commits first presented 6 or more cycles later, none earlier | as release 1.0 (testbench of release 1.1) | testbench run `dirty` |
+| about 320,000 cells, 138 SRAMs | 326,396 logic cells at synthesis (4 x 66,746 + 31,550 + 27,862), 138 macros; 401,183 cells placed in the final layouts | slice 66,868 logic cells at synthesis (+122), top +198 cells at synthesis, copy as 1.0; 138 macros; slice 79,961 cells placed (+70) | whole sign-off, size |
+| partitions start at 66% utilization | slice 66.0%, copy 65.9% (placed 71.9% and 75.1%) | as release 1.0 (placement frozen) | `make layout-figures` |
+| channels between partitions at most 8 um | 7.50 to 7.60 um | as release 1.0 | `make layout-figures` |
+| outline 3:1; die area at most 24,000 / 9,740 / 143,300 um2 | 646.1 x 220.3 um (2.93:1); slice 23,824, copy 9,691, top 142,339 um2 | as release 1.0 (outline frozen) | sign-off goals |
+| SLVT at most 35% of cells | slice 10.9%, copy 8.1%, top 5.5%, flat 10.1% | not measured on the ECO layouts | `make layout-figures` (placed) |
+| layers: slices M1-M5, copy M1-M6, top M1-M7, M8-M9 power | held by the flow settings and the routing check | held, as in release 1.0 | whole sign-off, routing |
+| scan chains of at most 2,000 flops, shift at 100 MHz | 8 + 8 + 48 chains, longest 1,594 flops, every chain shifts | 8 + 8 + 48 chains, longest 1,595 flops, every chain shifts | `make scan` |
+| hand-off views time as the flat design | the top's model within -14.8 to +7.7 ps of flat timing at every port (tolerance 10 ps) | the model at most 7.7 ps optimistic at any port, as in release 1.0 (tolerance 10 ps) | `make handoff-compare` |
+| static IR drop 0.75% per partition, 2.25% at the top, 3% flat (SRAM power estimated) | slice 0.528% (270.5 mW), copy 0.622% (78.6 mW); top and flat by the project's grid analysis: top 1.63% (VDD) and 1.99% (VSS) at the slices' pins, flat 2.16% and 2.49%, with the top drawing 1,194.1 mW | slice 0.528% (270.5 mW), copy as 1.0; the grid analysis of the top (`make eco1-ir-grid`) reads the top's whole run, which had not ended (see the status below) | whole sign-off runs, ir; `make ir-grid` |
+| testbench mutants and coverage | slice 29 of 30 and 20 of 20 control caught, copy 29 of 30 and 20 of 20, top 28 of 30 and 19 of 20; top coverage lines 98.8%, branches 96.3% | slice 29 of 30 and 19 of 20 control caught, top 28 of 30; top coverage check passes | whole sign-off runs |
+| sign-off verdict (SIGNOFF PASS at every level) | slice SIGNOFF PASS, copy engine SIGNOFF PASS, top SIGNOFF OPEN (28 checks pass; IR open as a fault of the command) | slice SIGNOFF PASS, copy as 1.0, top not decided: its whole run had passed 27 checks with IR open as in 1.0, and its DRC check had not ended | whole sign-off of each level |
 
 The sign-off command's IR analysis of the top takes each hardened partition's power from the
 partition's own run and feeds all of it into the top's grid along one line across the partition's
@@ -62,6 +68,38 @@ figures is the specification's estimate.
 Power at every level is the activity of the testbench run `workload` on the final netlist, the
 throughput run at 8 records per cycle (12,770 ns of it): slice 270.5 mW, copy engine 78.6 mW, top
 1,194.1 mW with its partitions, at the typical corner.
+
+## Release 1.1
+
+Release 1.1 is release 1.0 with one functional ECO. A report now keeps the epoch of its crossing
+(design review R2-03): each slice drops the reports still queued at its filter clear and counts them
+in `SLICE_CNT` counter 4, and the intake drops the reports of the ended epoch that it has not decided
+at the strobe and counts them in the new register `RPT_EPOCH` (0x048). A page that crossed late in an
+epoch then enters the new epoch's heap by its next crossing, ranked by its new time. No port changes,
+and the copy engine is release 1.0's.
+
+The change is a patch set in `eco/eco1/` (RTL, testbench and reference model), which make applies to
+a copy of the released sources. The patched slice and top are synthesized with the release's script,
+and a scripted stage (`flow/eco1.tcl`) takes each new netlist into release 1.0's routed database: the
+release's register kinds and scan chains are kept (`scripts/eco_target.py`), every start cell stays
+locked, new cells are placed by their neighbours, the new loads of a start net hang behind a buffer of
+their own, only touched nets are routed again, setup and hold are repaired on extracted parasitics,
+and fill, GDS and views are written. Each changed level has its own sign-off configuration
+(`signoff/hpm_slice_eco1.toml`, `signoff/hpm_top_eco1.toml`) with the same locked limits, a
+`[frozen]` table against release 1.0's routed layout, and goals on the ECO's size set from the patch's
+synthesis before the layout run.
+
+| level | synthesis (cells) | netlist update | layout: added, removed, moved; nets rerouted | goals |
+|---|---|---|---|---|
+| slice | 66,823 to 66,971 (+148) | 30 in, 9 out | 79, 9, 0; 164 | 592, 148, 0; 1,184 |
+| top | 27,879 to 28,077 (+198) | 322 in, 28 out | 550, 28, 0; 775 | 792, 198, 0; 1,584 |
+
+| status | items |
+|---|---|
+| signed off (SIGNOFF PASS) | the slice's ECO layout, in its whole run; the copy engine as in release 1.0 |
+| passing, but not a verdict of the command | the top's ECO layout in 27 checks of its whole run (its DRC check had not ended); flat timing at SS and FF in modes func and shift with the budgets; scan shift, four-state reset, clock report and the hand-off model comparison of release 1.1 |
+| open in `signoff/pending` | the top's IR items, as in release 1.0: the command still feeds each partition's current into the top's grid along one line (9.2% on VDD and 8.7% on VSS), and the grid analysis stands in |
+| not run | `signoff run --release` of the ECO layouts; SLVT share and utilization figures of the ECO layouts (`make layout-figures` reads placed databases, which the ECO keeps) |
 
 ## Release 1.0
 
@@ -96,14 +134,19 @@ the top's model against flat timing, and the project's own checks on their bad i
 |---|---|
 | `make hpm_slice`, `make hpm_copy`, `make hpm_top` | one level from synthesis to its last stage; a stage is redone only when the content of its inputs changes |
 | `make LEVEL-final`, `make LEVEL-views` | fill, GDS, extraction and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run --record` of each level and the project's own checks |
+| `make signoff` | release 1.0: every level from a clean checkout to GDS, `signoff run --record` of each level and the project's own checks; then release 1.1: the ECO layouts, their whole sign-off runs, checks and hand-off views |
 | `make bench` | the testbench on the RTL (nine runs, about 15 s of simulation) |
 | `make model` | the two protocol models (needs the Debian package `rumur`; outside CI) |
 | `make checks` | scan shift, four-state reset, bench figures, layout figures |
 | `make flat-timing`, `make clock-report` | timing across the hierarchy with extracted parasitics; clock skew and insertion delay |
 | `make scan-paths` | the proof behind the top's functional-mode exception: each partition's scan inputs reach only scan inputs of flops enabled by scan_en |
 | `make ir-grid` | the static IR drop of the top's grid with each partition's current over its own pins, and the flat drop; judged against 2.25% and 3% |
-| `make handoff`, `make handoff-compare` | the hand-off views into `build/handoff/`, and the top's Liberty model against flat timing |
+| `make handoff`, `make handoff-compare` | the hand-off views of release 1.0 into `build/handoff/` and of release 1.1 into `build/eco1/handoff/`, and the top's Liberty model of each against flat timing |
+| `make eco1-src`, `make eco1-synth` | the patches of release 1.1 applied to a copy of `rtl/`, `tb/` and `model/` in `build/eco1/src/`, and the patched slice and top synthesized |
+| `make eco1-layout` | the ECO stage on release 1.0's routed slice and top, then fill, GDS, extraction and the slice's views, in `build/eco1/` |
+| `make eco1-bench`, `make signoff-eco1-hpm_slice`, `make signoff-eco1-hpm_top` | the testbench on the patched sources, and the whole sign-off of each ECO layout |
+| `make eco1-checks`, `make eco1-flat-timing`, `make eco1-clock-report`, `make eco1-ir-grid` | the project's own checks on the layouts of release 1.1 |
+| `make readme-picture` | this README's picture, from the top's final GDS |
 
 `make signoff` first checks the packages below and stops, naming each one that is missing, before it
 builds anything. Python must be 3.11 or later. Debian's Python packages serve the system's `python3`, and
@@ -131,6 +174,16 @@ Mutants that survive the testbench are listed below. None of them can be shown a
 | top | the pass count of idle copy slot 2 set to 1 | nothing reads the pass count of an idle slot, and its allocation sets 1 |
 | top | the launcher's re-check against the active pages | its only effect is its count in `RPT_ACTIVE`, which no input reaches, because the intake already discards the report of an active or launching page and the Bloom filter lets a page into the heap once per epoch |
 
+In the testbench of release 1.1, whose mutant draw differs with the patched RTL, the slice's mutants leave
+the status word of read select 8 (as above) and, in control logic, a bank's flag enable with `clear_now`
+stuck at 1 (`hpm_slice_bank.sv`, line 89, bank 7 of row 3), for which no better test was written. The
+top's leave 2 of 30: the launcher's re-check against the active pages (`u_launch.active_discard` stuck at 0, as
+above), and a constant bit of the copy slot's poison branch (`hpm_copy_slot.sv`, line 127), which was not
+analysed further.
+
+- Release 1.1's flat setup slack at SS is +4.6 ps, on the slices' 32-bit queue-loss counter, whose adder
+  takes the ECO's 3-bit count; the slice alone signs off at +27.4 ps, and flat timing sees 4 to 6 ps less
+  inside a partition.
 - The slice's cycle model dropped 1 to 2 records per million cycles at full uniform random load
   (2,000,000 cycles); the workload run sees none.
 - The top's clock gates are placed by their registers' arrival at the tree step and are not moved after
@@ -151,9 +204,10 @@ Mutants that survive the testbench are listed below. None of them can be shown a
 
 The RTL under `rtl/` is frozen from the commit that declares it (2026-12-21). After the freeze a
 change to the RTL needs a reason from a report, a review finding or a failing test, and its commit
-message names that reason. The review finding that is still open and could call for such a change is
-R2-03 (a report decided after the epoch strobe enters the new epoch's heap): its behaviour is specified
-and tested, and a fix would need both the slice and the top.
+message names that reason. The files of release 1.0 under `rtl/`, `tb/` and `model/` stay as they were
+released. Release 1.1 changes them by a patch set in `eco/eco1/` (RTL, testbench and reference model),
+which make applies to a copy in `build/eco1/src/`. Its reason is finding R2-03 of the design review (a
+report decided after the epoch strobe entered the new epoch's heap with its old time).
 
 ## Tools
 
@@ -177,6 +231,8 @@ the ASAP7 platform of the installed OpenROAD flow scripts, read in place.
 | `flow/` | the layout stages (Tcl) and the floorplan, pin, GDS and picture scripts (Python) |
 | `tools/` | everything that names the installed synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks and the CI script |
+| `eco/` | the ECO of release 1.1: its patches to the RTL, testbench and reference model, and its make rules |
+| `designs/` | the design descriptions of the partitions and of release 1.1 for the sign-off command (the top's is `design.json`) |
 | `signoff/` | sign-off configurations, the specification's limits and the list of open items |
 | `tests/cases/` | inputs that the project writes for its tests, with their generators |
 | `doc/` | specification, interface, integration notes, design review |
