@@ -1,6 +1,6 @@
 diff -ruN a/rtl/slice/hpm_slice.sv b/rtl/slice/hpm_slice.sv
---- a/rtl/slice/hpm_slice.sv	2026-12-22 07:30:52.148709672 +0000
-+++ b/rtl/slice/hpm_slice.sv	2026-12-22 07:31:02.352533070 +0000
+--- a/rtl/slice/hpm_slice.sv	2026-12-22 18:50:15.714105724 +0000
++++ b/rtl/slice/hpm_slice.sv	2026-12-22 18:50:15.722212817 +0000
 @@ -105,7 +105,7 @@
    logic        clock_s6;
    logic        clock_s7;
@@ -11,8 +11,8 @@ diff -ruN a/rtl/slice/hpm_slice.sv b/rtl/slice/hpm_slice.sv
  
    // counters
 diff -ruN a/rtl/slice/hpm_slice_report.sv b/rtl/slice/hpm_slice_report.sv
---- a/rtl/slice/hpm_slice_report.sv	2026-12-22 07:30:52.148911601 +0000
-+++ b/rtl/slice/hpm_slice_report.sv	2026-12-22 07:31:02.352346380 +0000
+--- a/rtl/slice/hpm_slice_report.sv	2026-12-22 18:50:15.714394928 +0000
++++ b/rtl/slice/hpm_slice_report.sv	2026-12-22 18:50:32.960965184 +0000
 @@ -13,7 +13,7 @@
    output logic        rpt_valid,
    output logic [55:0] rpt_data,
@@ -34,8 +34,8 @@ diff -ruN a/rtl/slice/hpm_slice_report.sv b/rtl/slice/hpm_slice_report.sv
    assign place_first = queue_count - 3'(pop);
    assign place_second = place_first + 3'(first_push);
  
-+  // a report belongs to the epoch of its crossing: the epoch clear drops the reports still queued and those
-+  // pushed in its cycle, and the head taken in that cycle does not enter the new filter
++  // reports of the ended epoch are dropped at the filter clear, those pushed in its cycle too. The head taken
++  // in that cycle does not enter the new filter, because the top drops it.
 +  assign cleared = filter_clear ? (queue_count - 3'(pop) + 3'(first_push) + 3'(second_push)) : 3'd0;
 +
    always_ff @(posedge clk) begin
@@ -60,8 +60,8 @@ diff -ruN a/rtl/slice/hpm_slice_report.sv b/rtl/slice/hpm_slice_report.sv
    end
  
 diff -ruN a/rtl/top/hpm_top.sv b/rtl/top/hpm_top.sv
---- a/rtl/top/hpm_top.sv	2026-12-22 07:30:52.149069938 +0000
-+++ b/rtl/top/hpm_top.sv	2026-12-22 07:31:44.800984800 +0000
+--- a/rtl/top/hpm_top.sv	2026-12-22 18:50:15.714536680 +0000
++++ b/rtl/top/hpm_top.sv	2026-12-22 18:50:32.961976118 +0000
 @@ -134,7 +134,7 @@
    logic [8:0]   free_count;
    logic [7:0]   active_valid;
@@ -89,19 +89,21 @@ diff -ruN a/rtl/top/hpm_top.sv b/rtl/top/hpm_top.sv
    );
  
    hpm_top_heap u_heap (
-@@ -410,7 +412,7 @@
+@@ -410,8 +412,8 @@
      .refused     (free_refused)
    );
  
 -  assign counters = {epochs, free_refused, launches, heap_full, discard_bloom, discard_recent, discard_active,
-+  assign counters = {epoch_drops, epochs, free_refused, launches, heap_full, discard_bloom, discard_recent, discard_active,
-                      accepted};
+-                     accepted};
++  assign counters = {epoch_drops, epochs, free_refused, launches, heap_full, discard_bloom, discard_recent,
++                     discard_active, accepted};
  
    // copy engine
+   logic copy_read_valid;
 diff -ruN a/rtl/top/hpm_top_intake.sv b/rtl/top/hpm_top_intake.sv
---- a/rtl/top/hpm_top_intake.sv	2026-12-22 07:30:52.149295160 +0000
-+++ b/rtl/top/hpm_top_intake.sv	2026-12-22 07:31:32.849350235 +0000
-@@ -22,7 +22,8 @@
+--- a/rtl/top/hpm_top_intake.sv	2026-12-22 18:50:15.714832157 +0000
++++ b/rtl/top/hpm_top_intake.sv	2026-12-22 18:50:32.961482653 +0000
+@@ -22,12 +22,17 @@
    output logic [31:0]  discard_active,
    output logic [31:0]  discard_recent,
    output logic [31:0]  discard_bloom,
@@ -111,13 +113,20 @@ diff -ruN a/rtl/top/hpm_top_intake.sv b/rtl/top/hpm_top_intake.sv
  );
  
    localparam int QUEUE_ENTRIES = 16;
-@@ -69,6 +70,26 @@
+   localparam int BLOOM_BITS = 2048;
+ 
++  // the slices empty their report queues six cycles after the strobe, and a take comes a cycle after its
++  // transfer, so the takes of the seven cycles after the strobe are still of the ended epoch
++  localparam int STALE_CYCLES = 7;
++
+   // report capture, one register per slice port
+   logic [3:0]  capture_valid;
+   logic [3:0]  capture_ready;
+@@ -69,6 +74,24 @@
  
    assign take_entry = {take_slice, capture_data[take_slice]};
  
-+  // a report belongs to the epoch of its crossing. The strobe drops the reports in the queue, in the check
-+  // stage and taken in its cycle; the slices clear their report queues six cycles after the strobe, so the
-+  // reports taken in the seven cycles after it are from the old epoch too and are dropped as they arrive.
++  // drops of the ended epoch
 +  logic [2:0]  stale_cycles;
 +  logic        stale;
 +  logic        keep;
@@ -129,7 +138,7 @@ diff -ruN a/rtl/top/hpm_top_intake.sv b/rtl/top/hpm_top_intake.sv
 +    if (!rst_n) begin
 +      stale_cycles <= 3'd0;
 +    end else if (epoch) begin
-+      stale_cycles <= 3'd7;
++      stale_cycles <= 3'(STALE_CYCLES);
 +    end else if (stale) begin
 +      stale_cycles <= stale_cycles - 3'd1;
 +    end
@@ -138,7 +147,7 @@ diff -ruN a/rtl/top/hpm_top_intake.sv b/rtl/top/hpm_top_intake.sv
    // intake queue
    logic [57:0] queue_entry [QUEUE_ENTRIES];
    logic [3:0]  queue_write;
-@@ -88,13 +109,18 @@
+@@ -88,13 +111,18 @@
        queue_read <= 4'd0;
        queue_count <= 5'd0;
      end else begin
@@ -161,7 +170,7 @@ diff -ruN a/rtl/top/hpm_top_intake.sv b/rtl/top/hpm_top_intake.sv
      end
    end
  
-@@ -191,6 +217,9 @@
+@@ -191,6 +219,9 @@
          flag_recent <= recent_hit;
          flag_bloom <= lookup_bloom;
        end
@@ -171,7 +180,7 @@ diff -ruN a/rtl/top/hpm_top_intake.sv b/rtl/top/hpm_top_intake.sv
      end
    end
  
-@@ -221,6 +250,7 @@
+@@ -221,6 +252,7 @@
    logic recent_launch_seen;
    logic bloom_seen;
    logic full_seen;
@@ -179,7 +188,7 @@ diff -ruN a/rtl/top/hpm_top_intake.sv b/rtl/top/hpm_top_intake.sv
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -231,6 +261,8 @@
+@@ -231,6 +263,8 @@
        recent_launch_seen <= 1'b0;
        bloom_seen <= 1'b0;
        full_seen <= 1'b0;
@@ -188,7 +197,7 @@ diff -ruN a/rtl/top/hpm_top_intake.sv b/rtl/top/hpm_top_intake.sv
        accepted <= 32'd0;
        discard_active <= 32'd0;
        discard_recent <= 32'd0;
-@@ -244,6 +276,8 @@
+@@ -244,6 +278,8 @@
        recent_launch_seen <= launch_recent_discard;
        bloom_seen <= decide & ~flag_active & ~flag_recent & flag_bloom;
        full_seen <= decide & ~discard & heap_full;
@@ -198,8 +207,8 @@ diff -ruN a/rtl/top/hpm_top_intake.sv b/rtl/top/hpm_top_intake.sv
        discard_active <= discard_active + {31'd0, active_seen} + {31'd0, active_launch_seen};
        discard_recent <= discard_recent + {31'd0, recent_seen} + {31'd0, recent_launch_seen};
 diff -ruN a/rtl/top/hpm_top_regs.sv b/rtl/top/hpm_top_regs.sv
---- a/rtl/top/hpm_top_regs.sv	2026-12-22 07:30:52.149417880 +0000
-+++ b/rtl/top/hpm_top_regs.sv	2026-12-22 07:31:32.849655948 +0000
+--- a/rtl/top/hpm_top_regs.sv	2026-12-22 18:50:15.714975418 +0000
++++ b/rtl/top/hpm_top_regs.sv	2026-12-22 18:50:15.723297472 +0000
 @@ -26,7 +26,7 @@
    input  logic [9:0]   heap_count,
    input  logic [8:0]   free_count,
