@@ -15,7 +15,9 @@ whole sign-off of its three levels and its own checks, then made the ECO of the 
 whole sign-off runs with ``--record`` and the project's checks on them, and built the hand-off views of
 release 1.1. The checkout started at commit 251f85d and was moved to commit 32270a7 while release 1.0's
 part ran. That commit changed only ``flow/eco1.tcl``, which no stage of release 1.0 reads, so the whole ECO
-part ran at 32270a7. A CI run in another clean checkout shared the machine for most of the run.
+part ran at 32270a7. The style changes to the RTL patch in commit e42a3ca came after the run; the
+synthesized netlists of the slice and the top are byte-identical with and without them, and so are the
+ECO layouts of the working checkout, made with them, and of this run. A CI run in another clean checkout shared the machine for most of the run.
 
 Release 1.0 first
 -----------------
