@@ -661,5 +661,5 @@ Each row is a run that decided something. Timing is at the slow corner (SS) unle
      - 0
      - slice +11.0, top +9.4, flat +10.4 (FF)
      - 0
-     - slice drc pass; top drc not ended when recorded
-     - release 1.0 byte-identical with its verdicts; slice ECO SIGNOFF PASS; top ECO 27 checks pass, ir open (tool), drc not ended
+     - drc pass at both, 0 router
+     - release 1.0 byte-identical with its verdicts; slice ECO SIGNOFF PASS; top ECO SIGNOFF OPEN (29 pass; ir open, a fault of the command); grid IR as release 1.0; 4 h 37 min

@@ -69,3 +69,22 @@ hpm_top,setup_slack_ns,0.02084
 hpm_top,synth_cells,27872
 hpm_top,timed_endpoints,33764
 hpm_top,wire_length_um,589433
+hpm_top_eco1,bench_far_read_lines_per_cycle,1
+hpm_top_eco1,bench_near_write_lines_per_cycle,1
+hpm_top_eco1,bench_record_to_commit_cycles,6
+hpm_top_eco1,bench_record_to_commit_unblocked_max,5
+hpm_top_eco1,bench_records_per_cycle,8
+hpm_top_eco1,cell_area_um2,5329.31
+hpm_top_eco1,core_area_um2,138615
+hpm_top_eco1,die_area_um2,142339
+hpm_top_eco1,die_aspect_ratio,2.93235
+hpm_top_eco1,excepted_endpoints,64
+hpm_top_eco1,exceptions,7
+hpm_top_eco1,hold_slack_ns,0.009399
+hpm_top_eco1,max_delays_ns,0.833
+hpm_top_eco1,period_ns,0.833
+hpm_top_eco1,power_mw,1194.24
+hpm_top_eco1,setup_slack_ns,0.020594
+hpm_top_eco1,synth_cells,28070
+hpm_top_eco1,timed_endpoints,33924
+hpm_top_eco1,wire_length_um,598664

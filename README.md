@@ -15,7 +15,7 @@ serve the team that places the engine, and the [design review](doc/design_review
 and what was done about them.
 
 **Release 1.1** is release 1.0 with one functional ECO on its routed slice and top, in which a report
-keeps the epoch of its crossing (section Release 1.1). The slice's ECO layout gives SIGNOFF PASS. The top's ECO layout is not signed off: in its whole run every check that ended passed except the IR items, open as in release 1.0, and the DRC check had not ended when this was written (run record "Release 1.1").
+keeps the epoch of its crossing (section Release 1.1). The slice's ECO layout gives SIGNOFF PASS. The top's ECO layout gives SIGNOFF OPEN: 29 of its checks pass and its IR items are open as in release 1.0, so it is not signed off by the command's verdict. The grid analysis reads the same drops as in release 1.0 (run record "Release 1.1").
 
 **Release 1.0, commit 709aed7.** The slice and the copy engine give SIGNOFF PASS. The top gives SIGNOFF
 OPEN: 28 of its checks pass, and its IR items are open because the sign-off command feeds each
@@ -42,7 +42,7 @@ in both.
 | 8 records per cycle sustained, no drop | 8.000, no drop counter above 0 | 8.000, no drop counter above 0 (testbench of release 1.1) | testbench run `workload` |
 | one line per cycle each way | 1.000 far reads and 1.000 near writes per cycle | 1.000 and 1.000 (testbench of release 1.1) | testbench runs `credits`, `dirty` |
 | write record to dirty bit in 5 register stages | a record blocks commits first presented 6 or more cycles later, none earlier | as release 1.0 (testbench of release 1.1) | testbench run `dirty` |
-| about 320,000 cells, 138 SRAMs | 326,396 logic cells at synthesis (4 x 66,746 + 31,550 + 27,862), 138 macros; 401,183 cells placed in the final layouts | slice 66,868 logic cells at synthesis (+122), top +198 cells at synthesis, copy as 1.0; 138 macros; slice 79,961 cells placed (+70) | whole sign-off, size |
+| about 320,000 cells, 138 SRAMs | 326,396 logic cells at synthesis (4 x 66,746 + 31,550 + 27,862), 138 macros; 401,183 cells placed in the final layouts | 327,082 logic cells at synthesis (4 x 66,868 + 31,550 + 28,060), 138 macros; 401,985 cells placed in the final layouts | whole sign-off, size |
 | partitions start at 66% utilization | slice 66.0%, copy 65.9% (placed 71.9% and 75.1%) | as release 1.0 (placement frozen) | `make layout-figures` |
 | channels between partitions at most 8 um | 7.50 to 7.60 um | as release 1.0 | `make layout-figures` |
 | outline 3:1; die area at most 24,000 / 9,740 / 143,300 um2 | 646.1 x 220.3 um (2.93:1); slice 23,824, copy 9,691, top 142,339 um2 | as release 1.0 (outline frozen) | sign-off goals |
@@ -50,9 +50,9 @@ in both.
 | layers: slices M1-M5, copy M1-M6, top M1-M7, M8-M9 power | held by the flow settings and the routing check | held, as in release 1.0 | whole sign-off, routing |
 | scan chains of at most 2,000 flops, shift at 100 MHz | 8 + 8 + 48 chains, longest 1,594 flops, every chain shifts | 8 + 8 + 48 chains, longest 1,595 flops, every chain shifts | `make scan` |
 | hand-off views time as the flat design | the top's model within -14.8 to +7.7 ps of flat timing at every port (tolerance 10 ps) | the model at most 7.7 ps optimistic at any port, as in release 1.0 (tolerance 10 ps) | `make handoff-compare` |
-| static IR drop 0.75% per partition, 2.25% at the top, 3% flat (SRAM power estimated) | slice 0.528% (270.5 mW), copy 0.622% (78.6 mW); top and flat by the project's grid analysis: top 1.63% (VDD) and 1.99% (VSS) at the slices' pins, flat 2.16% and 2.49%, with the top drawing 1,194.1 mW | slice 0.528% (270.5 mW), copy as 1.0; the grid analysis of the top (`make eco1-ir-grid`) reads the top's whole run, which had not ended (see the status below) | whole sign-off runs, ir; `make ir-grid` |
-| testbench mutants and coverage | slice 29 of 30 and 20 of 20 control caught, copy 29 of 30 and 20 of 20, top 28 of 30 and 19 of 20; top coverage lines 98.8%, branches 96.3% | slice 29 of 30 and 19 of 20 control caught, top 28 of 30; top coverage check passes | whole sign-off runs |
-| sign-off verdict (SIGNOFF PASS at every level) | slice SIGNOFF PASS, copy engine SIGNOFF PASS, top SIGNOFF OPEN (28 checks pass; IR open as a fault of the command) | slice SIGNOFF PASS, copy as 1.0, top not decided: its whole run had passed 27 checks with IR open as in 1.0, and its DRC check had not ended | whole sign-off of each level |
+| static IR drop 0.75% per partition, 2.25% at the top, 3% flat (SRAM power estimated) | slice 0.528% (270.5 mW), copy 0.622% (78.6 mW); top and flat by the project's grid analysis: top 1.63% (VDD) and 1.99% (VSS) at the slices' pins, flat 2.16% and 2.49%, with the top drawing 1,194.1 mW | slice 0.528% (270.5 mW), copy as 1.0; top and flat by the grid analysis: top 1.63% (VDD) and 1.99% (VSS), flat 2.16% and 2.49%, with the top drawing 1,194.2 mW | whole sign-off runs, ir; `make ir-grid` |
+| testbench mutants and coverage | slice 29 of 30 and 20 of 20 control caught, copy 29 of 30 and 20 of 20, top 28 of 30 and 19 of 20; top coverage lines 98.8%, branches 96.3% | slice 29 of 30 and 19 of 20 control caught, top 28 of 30 and 20 of 20; top coverage lines 98.8%, branches 96.4% | whole sign-off runs |
+| sign-off verdict (SIGNOFF PASS at every level) | slice SIGNOFF PASS, copy engine SIGNOFF PASS, top SIGNOFF OPEN (28 checks pass; IR open as a fault of the command) | slice SIGNOFF PASS, copy engine as 1.0, top SIGNOFF OPEN (29 checks pass; IR open as a fault of the command) | whole sign-off of each level |
 
 The sign-off command's IR analysis of the top takes each hardened partition's power from the
 partition's own run and feeds all of it into the top's grid along one line across the partition's
@@ -97,9 +97,9 @@ synthesis before the layout run.
 | status | items |
 |---|---|
 | signed off (SIGNOFF PASS) | the slice's ECO layout, in its whole run; the copy engine as in release 1.0 |
-| passing, but not a verdict of the command | the top's ECO layout in 27 checks of its whole run (its DRC check had not ended); flat timing at SS and FF in modes func and shift with the budgets; scan shift, four-state reset, clock report and the hand-off model comparison of release 1.1 |
+| passing, but not a verdict of the command | every check of the top's ECO layout but its IR items; flat timing at SS and FF in modes func and shift with the budgets; scan shift, four-state reset, clock report and the hand-off model comparison of release 1.1 |
 | open in `signoff/pending` | the top's IR items, as in release 1.0: the command still feeds each partition's current into the top's grid along one line (9.2% on VDD and 8.7% on VSS), and the grid analysis stands in |
-| not run | `signoff run --release` of the ECO layouts; SLVT share and utilization figures of the ECO layouts (`make layout-figures` reads placed databases, which the ECO keeps) |
+| not run | `signoff run --release` of the ECO configurations; SLVT share and utilization figures of the ECO layouts (`make layout-figures` reads placed databases, which the ECO keeps) |
 
 ## Release 1.0
 
