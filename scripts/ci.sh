@@ -58,6 +58,15 @@ eco1_function_checks() {
   echo "$passed $failed ${failures[*]}" > build/ci/eco1_function.result
 }
 
+# the hand-off views of both releases and their comparison with flat timing, beside the last checks
+handoff_checks() {
+  passed=0
+  failed=0
+  failures=()
+  step handoff-compare make handoff-compare
+  echo "$passed $failed ${failures[*]}" > build/ci/handoff.result
+}
+
 # the ECO's patches are applied before the testbench checks start, which read the patched sources
 step eco1-src make eco1-src
 
@@ -78,6 +87,10 @@ for level in hpm_slice hpm_copy hpm_top; do
   step "floorplan-$level" make "$level-check"
   step "equivalence-$level" make "$level-equivalence"
 done
+# by now the testbench lanes are ending and their cores come free; the hand-off reads only final
+# layouts, which no later step writes
+handoff_checks > build/ci/handoff.out 2>&1 &
+handoff_pid=$!
 step floorplan-check-fails make test-check-floorplan
 step scan-paths make scan-paths
 step scan make scan
@@ -87,11 +100,14 @@ step clock-report make clock-report
 step eco1-scan make eco1-scan
 step eco1-flat-timing make eco1-flat-timing
 step eco1-clock-report make eco1-clock-report
-step handoff-compare make handoff-compare
 step own-checks-fail make test-checks
 
-for lane in function eco1_function; do
-  if [ "$lane" = function ]; then wait "$function_pid"; else wait "$eco1_function_pid"; fi
+for lane in function eco1_function handoff; do
+  case $lane in
+    function) wait "$function_pid" ;;
+    eco1_function) wait "$eco1_function_pid" ;;
+    handoff) wait "$handoff_pid" ;;
+  esac
   cat "build/ci/$lane.out"
   lane_passed=
   lane_failed=
