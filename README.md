@@ -176,10 +176,15 @@ Mutants that survive the testbench are listed below. None of them can be shown a
 
 In the testbench of release 1.1, whose mutant draw differs with the patched RTL, the slice's mutants leave
 the status word of read select 8 (as above) and, in control logic, a bank's flag enable with `clear_now`
-stuck at 1 (`hpm_slice_bank.sv`, line 89, bank 7 of row 3), for which no better test was written. The
-top's leave 2 of 30: the launcher's re-check against the active pages (`u_launch.active_discard` stuck at 0, as
-above), and a constant bit of the copy slot's poison branch (`hpm_copy_slot.sv`, line 127), which was not
-analysed further.
+stuck at 1 (`hpm_slice_bank.sv`, line 89, bank 7 of row 3). The top's leave 2 of 30: the launcher's
+re-check against the active pages (`u_launch.active_discard` stuck at 0, as above), and bit 15 of the
+all-zero pending map that a poisoned return loads into copy slot 2 (`hpm_copy_slot.sv`, line 127). By a
+reading of the RTL (no tool has proved it), no test can catch the flag enable or the pending-map bit:
+
+| level | mutant | why no output shows it |
+|---|---|---|
+| slice | the flag enable held at 1 | the enable only gates the clock of the flags, the sweep pointer and the clearing flag. In a cycle where it is low there is no operation, no step and no clear, so flags and pointer keep their values, and the clearing flag is already low, because the step that sets the pointer's done bit clears it. A clock edge then changes nothing |
+| top | a pending-map bit set on a poison abort | the abort is the same case as release 1.0's pending-map bit above: an aborting slot issues no read, its pending map feeds only the dirty map, which nothing reads before the next allocation, and that allocation sets every pending bit and clears the dirty map |
 
 - Release 1.1's flat setup slack at SS is +4.6 ps, on the slices' 32-bit queue-loss counter, whose adder
   takes the ECO's 3-bit count; the slice alone signs off at +27.4 ps, and flat timing sees 4 to 6 ps less
