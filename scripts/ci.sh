@@ -55,6 +55,7 @@ eco1_function_checks() {
   step signoff-hpm_slice_eco1 signoff run signoff/hpm_slice_eco1.toml --only "$partition_checks" -j 4 \
     --out build/ci/signoff/hpm_slice_eco1
   step eco1-xcheck make eco1-xcheck
+  step mutant-proofs make mutant-proofs
   echo "$passed $failed ${failures[*]}" > build/ci/eco1_function.result
 }
 

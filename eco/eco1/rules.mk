@@ -40,6 +40,12 @@ eco1-synth: $(foreach level,$(ECO1_LEVELS),eco1-$(level)-synth)
 eco1-bench: eco1-src
 	$(SIGNOFF) run signoff/hpm_top_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/bench/hpm_top_eco1
 
+# proofs that two mutants of release 1.1's draw cannot be shown at an output (README, Known weaknesses);
+# each proof is also run on a mutant that an output shows, and must fail there
+.PHONY: mutant-proofs
+mutant-proofs: eco1-src
+	$(PYTHON) tools/mutant_proofs.py $(ECO1_SRC)/rtl --out $(BUILD)/proofs
+
 # whole sign-off of a level's layout after the ECO
 signoff-eco1-%: eco1-%
 	$(SIGNOFF) run signoff/$*_eco1.toml -j 8 --record --out $(BUILD)/signoff/$*_eco1

@@ -146,6 +146,7 @@ the top's model against flat timing, and the project's own checks on their bad i
 | `make eco1-layout` | the ECO stage on release 1.0's routed slice and top, then fill, GDS, extraction and the slice's views, in `build/eco1/` |
 | `make eco1-bench`, `make signoff-eco1-hpm_slice`, `make signoff-eco1-hpm_top` | the testbench on the patched sources, and the whole sign-off of each ECO layout |
 | `make eco1-checks`, `make eco1-flat-timing`, `make eco1-clock-report`, `make eco1-ir-grid` | the project's own checks on the layouts of release 1.1 |
+| `make mutant-proofs` | proofs that two mutants of release 1.1's draw cannot be shown at an output (see Known weaknesses), each also run on a mutant that an output shows, where it must fail |
 | `make readme-picture` | this README's picture, from the top's final GDS |
 
 `make signoff` first checks the packages below and stops, naming each one that is missing, before it
@@ -178,13 +179,14 @@ In the testbench of release 1.1, whose mutant draw differs with the patched RTL,
 the status word of read select 8 (as above) and, in control logic, a bank's flag enable with `clear_now`
 stuck at 1 (`hpm_slice_bank.sv`, line 89, bank 7 of row 3). The top's leave 2 of 30: the launcher's
 re-check against the active pages (`u_launch.active_discard` stuck at 0, as above), and bit 15 of the
-all-zero pending map that a poisoned return loads into copy slot 2 (`hpm_copy_slot.sv`, line 127). By a
-reading of the RTL (no tool has proved it), no test can catch the flag enable or the pending-map bit:
+all-zero pending map that a poisoned return loads into copy slot 2 (`hpm_copy_slot.sv`, line 127). No test
+can catch the flag enable or the pending-map bit: `make mutant-proofs` (in CI) proves by k-induction that
+no output shows either, and each proof fails as it must on a nearby mutant that an output shows:
 
 | level | mutant | why no output shows it |
 |---|---|---|
-| slice | the flag enable held at 1 | the enable only gates the clock of the flags, the sweep pointer and the clearing flag. In a cycle where it is low there is no operation, no step and no clear, so flags and pointer keep their values, and the clearing flag is already low, because the step that sets the pointer's done bit clears it. A clock edge then changes nothing |
-| top | a pending-map bit set on a poison abort | the abort is the same case as release 1.0's pending-map bit above: an aborting slot issues no read, its pending map feeds only the dirty map, which nothing reads before the next allocation, and that allocation sets every pending bit and clears the dirty map |
+| slice | the flag enable held at 1 | the enable only gates the clock of the flags, the sweep pointer and the clearing flag. In a cycle where it is low there is no operation, no step and no clear, so flags and pointer keep their values, and the clearing flag is already low, because the step that sets the pointer's done bit clears it. A clock edge then changes nothing (proved for the bank alone, with its register file's read data left free) |
+| top | a pending-map bit set on a poison abort | the abort is the same case as release 1.0's pending-map bit above: an aborting slot issues no read, its pending map feeds only the dirty map, which nothing reads before the next allocation, and that allocation sets every pending bit and clears the dirty map (proved for the slot and its mutant side by side; a slot's line is compared while the slot requests, since the copy engine takes it only then) |
 
 - Release 1.1's flat setup slack at SS is +4.6 ps, on the slices' 32-bit queue-loss counter, whose adder
   takes the ECO's 3-bit count; the slice alone signs off at +27.4 ps, and flat timing sees 4 to 6 ps less
@@ -218,7 +220,7 @@ report decided after the epoch strobe entered the new epoch's heap with its old 
 
 The project needs the installed sign-off command `signoff`, which is the project's sign-off: only
 SIGNOFF PASS is signed off, and `signoff/pending` lists what is still open. Synthesis, layout,
-simulation and equivalence run on installed tools named in [tools/README.rst](tools/README.rst), with
+simulation, equivalence and the mutant proofs run on installed tools named in [tools/README.rst](tools/README.rst), with
 OpenROAD's commands in the flow scripts, KLayout for the GDS merge and pictures, Verilator for the
 testbench, rumur for the protocol models and Python 3 with pytest for the reference model. The kit is
 the ASAP7 platform of the installed OpenROAD flow scripts, read in place.
