@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Proofs that two mutants of release 1.1's draw cannot be shown at an output, with sby and Yosys.
+"""Proofs that three surviving mutants cannot be shown at an output, with sby and Yosys.
 
-The sign-off command's mutant draw on release 1.1's RTL left two mutants that no test can catch:
+The sign-off command's mutant draws left these mutants, which no test can catch:
 
 * bank: in hpm_slice_bank.sv, ``clear_now`` stuck at 1 in the flag gate's enable
   (``op_valid | advance | clear_now``), which clocks the flags, the sweep pointer and the clearing flag
@@ -11,9 +11,13 @@ The sign-off command's mutant draw on release 1.1's RTL left two mutants that no
   runs the slot and its mutant side by side from one start state, and shows that their outputs stay
   equal (a slot's line only while it requests, since the engine takes it only then), with the maps equal
   in every state that reads them.
+* slot_idle: in hpm_copy_slot.sv, the case match of ``if (alloc)`` stuck at 1 in the logic of the pass
+  count, which sets an idle slot's pass count to 1. The same side-by-side proof, with the pass count and
+  the dirty map free only while the slot is idle, where nothing reads them; an allocation sets both.
 
-The bad mutants: the bank's flag enable without its step term, and a slot whose allocation leaves line 0
-out of the pending map.
+The bank's mutant survives in release 1.1's draw, the slot's in both releases' and slot_idle's in release
+1.0's. The bad mutants: the bank's flag enable without its step term, and a slot whose allocation leaves line 0 out of
+the pending map.
 
 Each proof has three jobs: ``prove`` (k-induction, must pass), ``cover`` (traces that reach the case,
 must pass) and ``bad`` (the same proof of a mutant that an output shows, which must fail on an
@@ -56,6 +60,8 @@ SLOT_POISON = "          state_next   = ABORT;\n          pending_next = '0;"
 SLOT_MUTANT = "          state_next   = ABORT;\n          pending_next = 64'h0000_0000_0000_8000;"
 SLOT_ALLOC = "          pass_next    = 3'd1;\n          pending_next = '1;"
 SLOT_BAD = "          pass_next    = 3'd1;\n          pending_next = 64'hffff_ffff_ffff_fffe;"
+SLOT_IDLE = "      IDLE: begin\n        if (alloc) begin"
+SLOT_IDLE_MUTANT = "      IDLE: begin\n        pass_next = 3'd1;\n        if (alloc) begin"
 SLOT_PORT_END = "  output logic        poison_abort\n);"
 
 SLOT_PROBES = [("state", "[2:0]"), ("busy_q", ""), ("active", ""), ("inflight", "[6:0]"), ("pass_count", "[2:0]"),
@@ -103,7 +109,8 @@ def slot_copy(source, name, change=None):
     return text
 
 
-def slot_miter(mutant):
+def slot_miter(mutant, free, cover):
+    """FREE: each probe that may differ, with the states (as a Verilog set) in which it must not."""
     lines = ["// the slot and its mutant side by side, on the same inputs", f"module slot_miter_{mutant} ("]
     lines.append(",\n".join(f"  input logic {width} {name}" for name, width in SLOT_INPUTS))
     lines.append(");")
@@ -116,8 +123,10 @@ def slot_miter(mutant):
         lines.append(f"  {module} u_{side} (\n    " + ",\n    ".join(connections) + "\n  );")
     same_start = " && ".join(f"a_probe_{probe} == b_probe_{probe}" for probe, _ in SLOT_PROBES)
     same_outputs = " && ".join(f"a_{name} == b_{name}" for name, _ in SLOT_OUTPUTS if name != "issue_line")
-    same_state = " && ".join(f"a_probe_{probe} == b_probe_{probe}" for probe, _ in SLOT_PROBES
-                             if probe not in ("pending", "dirty"))
+    same_state = " && ".join(f"a_probe_{probe} == b_probe_{probe}" for probe, _ in SLOT_PROBES if probe not in free)
+    held = "\n".join(f"    assert (!(a_probe_state inside {{{states}}}) || a_probe_{probe} == b_probe_{probe});"
+                      for probe, states in free.items())
+    differs = " || ".join(f"a_probe_{probe} != b_probe_{probe}" for probe in free)
     lines.append(f"""
   // the two copies start from one unknown state and are reset together
   logic first = 1'b1;
@@ -126,7 +135,7 @@ def slot_miter(mutant):
   always_ff @(posedge clk) begin
     first <= 1'b0;
     reset_seen <= reset_seen | ~rst_n;
-    diverged <= diverged | (reset_seen && rst_n && a_probe_state == 3'd4 && a_probe_pending != b_probe_pending);
+    diverged <= diverged | (reset_seen && rst_n && ({differs}));
   end
   always_comb begin
     assume (scan_en == 1'b0);
@@ -137,28 +146,44 @@ def slot_miter(mutant):
       // the engine takes a slot's line only from a slot that requests
       assert (!a_issue_request || a_issue_line == b_issue_line);
     end
-    // the state that both copies share; the maps differ only in states that read neither
-    // (COPY, READY and COMMIT are 1, 2 and 3)
+    // the state that both copies share, and the registers that may differ only in states that read
+    // none of them (IDLE 0, COPY 1, READY 2, COMMIT 3, ABORT 4, RELEASE 5)
     assert ({same_state});
-    assert (!(a_probe_state inside {{3'd1, 3'd2, 3'd3}}) || (a_probe_pending == b_probe_pending && a_probe_dirty == b_probe_dirty));
-    // a poisoned return ends a copy after reset, and the maps differ
-    cover (reset_seen && rst_n && a_probe_state == 3'd4 && a_probe_pending != b_probe_pending);
-    // after that, the slot is allocated again and copies with equal maps
-    cover (diverged && rst_n && a_probe_state == 3'd1 && a_probe_pending == b_probe_pending);
+{held}
+    // the case is reached after reset, and the registers differ
+    cover (reset_seen && rst_n && {cover} && ({differs}));
+    // after that, the slot is allocated again and copies with equal registers
+    cover (diverged && rst_n && a_probe_state == 3'd1 && !({differs}));
   end
 endmodule
 """)
     return "\n".join(lines)
 
 
-def slot_sources(rtl, out):
-    source = (rtl / "copy" / "hpm_copy_slot.sv").read_text()
-    (out / "slot_original.sv").write_text(slot_copy(source, "slot_original"))
-    (out / "slot_mutant.sv").write_text(slot_copy(source, "slot_mutant", (SLOT_POISON, SLOT_MUTANT)))
-    (out / "slot_bad.sv").write_text(slot_copy(source, "slot_bad", (SLOT_ALLOC, SLOT_BAD)))
-    (out / "miter.sv").write_text(slot_miter("mutant"))
-    (out / "miter_bad.sv").write_text(slot_miter("bad"))
-    return ["hpm_copy_lowest.sv", "hpm_clock_gate.sv", "cells.sv"], None
+def slot_sources(change, free, cover):
+    def make(rtl, out):
+        source = (rtl / "copy" / "hpm_copy_slot.sv").read_text()
+        (out / "slot_original.sv").write_text(slot_copy(source, "slot_original"))
+        (out / "slot_mutant.sv").write_text(slot_copy(source, "slot_mutant", change))
+        (out / "slot_bad.sv").write_text(slot_copy(source, "slot_bad", (SLOT_ALLOC, SLOT_BAD)))
+        (out / "miter.sv").write_text(slot_miter("mutant", free, cover))
+        (out / "miter_bad.sv").write_text(slot_miter("bad", free, cover))
+        return ["hpm_copy_lowest.sv", "hpm_clock_gate.sv", "cells.sv"], None
+    return make
+
+
+SLOT_FILES = (["miter.sv", "slot_original.sv", "slot_mutant.sv"], ["miter_bad.sv", "slot_original.sv", "slot_bad.sv"],
+              ("slot_miter_mutant", "slot_miter_bad"), 20)
+PROOFS = [
+    ("bank", bank_sources, ["bank.sv"], ["bank_bad.sv"], ("hpm_slice_bank", "hpm_slice_bank"), 150),
+    # the poisoned return's maps: read only in COPY, READY and COMMIT
+    ("slot", slot_sources((SLOT_POISON, SLOT_MUTANT), {"pending": "3'd1, 3'd2, 3'd3", "dirty": "3'd1, 3'd2, 3'd3"},
+                          "a_probe_state == 3'd4"), *SLOT_FILES),
+    # the idle slot's pass count and the dirty map that it masks: free only in IDLE
+    ("slot_idle", slot_sources((SLOT_IDLE, SLOT_IDLE_MUTANT),
+                               {"pass_count": "[3'd1:3'd7]", "dirty": "[3'd1:3'd7]"}, "a_probe_state == 3'd0"),
+     *SLOT_FILES),
+]
 
 
 def job(name, files, good_files, bad_files, good_top, bad_top, cover_depth):
@@ -225,10 +250,7 @@ def main():
                      args.rtl / "copy" / "hpm_copy_lowest.sv", args.rtl / "common" / "hpm_clock_gate.sv", MODELS):
             if not path.is_file():
                 raise CannotRun(f"missing {path}")
-        for name, make, good, bad, tops, depth in (
-                ("bank", bank_sources, ["bank.sv"], ["bank_bad.sv"], ("hpm_slice_bank", "hpm_slice_bank"), 150),
-                ("slot", slot_sources, ["miter.sv", "slot_original.sv", "slot_mutant.sv"],
-                 ["miter_bad.sv", "slot_original.sv", "slot_bad.sv"], ("slot_miter_mutant", "slot_miter_bad"), 20)):
+        for name, make, good, bad, tops, depth in PROOFS:
             folder = args.out / name
             folder.mkdir(parents=True, exist_ok=True)
             for old in folder.glob(f"{name}_*"):
