@@ -146,7 +146,7 @@ the top's model against flat timing, and the project's own checks on their bad i
 | `make eco1-layout` | the ECO stage on release 1.0's routed slice and top, then fill, GDS, extraction and the slice's views, in `build/eco1/` |
 | `make eco1-bench`, `make signoff-eco1-hpm_slice`, `make signoff-eco1-hpm_top` | the testbench on the patched sources, and the whole sign-off of each ECO layout |
 | `make eco1-checks`, `make eco1-flat-timing`, `make eco1-clock-report`, `make eco1-ir-grid` | the project's own checks on the layouts of release 1.1 |
-| `make mutant-proofs` | proofs that two mutants of release 1.1's draw cannot be shown at an output (see Known weaknesses), each also run on a mutant that an output shows, where it must fail |
+| `make mutant-proofs` | proofs that three surviving mutants of the copy slot and the slice's bank cannot be shown at an output (see Known weaknesses), each also run on a mutant that an output shows, where it must fail |
 | `make readme-picture` | this README's picture, from the top's final GDS |
 
 `make signoff` first checks the packages below and stops, naming each one that is missing, before it
@@ -171,8 +171,8 @@ Mutants that survive the testbench are listed below. None of them can be shown a
 |---|---|---|
 | slice | a status word that only read select 8 shows | the top never drives select 8 |
 | copy engine | a wrong free-frame bit while `free_valid` is low | the top takes the frame only with `free_valid` |
-| top | a pending-map bit of an aborting slot | an aborting slot issues no read, and the next allocation sets every bit |
-| top | the pass count of idle copy slot 2 set to 1 | nothing reads the pass count of an idle slot, and its allocation sets 1 |
+| top | a pending-map bit of an aborting slot | an aborting slot issues no read, and the next allocation sets every bit (proved by `make mutant-proofs`) |
+| top | the pass count of idle copy slot 2 set to 1 | nothing reads the pass count of an idle slot, and its allocation sets 1 (proved by `make mutant-proofs`) |
 | top | the launcher's re-check against the active pages | its only effect is its count in `RPT_ACTIVE`, which no input reaches, because the intake already discards the report of an active or launching page and the Bloom filter lets a page into the heap once per epoch |
 
 In the testbench of release 1.1, whose mutant draw differs with the patched RTL, the slice's mutants leave
