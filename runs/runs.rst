@@ -663,3 +663,21 @@ Each row is a run that decided something. Timing is at the slow corner (SS) unle
      - 0
      - drc pass at both, 0 router
      - release 1.0 byte-identical with its verdicts; slice ECO SIGNOFF PASS; top ECO SIGNOFF OPEN (29 pass; ir open, a fault of the command); grid IR as release 1.0; 4 h 37 min
+   * - 2026-12-23 slice-eco-release
+     - hpm_slice (ECO)
+     - ``signoff run signoff/hpm_slice_eco1.toml --release`` in the working checkout (commit 9d0e7d5, the layout of the release 1.1 record)
+     - +27.4
+     - 0
+     - +11.0 (FF)
+     - 0
+     - drc pass, 0 router
+     - SIGNOFF PASS, 30 checks passed (record compared), 41 minutes
+   * - 2026-12-23 clean-7
+     - all
+     - CI in a clean clone (commit 0c48a2e), the hand-off comparison in a lane of its own
+     - slice ECO +4.6, top ECO +10.9 (the flow's); release 1.0 as clean-5
+     - -
+     - slice ECO +11.5, top ECO +11.3 (FF, the flow's)
+     - 0
+     - 0 router
+     - 36 steps passed, 0 failed, 2,245 s (37.4 minutes) while a make signoff of 8 threads shared the machine; the CI of the landing of commit 9d0e7d5 had passed in 1,802 s with the comparison in the layout lane
