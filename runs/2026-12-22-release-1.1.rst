@@ -5,18 +5,20 @@ Release 1.1 is release 1.0 with one functional ECO: a report keeps the epoch of 
 R2-03 and R4). The change is the patch set in ``eco/eco1/``, made on release 1.0's routed slice and top by
 the scripted stage ``flow/eco1.tcl``. The copy engine, the ports and the outline are release 1.0's.
 
-Every figure below comes from one ``make signoff THREADS=8`` in a clean checkout with an empty build
-folder, started 2026-12-22 20:35 and ended 2026-12-23 01:12 (4 h 37 min, 6.3 cores on average, 12.2 GB
-at most), unless marked. The hand-off comparison of release 1.1 comes from the working checkout's run on
-the same ECO layouts (the same GDS digests). It rebuilt release 1.0 from synthesis to GDS, ran the
-whole sign-off of its three levels and its own checks, then made the ECO of the slice and the top, ran their
-whole sign-off runs with ``--record`` and the project's checks on them, and built the hand-off views of
-release 1.1. The checkout started at commit 251f85d and was moved to commit 32270a7 while release 1.0's
-part ran. That commit changed only ``flow/eco1.tcl``, which no stage of release 1.0 reads, so the whole ECO
-part ran at 32270a7. The style changes to the RTL patch in commit e42a3ca came after the run; the
-synthesized netlists of the slice and the top are byte-identical with and without them, and so are the
-ECO layouts of the working checkout, made with them, and of this run. CI runs in other clean checkouts and duplicate runs in the working checkout shared the machine for
-much of the run, which made it about four times as long as release 1.0's.
+Every figure below comes from one ``make signoff THREADS=8`` in a clean checkout of commit 9d0e7d5
+with an empty build folder, started 2026-12-23 02:10 and ended 06:40 (4 h 30 min, 6.3 cores on average,
+12.2 GB at most), unless marked. It rebuilt release 1.0 from synthesis to GDS, ran the whole sign-off of its three levels and its own checks,
+then made the ECO of the slice and the top, ran their whole sign-off runs with ``--record`` and the
+project's checks on them, and built the hand-off views of release 1.1. The slice ECO's ``signoff run
+--release`` shared the machine for its first 40 minutes, and a CI run for the 37 minutes after. The
+hand-off comparison of release 1.1 comes from the working checkout's run on the same ECO layouts (the same GDS
+digests).
+
+An earlier clean ``make signoff`` (2026-12-22 20:35 to 2026-12-23 01:12, 4 h 37 min, with CI runs and
+duplicate runs on the machine), whose checkout was moved from commit 251f85d to 32270a7 while release
+1.0's part ran, gave the same final GDS digests at every level and the same verdicts and figures. The
+commits after 9d0e7d5 add the mutant proofs, CI's lanes, documents and records; none of them changes an
+input of a layout stage or of a sign-off run.
 
 Release 1.0 first
 -----------------
@@ -163,7 +165,19 @@ Verdicts
 
 The top's whole run checks the slice's ECO run as its partition (levels), and its mutants leave 2 of 30
 (the launcher's re-check and a constant bit of a copy slot's poison branch, both outside the ECO's
-logic). Coverage reads 98.8% of lines and 96.4% of branches.
+logic). The slice's leave the status word of read select 8 and, in control logic, a bank's flag enable
+held at 1. ``make mutant-proofs`` (after this run, in the working checkout) proves by k-induction that
+no output shows the copy slot's bit or the bank's enable.
+
+The slice's ECO configuration was also run with ``--release`` in the working checkout at commit
+9d0e7d5, on the layout with this record's digests (2026-12-23 02:09 to 02:50):
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 497 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS hpm_slice_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults Coverage reads 98.8% of lines and 96.4% of branches.
 
 The top's IR items
 ------------------
@@ -176,6 +190,9 @@ mV) on VDD at u_slice3 and 8.669% (60.7 mV) on VSS at u_slice1, as in release 1.
 stay. The grid analysis of release 1.1 (``make eco1-ir-grid``), with each partition's current over its own
 pins, reads 1.628% (VDD) and 1.989% (VSS) at the top and 2.156% and 2.489% flat, against 2.25% and 3%,
 the same as release 1.0's to the third decimal, with the top drawing 1,194.2 mW.
+The command's IR check was run again on the top's ECO layout on 2026-12-23 (``signoff run
+signoff/hpm_top_eco1.toml --only ir``, version 1.6d, working checkout): 9.202% on VDD and 8.6687% on
+VSS at the same nodes, so the command still lumps each partition's current the same way.
 
 GDS digests
 -----------
@@ -202,10 +219,8 @@ doc/images/hpm_slice_eco1.png and hpm_top_eco1.png are the final GDS of the slic
 Not run or not met
 ------------------
 
-- ``signoff run --release`` of the ECO configurations. One of the slice's was started in the working
-  checkout and stopped, because together with two whole runs of the top it ran the machine out of memory
-  (the kernel ended one of those top runs, a duplicate of this record's). The top's cannot pass while its
-  IR items are open.
+- ``signoff run --release`` of the top's ECO configuration, which cannot pass while its IR items are
+  open.
 - ``make layout-figures`` on the ECO layouts: it reads the placed databases, and the ECO keeps the
   release's placement, so the SLVT share and utilization figures of release 1.1 are not measured.
 - Gate-level simulation of the patched netlists outside the sign-off command's own gatesim check.
@@ -213,6 +228,9 @@ Not run or not met
   ECO layouts (identical GDS digests), not in this run, which ends with ``make eco1-handoff``.
 - The review's random traffic across strobes and its intake flush of 16 reports are not in the
   project's testbench (design review R4-09 and R4-11).
-- CI at commit ce40148, which puts the testbench checks of release 1.1 in a lane of their own, was
-  stopped to leave the machine to this run, and has not run since; CI at commit 32270a7 passed all 37 steps in 2,494 s
-  (41.6 minutes), over the 30-minute aim.
+- CI: the CI of the landing of commit 9d0e7d5 passed in 1,802 s (30.0 minutes), just over the 30-minute
+  aim, with the hand-off comparison last in the layout lane, its longest path. Commit 0ac817b runs the
+  comparison in a lane of its own; CI at commit 0c48a2e in a clean clone then passed all 36 steps in
+  2,245 s, but a make signoff of 8 threads shared the machine, so that time says nothing about the aim.
+  The mutant proofs, a 37th step of 3.4 minutes in the lane of release 1.1's testbench checks, came
+  after it and have not had a CI run.

@@ -681,3 +681,12 @@ Each row is a run that decided something. Timing is at the slow corner (SS) unle
      - 0
      - 0 router
      - 36 steps passed, 0 failed, 2,245 s (37.4 minutes) while a make signoff of 8 threads shared the machine; the CI of the landing of commit 9d0e7d5 had passed in 1,802 s with the comparison in the layout lane
+   * - 2026-12-23 release-1.1
+     - all; slice, top (ECO)
+     - make signoff of commit 9d0e7d5 from an empty build: release 1.0, then the ECO layouts and their whole sign-off runs
+     - slice +27.4, top +20.6; flat +4.6
+     - 0
+     - slice +11.0, top +9.4, flat +10.4 (FF)
+     - 0
+     - drc pass at both, 0 router
+     - release 1.0 byte-identical with its verdicts; ECO GDS identical to the run of 2026-12-22; slice ECO SIGNOFF PASS; top ECO SIGNOFF OPEN (29 pass; ir open, a fault of the command); grid IR as release 1.0; 4 h 30 min, one commit throughout

@@ -14,8 +14,9 @@ protocols in the [interface specification](doc/interface.rst). The [integration 
 serve the team that places the engine, and the [design review](doc/design_review.rst) lists the findings
 and what was done about them.
 
-**Release 1.1** is release 1.0 with one functional ECO on its routed slice and top, in which a report
-keeps the epoch of its crossing (section Release 1.1). The slice's ECO layout gives SIGNOFF PASS. The top's ECO layout gives SIGNOFF OPEN: 29 of its checks pass and its IR items are open as in release 1.0, so it is not signed off by the command's verdict. The grid analysis reads the same drops as in release 1.0 (run record "Release 1.1").
+**Release 1.1, commit 9d0e7d5,** is release 1.0 with one functional ECO on its routed slice and top, in
+which a report keeps the epoch of its crossing (section Release 1.1). The slice's ECO layout gives
+SIGNOFF PASS, in its whole run and in `signoff run --release`. The top's ECO layout gives SIGNOFF OPEN: 29 of its checks pass and its IR items are open as in release 1.0, so it is not signed off by the command's verdict. The grid analysis reads the same drops as in release 1.0 (run record "Release 1.1").
 
 **Release 1.0, commit 709aed7.** The slice and the copy engine give SIGNOFF PASS. The top gives SIGNOFF
 OPEN: 28 of its checks pass, and its IR items are open because the sign-off command feeds each
@@ -29,8 +30,9 @@ signed off by the command's verdict.
 The figures of release 1.0 come from its release run (run record "Release 1.0"): one `make signoff`
 of commit 709aed7 from an empty build folder on 2026-12-22, with the whole sign-off run of each level,
 flat timing and the project's own checks, followed by `make handoff handoff-compare`. Those of release
-1.1 come from the run record "Release 1.1": one `make signoff` from an empty build folder, which rebuilt
-release 1.0 with the same figures and then made and signed off the ECO. The copy engine is release 1.0's
+1.1 come from the run record "Release 1.1": one `make signoff` of commit 9d0e7d5 from an empty build
+folder on 2026-12-23, which rebuilt release 1.0 with the same figures and then made and signed off the
+ECO. Later commits add the mutant proofs, CI's lanes and records, and change no input of a stage. The copy engine is release 1.0's
 in both.
 
 | target (the specification's) | release 1.0 | release 1.1 | run |
@@ -96,10 +98,10 @@ synthesis before the layout run.
 
 | status | items |
 |---|---|
-| signed off (SIGNOFF PASS) | the slice's ECO layout, in its whole run; the copy engine as in release 1.0 |
+| signed off (SIGNOFF PASS) | the slice's ECO layout, in its whole run and in `signoff run --release`; the copy engine as in release 1.0 |
 | passing, but not a verdict of the command | every check of the top's ECO layout but its IR items; flat timing at SS and FF in modes func and shift with the budgets; scan shift, four-state reset, clock report and the hand-off model comparison of release 1.1 |
 | open in `signoff/pending` | the top's IR items, as in release 1.0: the command still feeds each partition's current into the top's grid along one line (9.2% on VDD and 8.7% on VSS), and the grid analysis stands in |
-| not run | `signoff run --release` of the ECO configurations; SLVT share and utilization figures of the ECO layouts (`make layout-figures` reads placed databases, which the ECO keeps) |
+| not run | `signoff run --release` of the top's ECO configuration, which cannot pass while its IR items are open; SLVT share and utilization figures of the ECO layouts (`make layout-figures` reads placed databases, which the ECO keeps) |
 
 ## Release 1.0
 
