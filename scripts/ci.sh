@@ -59,6 +59,17 @@ eco1_function_checks() {
   echo "$passed $failed ${failures[*]}" > build/ci/eco1_function.result
 }
 
+# the checks before routing, which read only the placed databases of release 1.0
+early_checks() {
+  passed=0
+  failed=0
+  failures=()
+  for level in hpm_slice hpm_copy hpm_top; do
+    step "early-$level" make "$level-early"
+  done
+  echo "$passed $failed ${failures[*]}" > build/ci/early.result
+}
+
 # the hand-off views of both releases and their comparison with flat timing, beside the last checks
 handoff_checks() {
   passed=0
@@ -83,8 +94,10 @@ step flow-hpm_copy make hpm_copy
 step flow-hpm_top make hpm_top
 step eco1-synth make eco1-synth
 step eco1-layout make eco1-layout
+# the layout lane's flows are done: the early checks take a lane of their own from here
+early_checks > build/ci/early.out 2>&1 &
+early_pid=$!
 for level in hpm_slice hpm_copy hpm_top; do
-  step "early-$level" make "$level-early"
   step "floorplan-$level" make "$level-check"
   step "equivalence-$level" make "$level-equivalence"
 done
@@ -103,10 +116,11 @@ step eco1-flat-timing make eco1-flat-timing
 step eco1-clock-report make eco1-clock-report
 step own-checks-fail make test-checks
 
-for lane in function eco1_function handoff; do
+for lane in function eco1_function early handoff; do
   case $lane in
     function) wait "$function_pid" ;;
     eco1_function) wait "$eco1_function_pid" ;;
+    early) wait "$early_pid" ;;
     handoff) wait "$handoff_pid" ;;
   esac
   cat "build/ci/$lane.out"
