@@ -232,5 +232,7 @@ Not run or not met
   aim, with the hand-off comparison last in the layout lane, its longest path. Commit 0ac817b runs the
   comparison in a lane of its own; CI at commit 0c48a2e in a clean clone then passed all 36 steps in
   2,245 s, but a make signoff of 8 threads shared the machine, so that time says nothing about the aim.
-  The mutant proofs, a 37th step of 3.4 minutes in the lane of release 1.1's testbench checks, came
-  after it and have not had a CI run.
+  CI at commit 2de7f31, with the mutant proofs as a 37th step (229 s in the lane of release 1.1's
+  testbench checks), passed all 37 steps in 1,954 s (32.6 minutes) on a free machine, over the aim, with
+  the layout lane still its longest path (the checks before routing took 384 s of it). Commit 731dc11
+  runs those checks in a lane of their own.

@@ -690,3 +690,12 @@ Each row is a run that decided something. Timing is at the slow corner (SS) unle
      - 0
      - drc pass at both, 0 router
      - release 1.0 byte-identical with its verdicts; ECO GDS identical to the run of 2026-12-22; slice ECO SIGNOFF PASS; top ECO SIGNOFF OPEN (29 pass; ir open, a fault of the command); grid IR as release 1.0; 4 h 30 min, one commit throughout
+   * - 2026-12-23 clean-8
+     - all
+     - CI in a clean clone (commit 2de7f31), with the mutant proofs, on a free machine
+     - slice ECO +4.6, top ECO +10.9 (the flow's); release 1.0 as clean-5
+     - -
+     - slice ECO +11.5, top ECO +11.3 (FF, the flow's)
+     - 0
+     - 0 router
+     - 37 steps passed, 0 failed, 1,954 s (32.6 minutes, over the 30-minute aim); the layout lane is the longest path, of which the checks before routing took 384 s
