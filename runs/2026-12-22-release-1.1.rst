@@ -228,11 +228,12 @@ Not run or not met
   ECO layouts (identical GDS digests), not in this run, which ends with ``make eco1-handoff``.
 - The review's random traffic across strobes and its intake flush of 16 reports are not in the
   project's testbench (design review R4-09 and R4-11).
-- CI: the CI of the landing of commit 9d0e7d5 passed in 1,802 s (30.0 minutes), just over the 30-minute
+- CI (met): the CI of the landing of commit 9d0e7d5 passed in 1,802 s (30.0 minutes), just over the 30-minute
   aim, with the hand-off comparison last in the layout lane, its longest path. Commit 0ac817b runs the
   comparison in a lane of its own; CI at commit 0c48a2e in a clean clone then passed all 36 steps in
   2,245 s, but a make signoff of 8 threads shared the machine, so that time says nothing about the aim.
   CI at commit 2de7f31, with the mutant proofs as a 37th step (229 s in the lane of release 1.1's
   testbench checks), passed all 37 steps in 1,954 s (32.6 minutes) on a free machine, over the aim, with
   the layout lane still its longest path (the checks before routing took 384 s of it). Commit 731dc11
-  runs those checks in a lane of their own.
+  runs those checks in a lane of their own, and CI at that commit in a clean clone on a free machine
+  passed all 37 steps in 1,561 s (26.0 minutes), within the aim.

@@ -699,3 +699,12 @@ Each row is a run that decided something. Timing is at the slow corner (SS) unle
      - 0
      - 0 router
      - 37 steps passed, 0 failed, 1,954 s (32.6 minutes, over the 30-minute aim); the layout lane is the longest path, of which the checks before routing took 384 s
+   * - 2026-12-23 clean-9
+     - all
+     - CI in a clean clone (commit 731dc11), the checks before routing and the hand-off comparison in lanes of their own, on a free machine
+     - slice ECO +4.6, top ECO +10.9 (the flow's); release 1.0 as clean-5
+     - -
+     - slice ECO +11.5, top ECO +11.3 (FF, the flow's)
+     - 0
+     - 0 router
+     - 37 steps passed, 0 failed, 1,561 s (26.0 minutes, within the 30-minute aim)
