@@ -334,3 +334,6 @@ check-packages:
 
 # functional ECO 1 on release 1.0
 include eco/eco1/rules.mk
+
+# release 1.2: spare cells
+include eco/spare/rules.mk

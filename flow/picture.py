@@ -5,6 +5,7 @@ in red, ports as red ticks, and the boxes of a congestion report in orange.
 usage: picture.py DEF PNG LEF.. [--congestion REPORT] [--scale PIXELS_PER_UM]
 """
 import argparse
+import fnmatch
 import re
 import struct
 import zlib
@@ -75,6 +76,7 @@ def main():
     parser.add_argument("lefs", nargs="+")
     parser.add_argument("--congestion")
     parser.add_argument("--scale", type=float, default=8.0)
+    parser.add_argument("--mark", help="instances whose names match this pattern, drawn in magenta")
     args = parser.parse_args()
 
     sizes, classes = lef_sizes(args.lefs)
@@ -85,6 +87,7 @@ def main():
     density = numpy.zeros((height, width))
     pixels = numpy.full((height, width, 3), 255, dtype=numpy.uint8)
     macros = []
+    marked = []
     for name, master, x, y, orientation in components:
         if master not in sizes:
             continue
@@ -97,6 +100,8 @@ def main():
         column, row = int((x - die[0] + w / 2) * scale), int((y - die[1] + h / 2) * scale)
         if 0 <= row < height and 0 <= column < width:
             density[row, column] += w * h
+            if args.mark and fnmatch.fnmatchcase(name, args.mark):
+                marked.append((row, column))
     cell = 1.0 / (scale * scale)
     kernel = max(1, int(scale))
     padded = numpy.pad(density, kernel)
@@ -119,6 +124,8 @@ def main():
             c0, r0 = int((x0 - die[0]) * scale), int((y0 - die[1]) * scale)
             c1, r1 = int((x1 - die[0]) * scale), int((y1 - die[1]) * scale)
             pixels[r0:r1 + 1, c0:c1 + 1] = (255, 140, 0)
+    for row, column in marked:
+        pixels[max(0, row - 1):row + 2, max(0, column - 1):column + 2] = (200, 0, 200)
     for x, y in pins:
         column = min(width - 1, max(0, int((x - die[0]) * scale)))
         row = min(height - 1, max(0, int((y - die[1]) * scale)))

@@ -35,7 +35,7 @@ def main():
     build = pathlib.Path(args.build) / args.level
     rows = pending_rows(pathlib.Path(args.pending))
 
-    logs = [build / "eco" / "eco.log", build / "eco1" / "eco1.log", build / "route" / "route.log"]
+    logs = [build / "spare" / "spare.log", build / "eco" / "eco.log", build / "eco1" / "eco1.log", build / "route" / "route.log"]
     log = next((path for path in logs if path.is_file()), logs[-1])
     counts = re.findall(r"Number of violations = (\d+)", log.read_text()) if log.is_file() else []
     if not counts:
