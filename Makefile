@@ -196,12 +196,21 @@ test-checks:
 		--order tests/cases/scan_bad/scan_chains.tsv
 	! THREADS=$(THREADS) tools/xcheck.sh $(BUILD)/checks/bad/xcheck --replace tests/cases/xcheck_bad/hpm_sync.sv
 	! $(PYTHON) scripts/figures.py tests/cases/figures_bad
+	mkdir -p $(BUILD)/checks/bad
+	$(PYTHON) scripts/power_table.py hpm_slice=tests/cases/power_table_bad/complete.json \
+		hpm_copy=tests/cases/power_table_bad/no_leakage.json > $(BUILD)/checks/bad/power_table.txt; test $$? -eq 1
+	test ! -s $(BUILD)/checks/bad/power_table.txt
 	! $(PYTHON) scripts/layout_figures.py hpm_slice --placed tests/cases/layout_bad/part.def \
 		--floorplan tests/cases/layout_bad/part_floorplan.def --synth tests/cases/layout_bad/part.v \
 		--settings tests/cases/layout_bad/settings.tcl
 	! $(PYTHON) scripts/layout_figures.py hpm_top --placed tests/cases/layout_bad/top.def \
 		--floorplan tests/cases/layout_bad/top_floorplan.def --synth tests/cases/layout_bad/top.v \
 		--settings tests/cases/layout_bad/settings.tcl --lef tests/cases/layout_bad/block.lef
+	$(PYTHON) scripts/layout_figures.py hpm_slice --final tests/cases/layout_bad/part.def \
+		--floorplan tests/cases/layout_bad/part_floorplan.def --synth tests/cases/layout_bad/part.v \
+		--settings tests/cases/layout_bad/settings.tcl --spares tests/cases/layout_bad/spares.tsv \
+		> $(BUILD)/checks/bad/spares.txt; test $$? -eq 1
+	grep -q 'missing spare inverter11 ' $(BUILD)/checks/bad/spares.txt
 	$(PYTHON) scripts/ir_grid.py --config tests/cases/ir_grid_bad/top.toml --runs tests/cases/ir_grid_bad/runs; test $$? -eq 1
 	$(PYTHON) scripts/ir_grid.py --config tests/cases/ir_grid_bad/offgrid.toml --top top --runs tests/cases/ir_grid_bad/runs; \
 		test $$? -eq 2
@@ -237,6 +246,10 @@ test-checks:
 	$(PYTHON) scripts/flat_slack.py tests/cases/flat_shift_bad/slow_met tests/cases/flat_shift_bad/fast_met
 	! $(PYTHON) scripts/flat_slack.py tests/cases/flat_shift_bad/slow tests/cases/flat_shift_bad/fast_met
 	! $(PYTHON) scripts/flat_slack.py tests/cases/flat_shift_bad/slow_met tests/cases/flat_shift_bad/fast
+	$(PYTHON) scripts/release_digests.py tests/cases/release_digests_bad/record.rst \
+		other.gds=tests/cases/release_digests_bad/block.gds; test $$? -eq 1
+	$(PYTHON) scripts/release_digests.py tests/cases/release_digests_bad/record.rst \
+		none.gds=tests/cases/release_digests_bad/block.gds; test $$? -eq 2
 	for list in short_line missing_column bad_latency gate_mismatch; do \
 		! $(PYTHON) scripts/clock_report.py tests/cases/clock_report_bad/$$list.tsv || exit 1; done
 

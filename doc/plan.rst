@@ -1136,6 +1136,134 @@ These figures are the specification's estimates and rest on abstract SRAM
 models. Logic power is taken from the activity of the workload run (run record
 "Release 1.0").
 
+Spare cells
+===========
+
+From release 1.2 every level holds groups of spare cells in its base layers,
+so that a later fix can be made in the metal layers alone. The groups are
+added to the routed layouts that release 1.1 signed off (the slice and the
+top after ECO 1, and the copy engine of release 1.0) without moving or
+changing any cell, clock tree or signal wire of those layouts. The plan is
+``eco/spare/plan.toml``.
+
+A group holds the functions that the level's netlist uses most, at drive
+strengths that can take a few loads across the group's reach. Registers are a
+third of a partition's cell area, so a partition's group has two scan flops.
+The kit has no multiplexer cell, so an AO22 with one of the group's inverters
+serves as one. Every spare is RVT, the flavour of about 70% of the cells and
+of every register. The top's logic is mostly registers, buffers and AND-OR
+terms, and its groups must also reach the long strips and channels around the
+partitions, so its group is about half a partition's.
+
+.. list-table:: Spare group contents
+   :header-rows: 1
+
+   * - cell
+     - partition group
+     - top group
+   * - SDFHx1 (scan flop)
+     - 2
+     - 1
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - 1 each
+   * - AOI22x1
+     - 1
+     - 1
+   * - OAI22x1
+     - 2
+     - 1
+   * - AOI21x1, OAI21x1
+     - 1 each
+     - none
+   * - AOI221xp5, OAI221xp5
+     - 1 each
+     - none
+   * - XNOR2x1
+     - 1
+     - none
+   * - AO22x1
+     - 1
+     - 1
+   * - INVx2
+     - 2
+     - 1
+   * - INVx4
+     - 1
+     - none
+   * - BUFx4
+     - 2
+     - 2
+   * - TIELOx1 (tie)
+     - 3
+     - 1
+   * - area (um2)
+     - 2.80
+     - 1.27
+
+The aim is 1 to 2% of each level's standard-cell area in spares, with a
+complete group within 25 um of every point of the level's placeable area.
+The placeable area is the level's rows, so the top's own area excludes the
+partitions and its SRAMs. Groups are placed on a square grid, which leaves no
+point farther than the pitch divided by the square root of 2 from a grid
+point. A grid point is dropped where its square of the grid holds no row, and
+moved to the nearest placeable point otherwise. Further groups are added at
+the farthest point of the placeable area until every point lies within 24 um
+of a group's centre (``scripts/spare_plan.py``).
+
+.. list-table:: Spare plan per level (plan runs on release 1.1's layouts)
+   :header-rows: 1
+
+   * - level
+     - pitch (um)
+     - groups
+     - spare and tie cells
+     - share of cell area
+     - farthest point (um)
+   * - slice
+     - 24
+     - 45
+     - 900 and 135
+     - 1.23%
+     - 19.7
+   * - copy engine
+     - 20
+     - 20
+     - 400 and 60
+     - 1.02%
+     - 23.0
+   * - top
+     - 40
+     - 85
+     - 765 and 85
+     - 1.94%
+     - 23.9
+
+The slice's master counts once for all four slices. In the copy engine a
+pitch of 24 um gave 18 groups and 0.92%, under the aim, so its pitch is
+20 um. The top's rows are mostly strips of 5 to 10 um above and below the
+partitions and 7.5 um channels between them, so the reach sets its count. At
+a 30 um pitch the top needed 91 groups, and at 40 um 84 groups of a
+ten-cell group gave 2.16%, so the top's group has no AOI21.
+
+Every input of a spare, the flops' clock, data, scan enable and scan input
+included, is tied low through a TIELOx1 of its own group, which drives at
+most 24 inputs. Outputs are left open. The spares and their tie cells and
+nets are dont_touch, and their names give the group (``spare_g012_nand2x1_0``,
+``spare_g012_tielo_0``, net ``spare_g012_tie_0``). The spare flops' clock pins
+are tied, not joined to the nearest leaf of the released clock tree, because
+a joined pin adds load to a frozen leaf and moves the arrivals of its
+registers. An ECO that uses a spare flop therefore connects its clock pin to
+a leaf in metal and must be timed with that load. The spare flops stay out of
+the scan chains, so the released chains and their order hold. An ECO that
+uses one can stitch it into a chain in metal, because its scan input and
+enable are already there.
+
+The spare stage (``flow/spare.tcl``) removes the fill from the start
+database, locks every start cell, places the groups in free sites from the
+plan's list, ties their inputs, routes only the tie nets with every other wire
+kept, and then writes fill, GDS and views as a release does.
+
 Timing
 ======
 

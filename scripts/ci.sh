@@ -59,6 +59,28 @@ eco1_function_checks() {
   echo "$passed $failed ${failures[*]}" > build/ci/eco1_function.result
 }
 
+# release 1.2's testbench (release 1.1's with two more runs) on release 1.1's RTL; its coverage and mutants run
+# in make signoff
+spare_function_checks() {
+  passed=0
+  failed=0
+  failures=()
+  step signoff-hpm_top_spare signoff run signoff/hpm_top_spare.toml --only lock,design,bench -j 2 \
+    --out build/ci/signoff/hpm_top_spare
+  echo "$passed $failed ${failures[*]}" > build/ci/spare_function.result
+}
+
+# release 1.2's spare stage on release 1.1's layouts and the spare inventory, beside the last checks of the
+# layout lane
+spare_checks() {
+  passed=0
+  failed=0
+  failures=()
+  step spare-layout make spare-layout
+  step spare-inventory make spare-inventory
+  echo "$passed $failed ${failures[*]}" > build/ci/spare.result
+}
+
 # the checks before routing, which read only the placed databases of release 1.0
 early_checks() {
   passed=0
@@ -81,12 +103,15 @@ handoff_checks() {
 
 # the ECO's patches are applied before the testbench checks start, which read the patched sources
 step eco1-src make eco1-src
+step spare-src make spare-src
 
 # the testbench checks of both releases run beside the layout flow, on their own cores
 function_checks > build/ci/function.out 2>&1 &
 function_pid=$!
 eco1_function_checks > build/ci/eco1_function.out 2>&1 &
 eco1_function_pid=$!
+spare_function_checks > build/ci/spare_function.out 2>&1 &
+spare_function_pid=$!
 
 # layout at full size: partitions first, then the top
 step flow-hpm_slice make hpm_slice
@@ -97,6 +122,8 @@ step eco1-layout make eco1-layout
 # the layout lane's flows are done: the early checks take a lane of their own from here
 early_checks > build/ci/early.out 2>&1 &
 early_pid=$!
+spare_checks > build/ci/spare.out 2>&1 &
+spare_pid=$!
 for level in hpm_slice hpm_copy hpm_top; do
   step "floorplan-$level" make "$level-check"
   step "equivalence-$level" make "$level-equivalence"
@@ -116,10 +143,12 @@ step eco1-flat-timing make eco1-flat-timing
 step eco1-clock-report make eco1-clock-report
 step own-checks-fail make test-checks
 
-for lane in function eco1_function early handoff; do
+for lane in function eco1_function spare_function early spare handoff; do
   case $lane in
     function) wait "$function_pid" ;;
     eco1_function) wait "$eco1_function_pid" ;;
+    spare_function) wait "$spare_function_pid" ;;
+    spare) wait "$spare_pid" ;;
     early) wait "$early_pid" ;;
     handoff) wait "$handoff_pid" ;;
   esac

@@ -2,6 +2,8 @@
 """Utilization, SLVT share and channels of a level against the specification's floorplan targets."""
 
 import argparse
+import csv
+import io
 import os
 import re
 import sys
@@ -69,7 +71,21 @@ def read_def(path):
             if place:
                 location = (float(place.group(1)) / units, float(place.group(2)) / units, place.group(3))
             components.append((match.group(1), match.group(2), location))
-    return die, components
+    return die, components, units
+
+
+def read_spares(path, components, units):
+    """Spare instances of the spare stage's list, each found in the layout with its master and place."""
+    rows = list(csv.DictReader(io.StringIO(read(path)), delimiter="\t"))
+    if not rows or not {"instance", "master", "x", "y"} <= set(rows[0]):
+        raise Missing(f"spare list in {path}")
+    layout = {name: (master, location) for name, master, location in components}
+    for row in rows:
+        master, location = layout.get(row["instance"], (None, None))
+        if master != row["master"] or location is None or \
+                abs(location[0] * units - int(row["x"])) > 0.5 or abs(location[1] * units - int(row["y"])) > 0.5:
+            raise Missing(f"spare {row['instance']} ({row['master']} at {row['x']} {row['y']}) of {path} in the layout")
+    return {row["instance"] for row in rows}
 
 
 def read_netlist_masters(path):
@@ -134,14 +150,17 @@ class Report:
         print(f"layout {self.level}: {name} {value} ({text}){state}")
 
 
-def placed_figures(report, label, die, components, sizes, settings):
+def cell_figures(report, label, stage, die, components, sizes, settings, spares=frozenset()):
     cell_area = 0.0
     macro_area = 0.0
     block_area = 0.0
+    spare_area = 0.0
     cells = 0
     slvt = 0
+    spare_cells = 0
+    spare_slvt = 0
     unknown = set()
-    for _, master, _ in components:
+    for name, master, _ in components:
         if master not in sizes:
             unknown.add(master)
             continue
@@ -151,6 +170,11 @@ def placed_figures(report, label, die, components, sizes, settings):
         elif "_ASAP7_75t_" in master:
             if PHYSICAL.match(master):
                 continue
+            if name in spares:
+                spare_area += width * height
+                spare_cells += 1
+                spare_slvt += master.endswith("_ASAP7_75t_SL")
+                continue
             cell_area += width * height
             cells += 1
             slvt += master.endswith("_ASAP7_75t_SL")
@@ -159,32 +183,54 @@ def placed_figures(report, label, die, components, sizes, settings):
     if unknown:
         raise Missing("size of " + ", ".join(sorted(unknown)[:5]))
     free = core_area(die, settings) - block_area
+    beside = " beside the partitions" if block_area else ""
     utilization = (cell_area + macro_area) / free
-    report.figure(f"{label}placed_utilization_pct", f"{100 * utilization:.1f}",
-                  f"{cell_area:.0f} um2 of cells and {macro_area:.0f} um2 of macros over {free:.0f} um2"
-                  + (" beside the partitions" if block_area else ""))
+    report.figure(f"{label}{stage}_utilization_pct", f"{100 * utilization:.1f}",
+                  f"{cell_area:.0f} um2 of cells and {macro_area:.0f} um2 of macros over {free:.0f} um2" + beside
+                  + (", spare cells left out" if spares else ""))
+    if spares:
+        utilization = (cell_area + spare_area + macro_area) / free
+        report.figure(f"{label}{stage}_utilization_with_spares_pct", f"{100 * utilization:.1f}",
+                      f"{cell_area + spare_area:.0f} um2 of cells with {spare_cells} spare cells of {spare_area:.0f} "
+                      f"um2, and {macro_area:.0f} um2 of macros over {free:.0f} um2" + beside)
     share = slvt / cells if cells else 0.0
-    report.figure(f"{label}slvt_pct", f"{100 * share:.1f}", f"{slvt} of {cells} cells, limit 35%",
+    report.figure(f"{label}slvt_pct", f"{100 * share:.1f}",
+                  f"{slvt} of {cells} cells" + (" without the spares" if spares else "") + ", limit 35%",
                   cells > 0 and share <= SLVT_MAX)
-    return cells, slvt
+    if spares:
+        share = (slvt + spare_slvt) / (cells + spare_cells)
+        report.figure(f"{label}slvt_with_spares_pct", f"{100 * share:.1f}",
+                      f"{slvt + spare_slvt} of {cells + spare_cells} cells, limit 35%", share <= SLVT_MAX)
+    return cells, slvt, spare_cells, spare_slvt
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("level")
     parser.add_argument("--build", default="build")
-    parser.add_argument("--placed", help="placed DEF (default BUILD/LEVEL/place/LEVEL.def)")
+    stages = parser.add_mutually_exclusive_group()
+    stages.add_argument("--placed", help="placed DEF (default BUILD/LEVEL/place/LEVEL.def)")
+    stages.add_argument("--final", help="final DEF, measured in place of the placed one")
     parser.add_argument("--floorplan", help="floorplan DEF (default BUILD/LEVEL/floorplan/LEVEL.def)")
     parser.add_argument("--synth", help="synthesized netlist (default BUILD/LEVEL/synth/LEVEL.v)")
     parser.add_argument("--settings", help="flow settings (default flow/settings/LEVEL.tcl)")
     parser.add_argument("--lef", action="append", default=[], help="more LEF files (partitions, macros)")
     parser.add_argument("--partition-def", action="append", default=[], metavar="MODULE=DEF",
-                        help="a partition's placed DEF, for the flat SLVT share at the top")
+                        help="a partition's placed DEF, or its final DEF with --final, for the flat SLVT share")
+    parser.add_argument("--spares", help="the spare stage's list of spare cells (spares.tsv), counted apart")
+    parser.add_argument("--partition-spares", action="append", default=[], metavar="MODULE=TSV",
+                        help="a partition's list of spare cells")
     arguments = parser.parse_args()
 
     level = arguments.level
     build = Path(arguments.build)
-    placed = arguments.placed or build / level / "place" / f"{level}.def"
+    stage = "final" if arguments.final else "placed"
+    layout_def = arguments.final or arguments.placed or build / level / "place" / f"{level}.def"
+    partition_spares = dict(item.split("=", 1) for item in arguments.partition_spares)
+    modules = {item.split("=", 1)[0] for item in arguments.partition_def}
+    if set(partition_spares) - modules:
+        parser.error("--partition-spares for a module without --partition-def: "
+                     + ", ".join(sorted(set(partition_spares) - modules)))
     floorplan = arguments.floorplan or build / level / "floorplan" / f"{level}.def"
     synth = arguments.synth or build / level / "synth" / f"{level}.v"
     settings_path = arguments.settings or f"flow/settings/{level}.tcl"
@@ -199,7 +245,7 @@ def main():
         sizes = read_sizes(lefs)
 
         # start: synthesized area over the core of the floorplan
-        die, floorplan_components = read_def(floorplan)
+        die, floorplan_components, _ = read_def(floorplan)
         masters = read_netlist_masters(synth)
         unknown = [master for master in masters if master not in sizes]
         if unknown:
@@ -218,9 +264,11 @@ def main():
                           f"{synthesized:.0f} um2 synthesized over a core of {free:.0f} um2, target 66%",
                           abs(start - START_UTILIZATION) <= START_TOLERANCE)
 
-        # placed: own cells, and at the top the partitions' own placed databases too
-        die, components = read_def(placed)
-        cells, slvt = placed_figures(report, "", die, components, sizes, settings)
+        # placed or final: own cells, and at the top the partitions' own layouts too
+        die, components, units = read_def(layout_def)
+        spares = read_spares(arguments.spares, components, units) if arguments.spares else frozenset()
+        cells, slvt, spare_cells, spare_slvt = cell_figures(report, "", stage, die, components, sizes, settings,
+                                                            spares)
         instances = {}
         for name, master, _ in components:
             if master.startswith(("hpm_slice", "hpm_copy")):
@@ -229,19 +277,30 @@ def main():
             module, path = item.split("=", 1)
             partition_settings = read_settings(f"flow/settings/{module}.tcl")
             sizes.update(read_sizes([lef_dir / f"{macro}.lef" for macro in partition_settings.get("macros", "").split()]))
-            partition_die, partition_components = read_def(path)
+            partition_die, partition_components, partition_units = read_def(path)
             placed_size = (partition_die[2] - partition_die[0], partition_die[3] - partition_die[1])
             view_size = sizes.get(module, (0.0, 0.0))
             report.figure(f"{module}.outline_um", f"{placed_size[0]:.3f}x{placed_size[1]:.3f}",
                           f"the top placed it as {view_size[0]:.3f}x{view_size[1]:.3f}",
                           all(abs(a - b) < 0.001 for a, b in zip(placed_size, view_size)))
-            partition_cells, partition_slvt = placed_figures(report, f"{module}.", partition_die,
-                                                             partition_components, sizes, partition_settings)
-            cells += instances.get(module, 0) * partition_cells
-            slvt += instances.get(module, 0) * partition_slvt
+            module_spares = frozenset()
+            if module in partition_spares:
+                module_spares = read_spares(partition_spares[module], partition_components, partition_units)
+            figures = cell_figures(report, f"{module}.", stage, partition_die, partition_components, sizes,
+                                   partition_settings, module_spares)
+            count = instances.get(module, 0)
+            cells += count * figures[0]
+            slvt += count * figures[1]
+            spare_cells += count * figures[2]
+            spare_slvt += count * figures[3]
         if arguments.partition_def:
-            report.figure("flat_slvt_pct", f"{100 * slvt / cells:.1f}", f"{slvt} of {cells} cells, limit 35%",
+            report.figure("flat_slvt_pct", f"{100 * slvt / cells:.1f}",
+                          f"{slvt} of {cells} cells" + (" without the spares" if spare_cells else "") + ", limit 35%",
                           slvt / cells <= SLVT_MAX)
+            if spare_cells:
+                share = (slvt + spare_slvt) / (cells + spare_cells)
+                report.figure("flat_slvt_with_spares_pct", f"{100 * share:.1f}",
+                              f"{slvt + spare_slvt} of {cells + spare_cells} cells, limit 35%", share <= SLVT_MAX)
 
         # plain channels between partitions
         boxes = {}

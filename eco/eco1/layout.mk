@@ -136,3 +136,15 @@ eco1-handoff-compare: eco1-handoff
 		$(ECO1_HANDOFF)/flat/slow --fast $(ECO1_HANDOFF)/hpm_top_fast.lib $(ECO1_HANDOFF)/work/clock_fast.txt \
 		$(ECO1_HANDOFF)/flat/fast --sdc constraints/hpm_top_func.sdc --driver-slow $(DRIVER_LIB_SLOW) \
 		--driver-fast $(DRIVER_LIB_FAST) --out $(ECO1_HANDOFF)/work/liberty_vs_flat.tsv --tolerance 10
+
+# SLVT share and utilization of release 1.1's final layouts, with the copy engine of release 1.0
+.PHONY: eco1-layout-figures
+eco1-layout-figures: eco1-layout
+	$(PYTHON) scripts/layout_figures.py hpm_slice --build $(BUILD) --final $(ECO1)/hpm_slice/final/hpm_slice.def \
+		--synth $(ECO1)/hpm_slice/synth/hpm_slice.v
+	$(PYTHON) scripts/layout_figures.py hpm_copy --build $(BUILD) --final $(BUILD)/hpm_copy/final/hpm_copy.def
+	$(PYTHON) scripts/layout_figures.py hpm_top --build $(BUILD) --final $(ECO1)/hpm_top/final/hpm_top.def \
+		--synth $(ECO1)/hpm_top/synth/hpm_top.v \
+		--lef $(ECO1)/hpm_slice/views/hpm_slice.lef --lef $(BUILD)/hpm_copy/views/hpm_copy.lef \
+		--partition-def hpm_slice=$(ECO1)/hpm_slice/final/hpm_slice.def \
+		--partition-def hpm_copy=$(BUILD)/hpm_copy/final/hpm_copy.def

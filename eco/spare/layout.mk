@@ -167,3 +167,18 @@ $(SPARE)/$(1)/final/$(1)_spares.png: $(SPARE)/$(1)/final/$(1).gds
 		$(filter %.lef,$(hpm_top_SPARE_BLOCKS)) --mark 'spare_*' --scale 4
 endef
 $(foreach level,$(SPARE_LEVELS),$(eval $(call spare_picture_rule,$(level))))
+
+# SLVT share and utilization of release 1.2's final layouts, without and with the spare cells
+.PHONY: spare-layout-figures
+spare-layout-figures: spare-layout
+	$(PYTHON) scripts/layout_figures.py hpm_slice --build $(BUILD) --final $(SPARE)/hpm_slice/final/hpm_slice.def \
+		--synth $(ECO1)/hpm_slice/synth/hpm_slice.v --spares $(SPARE)/hpm_slice/spare/spares.tsv
+	$(PYTHON) scripts/layout_figures.py hpm_copy --build $(BUILD) --final $(SPARE)/hpm_copy/final/hpm_copy.def \
+		--spares $(SPARE)/hpm_copy/spare/spares.tsv
+	$(PYTHON) scripts/layout_figures.py hpm_top --build $(BUILD) --final $(SPARE)/hpm_top/final/hpm_top.def \
+		--synth $(ECO1)/hpm_top/synth/hpm_top.v --spares $(SPARE)/hpm_top/spare/spares.tsv \
+		--lef $(SPARE)/hpm_slice/views/hpm_slice.lef --lef $(SPARE)/hpm_copy/views/hpm_copy.lef \
+		--partition-def hpm_slice=$(SPARE)/hpm_slice/final/hpm_slice.def \
+		--partition-spares hpm_slice=$(SPARE)/hpm_slice/spare/spares.tsv \
+		--partition-def hpm_copy=$(SPARE)/hpm_copy/final/hpm_copy.def \
+		--partition-spares hpm_copy=$(SPARE)/hpm_copy/spare/spares.tsv
