@@ -252,6 +252,16 @@ test-checks:
 		none.gds=tests/cases/release_digests_bad/block.gds; test $$? -eq 2
 	for list in short_line missing_column bad_latency gate_mismatch; do \
 		! $(PYTHON) scripts/clock_report.py tests/cases/clock_report_bad/$$list.tsv || exit 1; done
+	$(PYTHON) scripts/spare_inventory.py spare_case --def tests/cases/spare_inventory_bad/good.def --lef $(CELL_LEFS) \
+		--plan tests/cases/spare_inventory_bad/plan.toml
+	mkdir -p $(BUILD)/checks/bad
+	for fault in missing_group:farther floating:floating tie_overload:loads loaded_output:outputs; do \
+		$(PYTHON) scripts/spare_inventory.py spare_case --def tests/cases/spare_inventory_bad/$${fault%:*}.def \
+			--lef $(CELL_LEFS) --plan tests/cases/spare_inventory_bad/plan.toml \
+			> /dev/null 2> $(BUILD)/checks/bad/spare_$${fault%:*}.txt; \
+		test $$? -eq 1 && grep -q $${fault#*:} $(BUILD)/checks/bad/spare_$${fault%:*}.txt || exit 1; done
+	$(PYTHON) scripts/spare_inventory.py spare_case --def tests/cases/spare_inventory_bad/truncated.def --lef $(CELL_LEFS) \
+		--plan tests/cases/spare_inventory_bad/plan.toml; test $$? -eq 2
 
 # flat timing, budgets and clocks
 .PHONY: flat-timing clock-report ir-grid

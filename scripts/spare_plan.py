@@ -285,13 +285,19 @@ def main():
         xs_ = [x + width / 2 for *_, x, y, _o, width in members]
         ys_ = [y + site_height / 2 for *_, x, y, _o, width in members]
         centres.append((sum(xs_) / len(xs_), sum(ys_) / len(ys_)))
-        spares = [member for member in members if member[1] != "tielo"]
+        # inputs spread over the group's tie cells, the cells with most inputs first
+        loads = [0] * ties_per_group
+        tie_of = {}
+        for position in sorted((position for position, member in enumerate(members) if member[1] != "tielo"),
+                               key=lambda position: -len(inputs[members[position][0]])):
+            tie_index = loads.index(min(loads))
+            loads[tie_index] += len(inputs[members[position][0]])
+            tie_of[position] = tie_index
+        if max(loads) > tie_loads:
+            raise InputError(f"a group's {group_inputs} inputs do not fit {ties_per_group} tie cells of {tie_loads}")
         for position, (master, tag, index, x, y, orientation, _) in enumerate(members):
             name = f"spare_g{number:03d}_{tag}_{index}"
-            if tag == "tielo":
-                net = f"spare_g{number:03d}_tie_{index}"
-            else:
-                net = f"spare_g{number:03d}_tie_{spares.index(members[position]) * ties_per_group // len(spares)}"
+            net = f"spare_g{number:03d}_tie_{index if tag == 'tielo' else tie_of[position]}"
             placed.append((number, name, master, x, y, orientation, net))
         return True
 

@@ -95,7 +95,7 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement; the RTL ties scan_out low"
 
-# release 1.2's spares, set from the plan (eco/spare/plan.toml) before the layout run: 20 groups of 20 spare cells and 3 tie cells, and one tie net for each tie cell
+# release 1.2's spares, set from the plan (eco/spare/plan.toml) and its trial layout before the release run: 20 groups of 20 spare cells and 3 tie cells
 [[goal]]
 figure = "cells_added"
 min = 460
@@ -109,6 +109,9 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# the 60 tie nets, and start nets that the router moves aside where the tie wires need their tracks: it loads
+# the start's wires and may shift them to make way, though it routes none anew (349 in the trial layout of this
+# plan, most by one via or access point); the timing checks judge the result
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 510

@@ -182,3 +182,17 @@ spare-layout-figures: spare-layout
 		--partition-spares hpm_slice=$(SPARE)/hpm_slice/spare/spares.tsv \
 		--partition-def hpm_copy=$(SPARE)/hpm_copy/final/hpm_copy.def \
 		--partition-spares hpm_copy=$(SPARE)/hpm_copy/spare/spares.tsv
+
+# spare inventory of every level's final layout against the plan
+.PHONY: spare-inventory $(foreach level,$(SPARE_LEVELS),spare-inventory-$(level))
+spare-inventory: $(foreach level,$(SPARE_LEVELS),spare-inventory-$(level))
+
+define spare_inventory_rules
+
+spare-inventory-$(1): $(SPARE)/$(1)/final/$(1).odb
+	$(PYTHON) scripts/spare_inventory.py $(1) --def $(SPARE)/$(1)/final/$(1).def --lef $(CELL_LEFS) \
+		$$(foreach macro,$$($(1)_MACROS),$(LEF_DIR)/$$(macro).lef) $$(filter %.lef,$$($(1)_SPARE_BLOCKS)) \
+		--plan eco/spare/plan.toml --out $(SPARE)/checks/inventory_$(1).txt
+
+endef
+$(foreach level,$(SPARE_LEVELS),$(eval $(call spare_inventory_rules,$(level))))
