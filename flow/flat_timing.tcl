@@ -99,17 +99,25 @@ proc gate_above {driver} {
 # register clock arrivals
 set clocks [open $out/clocks.tsv w]
 puts $clocks "level\tpin\tlatency_ps\tgated\tgate"
+# spare flops have their clock pins tied, and no arrival
+set tied 0
 foreach pin [sta::all_registers -clock_pins] {
   set name [get_full_name $pin]
   set level top
   dict for {instance partition} $partitions {
     if {[string match $instance/* $name]} { set level $instance }
   }
-  set gate [gate_above [driver_pin $pin]]
+  set driver [driver_pin $pin]
+  if {![$driver is_top_level_port] && [string match TIE* [get_property [$driver instance] ref_name]]} {
+    incr tied
+    continue
+  }
+  set gate [gate_above $driver]
   set gated [expr {$gate ne "-"}]
   puts $clocks "$level\t$name\t[format %.1f [get_property $pin arrival_max_rise]]\t$gated\t$gate"
 }
 close $clocks
+puts "flat timing: $tied register clock pins tied, left out of the clock table"
 
 # partition pin timing
 proc leaf_pins {net} {

@@ -10,10 +10,12 @@ that does not read)
 """
 import csv
 import math
+import re
 import sys
 from collections import defaultdict
 
 COLUMNS = ("level", "pin", "latency_ps")
+SPARE_FLOP = re.compile(r"^(.*/)?spare_g\d+_\w+/CLK$")
 GATE_COLUMNS = ("gated", "gate")
 
 
@@ -40,6 +42,7 @@ def read_list(path):
     with_gates = bool(gate_columns)
 
     rows = []
+    spares = 0
     for number, fields in enumerate(lines[1:], start=2):
         if len(fields) != len(header):
             fail(f"{path}:{number}: {len(fields)} fields, the header has {len(header)}")
@@ -48,6 +51,10 @@ def read_list(path):
             latency = float(row["latency_ps"])
         except ValueError:
             latency = math.nan
+        # spare flops have their clock pins tied, so no clock reaches them
+        if latency == -math.inf and SPARE_FLOP.match(row["pin"]):
+            spares += 1
+            continue
         if not math.isfinite(latency):
             fail(f"{path}:{number}: latency {row['latency_ps']!r}")
         gate = None
@@ -60,6 +67,8 @@ def read_list(path):
         rows.append((row["level"], latency, gate))
     if not rows:
         fail(f"no registers in {path}")
+    if spares:
+        print(f"{path}: {spares} spare flops with tied clock pins left out")
     return rows, with_gates
 
 
