@@ -14,6 +14,8 @@ protocols in the [interface specification](doc/interface.rst). The [integration 
 serve the team that places the engine, and the [design review](doc/design_review.rst) lists the findings
 and what was done about them.
 
+**Release 1.2, commit 2b4ea70,** is release 1.1 with spare cells in the base layers of every level, so that later fixes can be metal-only (section Release 1.2). The slice's and the copy engine's spare layouts give SIGNOFF PASS in the release run; the top's run had not ended when this was written.
+
 **Release 1.1, commit 9d0e7d5,** is release 1.0 with one functional ECO on its routed slice and top, in
 which a report keeps the epoch of its crossing (section Release 1.1). The slice's ECO layout gives
 SIGNOFF PASS, in its whole run and in `signoff run --release`. The top's ECO layout gives SIGNOFF OPEN: 29 of its checks pass and its IR items are open as in release 1.0, so it is not signed off by the command's verdict. The grid analysis reads the same drops as in release 1.0 (run record "Release 1.1").
@@ -45,10 +47,10 @@ in both.
 | one line per cycle each way | 1.000 far reads and 1.000 near writes per cycle | 1.000 and 1.000 (testbench of release 1.1) | testbench runs `credits`, `dirty` |
 | write record to dirty bit in 5 register stages | a record blocks commits first presented 6 or more cycles later, none earlier | as release 1.0 (testbench of release 1.1) | testbench run `dirty` |
 | about 320,000 cells, 138 SRAMs | 326,396 logic cells at synthesis (4 x 66,746 + 31,550 + 27,862), 138 macros; 401,183 cells placed in the final layouts | 327,082 logic cells at synthesis (4 x 66,868 + 31,550 + 28,060), 138 macros; 401,985 cells placed in the final layouts | whole sign-off, size |
-| partitions start at 66% utilization | slice 66.0%, copy 65.9% (placed 71.9% and 75.1%) | as release 1.0 (placement frozen) | `make layout-figures` |
+| partitions start at 66% utilization | slice 66.0%, copy 65.9% (placed 71.9% and 75.1%) | as release 1.0 (placement frozen); final layouts: slice 74.8%, copy 81.3%, top 22.1% beside the partitions; release 1.2 with its spares 75.3%, 81.9%, 22.4% | `make layout-figures`, `make eco1-layout-figures`, `make spare-layout-figures` |
 | channels between partitions at most 8 um | 7.50 to 7.60 um | as release 1.0 | `make layout-figures` |
 | outline 3:1; die area at most 24,000 / 9,740 / 143,300 um2 | 646.1 x 220.3 um (2.93:1); slice 23,824, copy 9,691, top 142,339 um2 | as release 1.0 (outline frozen) | sign-off goals |
-| SLVT at most 35% of cells | slice 10.9%, copy 8.1%, top 5.5%, flat 10.1% | not measured on the ECO layouts | `make layout-figures` (placed) |
+| SLVT at most 35% of cells | slice 10.9%, copy 8.1%, top 5.5%, flat 10.1% (placed) | final layouts: slice 16.0%, copy 11.2%, top 10.3%, flat 14.9%; release 1.2 with its spares 15.8%, 11.1%, 10.1%, 14.7% | `make layout-figures` (placed), `make eco1-layout-figures`, `make spare-layout-figures` (final, working checkout) |
 | layers: slices M1-M5, copy M1-M6, top M1-M7, M8-M9 power | held by the flow settings and the routing check | held, as in release 1.0 | whole sign-off, routing |
 | scan chains of at most 2,000 flops, shift at 100 MHz | 8 + 8 + 48 chains, longest 1,594 flops, every chain shifts | 8 + 8 + 48 chains, longest 1,595 flops, every chain shifts | `make scan` |
 | hand-off views time as the flat design | the top's model within -14.8 to +7.7 ps of flat timing at every port (tolerance 10 ps) | the model at most 7.7 ps optimistic at any port, as in release 1.0 (tolerance 10 ps) | `make handoff-compare` |
@@ -70,6 +72,41 @@ figures is the specification's estimate.
 Power at every level is the activity of the testbench run `workload` on the final netlist, the
 throughput run at 8 records per cycle (12,770 ns of it): slice 270.5 mW, copy engine 78.6 mW, top
 1,194.1 mW with its partitions, at the typical corner.
+
+## Release 1.2
+
+Release 1.2 is release 1.1 with spare cells in the base layers of every level, so that later fixes can
+be made in the metal layers alone. Its function, RTL and ports are release 1.1's. The plan is the specification's
+section Spare cells and `eco/spare/plan.toml`: groups of the functions that each netlist uses most, on a
+grid so that a complete group lies within 25 um of every point of the level's rows, with every input
+tied low through a TIELOx1 of the group and every output open. The spare flops' clock pins are tied, not
+joined to the frozen clock tree, and the flops stay out of the scan chains.
+
+A scripted stage (`flow/spare.tcl`) starts from the routed databases that release 1.1 signed off (the
+ECO's slice and top, and release 1.0's copy engine): it takes out the fill, locks every start cell, places
+the groups in free sites from the list that `scripts/spare_plan.py` writes, ties their inputs, routes the
+tie nets with the start's wires loaded, and writes fill, GDS and views as a release does. Each level has
+its own sign-off configuration (`signoff/hpm_*_spare.toml`) with the same locked limits, a `[frozen]`
+table against its start and goals set from the plan. `make spare-inventory` (`scripts/spare_inventory.py`)
+holds each final layout to the plan.
+
+| level | groups | spare and tie cells | share of cell area | farthest point from a group | nets rerouted (tie nets and start nets moved aside) | goals |
+|---|---|---|---|---|---|---|
+| slice | 45 of 20 spares and 3 ties | 900 and 135 (126.0 um2) | 1.23% | 19.4 um | 467 (135 and 332) | 1,035 added, 0 removed, 0 moved; 535 |
+| copy engine | 20 of 20 spares and 3 ties | 400 and 60 (56.0 um2) | 1.02% | 22.9 um | 409 (60 and 349) | 460, 0, 0; 510 |
+| top | 85 of 9 spares and 1 tie | 765 and 85 (107.8 um2) | 1.94% | 24.1 um | see the run record | 850, 0, 0; 135 |
+
+The router loads the start's wires and routes only the tie nets, but it moves some start wires aside where
+a tie wire needs their track, most by one via or access point. The goals on rerouted nets allow for that,
+and the timing checks judge the result. No start cell moved or changed (the frozen check's placement and
+clock tree items, with the spare flops excepted because the check counts them as added registers).
+
+| status | items |
+|---|---|
+| signed off (SIGNOFF PASS) | the slice's and the copy engine's spare layouts, in their whole runs of the release run |
+| running when this was written | the top's whole sign-off run and release 1.2's own checks in the release run (run record "Release 1.2") |
+| passing in the working checkout on the same layouts (same GDS digests), not a verdict of the command | flat timing in both modes at SS and FF with every budget (func SS +3.8 ps, FF hold +10.4 ps; shift +59.9 and +10.4 ps), scan shift of every chain, four-state reset, clock report, layout figures, spare inventory, hand-off model within 7.7 ps of flat timing |
+| not in the project's testbench | the design review's runs R4-09 (a flush of 16 reports from the intake queue) and R4-11 (random traffic with restarts across strobes); they were being written for release 1.2's testbench and have not landed |
 
 ## Release 1.1
 
@@ -101,7 +138,7 @@ synthesis before the layout run.
 | signed off (SIGNOFF PASS) | the slice's ECO layout, in its whole run and in `signoff run --release`; the copy engine as in release 1.0 |
 | passing, but not a verdict of the command | every check of the top's ECO layout but its IR items; flat timing at SS and FF in modes func and shift with the budgets; scan shift, four-state reset, clock report and the hand-off model comparison of release 1.1 |
 | open in `signoff/pending` | the top's IR items, as in release 1.0: the command still feeds each partition's current into the top's grid along one line (9.2% on VDD and 8.7% on VSS), and the grid analysis stands in |
-| not run | `signoff run --release` of the top's ECO configuration, which cannot pass while its IR items are open; SLVT share and utilization figures of the ECO layouts (`make layout-figures` reads placed databases, which the ECO keeps) |
+| not run | `signoff run --release` of the top's ECO configuration, which cannot pass while its IR items are open. SLVT share and utilization of the ECO layouts are measured since release 1.2 (`make eco1-layout-figures`) |
 
 ## Release 1.0
 
@@ -136,7 +173,8 @@ the top's model against flat timing, and the project's own checks on their bad i
 |---|---|
 | `make hpm_slice`, `make hpm_copy`, `make hpm_top` | one level from synthesis to its last stage; a stage is redone only when the content of its inputs changes |
 | `make LEVEL-final`, `make LEVEL-views` | fill, GDS, extraction and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
-| `make signoff` | release 1.0: every level from a clean checkout to GDS, `signoff run --record` of each level and the project's own checks; then release 1.1: the ECO layouts, their whole sign-off runs, checks and hand-off views |
+| `make signoff` | release 1.2, the newest: the layouts of releases 1.0 and 1.1 from a clean checkout, stopping unless their final GDS equal the digests in their run records, then the spare stage, `signoff run --record` of the three spare layouts and the project's own checks on them (the release run of release 1.2, run record "Release 1.2", started at 12:08 and had reached the top's sign-off run after 2 h 20 min) |
+| `make signoff-1.1`, `make signoff-1.0` | the whole sign-off of release 1.1 (the ECO layouts, the copy engine of release 1.0, their checks and hand-off views) or of release 1.0; the two together took 4 h 30 min in one run (run record "Release 1.1"), release 1.0 alone 1 h 11 min (run record "Release 1.0") |
 | `make bench` | the testbench on the RTL (nine runs, about 15 s of simulation) |
 | `make model` | the two protocol models (needs the Debian package `rumur`; outside CI) |
 | `make checks` | scan shift, four-state reset, bench figures, layout figures |
@@ -148,6 +186,12 @@ the top's model against flat timing, and the project's own checks on their bad i
 | `make eco1-layout` | the ECO stage on release 1.0's routed slice and top, then fill, GDS, extraction and the slice's views, in `build/eco1/` |
 | `make eco1-bench`, `make signoff-eco1-hpm_slice`, `make signoff-eco1-hpm_top` | the testbench on the patched sources, and the whole sign-off of each ECO layout |
 | `make eco1-checks`, `make eco1-flat-timing`, `make eco1-clock-report`, `make eco1-ir-grid` | the project's own checks on the layouts of release 1.1 |
+| `make spare-src`, `make spare-bench` | release 1.1's sources with release 1.2's testbench patch in `build/spare/src/`, and its testbench |
+| `make spare-layout` | the spare stage on release 1.1's routed layouts, then fill, GDS, extraction and the partitions' views, in `build/spare/` |
+| `make signoff-spare-hpm_slice`, `-hpm_copy`, `-hpm_top` | the whole sign-off of each spare layout |
+| `make spare-inventory`, `make spare-pictures` | the spare inventory of each level against the plan, and placement pictures with the spares marked |
+| `make spare-checks`, `make spare-flat-timing`, `make spare-clock-report`, `make spare-ir-grid`, `make spare-layout-figures`, `make spare-handoff-compare` | the project's own checks and the hand-off views of release 1.2 |
+| `make eco1-layout-figures` | SLVT share and utilization of release 1.1's final layouts |
 | `make mutant-proofs` | proofs that three surviving mutants of the copy slot and the slice's bank cannot be shown at an output (see Known weaknesses), each also run on a mutant that an output shows, where it must fail |
 | `make readme-picture` | this README's picture, from the top's final GDS |
 
@@ -240,8 +284,8 @@ the ASAP7 platform of the installed OpenROAD flow scripts, read in place.
 | `flow/` | the layout stages (Tcl) and the floorplan, pin, GDS and picture scripts (Python) |
 | `tools/` | everything that names the installed synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks and the CI script |
-| `eco/` | the ECO of release 1.1: its patches to the RTL, testbench and reference model, and its make rules |
-| `designs/` | the design descriptions of the partitions and of release 1.1 for the sign-off command (the top's is `design.json`) |
+| `eco/` | the ECO of release 1.1 (`eco1/`: its patches to the RTL, testbench and reference model, and its make rules) and the spare cells of release 1.2 (`spare/`: the plan, the testbench patch and the make rules) |
+| `designs/` | the design descriptions of the partitions and of releases 1.1 and 1.2 for the sign-off command (the top's is `design.json`) |
 | `signoff/` | sign-off configurations, the specification's limits and the list of open items |
 | `tests/cases/` | inputs that the project writes for its tests, with their generators |
 | `doc/` | specification, interface, integration notes, design review |
