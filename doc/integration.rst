@@ -1075,3 +1075,62 @@ Inputs with a long wire inside the macro, such as ``w_reg_wdata[20]`` with
 at hold. The model lumps the internal wire into the pin capacitance, so a
 timer sees more load on the driver than the effective capacitance that flat
 timing uses, and the input arrives later.
+
+Releases 1.1 and 1.2
+====================
+
+Release 1.1 changes no port, pin, outline or clock of the macro. Release 1.2 adds spare cell groups to
+every level's base layers (the Cleat-HPM specification, section Spare cells): 45 groups in each slice,
+20 in the copy engine and 85 in the top's own area, every input tied low and every output open. The
+netlist of release 1.2 therefore holds cells named ``spare_g*`` with open outputs, whose power is their
+leakage. Their clock pins are tied, so a metal fix that uses a spare flop must connect its clock pin to a
+leaf of the tree and be timed with that load.
+
+Power is that of the testbench's workload at TT in mode ``func``, as above. The macro column holds the
+SRAM estimates and, at the top, each partition with the power of its own run.
+
+.. list-table:: Power of release 1.1 (mW, make signoff of commit 9d0e7d5)
+   :header-rows: 1
+
+   * - level
+     - total
+     - internal
+     - switching
+     - leakage
+     - clock
+     - sequential
+     - combinational
+     - macro (estimate)
+   * - hpm_slice
+     - 270.5
+     - 218.8
+     - 9.0
+     - 4.3
+     - 6.2
+     - 8.6
+     - 6.4
+     - 249.3
+   * - hpm_copy
+     - 78.6
+     - 59.2
+     - 3.9
+     - 1.1
+     - 2.6
+     - 5.9
+     - 3.0
+     - 67.1
+   * - hpm_top
+     - 1,194.2
+     - 19.4
+     - 8.0
+     - 0.3
+     - 4.9
+     - 9.5
+     - 6.7
+     - 1,173.3
+
+Power comes from the activity of the testbench run test=workload (12,770.2 ns)
+on the final netlist, in mode func at corner TT. The macro column is an
+estimate, since the memories' power is the specification's estimate. A level
+that holds hardened partitions counts each of them as a macro with the power
+of its own run.
