@@ -1134,3 +1134,44 @@ on the final netlist, in mode func at corner TT. The macro column is an
 estimate, since the memories' power is the specification's estimate. A level
 that holds hardened partitions counts each of them as a macro with the power
 of its own run.
+
+.. list-table:: Power of release 1.2 (mW, make signoff of commit 2b4ea70)
+   :header-rows: 1
+
+   * - level
+     - total
+     - internal
+     - switching
+     - leakage
+     - clock
+     - sequential
+     - combinational
+     - macro (estimate)
+   * - hpm_slice
+     - 270.5
+     - 218.8
+     - 9.0
+     - 4.3
+     - 6.2
+     - 8.6
+     - 6.4
+     - 249.3
+   * - hpm_copy
+     - 78.6
+     - 59.2
+     - 3.9
+     - 1.1
+     - 2.6
+     - 5.9
+     - 3.0
+     - 67.1
+   * - hpm_top
+     - 1,194.3
+     - 19.4
+     - 8.0
+     - 0.3
+     - 4.9
+     - 9.5
+     - 6.7
+     - 1,173.3
+

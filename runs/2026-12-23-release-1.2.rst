@@ -63,12 +63,12 @@ spare-inventory`` (``scripts/spare_inventory.py``) judged the final layouts agai
      - 765 and 85, 107.8 um2
      - 1.94%
      - 24.1 um
-     - TOP_FROZEN
-     - TOP_REROUTED
+     - 850, 0, 0 (850, 0, 0)
+     - 116 (at most 135)
 
 Each tie cell drives 18 to 19 spare inputs in a partition group and 23 in the top's. The rerouted nets
 are the tie nets (135, 60 and 85) and start nets whose wires the router moved aside for a tie wire (332 in
-the slice and 349 in the copy engine, counted by comparing each net's routing in the start and final
+the slice, 349 in the copy engine and 31 in the top, counted by comparing each net's routing in the start and final
 DEFs). The router loads the start's wires and routes none of them anew, but it shifts a via or an access
 point where a new wire needs the track: in the copy engine's net ``_00146_`` one M1 to M3 access moved
 by 36 nm. No check asked for these moves, and the timing checks judge their result.
@@ -108,45 +108,46 @@ Timing, area and power
      - +15.5
      - +15.7
      - +20.6
-     - TOP_SETUP
+     - +20.6
    * - hold slack at FF, ps
      - +11.0
      - +11.1
      - +9.7
      - +9.7
      - +9.4
-     - TOP_HOLD
+     - +9.4
    * - cells placed
      - 79,961
      - 80,996
      - 42,622
      - 43,082
      - 39,519
-     - TOP_CELLS
+     - 40,369
    * - cell area, um2
      - 10,066.5
      - 10,192.5
      - 5,443.7
      - 5,499.7
      - 5,329.3
-     - TOP_AREA
+     - 5,437.1
    * - wire length, um
      - 482,901
      - 484,331
      - 272,507
      - 273,110
      - 598,664
-     - TOP_WIRE
+     - 599,116
    * - power at TT, run workload, mW
      - 270.49
      - 270.50
      - 78.57
      - 78.57
      - 1,194.24
-     - TOP_POWER
+     - 1,194.26
 
 The slack changes are the tie wires' coupling to the start's wires and the start wires moved aside: the
-slice's worst setup path loses 0.8 ps, the copy engine's gains 0.2 ps, and hold moves by 0.1 ps or less.
+slice's worst setup path loses 0.8 ps, the copy engine's gains 0.2 ps, the top's is unchanged, and hold
+moves by 0.1 ps or less.
 The spares switch nothing, so power changes only by their leakage.
 
 Verdicts so far
@@ -156,11 +157,20 @@ Verdicts so far
 
    SIGNOFF PASS hpm_slice_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS hpm_copy_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN hpm_top_spare (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+           fail drop/VDD: 9.2021 % (at most 2.25), 64.4 mV at u_slice3 (586.164, 107.46) [open: tool: ...]
+           fail drop/VSS: 8.6689 % (at most 2.25), 60.7 mV at u_slice1 (183.396, 107.464) [open: tool: ...]
 
-Mutants: slice 29 of 30 and 19 of 20 in control logic caught, copy engine 29 of 30 and 20 of 20.
-Coverage: slice 98.9% of lines and 96.3% of branches, copy engine 99.4% and 97.1%.
+Mutants: slice 29 of 30 and 19 of 20 in control logic caught, copy engine 29 of 30 and 20 of 20, top 28
+of 30 and 20 of 20 (the survivors of release 1.1: the copy slot's constant bit on a poisoned return and
+the launcher's re-check). Coverage: slice 98.9% of lines and 96.3% of branches, copy engine 99.4% and
+97.1%, top 98.8% and 96.4%. The top's levels check reads the slice's and the copy engine's spare runs as
+PASS.
 
-The top's whole run and release 1.2's own checks were still running when this record was written.
+The top's IR items were read as before: the voltage file gives each partition one node at its centre
+(``u_slice3,VDD,M1,586.1640,107.4600``), and the current file joins it to the partition's M5 pin shapes
+at y = 107.46 um (518 segments on VDD). The rows in ``signoff/pending`` stand, and ``make
+spare-ir-grid`` stands in.
 
 Checks in the working checkout
 ------------------------------
