@@ -7,7 +7,7 @@ top (the specification's section Spare cells). The groups were added by the scri
 1.0's copy engine. Function, RTL and ports are release 1.1's.
 
 The figures below come from one ``make signoff THREADS=8`` in a clean checkout of commit 2b4ea70 with an
-empty build folder, started 2026-12-23 12:08, unless marked. A CI run of the same commit shared the
+empty build folder, started 2026-12-23 12:08 and ended 15:22 (3 h 14 min, exit 0), unless marked. A CI run of the same commit shared the
 machine from 13:42 to 14:09. An earlier clean run of commit e28c173 was stopped after 20 minutes, when
 flat timing in the working checkout stopped on the spare flops' tied clocks (see Cause and fix).
 
@@ -150,8 +150,8 @@ slice's worst setup path loses 0.8 ps, the copy engine's gains 0.2 ps, the top's
 moves by 0.1 ps or less.
 The spares switch nothing, so power changes only by their leakage.
 
-Verdicts so far
----------------
+Verdicts
+--------
 
 .. code-block:: text
 
@@ -172,15 +172,33 @@ The top's IR items were read as before: the voltage file gives each partition on
 at y = 107.46 um (518 segments on VDD). The rows in ``signoff/pending`` stand, and ``make
 spare-ir-grid`` stands in.
 
-Checks in the working checkout
-------------------------------
+Own checks
+----------
 
-On the same spare layouts (identical final GDS, sha256 96f08bc9... slice, ed8e7fe7... copy engine,
-8286ea67... top) the working checkout ran release 1.2's own checks at commit 2b4ea70: flat timing mode
-func at SS setup +3.8 ps (release 1.1: +4.6 ps) and at FF hold +10.4 ps, mode shift +59.9 and +10.4 ps,
-every partition budget met; the clock report (the 90, 40 and 85 spare flops left out); scan shift of every
-chain of the three levels; the four-state reset check; the layout figures; the spare inventory; and the
-hand-off model, at most 7.7 ps optimistic against flat timing.
+Release 1.2's own checks in the release run all passed: flat timing mode func at SS setup +3.8 ps (release
+1.1: +4.6 ps) and at FF hold +10.4 ps, mode shift +59.9 and +10.4 ps, every partition port's top side
+within its budget (least margin 38.5 ps, ``u_copy`` ``free_valid``); the clock report (flat mean register
+arrival 431.4 ps at SS; the 90, 40 and 85 spare flops left out); scan shift of every chain of the three
+levels; the four-state reset check; the grid IR analysis (top 1.628% on VDD and 1.989% on VSS, flat 2.156%
+and 2.489%, as in release 1.1); the spare inventory of the three levels; the layout figures (SLVT with the
+spares: slice 15.8%, copy engine 11.1%, top 10.1%, flat 14.7%; utilization with the spares 75.3%, 81.9%
+and 22.4% beside the partitions); and the hand-off model, at most 7.7 ps optimistic against flat timing.
+
+GDS digests
+-----------
+
+.. list-table:: Final GDS digests of release 1.2 (sha256)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - file
+     - sha256
+   * - hpm_slice.gds (spares)
+     - 96f08bc9214c9dc015029327df3f7f438d7139131a40a8313b33f556995afba2
+   * - hpm_copy.gds (spares)
+     - ed8e7fe793be296a7b4712664af0968f09e7404cdb82d8e8e798eb8b5a8d924e
+   * - hpm_top.gds (spares)
+     - 8286ea672847960c614fa51697cb9477c28f51fba6cd38015c39b1d4e49e55ac
 
 Not run or not met
 ------------------
@@ -188,6 +206,6 @@ Not run or not met
 - The design review's runs R4-09 (a flush of 16 reports from the intake queue at the strobe) and R4-11
   (random traffic with restarts over 14 to 18 strobes) were being written as a patch on release 1.1's
   testbench and are not in this run.
-- ``signoff run --release`` of the spare configurations.
+- ``signoff run --release`` of the spare configurations, for lack of time in the session.
 - CI at commit 2b4ea70 in a clean clone passed all 41 steps in 1,646 s (27.4 minutes), with this run's
   copy engine sign-off on the machine.

@@ -708,3 +708,12 @@ Each row is a run that decided something. Timing is at the slow corner (SS) unle
      - 0
      - 0 router
      - 37 steps passed, 0 failed, 1,561 s (26.0 minutes, within the 30-minute aim)
+   * - 2026-12-23 release-1.2
+     - all (spare layouts of release 1.2)
+     - whole sign-off of each level and the own checks, from an empty build (3 h 14 min, commit 2b4ea70)
+     - slice +26.6, copy +15.7, top +20.6; flat +3.8
+     - 0
+     - slice +11.1, copy +9.7, top +9.4 (FF); flat +10.4
+     - 0
+     - 0 router; slice and copy SIGNOFF PASS, top SIGNOFF OPEN (IR, tool)
+     - spares 1.23%, 1.02%, 1.94% of cell area; farthest point 19.4, 22.9, 24.1 um

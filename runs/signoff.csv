@@ -16,6 +16,23 @@ hpm_copy,setup_slack_ns,0.015533
 hpm_copy,synth_cells,31560
 hpm_copy,timed_endpoints,32198
 hpm_copy,wire_length_um,272507
+hpm_copy_spare,bench_far_read_lines_per_cycle,1
+hpm_copy_spare,bench_near_write_lines_per_cycle,1
+hpm_copy_spare,bench_record_to_commit_cycles,6
+hpm_copy_spare,bench_record_to_commit_unblocked_max,5
+hpm_copy_spare,bench_records_per_cycle,8
+hpm_copy_spare,cell_area_um2,5499.71
+hpm_copy_spare,core_area_um2,9461.84
+hpm_copy_spare,die_area_um2,9690.68
+hpm_copy_spare,excepted_endpoints,0
+hpm_copy_spare,exceptions,2
+hpm_copy_spare,hold_slack_ns,0.009682
+hpm_copy_spare,period_ns,0.833
+hpm_copy_spare,power_mw,78.5731
+hpm_copy_spare,setup_slack_ns,0.015712
+hpm_copy_spare,synth_cells,31560
+hpm_copy_spare,timed_endpoints,32198
+hpm_copy_spare,wire_length_um,273110
 hpm_slice,bench_far_read_lines_per_cycle,1
 hpm_slice,bench_near_write_lines_per_cycle,1
 hpm_slice,bench_record_to_commit_cycles,6
@@ -50,6 +67,23 @@ hpm_slice_eco1,setup_slack_ns,0.027395
 hpm_slice_eco1,synth_cells,66939
 hpm_slice_eco1,timed_endpoints,60604
 hpm_slice_eco1,wire_length_um,482901
+hpm_slice_spare,bench_far_read_lines_per_cycle,1
+hpm_slice_spare,bench_near_write_lines_per_cycle,1
+hpm_slice_spare,bench_record_to_commit_cycles,6
+hpm_slice_spare,bench_record_to_commit_unblocked_max,5
+hpm_slice_spare,bench_records_per_cycle,8
+hpm_slice_spare,cell_area_um2,10192.5
+hpm_slice_spare,core_area_um2,23477.9
+hpm_slice_spare,die_area_um2,23823.7
+hpm_slice_spare,excepted_endpoints,0
+hpm_slice_spare,exceptions,2
+hpm_slice_spare,hold_slack_ns,0.011121
+hpm_slice_spare,period_ns,0.833
+hpm_slice_spare,power_mw,270.499
+hpm_slice_spare,setup_slack_ns,0.026568
+hpm_slice_spare,synth_cells,66939
+hpm_slice_spare,timed_endpoints,60604
+hpm_slice_spare,wire_length_um,484331
 hpm_top,bench_far_read_lines_per_cycle,1
 hpm_top,bench_near_write_lines_per_cycle,1
 hpm_top,bench_record_to_commit_cycles,6
@@ -88,3 +122,22 @@ hpm_top_eco1,setup_slack_ns,0.020594
 hpm_top_eco1,synth_cells,28070
 hpm_top_eco1,timed_endpoints,33924
 hpm_top_eco1,wire_length_um,598664
+hpm_top_spare,bench_far_read_lines_per_cycle,1
+hpm_top_spare,bench_near_write_lines_per_cycle,1
+hpm_top_spare,bench_record_to_commit_cycles,6
+hpm_top_spare,bench_record_to_commit_unblocked_max,5
+hpm_top_spare,bench_records_per_cycle,8
+hpm_top_spare,cell_area_um2,5437.13
+hpm_top_spare,core_area_um2,138615
+hpm_top_spare,die_area_um2,142339
+hpm_top_spare,die_aspect_ratio,2.93235
+hpm_top_spare,excepted_endpoints,64
+hpm_top_spare,exceptions,7
+hpm_top_spare,hold_slack_ns,0.009429
+hpm_top_spare,max_delays_ns,0.833
+hpm_top_spare,period_ns,0.833
+hpm_top_spare,power_mw,1194.26
+hpm_top_spare,setup_slack_ns,0.020594
+hpm_top_spare,synth_cells,28070
+hpm_top_spare,timed_endpoints,33924
+hpm_top_spare,wire_length_um,599116

@@ -14,7 +14,7 @@ protocols in the [interface specification](doc/interface.rst). The [integration 
 serve the team that places the engine, and the [design review](doc/design_review.rst) lists the findings
 and what was done about them.
 
-**Release 1.2, commit 2b4ea70,** is release 1.1 with spare cells in the base layers of every level, so that later fixes can be metal-only (section Release 1.2). The slice's and the copy engine's spare layouts give SIGNOFF PASS in the release run; the top's run had not ended when this was written.
+**Release 1.2, commit 2b4ea70,** is release 1.1 with spare cells in the base layers of every level, so that later fixes can be metal-only (section Release 1.2). The slice's and the copy engine's spare layouts give SIGNOFF PASS in the release run. The top's spare layout gives SIGNOFF OPEN: 29 of its checks pass and only its IR items are open, the same fault of the command as in releases 1.0 and 1.1, so it is not signed off by the command's verdict. The grid analysis and every own check pass (run record "Release 1.2").
 
 **Release 1.1, commit 9d0e7d5,** is release 1.0 with one functional ECO on its routed slice and top, in
 which a report keeps the epoch of its crossing (section Release 1.1). The slice's ECO layout gives
@@ -94,7 +94,7 @@ holds each final layout to the plan.
 |---|---|---|---|---|---|---|
 | slice | 45 of 20 spares and 3 ties | 900 and 135 (126.0 um2) | 1.23% | 19.4 um | 467 (135 and 332) | 1,035 added, 0 removed, 0 moved; 535 |
 | copy engine | 20 of 20 spares and 3 ties | 400 and 60 (56.0 um2) | 1.02% | 22.9 um | 409 (60 and 349) | 460, 0, 0; 510 |
-| top | 85 of 9 spares and 1 tie | 765 and 85 (107.8 um2) | 1.94% | 24.1 um | see the run record | 850, 0, 0; 135 |
+| top | 85 of 9 spares and 1 tie | 765 and 85 (107.8 um2) | 1.94% | 24.1 um | 116 (85 and 31) | 850, 0, 0; 135 |
 
 The router loads the start's wires and routes only the tie nets, but it moves some start wires aside where
 a tie wire needs their track, most by one via or access point. The goals on rerouted nets allow for that,
@@ -104,8 +104,9 @@ clock tree items, with the spare flops excepted because the check counts them as
 | status | items |
 |---|---|
 | signed off (SIGNOFF PASS) | the slice's and the copy engine's spare layouts, in their whole runs of the release run |
-| running when this was written | the top's whole sign-off run and release 1.2's own checks in the release run (run record "Release 1.2") |
-| passing in the working checkout on the same layouts (same GDS digests), not a verdict of the command | flat timing in both modes at SS and FF with every budget (func SS +3.8 ps, FF hold +10.4 ps; shift +59.9 and +10.4 ps), scan shift of every chain, four-state reset, clock report, layout figures, spare inventory, hand-off model within 7.7 ps of flat timing |
+| passing, but not a verdict of the command | every check of the top's spare layout but its IR items; flat timing func SS +3.8 ps (release 1.1: +4.6), FF hold +10.4 ps, shift +59.9 and +10.4 ps, every budget met (least margin 38.5 ps); scan shift of every chain; four-state reset; clock report (flat mean arrival 431.4 ps at SS); grid IR 1.628% and 1.989% at the top, 2.156% and 2.489% flat; spare inventory; layout figures; the hand-off model at most 7.7 ps optimistic |
+| open in `signoff/pending` | the top's IR items: the command still feeds each partition's current into the top's grid along one line (9.20% and 8.67%) |
+| not run | `signoff run --release` of the spare configurations |
 | not in the project's testbench | the design review's runs R4-09 (a flush of 16 reports from the intake queue) and R4-11 (random traffic with restarts across strobes); they were being written for release 1.2's testbench and have not landed |
 
 ## Release 1.1
@@ -173,7 +174,7 @@ the top's model against flat timing, and the project's own checks on their bad i
 |---|---|
 | `make hpm_slice`, `make hpm_copy`, `make hpm_top` | one level from synthesis to its last stage; a stage is redone only when the content of its inputs changes |
 | `make LEVEL-final`, `make LEVEL-views` | fill, GDS, extraction and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
-| `make signoff` | release 1.2, the newest: the layouts of releases 1.0 and 1.1 from a clean checkout, stopping unless their final GDS equal the digests in their run records, then the spare stage, `signoff run --record` of the three spare layouts and the project's own checks on them (the release run of release 1.2, run record "Release 1.2", started at 12:08 and had reached the top's sign-off run after 2 h 20 min) |
+| `make signoff` | release 1.2, the newest: the layouts of releases 1.0 and 1.1 from a clean checkout, stopping unless their final GDS equal the digests in their run records, then the spare stage, `signoff run --record` of the three spare layouts and the project's own checks on them (3 h 14 min for release 1.2 from a clean checkout, run record "Release 1.2") |
 | `make signoff-1.1`, `make signoff-1.0` | the whole sign-off of release 1.1 (the ECO layouts, the copy engine of release 1.0, their checks and hand-off views) or of release 1.0; the two together took 4 h 30 min in one run (run record "Release 1.1"), release 1.0 alone 1 h 11 min (run record "Release 1.0") |
 | `make bench` | the testbench on the RTL (nine runs, about 15 s of simulation) |
 | `make model` | the two protocol models (needs the Debian package `rumur`; outside CI) |
