@@ -72,7 +72,9 @@
       "+test=aborts",
       "+test=resets",
       "+test=credits",
-      "+test=reports"
+      "+test=reports",
+      "+test=flush",
+      "+test=restarts"
     ]
   },
   "spec": "doc/interface.rst",
