@@ -107,7 +107,7 @@ clock tree items, with the spare flops excepted because the check counts them as
 | passing, but not a verdict of the command | every check of the top's spare layout but its IR items; flat timing func SS +3.8 ps (release 1.1: +4.6), FF hold +10.4 ps, shift +59.9 and +10.4 ps, every budget met (least margin 38.5 ps); scan shift of every chain; four-state reset; clock report (flat mean arrival 431.4 ps at SS); grid IR 1.628% and 1.989% at the top, 2.156% and 2.489% flat; spare inventory; layout figures; the hand-off model at most 7.7 ps optimistic |
 | open in `signoff/pending` | the top's IR items: the command still feeds each partition's current into the top's grid along one line (9.20% and 8.67%) |
 | not run | `signoff run --release` of the spare configurations |
-| not in the project's testbench | the design review's runs R4-09 (a flush of 16 reports from the intake queue) and R4-11 (random traffic with restarts across strobes); they were being written for release 1.2's testbench and have not landed |
+| added after the release run | release 1.2's testbench runs `flush` (design review R4-09) and `restarts` (R4-11), in `eco/spare/tb.patch`; they pass on release 1.1's RTL (bench run in a separate checkout), and the release run's sign-off does not include them |
 
 ## Release 1.1
 
