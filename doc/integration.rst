@@ -289,9 +289,13 @@ Reset
 ``rst_n`` is on the south edge at x = 248.784 um on M7. It is asynchronous at
 the pin and passes a two-flop synchronizer. ``clk`` must run while ``rst_n``
 is low, and ``rst_n`` must stay low for at least 8 cycles. The valid,
-request, acknowledge and credit outputs fall as soon as the pin falls. The
-top leaves reset in cycle 3 after the pin rises and the partitions in cycle
-4, as the interface specification, section Reset, gives them.
+request, acknowledge and credit outputs are gated by registers behind the
+synchronizer. They fall just after the third rising edge of ``clk`` after the
+pin falls, or the fourth when the fall comes too close to the first edge for
+the synchronizer's first stage to take it, and transfers completed up to that
+edge are normal. The top leaves reset in cycle 3 after the pin rises and the
+partitions in cycle 4, as the interface specification, section Reset, gives
+them.
 
 After a reset the engine issues no far read for a drain time of
 ``DRAIN_CYCLES`` cycles (reset value 4,096), so that no read issued before
@@ -300,9 +304,9 @@ the reset can return to a reused tag. The first far read comes in cycle
 every read issued before a reset within the drain time after it. A return
 inside the window is dropped and credited.
 
-The paths from ``rst_n`` are bounded to one period (833 ps) from the pin and
-have no hold check. In the timing model this bound appears as a setup arc of
-``rst_n`` to ``clk``, and ``rst_n`` has no hold arc.
+The only timing exception on ``rst_n`` covers its path into the
+synchronizer's first stage, which is asynchronous. The gated outputs are
+timed as ordinary register-to-output paths against the port budgets.
 
 Port budgets and timing at the edges
 ====================================
@@ -1065,7 +1069,7 @@ uncertainty (10 ps) fails.
      - -2.3 to +1.4
 
 A positive figure means that the model is more optimistic than flat timing.
-``rst_n``, which has no input delay and is bounded by its maximum delay, and
+``rst_n``, whose only path is the asynchronous one into the synchronizer, and
 ``scan_en``, which flat timing leaves untimed, are not compared. ``make
 handoff-compare`` passed. The most optimistic port is ``w_reg_wdata[20]`` at
 hold, by 7.7 ps.

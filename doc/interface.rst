@@ -221,9 +221,12 @@ moves one request per cycle while it is high. The address is
 
 The tag is the lowest free line of the engine's 128-line buffer at the time
 of issue. A tag stays busy until the near write of its line is accepted or its
-return is dropped. An outstanding tag is not reused. The migrations that
-have lines left in their pass are served round robin, and a migration issues
-the lines of a pass in ascending order, lines 0 to 63 in the first pass.
+return is dropped. A line freed by a near write accepted in w, or by a return
+dropped in r, can be taken by a read issued from w+2 or r+2. A read is issued
+at least one cycle before it is presented. An outstanding tag is not reused.
+The migrations that have lines left in their pass are served round robin, and
+a migration issues the lines of a pass in ascending order, lines 0 to 63 in
+the first pass.
 
 No far read is issued in the drain window, which starts when the engine's
 reset ends and lasts ``DRAIN_CYCLES`` cycles. After a reset the first far read
@@ -241,9 +244,10 @@ The link's credit counter is 0 while the engine is in reset and must be
 cleared by the engine's reset. The engine grants 8 credits as single-cycle
 pulses on ``n_rd_ret_credit``, one per cycle, in cycles 5 to 12 after a reset.
 After that it sends one pulse for every return, two cycles after the return,
-so a return in cycle r is credited in r+2. A return in the same cycles as the
-initial pulses adds its own pulse after them. Every return from cycle 4 on
-gets exactly one pulse.
+so a return in cycle r is credited in r+2. Pulses go out one per cycle while
+any are owed, so each return whose pulse falls in the run of initial pulses
+lengthens the run by one cycle. Every return from cycle 4 on gets exactly one
+pulse.
 
 A return is handled as follows:
 
@@ -305,7 +309,8 @@ Migration timing
    * - last near write of a clean pass accepted in w
      - ``s_cmt_req`` rises in w+4
    * - ``s_cmt_ack`` high in k
-     - ``s_cmt_req`` low, slot free and page no longer active in k+2
+     - ``s_cmt_req`` low, slot free and page no longer shown as active in
+       k+2
    * - descriptor accepted
      - commit request after 74 + L cycles for 64 lines and a return latency
        of L cycles
@@ -524,8 +529,14 @@ rises at the end of R+5. ``FREE_COUNT`` counts every frame held by the queue
 and falls when the launcher takes a frame. A frame pushed into an empty queue
 can be launched from the fourth cycle after it was counted.
 
-``STATUS`` bit 27 comes from the top's own count of cycles since cycle 4,
-compared with ``DRAIN_CYCLES``, both as they are in R+5.
+``STATUS`` bit 27 is 1 while the top's own count of cycles since cycle 4 is
+below ``DRAIN_CYCLES``, both as they are in R+5, and the window is not yet
+closed. A closed flag beside the count is set in the cycle after the count
+first reaches ``DRAIN_CYCLES`` and is cleared only by reset. The bit therefore
+reads 1 from the end of the reset while the window is open, and 0 from the
+close of the window until the next reset. A larger ``DRAIN_CYCLES`` written
+after the close does not reopen the window, and a write that brings
+``DRAIN_CYCLES`` to the count or below closes it.
 
 A counter of the top includes an event of cycle x in a read whose R+5 is x+2
 or later. The counter events are the descriptor transfer for ``LAUNCHES``,
@@ -730,9 +741,15 @@ running, then has this effect at the ports:
    * - cycle
      - effect
    * - ``rst_n`` low
-     - ``n_rd_req_valid``, ``n_rd_ret_credit``, ``s_wr_valid``, ``s_cmt_req``
-       and ``w_reg_ack`` are low from the moment the pin falls. No port
-       accepts a transfer. Records and returns are ignored.
+     - with edge 1 the first rising edge of ``clk`` after the pin falls, the
+       ports work as in normal operation up to and including edge 3, and a
+       transfer completed at edges 1 to 3 is a normal transfer. From edge 3
+       the top's regions and the partitions are in reset, and
+       ``n_rd_req_valid``, ``n_rd_ret_credit``, ``s_wr_valid``,
+       ``s_cmt_req`` and ``w_reg_ack`` are low until the reset ends. No port
+       then accepts a transfer, and records and returns are ignored. A fall
+       too close to edge 1 for the synchronizer's first stage to take it
+       moves each of these steps one edge later, to edge 4.
    * - 0 to 2
      - outputs stay low, records and returns are ignored, no register request
        is taken
@@ -751,13 +768,14 @@ running, then has this effect at the ports:
    * - 65,539
      - first epoch strobe
 
-A far read request, near write or commit request cut by the reset is
-withdrawn. The controller must take a withdrawn commit or near write as
-possibly applied. A register request in progress when ``rst_n`` falls is
-forgotten without an acknowledge, and if the master holds it, it is executed
-again after the reset. Every register returns to its reset value, and the
-free-frame queue, the heap, the slots and all counters are empty. The frames
-of migrations cut by the reset are not returned to the queue. The link's
+A far read request, near write or commit request that is not transferred by
+edge 3 (edge 4 after a late fall) is cut by the reset and withdrawn. The
+controller must take a withdrawn commit or near write as possibly applied. A
+register request that is not acknowledged by then is forgotten without an
+acknowledge, and if the master holds it, it is executed again after the
+reset. Every register returns to its reset value, and the free-frame queue,
+the heap, the slots and all counters are empty. The frames of migrations cut
+by the reset are not returned to the queue. The link's
 return credit counter is cleared by the same reset. Returns in the drain
 window are dropped, credited and counted. The next commit request waits until
 ``s_cmt_ack`` is low.
@@ -781,8 +799,8 @@ value. After the first it checks that only the records of cycle 3 are counted,
 and that the late returns of reads from before the reset, sent as soon as the
 link holds a credit, are dropped, credited and counted. Run ``credits`` checks
 the 8 credit pulses in cycles 5 to 12 after a reset. Every run checks that
-each output valid, request, acknowledge and credit is low while ``rst_n`` is
-low and in cycle 0.
+each output valid, request, acknowledge and credit is low while the engine is
+in reset and in cycle 0.
 
 Ordering contract
 =================
@@ -903,13 +921,15 @@ resource. Cycle names are those of the sections above.
      - the first one decided is inserted, and the others count
        ``RPT_BLOOM``
    * - report of a page against its launch in cycle p
-     - decisions from p+2 see the page as launching and count
-       ``RPT_ACTIVE``. A decision before p found the page in the heap and so
-       in the Bloom filter, and counts ``RPT_BLOOM``.
+     - a decision up to p found the page in the heap and so in the Bloom
+       filter, and counts ``RPT_BLOOM``. No report is decided in p+1, and
+       decisions from p+2 see the page as launching and count
+       ``RPT_ACTIVE``.
    * - report of a page against its commit
      - the page is active until its slot frees and is in the recently
-       committed list from the cycle after the request rises. The report
-       counts ``RPT_ACTIVE`` or ``RPT_RECENT``
+       committed list from the cycle after the request rises. A decision up
+       to k+2, for an acknowledge in k, counts ``RPT_ACTIVE``, and a later
+       one ``RPT_RECENT``.
    * - report of a page against its abort
      - after the slot frees the page is not blocked. A later report may
        insert it again if the Bloom filter allows it.
@@ -946,9 +966,9 @@ resource. Cycle names are those of the sections above.
      - the lower slot is granted. The other is granted only after the first
        handshake has ended, with ``s_cmt_req`` and ``s_cmt_ack`` both low.
    * - a poisoned return against the reads of its migration
-     - the migration aborts at the end of r+1 for a return in r. One more
-       read of it can still be presented from r+2, and its return is
-       dropped.
+     - the migration aborts at the end of r+1 for a return in r. Its returns
+       from r+1 on are dropped. One more read of it can still be presented
+       from r+2.
    * - a return for a migration that is aborting
      - dropped and credited, not counted, poisoned or not
    * - a poisoned return whose tag is not outstanding
@@ -995,7 +1015,10 @@ Slice
 Every input and output of ``hpm_slice`` is registered next to its pin, except
 that ``rpt_ready`` acts on the report queue directly. ``rpt_valid`` and
 ``rpt_data`` come from registers. The cycle timing at these ports is given in
-the Cleat-HPM specification, section Sketch slice.
+the Cleat-HPM specification, section Sketch slice. The top writes the slice's
+registers at least 13 cycles apart, holds ``cfg_rd_addr`` for at least 3
+cycles, and strobes at least 1,024 cycles apart, counting the end of the
+slice's reset as a strobe.
 
 .. list-table:: ``hpm_slice`` ports
    :header-rows: 1

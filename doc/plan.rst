@@ -147,19 +147,26 @@ the side of the memory controller.
 
 There is one reset, ``rst_n``, active low. At the top pin it is asynchronous.
 It passes the two-flop synchronizer ``u_rst_sync`` and is then registered once
-for each slice, the copy engine, each link's ingress, the register port and
-the top's core logic. Each partition registers it again next to its pin and
-uses it as a synchronous reset. The top therefore leaves reset in cycle 3 and
-the partitions in cycle 4, counted from the first cycle with the pin high.
+for each slice, the copy engine, each link's ingress, the register port, the
+top's core logic and each port edge (north, south and west). Each partition
+registers it again next to its pin and uses it as a synchronous reset. The
+top therefore leaves reset in cycle 3 and the partitions in cycle 4, counted
+from the first cycle with the pin high.
 Every functional flop has a synchronous reset or is a pure datapath flop,
 because the ASAP7 scan flops have no asynchronous reset.
 
-The outputs that carry a valid, request, acknowledge or credit are gated with
-the raw ``rst_n`` pin and are low from the moment the pin falls. That
-path from ``rst_n`` to the outputs is combinational and is bounded to one
-period in the constraints. The minimum low time of the pin, and the behaviour
-at the ports during and after a reset, are given in the interface
-specification, section Reset.
+The outputs that carry a valid, request, acknowledge or credit
+(``n_rd_req_valid``, ``n_rd_ret_credit``, ``s_wr_valid``, ``s_cmt_req`` and
+``w_reg_ack``) are each ANDed with the reset register of their edge, and
+change only just after a rising edge of ``clk``. The edge registers take the
+synchronized reset at the same edge as the top's regions and the partitions'
+reset registers, and the copy engine's logic is reset one edge later. Each
+output is therefore low no later than the cycle in which the logic behind it
+is in reset. The constraints keep an exception on ``rst_n`` only for its
+asynchronous path into the synchronizer's first stage, and the gated outputs
+are timed as ordinary register-to-output paths. The minimum low time of the
+pin, and the behaviour at the ports during and after a reset, are given in the
+interface specification, section Reset.
 
 Clock distribution
 ------------------
@@ -467,8 +474,9 @@ and an age, and at most one entry holds a given page. In issue cycle i:
 5. An entry issues with an increment of its count up to 4. The remainder stays
    in the entry, which is freed when its count reaches 0.
 6. An entry that issues and takes a merge in the same cycle moves behind every
-   other entry. Otherwise an entry keeps its place, and a remainder above 4
-   issues again first.
+   other entry held at the start of the cycle, and ahead of the entries
+   allocated in it. Otherwise an entry keeps its place, and a remainder above
+   4 issues again first.
 7. A new record that neither issues nor merges takes a free entry, lane a
    first, from the entries free at the start of the cycle, and is dropped if
    none is free. A new record that issues as the second group needs no entry
@@ -528,12 +536,13 @@ The step test reads the flags as they stood at the start of the cycle, so a
 flag set by a group counts from the next S4 cycle. In the strobe's S4 cycle
 the clear acts first, and the sweep can already halve word 0 there.
 
-From epoch count 512, a bank whose sweep has not ended is blocked to new
-groups in odd cycles of the epoch count. The sweep then gets at least every
-other cycle of the bank, and each sweep ends by epoch count 642. The
-minimum epoch of 1,024 cycles leaves room for it. Blocking only every other
-cycle keeps a page that is present in both lanes of every cycle from starving
-the sweep of its banks. Such a page waits in its queue entry in the
+From epoch count 512, a bank is blocked to new groups in an odd cycle of the
+epoch count if its sweep had not ended at the start of the cycle before. A
+sweep that ends in an even cycle therefore still blocks the next odd one. The
+sweep gets at least every other cycle of the bank, and each sweep ends by
+epoch count 642. The minimum epoch of 1,024 cycles leaves room for it.
+Blocking only every other cycle keeps a page that is present in both lanes of
+every cycle from starving the sweep of its banks. Such a page waits in its queue entry in the
 blocked cycles and issues in groups of 4, and nothing is dropped. A stream
 that brings a new page to one bank in every cycle cannot merge. It fills the
 conflict queue in the blocked cycles and loses records until the sweep ends,
@@ -544,7 +553,9 @@ into every word, and a group that reaches a word not yet cleared treats it as
 zero and writes the whole word. A strobe while a bank is still clearing does
 not halve that bank. Clearing ends about 70 cycles after reset on an idle link
 and by epoch count 642 under any load. With the minimum epoch it cannot meet
-a strobe. The end of a slice reset acts as a strobe.
+a strobe. The end of a slice reset acts as a strobe. The clearing sweep starts
+as the slice leaves reset, and the strobe at the end of the reset does not
+restart it.
 
 Epoch count and report time
 ---------------------------
@@ -600,7 +611,7 @@ A new seed hashes the records at the pins from w+1 on, and entries already in
 the conflict queue keep their indexes. A new threshold applies to groups
 issued in w-2 or later, and a new time shift to groups issued in w+3 or later.
 With tracking off the records are ignored, but entries already in the queue
-still issue.
+still issue. The threshold resets to 256 and the time shift to 0.
 
 Each slice keeps five 32-bit wrapping counters: records counted, records
 dropped on a full conflict queue, records dropped on a blocked bank, reports
