@@ -9,9 +9,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# the register files have a typical view only, so their delays get a 10% derate
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+# the register files have a typical view only. Their delays and checks scale as the kit's flops'
+# clock-to-output does from TT to SS and FF, with the 5% variation on top. One file serves both
+# corners, so the hold check takes the FF bound, where hold binds, and flat timing applies the SS one
+set_timing_derate -early 0.63 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.69 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early 0.89 -cell_check [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.69 -cell_check [get_lib_cells */fakeregfile_64x64]
 
 # functional mode: scan_en is held low, so every scan flop takes its data input
 set_case_analysis 0 [get_ports scan_en]

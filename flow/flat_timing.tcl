@@ -43,9 +43,20 @@ read_sdc constraints/hpm_top_$mode.sdc
 if {$mode eq "func"} {
   set_false_path -setup -from [get_ports scan_in*] -through [get_pins {u_slice*/scan_in* u_copy/scan_in*}]
 }
-# register files are derated by 10% as in the partitions' constraints, since they have a typical view only.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
+# the register files take the partitions' derates, since they have a typical view only
+foreach level {hpm_slice hpm_copy} {
+  set text [open constraints/${level}_$mode.sdc]
+  foreach line [split [read $text] \n] {
+    if {[string match "set_timing_derate *get_lib_cells*" $line]} { eval $line }
+  }
+  close $text
+}
+
+# the levels' files serve both corners and give the memories' hold checks the FF bound, so the SS one is
+# applied here
+if {$corner eq "slow"} {
+  set_timing_derate -early 1.69 -cell_check [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64 */fakeram_256x128 */fakeram_256x64}]
+}
 
 # path reports
 report_checks -path_delay max -group_path_count 20 -format end > $out/setup_end.txt
