@@ -62,8 +62,7 @@ set_output_delay {*}$outside -max $scan [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # reset
-# rst_n is asynchronous at the pin: it feeds the reset synchronizer and gates the output valids, requests,
-# acknowledges and credits, so its paths are bounded to one period, whatever the clock tree
+# rst_n is asynchronous at the pin and reaches only the reset synchronizer's first stage, so its path is
+# bounded to one period, whatever the clock tree, and has no hold check
 set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
-# and, being asynchronous, they have no hold check
 set_false_path -hold -from [get_ports rst_n]
