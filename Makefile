@@ -5,6 +5,8 @@ LEVELS := hpm_slice hpm_copy hpm_top
 LEVEL ?= hpm_slice
 THREADS ?= 4
 BUILD := build
+# sources of the release: the frozen rtl, tb and model folders with the releases' patches applied
+SRC := $(BUILD)/src
 PYTHON ?= python3
 STAMP := $(PYTHON) flow/stamp.py
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
@@ -12,12 +14,12 @@ export PLATFORM_DIR
 
 COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
 
-hpm_slice_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv))
+hpm_slice_RTL := $(addprefix $(SRC)/,$(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv)))
 hpm_slice_MACROS := fakeregfile_64x64
 hpm_slice_BOXES :=
 hpm_slice_BLOCKS :=
 
-hpm_copy_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/copy/*.sv))
+hpm_copy_RTL := $(addprefix $(SRC)/,$(COMMON_RTL) $(sort $(wildcard rtl/copy/*.sv)))
 hpm_copy_MACROS := fakeregfile_128x64
 hpm_copy_BOXES :=
 hpm_copy_BLOCKS :=
@@ -28,7 +30,7 @@ hpm_copy_LAST := final
 hpm_top_LAST := final
 
 # partitions as black boxes
-hpm_top_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/slice/hpm_slice.sv rtl/copy/hpm_copy.sv
+hpm_top_RTL := $(addprefix $(SRC)/,$(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/slice/hpm_slice.sv rtl/copy/hpm_copy.sv)
 hpm_top_MACROS := fakeram_256x128 fakeram_256x64
 hpm_top_GDS := $(BUILD)/hpm_slice/final/hpm_slice.gds $(BUILD)/hpm_copy/final/hpm_copy.gds
 hpm_top_BOXES := hpm_slice hpm_copy
@@ -63,7 +65,7 @@ $(1): $(1)-$$($(1)_LAST)
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-final $(1)-abstract $(1)-views $(1)-check $(1)-equivalence $(1)-early $(1)-picture
 
 $(1)-synth: $(BUILD)/$(1)/synth/$(1).v
-$(BUILD)/$(1)/synth/inputs.sha: FORCE
+$(BUILD)/$(1)/synth/inputs.sha: $(SRC)/patched FORCE
 	@$(STAMP) $$@ $$($(1)_RTL) tools/synth.tcl constraints/$(1)_func.sdc -- "$$($(1)_MACROS)" "$$($(1)_BOXES)"
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
 	$$(call synthesize,$(1),$(BUILD)/$(1)/synth)
@@ -219,6 +221,21 @@ test-checks:
 	$(PYTHON) scripts/ir_grid.py --config tests/cases/ir_grid_good/top.toml --top top --runs tests/cases/ir_grid_bad/runs
 	$(PYTHON) scripts/scan_paths.py tests/cases/scan_paths_bad/partition.v; test $$? -eq 1
 	$(PYTHON) scripts/flat_budgets.py tests/cases/flat_budgets_bad/slow; test $$? -eq 1
+	$(PYTHON) scripts/flat_budgets.py tests/cases/flat_budgets_bad/slow tests/cases/flat_func_bad/fast_met \
+		> /dev/null 2> $(BUILD)/checks/bad/flat_budgets.txt; test $$? -eq 1
+	grep -q 'hpm_copy input rd_ret_data: margin -25.0 ps' $(BUILD)/checks/bad/flat_budgets.txt
+	$(PYTHON) scripts/flat_budgets.py tests/cases/flat_func_bad/slow_met tests/cases/flat_func_bad/fast_met > /dev/null
+	$(PYTHON) scripts/flat_budgets.py tests/cases/flat_func_bad/slow tests/cases/flat_func_bad/fast \
+		> /dev/null 2> $(BUILD)/checks/bad/flat_func.txt; test $$? -eq 1
+	test $$(grep -c ' is negative$$' $(BUILD)/checks/bad/flat_func.txt) -eq 3
+	for case in 'slow_setup fast_met setup_wns_ps' 'slow_hold fast_met hold_wns_ps' 'slow_met fast hold_wns_ps'; do \
+		set -- $$case; \
+		$(PYTHON) scripts/flat_budgets.py tests/cases/flat_func_bad/$$1 tests/cases/flat_func_bad/$$2 \
+			> /dev/null 2> $(BUILD)/checks/bad/flat_func.txt; \
+		test $$? -eq 1 && grep -q "$$3 -[0-9.]* is negative" $(BUILD)/checks/bad/flat_func.txt || exit 1; done
+	$(PYTHON) scripts/flat_budgets.py tests/cases/flat_func_bad/slow_met tests/cases/flat_func_bad/fast_no_hold \
+		> /dev/null 2> $(BUILD)/checks/bad/flat_func.txt; test $$? -eq 1
+	grep -q 'fast_no_hold/summary.txt: no hold_wns_ps' $(BUILD)/checks/bad/flat_func.txt
 	mkdir -p $(BUILD)/handoff/bad
 	$(PYTHON) scripts/pin_order.py tests/cases/handoff_bad/swapped.lef tests/cases/handoff_bad/hpm_top.sv \
 		--macros tests/cases/handoff_bad/macros.tsv --layers M1 --out $(BUILD)/handoff/bad/pins.csv; test $$? -eq 3
@@ -246,6 +263,8 @@ test-checks:
 	$(PYTHON) scripts/flat_slack.py tests/cases/flat_shift_bad/slow_met tests/cases/flat_shift_bad/fast_met
 	! $(PYTHON) scripts/flat_slack.py tests/cases/flat_shift_bad/slow tests/cases/flat_shift_bad/fast_met
 	! $(PYTHON) scripts/flat_slack.py tests/cases/flat_shift_bad/slow_met tests/cases/flat_shift_bad/fast
+	! $(PYTHON) scripts/flat_slack.py tests/cases/flat_shift_bad/slow_hold tests/cases/flat_shift_bad/fast_met
+	! $(PYTHON) scripts/flat_slack.py tests/cases/flat_shift_bad/slow_met tests/cases/flat_shift_bad/fast_no_hold
 	$(PYTHON) scripts/release_digests.py tests/cases/release_digests_bad/record.rst \
 		other.gds=tests/cases/release_digests_bad/block.gds; test $$? -eq 1
 	$(PYTHON) scripts/release_digests.py tests/cases/release_digests_bad/record.rst \
@@ -262,6 +281,14 @@ test-checks:
 		test $$? -eq 1 && grep -q $${fault#*:} $(BUILD)/checks/bad/spare_$${fault%:*}.txt || exit 1; done
 	$(PYTHON) scripts/spare_inventory.py spare_case --def tests/cases/spare_inventory_bad/truncated.def --lef $(CELL_LEFS) \
 		--plan tests/cases/spare_inventory_bad/plan.toml; test $$? -eq 2
+	for case in old weak_hold; do \
+		$(PYTHON) scripts/memory_derate.py --lib-dir $(PLATFORM_DIR)/lib/NLDM \
+			--sdc tests/cases/memory_derate_bad/$$case.sdc=fakeregfile_64x64 > $(BUILD)/checks/bad/derate_$$case.txt; \
+		test $$? -eq 1 && grep -q FAIL $(BUILD)/checks/bad/derate_$$case.txt || exit 1; done
+	$(PYTHON) scripts/memory_derate.py --lib-dir $(PLATFORM_DIR)/lib/NLDM \
+		--flat tests/cases/memory_derate_bad/flat.tcl=fakeregfile_64x64 > /dev/null; test $$? -eq 1
+	$(PYTHON) scripts/memory_derate.py --lib-dir $(PLATFORM_DIR)/lib/NLDM \
+		--sdc tests/cases/memory_derate_bad/garbled.sdc=fakeregfile_64x64 > /dev/null; test $$? -eq 2
 
 # flat timing, budgets and clocks
 .PHONY: flat-timing clock-report ir-grid
@@ -300,8 +327,8 @@ readme-picture: $(BUILD)/hpm_top/final/hpm_top.gds
 # hand-off to chip integration
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff handoff-compare release-handoff release-handoff-compare
-handoff: release-handoff eco1-handoff
-handoff-compare: release-handoff-compare eco1-handoff-compare
+handoff: spare-handoff
+handoff-compare: spare-handoff-compare
 
 release-handoff:
 	$(PYTHON) scripts/handoff_manifest.py inputs $(BUILD) $(BUILD)/hpm_slice/views/inputs.sha \
@@ -313,7 +340,7 @@ release-handoff:
 	$(call handoff_views,hpm_top,typical,$(HANDOFF))
 	$(call handoff_views,hpm_top,fast,$(HANDOFF))
 	$(foreach level,$(LEVELS),$(foreach mode,func shift,$(call handoff_constraints,$(level),$(mode),$(HANDOFF)) && )) true
-	$(PYTHON) scripts/pin_order.py $(HANDOFF)/hpm_top.lef rtl/top/hpm_top.sv --macros $(HANDOFF)/work/macros.tsv \
+	$(PYTHON) scripts/pin_order.py $(HANDOFF)/hpm_top.lef $(SRC)/rtl/top/hpm_top.sv --macros $(HANDOFF)/work/macros.tsv \
 		--out $(HANDOFF)/hpm_top_pins.csv
 	$(KLAYOUT_PYTHON) scripts/handoff_gds.py $(BUILD)/hpm_top/final/hpm_top.gds --top hpm_top \
 		--def $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).def) \
@@ -355,8 +382,5 @@ check-packages:
 	command -v patch > /dev/null || { missing=1; echo "missing: patch; Debian: apt-get install patch"; }; \
 	exit $$missing
 
-# functional ECO 1 on release 1.0
-include eco/eco1/rules.mk
-
-# release 1.2: spare cells
-include eco/spare/rules.mk
+# patched sources, spare stage and the release's checks
+include eco/release13/rules.mk

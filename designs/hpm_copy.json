@@ -1,22 +1,22 @@
 {
   "top": "hpm_copy",
   "files": [
-    "rtl/common/hpm_clock_gate.sv",
-    "rtl/common/hpm_sram_128x64.sv",
-    "rtl/copy/hpm_copy.sv",
-    "rtl/copy/hpm_copy_arrival.sv",
-    "rtl/copy/hpm_copy_buffer.sv",
-    "rtl/copy/hpm_copy_commit.sv",
-    "rtl/copy/hpm_copy_credit.sv",
-    "rtl/copy/hpm_copy_issue.sv",
-    "rtl/copy/hpm_copy_lowest.sv",
-    "rtl/copy/hpm_copy_release.sv",
-    "rtl/copy/hpm_copy_skid.sv",
-    "rtl/copy/hpm_copy_slot.sv",
-    "rtl/copy/hpm_copy_snoop.sv",
-    "rtl/copy/hpm_copy_status.sv",
-    "rtl/copy/hpm_copy_tags.sv",
-    "rtl/copy/hpm_copy_writer.sv"
+    "build/src/rtl/common/hpm_clock_gate.sv",
+    "build/src/rtl/common/hpm_sram_128x64.sv",
+    "build/src/rtl/copy/hpm_copy.sv",
+    "build/src/rtl/copy/hpm_copy_arrival.sv",
+    "build/src/rtl/copy/hpm_copy_buffer.sv",
+    "build/src/rtl/copy/hpm_copy_commit.sv",
+    "build/src/rtl/copy/hpm_copy_credit.sv",
+    "build/src/rtl/copy/hpm_copy_issue.sv",
+    "build/src/rtl/copy/hpm_copy_lowest.sv",
+    "build/src/rtl/copy/hpm_copy_release.sv",
+    "build/src/rtl/copy/hpm_copy_skid.sv",
+    "build/src/rtl/copy/hpm_copy_slot.sv",
+    "build/src/rtl/copy/hpm_copy_snoop.sv",
+    "build/src/rtl/copy/hpm_copy_status.sv",
+    "build/src/rtl/copy/hpm_copy_tags.sv",
+    "build/src/rtl/copy/hpm_copy_writer.sv"
   ],
   "inc": [],
   "clocks": [
@@ -34,28 +34,28 @@
   "bench": {
     "top": "hpm_top_tb",
     "files": [
-      "rtl/common/hpm_sram_256x128.sv",
-      "rtl/common/hpm_sram_256x64.sv",
-      "rtl/common/hpm_sram_64x64.sv",
-      "rtl/common/hpm_sync.sv",
-      "rtl/slice/hpm_slice.sv",
-      "rtl/slice/hpm_slice_bank.sv",
-      "rtl/slice/hpm_slice_hash.sv",
-      "rtl/slice/hpm_slice_issue.sv",
-      "rtl/slice/hpm_slice_report.sv",
-      "rtl/slice/hpm_slice_row.sv",
-      "rtl/top/hpm_top.sv",
-      "rtl/top/hpm_top_epoch.sv",
-      "rtl/top/hpm_top_free.sv",
-      "rtl/top/hpm_top_heap.sv",
-      "rtl/top/hpm_top_ingress.sv",
-      "rtl/top/hpm_top_intake.sv",
-      "rtl/top/hpm_top_launch.sv",
-      "rtl/top/hpm_top_recent.sv",
-      "rtl/top/hpm_top_regs.sv",
-      "rtl/top/hpm_top_west.sv",
-      "tb/hpm_tb_memory.sv",
-      "tb/hpm_top_tb.sv"
+      "build/src/rtl/common/hpm_sram_256x128.sv",
+      "build/src/rtl/common/hpm_sram_256x64.sv",
+      "build/src/rtl/common/hpm_sram_64x64.sv",
+      "build/src/rtl/common/hpm_sync.sv",
+      "build/src/rtl/slice/hpm_slice.sv",
+      "build/src/rtl/slice/hpm_slice_bank.sv",
+      "build/src/rtl/slice/hpm_slice_hash.sv",
+      "build/src/rtl/slice/hpm_slice_issue.sv",
+      "build/src/rtl/slice/hpm_slice_report.sv",
+      "build/src/rtl/slice/hpm_slice_row.sv",
+      "build/src/rtl/top/hpm_top.sv",
+      "build/src/rtl/top/hpm_top_epoch.sv",
+      "build/src/rtl/top/hpm_top_free.sv",
+      "build/src/rtl/top/hpm_top_heap.sv",
+      "build/src/rtl/top/hpm_top_ingress.sv",
+      "build/src/rtl/top/hpm_top_intake.sv",
+      "build/src/rtl/top/hpm_top_launch.sv",
+      "build/src/rtl/top/hpm_top_recent.sv",
+      "build/src/rtl/top/hpm_top_regs.sv",
+      "build/src/rtl/top/hpm_top_west.sv",
+      "build/src/tb/hpm_tb_memory.sv",
+      "build/src/tb/hpm_top_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -72,11 +72,13 @@
       "+test=aborts",
       "+test=resets",
       "+test=credits",
-      "+test=reports"
+      "+test=reports",
+      "+test=flush",
+      "+test=restarts"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "model/hpm_model/__init__.py",
+  "model": "build/src/model/hpm_model/__init__.py",
   "macros": [
     "fakeregfile_128x64"
   ],

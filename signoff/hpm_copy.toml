@@ -4,8 +4,15 @@ patience = 3
 
 [files]
 synth = "build/hpm_copy/synth/hpm_copy.v"
-def = "build/hpm_copy/final/hpm_copy.def"
-gds = "build/hpm_copy/final/hpm_copy.gds"
+def = "build/spare/hpm_copy/final/hpm_copy.def"
+gds = "build/spare/hpm_copy/final/hpm_copy.gds"
+
+[frozen]
+start = "build/hpm_copy/final/hpm_copy.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+# the spare flops, which the tree check counts as added registers although their clock pins are tied
+except = ["spare_g*_sdfhx1_*"]
+reason = "the spare stage starts from the routed copy engine, takes out the fill, places the spare groups in free sites with every start cell locked and routes only their tie nets, so the ports, pins, outline, clock tree and every placed cell stay as routed; the spare flops' clock pins are tied low, so the tree gains no sink, and the check still counts each spare flop as an added register of the tree, which the except list names"
 
 # partition budgets from flat timing: each covers the top's side of its boundary in flat timing
 [[timing.port]]
@@ -87,3 +94,24 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement; the RTL ties scan_out low"
+
+# the spares, set from the plan (eco/spare/plan.toml) and its trial layout before the release run: 20 groups of 20 spare cells and 3 tie cells
+[[goal]]
+figure = "cells_added"
+min = 460
+max = 460
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# the 60 tie nets, and start nets that the router moves aside where the tie wires need their tracks: it loads
+# the start's wires and may shift them to make way, though it routes none anew (349 in the trial layout of this
+# plan, most by one via or access point); the timing checks judge the result
+[[goal]]
+figure = "nets_rerouted"
+max = 510

@@ -1,13 +1,13 @@
-# Release 1.2: spare cell groups in the routed databases that release 1.1 signed off, at every level
+# Spare cell groups in every level's routed database, and the checks of the final layouts
 
 SPARE_LEVELS := hpm_slice hpm_copy hpm_top
 SPARE_BLOCK_DIRS := hpm_slice=$(SPARE)/hpm_slice hpm_copy=$(SPARE)/hpm_copy
 SPARE_LEVEL_DIRS := $(SPARE_BLOCK_DIRS) hpm_top=$(SPARE)/hpm_top
 
-# start databases: release 1.1's slice and top, release 1.0's copy engine
-hpm_slice_SPARE_START := $(ECO1)/hpm_slice/final
+# start databases: the levels' routed layouts
+hpm_slice_SPARE_START := $(BUILD)/hpm_slice/final
 hpm_copy_SPARE_START := $(BUILD)/hpm_copy/final
-hpm_top_SPARE_START := $(ECO1)/hpm_top/final
+hpm_top_SPARE_START := $(BUILD)/hpm_top/final
 
 hpm_slice_SPARE_BLOCKS :=
 hpm_copy_SPARE_BLOCKS :=
@@ -16,9 +16,9 @@ hpm_top_SPARE_BLOCKS := $(SPARE)/hpm_slice/views/hpm_slice.lef $(SPARE)/hpm_slic
 	$(SPARE)/hpm_copy/views/hpm_copy.lef $(SPARE)/hpm_copy/views/hpm_copy_slow.lib \
 	$(SPARE)/hpm_copy/views/hpm_copy_fast.lib $(SPARE)/hpm_copy/final/clocks.tsv
 hpm_top_SPARE_GDS := $(SPARE)/hpm_slice/final/hpm_slice.gds $(SPARE)/hpm_copy/final/hpm_copy.gds
-# the top's start was placed with release 1.1's partition abstracts, which the spares leave as they are
+# the top's start was placed with the routed partitions' abstracts, which the spares leave as they are
 SPARE_PLAN_LEFS := $(CELL_LEFS) $(foreach macro,$(hpm_top_MACROS) $(hpm_slice_MACROS) $(hpm_copy_MACROS),$(LEF_DIR)/$(macro).lef) \
-	$(ECO1)/hpm_slice/views/hpm_slice.lef $(BUILD)/hpm_copy/views/hpm_copy.lef
+	$(BUILD)/hpm_slice/views/hpm_slice.lef $(BUILD)/hpm_copy/views/hpm_copy.lef
 
 .PHONY: spare-layout $(foreach level,$(SPARE_LEVELS),spare-$(level))
 spare-layout: $(foreach level,$(SPARE_LEVELS),spare-$(level))
@@ -84,25 +84,20 @@ $(foreach corner,slow typical fast,$(SPARE)/$(1)/views/$(1)_$(corner).lib): $(SP
 endef
 $(foreach level,hpm_slice hpm_copy,$(eval $(call spare_view_rules,$(level))))
 
-# whole sign-off of a level's spare layout
-.PHONY: $(foreach level,$(SPARE_LEVELS),signoff-spare-$(level))
-$(foreach level,$(SPARE_LEVELS),signoff-spare-$(level)): signoff-spare-%: spare-% spare-src
-	$(SIGNOFF) run signoff/$*_spare.toml -j 8 --record --out $(BUILD)/signoff/$*_spare
-
-# checks of the spare layouts, as for release 1.1
+# checks of the final layouts
 .PHONY: spare-checks spare-scan spare-xcheck spare-flat-timing spare-clock-report spare-ir-grid
 spare-checks: spare-scan spare-xcheck
 spare-scan: spare-layout
-	THREADS=$(THREADS) tools/scan_shift.sh hpm_slice $(SPARE)/checks/scan/hpm_slice --bench $(SPARE_SRC)/tb \
-		--netlist $(SPARE)/hpm_slice/final/hpm_slice.v --order $(ECO1)/hpm_slice/eco1/scan_chains.tsv
-	THREADS=$(THREADS) tools/scan_shift.sh hpm_copy $(SPARE)/checks/scan/hpm_copy --bench $(SPARE_SRC)/tb \
+	THREADS=$(THREADS) tools/scan_shift.sh hpm_slice $(SPARE)/checks/scan/hpm_slice --bench $(SRC)/tb \
+		--netlist $(SPARE)/hpm_slice/final/hpm_slice.v --order $(BUILD)/hpm_slice/place/scan_chains.tsv
+	THREADS=$(THREADS) tools/scan_shift.sh hpm_copy $(SPARE)/checks/scan/hpm_copy --bench $(SRC)/tb \
 		--netlist $(SPARE)/hpm_copy/final/hpm_copy.v --order $(BUILD)/hpm_copy/place/scan_chains.tsv
-	THREADS=$(THREADS) tools/scan_shift.sh hpm_top $(SPARE)/checks/scan/hpm_top --bench $(SPARE_SRC)/tb \
-		--netlist $(SPARE)/hpm_top/final/hpm_top.v --order $(ECO1)/hpm_top/eco1/scan_chains.tsv \
-		--partition hpm_slice=$(SPARE)/hpm_slice/final/hpm_slice.v:$(ECO1)/hpm_slice/eco1/scan_chains.tsv \
+	THREADS=$(THREADS) tools/scan_shift.sh hpm_top $(SPARE)/checks/scan/hpm_top --bench $(SRC)/tb \
+		--netlist $(SPARE)/hpm_top/final/hpm_top.v --order $(BUILD)/hpm_top/place/scan_chains.tsv \
+		--partition hpm_slice=$(SPARE)/hpm_slice/final/hpm_slice.v:$(BUILD)/hpm_slice/place/scan_chains.tsv \
 		--partition hpm_copy=$(SPARE)/hpm_copy/final/hpm_copy.v:$(BUILD)/hpm_copy/place/scan_chains.tsv
-spare-xcheck: spare-src
-	THREADS=$(THREADS) tools/xcheck.sh $(SPARE)/checks/xcheck --design designs/hpm_top_spare.json --bench $(SPARE_SRC)/tb
+spare-xcheck: src
+	THREADS=$(THREADS) tools/xcheck.sh $(SPARE)/checks/xcheck --design designs/hpm_top.json --bench $(SRC)/tb
 
 spare-flat-timing: spare-layout
 	mkdir -p $(SPARE)/flat/slow $(SPARE)/flat/fast $(SPARE)/flat/shift_slow $(SPARE)/flat/shift_fast
@@ -110,8 +105,8 @@ spare-flat-timing: spare-layout
 	LEVEL_DIRS="$(SPARE_LEVEL_DIRS)" $(call flat_timing,fast,$(SPARE)/flat/fast)
 	LEVEL_DIRS="$(SPARE_LEVEL_DIRS)" $(call flat_timing,slow,$(SPARE)/flat/shift_slow,shift)
 	LEVEL_DIRS="$(SPARE_LEVEL_DIRS)" $(call flat_timing,fast,$(SPARE)/flat/shift_fast,shift)
-	$(PYTHON) scripts/flat_budgets.py $(SPARE)/flat/slow $(SPARE)/flat/fast --config hpm_slice=signoff/hpm_slice_spare.toml \
-		--config hpm_copy=signoff/hpm_copy_spare.toml > $(SPARE)/flat/budgets.txt; \
+	$(PYTHON) scripts/flat_budgets.py $(SPARE)/flat/slow $(SPARE)/flat/fast --config hpm_slice=signoff/hpm_slice.toml \
+		--config hpm_copy=signoff/hpm_copy.toml > $(SPARE)/flat/budgets.txt; \
 		status=$$?; cat $(SPARE)/flat/budgets.txt; exit $$status
 	$(PYTHON) scripts/flat_slack.py $(SPARE)/flat/shift_slow $(SPARE)/flat/shift_fast
 spare-clock-report:
@@ -120,10 +115,10 @@ spare-clock-report:
 		> $(SPARE)/flat/clocks.txt; status=$$?; cat $(SPARE)/flat/clocks.txt; exit $$status
 spare-ir-grid:
 	mkdir -p $(SPARE)/flat
-	$(PYTHON) scripts/ir_grid.py --config signoff/hpm_top_spare.toml --top hpm_top_spare --runs $(BUILD)/signoff \
-		--run hpm_slice=hpm_slice_spare --run hpm_copy=hpm_copy_spare --out $(SPARE)/flat/ir_grid
+	$(PYTHON) scripts/ir_grid.py --config signoff/hpm_top.toml --top hpm_top --runs $(BUILD)/signoff \
+		--run hpm_slice=hpm_slice --run hpm_copy=hpm_copy --out $(SPARE)/flat/ir_grid
 
-# hand-off views of release 1.2
+# hand-off views
 SPARE_HANDOFF := $(SPARE)/handoff
 spare_level_dir = $(patsubst $(1)=%,%,$(filter $(1)=%,$(SPARE_LEVEL_DIRS)))
 
@@ -137,7 +132,7 @@ spare-handoff:
 		$(call handoff_views,hpm_top,$(corner),$(SPARE_HANDOFF)) && ) true
 	$(foreach level,$(LEVELS),$(foreach mode,func shift,LEVEL_DIR=$(call spare_level_dir,$(level)) \
 		BLOCK_DIRS="$(SPARE_BLOCK_DIRS)" $(call handoff_constraints,$(level),$(mode),$(SPARE_HANDOFF)) && )) true
-	$(PYTHON) scripts/pin_order.py $(SPARE_HANDOFF)/hpm_top.lef $(SPARE_SRC)/rtl/top/hpm_top.sv \
+	$(PYTHON) scripts/pin_order.py $(SPARE_HANDOFF)/hpm_top.lef $(SRC)/rtl/top/hpm_top.sv \
 		--macros $(SPARE_HANDOFF)/work/macros.tsv --out $(SPARE_HANDOFF)/hpm_top_pins.csv
 	$(KLAYOUT_PYTHON) scripts/handoff_gds.py $(SPARE)/hpm_top/final/hpm_top.gds --top hpm_top \
 		--def $(foreach level,$(LEVELS),$(call spare_level_dir,$(level))/final/$(level).def) \
@@ -146,7 +141,7 @@ spare-handoff:
 	cp $(SPARE)/hpm_top/final/hpm_top.gds $(SPARE_HANDOFF)/hpm_top.gds
 	$(foreach level,$(LEVELS),cp $(call spare_level_dir,$(level))/final/$(level).v $(SPARE_HANDOFF)/netlist/ && \
 		cp $(call spare_level_dir,$(level))/final/$(level).spef $(SPARE_HANDOFF)/spef/ && ) true
-	$(PYTHON) scripts/handoff_manifest.py write $(SPARE_HANDOFF) 1.2
+	$(PYTHON) scripts/handoff_manifest.py write $(SPARE_HANDOFF) 1.3
 
 spare-handoff-compare: spare-handoff
 	mkdir -p $(SPARE_HANDOFF)/flat/slow $(SPARE_HANDOFF)/flat/fast
@@ -168,15 +163,15 @@ $(SPARE)/$(1)/final/$(1)_spares.png: $(SPARE)/$(1)/final/$(1).gds
 endef
 $(foreach level,$(SPARE_LEVELS),$(eval $(call spare_picture_rule,$(level))))
 
-# SLVT share and utilization of release 1.2's final layouts, without and with the spare cells
+# SLVT share and utilization of the final layouts, without and with the spare cells
 .PHONY: spare-layout-figures
 spare-layout-figures: spare-layout
 	$(PYTHON) scripts/layout_figures.py hpm_slice --build $(BUILD) --final $(SPARE)/hpm_slice/final/hpm_slice.def \
-		--synth $(ECO1)/hpm_slice/synth/hpm_slice.v --spares $(SPARE)/hpm_slice/spare/spares.tsv
+		--synth $(BUILD)/hpm_slice/synth/hpm_slice.v --spares $(SPARE)/hpm_slice/spare/spares.tsv
 	$(PYTHON) scripts/layout_figures.py hpm_copy --build $(BUILD) --final $(SPARE)/hpm_copy/final/hpm_copy.def \
 		--spares $(SPARE)/hpm_copy/spare/spares.tsv
 	$(PYTHON) scripts/layout_figures.py hpm_top --build $(BUILD) --final $(SPARE)/hpm_top/final/hpm_top.def \
-		--synth $(ECO1)/hpm_top/synth/hpm_top.v --spares $(SPARE)/hpm_top/spare/spares.tsv \
+		--synth $(BUILD)/hpm_top/synth/hpm_top.v --spares $(SPARE)/hpm_top/spare/spares.tsv \
 		--lef $(SPARE)/hpm_slice/views/hpm_slice.lef --lef $(SPARE)/hpm_copy/views/hpm_copy.lef \
 		--partition-def hpm_slice=$(SPARE)/hpm_slice/final/hpm_slice.def \
 		--partition-spares hpm_slice=$(SPARE)/hpm_slice/spare/spares.tsv \

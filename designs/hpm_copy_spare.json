@@ -1,101 +1,0 @@
-{
-  "top": "hpm_copy",
-  "files": [
-    "build/spare/src/rtl/common/hpm_clock_gate.sv",
-    "build/spare/src/rtl/common/hpm_sram_128x64.sv",
-    "build/spare/src/rtl/copy/hpm_copy.sv",
-    "build/spare/src/rtl/copy/hpm_copy_arrival.sv",
-    "build/spare/src/rtl/copy/hpm_copy_buffer.sv",
-    "build/spare/src/rtl/copy/hpm_copy_commit.sv",
-    "build/spare/src/rtl/copy/hpm_copy_credit.sv",
-    "build/spare/src/rtl/copy/hpm_copy_issue.sv",
-    "build/spare/src/rtl/copy/hpm_copy_lowest.sv",
-    "build/spare/src/rtl/copy/hpm_copy_release.sv",
-    "build/spare/src/rtl/copy/hpm_copy_skid.sv",
-    "build/spare/src/rtl/copy/hpm_copy_slot.sv",
-    "build/spare/src/rtl/copy/hpm_copy_snoop.sv",
-    "build/spare/src/rtl/copy/hpm_copy_status.sv",
-    "build/spare/src/rtl/copy/hpm_copy_tags.sv",
-    "build/spare/src/rtl/copy/hpm_copy_writer.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 0.833,
-      "target_ns": 0.833
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": true
-  },
-  "bench": {
-    "top": "hpm_top_tb",
-    "files": [
-      "build/spare/src/rtl/common/hpm_sram_256x128.sv",
-      "build/spare/src/rtl/common/hpm_sram_256x64.sv",
-      "build/spare/src/rtl/common/hpm_sram_64x64.sv",
-      "build/spare/src/rtl/common/hpm_sync.sv",
-      "build/spare/src/rtl/slice/hpm_slice.sv",
-      "build/spare/src/rtl/slice/hpm_slice_bank.sv",
-      "build/spare/src/rtl/slice/hpm_slice_hash.sv",
-      "build/spare/src/rtl/slice/hpm_slice_issue.sv",
-      "build/spare/src/rtl/slice/hpm_slice_report.sv",
-      "build/spare/src/rtl/slice/hpm_slice_row.sv",
-      "build/spare/src/rtl/top/hpm_top.sv",
-      "build/spare/src/rtl/top/hpm_top_epoch.sv",
-      "build/spare/src/rtl/top/hpm_top_free.sv",
-      "build/spare/src/rtl/top/hpm_top_heap.sv",
-      "build/spare/src/rtl/top/hpm_top_ingress.sv",
-      "build/spare/src/rtl/top/hpm_top_intake.sv",
-      "build/spare/src/rtl/top/hpm_top_launch.sv",
-      "build/spare/src/rtl/top/hpm_top_recent.sv",
-      "build/spare/src/rtl/top/hpm_top_regs.sv",
-      "build/spare/src/rtl/top/hpm_top_west.sv",
-      "build/spare/src/tb/hpm_tb_memory.sv",
-      "build/spare/src/tb/hpm_top_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "instance": "dut.u_copy",
-    "plusargs": [
-      "+test=workload",
-      "+test=conflicts",
-      "+test=epochs",
-      "+test=registers",
-      "+test=dirty",
-      "+test=aborts",
-      "+test=resets",
-      "+test=credits",
-      "+test=reports",
-      "+test=flush",
-      "+test=restarts"
-    ]
-  },
-  "spec": "doc/interface.rst",
-  "model": "build/spare/src/model/hpm_model/__init__.py",
-  "macros": [
-    "fakeregfile_128x64"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/settings/hpm_copy.tcl",
-    "sdc": [
-      "constraints/hpm_copy_func.sdc",
-      "constraints/hpm_copy_shift.sdc"
-    ]
-  },
-  "goal": {
-    "figure": null,
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}

@@ -1,116 +1,0 @@
-include = "signoff/hpm_slice.limits.toml"
-design = "designs/hpm_slice_eco1.json"
-patience = 3
-
-[files]
-synth = "build/eco1/hpm_slice/synth/hpm_slice.v"
-def = "build/eco1/hpm_slice/final/hpm_slice.def"
-gds = "build/eco1/hpm_slice/final/hpm_slice.gds"
-
-[frozen]
-start = "build/hpm_slice/final/hpm_slice.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# the release cells that the netlist update replaces, and the patch's new register (its new gates and the
-# repair's buffers are not changes of the start's placement)
-except = ["_077780_", "_077781_", "_103294_", "_103296_", "_103302_", "_119120_", "_119452_", "remap8087", "remap8088",
-          "u_report.lost_queue[2]$_SDFF_PP0_"]
-reason = "the ECO starts from the routed slice of release 1.0 and adds the patch's logic around it, so the pins, the outline, the clock tree and every placed cell stay as released, except the nine cells of the old report queue logic that the patched netlist no longer holds and the one register it adds (the third bit of the queue loss count)"
-
-# partition budgets from flat timing: each covers the top's side of its boundary in flat timing
-[[timing.port]]
-name = ["rec_*", "cfg_*", "rst_n"]
-modes = ["func"]
-input_ns = [0.0, 0.485]
-output_ns = [0.0, 0.333]
-
-[[timing.port]]
-name = ["sts_*"]
-modes = ["func"]
-input_ns = [0.0, 0.333]
-output_ns = [0.0, 0.62]
-
-[[timing.port]]
-name = ["rpt_*"]
-modes = ["func"]
-input_ns = [0.0, 0.333]
-output_ns = [0.0, 0.595]
-
-# scan ports reach the top's scan pins: the top's 450 ps plus 20 ps of wire
-[[timing.port]]
-name = ["scan_*"]
-modes = ["func"]
-input_ns = [0.0, 0.47]
-output_ns = [0.0, 0.47]
-
-# the rest: 40% of the period on each side of a boundary
-[[timing.port]]
-name = ["*"]
-modes = ["func"]
-input_ns = [0.0, 0.333]
-output_ns = [0.0, 0.333]
-
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = ["*"]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 5.0
-
-[[mode]]
-name = "func"
-sdc = ["constraints/hpm_slice_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/hpm_slice_shift.sdc"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["macros/fakeregfile_64x64.v"]
-
-# the testbench runs the whole engine around this partition
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["macros/fakeregfile_128x64.v"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["macros/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["macros/fakeram_256x64.v"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched after placement; the RTL ties scan_out low"
-
-[[allow]]
-what = "unread_input"
-names = ["rec_data[40]", "rec_data[41]", "rec_data[42]", "rec_data[43]", "rec_data[44]", "rec_data[45]", "rec_data[46]", "rec_data[88]", "rec_data[89]", "rec_data[90]", "rec_data[91]", "rec_data[92]", "rec_data[93]", "rec_data[94]"]
-reason = "the slice port takes whole records as the top registers them; a slice counts pages, so the line and write bits of each record are not read"
-
-# ECO size, set from the patched RTL's synthesis before the layout run: 148 cells more than the release's
-# synthesis. Each new cell may bring up to three repair buffers, the patch replaces at most as many cells as it
-# adds, and each new or repaired cell touches about eight nets. No start cell may move.
-[[goal]]
-figure = "cells_added"
-max = 592
-
-[[goal]]
-figure = "cells_removed"
-max = 148
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 1184
