@@ -73,7 +73,8 @@
       "+test=credits",
       "+test=reports",
       "+test=flush",
-      "+test=restarts"
+      "+test=restarts",
+      "+test=reset_status"
     ]
   },
   "spec": "doc/interface.rst",
