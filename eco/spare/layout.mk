@@ -17,8 +17,10 @@ hpm_top_SPARE_BLOCKS := $(SPARE)/hpm_slice/views/hpm_slice.lef $(SPARE)/hpm_slic
 	$(SPARE)/hpm_copy/views/hpm_copy_fast.lib $(SPARE)/hpm_copy/final/clocks.tsv
 hpm_top_SPARE_GDS := $(SPARE)/hpm_slice/final/hpm_slice.gds $(SPARE)/hpm_copy/final/hpm_copy.gds
 # the top's start was placed with the routed partitions' abstracts, which the spares leave as they are
-SPARE_PLAN_LEFS := $(CELL_LEFS) $(foreach macro,$(hpm_top_MACROS) $(hpm_slice_MACROS) $(hpm_copy_MACROS),$(LEF_DIR)/$(macro).lef) \
-	$(BUILD)/hpm_slice/views/hpm_slice.lef $(BUILD)/hpm_copy/views/hpm_copy.lef
+SPARE_PLAN_LEFS := $(CELL_LEFS) $(foreach macro,$(hpm_top_MACROS) $(hpm_slice_MACROS) $(hpm_copy_MACROS),$(LEF_DIR)/$(macro).lef)
+hpm_slice_SPARE_PLAN_LEFS := $(SPARE_PLAN_LEFS)
+hpm_copy_SPARE_PLAN_LEFS := $(SPARE_PLAN_LEFS)
+hpm_top_SPARE_PLAN_LEFS := $(SPARE_PLAN_LEFS) $(BUILD)/hpm_slice/views/hpm_slice.lef $(BUILD)/hpm_copy/views/hpm_copy.lef
 
 .PHONY: spare-layout $(foreach level,$(SPARE_LEVELS),spare-$(level))
 spare-layout: $(foreach level,$(SPARE_LEVELS),spare-$(level))
@@ -29,11 +31,11 @@ spare-$(1): $(SPARE)/$(1)/final/$(1).gds
 	$(PYTHON) scripts/layout_gate.py $(1) --build $(SPARE)
 
 # the groups' places in the start's free sites
-$(SPARE)/$(1)/spare/inputs.sha: $$($(1)_SPARE_START)/$(1).def FORCE
+$(SPARE)/$(1)/spare/inputs.sha: $$($(1)_SPARE_START)/$(1).def $$(filter $(BUILD)/%,$$($(1)_SPARE_PLAN_LEFS)) FORCE
 	@mkdir -p $(SPARE)/$(1)/spare
-	@$(STAMP) $$@ $$($(1)_SPARE_START)/$(1).def eco/spare/plan.toml scripts/spare_plan.py $(SPARE_PLAN_LEFS)
+	@$(STAMP) $$@ $$($(1)_SPARE_START)/$(1).def eco/spare/plan.toml scripts/spare_plan.py $$($(1)_SPARE_PLAN_LEFS)
 $(SPARE)/$(1)/spare/spares.tsv: $(SPARE)/$(1)/spare/inputs.sha
-	$(PYTHON) scripts/spare_plan.py $(1) --def $$($(1)_SPARE_START)/$(1).def --lef $(SPARE_PLAN_LEFS) \
+	$(PYTHON) scripts/spare_plan.py $(1) --def $$($(1)_SPARE_START)/$(1).def --lef $$($(1)_SPARE_PLAN_LEFS) \
 		--plan eco/spare/plan.toml --out $$@ > $(SPARE)/$(1)/spare/plan.log 2>&1 || \
 		{ cat $(SPARE)/$(1)/spare/plan.log; rm -f $$@; exit 1; }
 	cat $(SPARE)/$(1)/spare/plan.log
