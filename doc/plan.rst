@@ -1278,10 +1278,51 @@ kept, and then writes fill, GDS and views as a release does.
 Timing
 ======
 
-Setup is checked at SS, 0.63 V, 100 C with 25 ps uncertainty, and hold at FF
-with 10 ps, both with 5% on-chip variation and extracted parasitics. The SRAMs
-have a typical timing view only and get a 10% derate. The period is 833 ps in
-mode ``func`` and 10 ns in mode ``shift``.
+Setup is checked at SS, 0.63 V, 100 C with 25 ps uncertainty, and hold at SS
+and at FF with 10 ps, all with 5% on-chip variation and extracted parasitics.
+The period is 833 ps in mode ``func`` and 10 ns in mode ``shift``.
+
+Memory derates
+--------------
+
+The register files and RAMs have a typical timing view only (0.7 V, 25 C),
+with a clock-to-output of 218 ps and 50 ps of setup and hold at every input.
+Their delays at SS and FF are taken to scale as the clock-to-output arcs of the
+kit's own flops do, because a memory's read is launched by its clock through
+the same kind of periphery. Over the 6,762 table points of the SEQ libraries in
+RVT, LVT and SLVT, SS/TT lies between 1.204 and 1.602 and FF/TT between 0.667
+and 0.842. The bounds, with the 5% on-chip variation on top, give the derates.
+
+.. list-table:: Memory derates
+   :header-rows: 1
+
+   * - quantity
+     - derate
+     - from
+   * - clock-to-output, late
+     - 1.69
+     - 1.602 x 1.05
+   * - clock-to-output, early
+     - 0.63
+     - 0.667 x 0.95
+   * - setup check
+     - 1.69
+     - 1.602 x 1.05
+   * - hold check at FF
+     - 0.89
+     - 0.842 x 1.05
+   * - hold check at SS
+     - 1.69
+     - 1.602 x 1.05
+
+The read therefore takes 368 ps at SS and 137 ps at FF, against 240 ps and
+196 ps with the 10% used before. One constraint file serves both corners, and a
+derate cannot be given per corner, so the levels' constraints carry the FF
+bound for the hold check, where hold binds. Flat timing applies the SS bound to
+the hold checks of every memory at SS. ``scripts/memory_derate.py`` derives the
+figures from the kit's libraries and fails when a constraint file or the flat
+timing script is less pessimistic (``make memory-derate``). Every figure that
+passes through a memory rests on this scaling and is an estimate.
 
 Port budgets
 ------------
@@ -1391,13 +1432,14 @@ budget at the launcher. Placed timing measures these paths.
 Register-file clock advance
 ---------------------------
 
-The register files need 50 ps of hold at each input, by their Liberty view
-before the 10% derate. Delay cells would cost about 5 cells on each of 4,544
-inputs per slice, about 22,700 cells. Instead, the clock tree feeds the
-register-file clock pins about 50 ps ahead of the lane registers. The read
-path gains the same 50 ps. The S5 loop of 240 ps clock-to-output with derate,
-forward, halving, select and saturating add needs about 630 ps of the 770 ps
-available before the advance, by estimate. In the slice's layout
+The register files need 50 ps of hold at each input by their typical view,
+44.5 ps at FF with the hold-check derate. Delay cells would cost about 5 cells
+on each of 4,544 inputs per slice, about 22,700 cells. Instead, the clock tree
+feeds the register-file clock pins about 50 ps ahead of the lane registers.
+The read path gains the same 50 ps. The S5 loop of 368 ps clock-to-output at
+SS with derate, forward, halving, select and saturating add needs about 760 ps
+of the 770 ps available before the advance, by estimate, so the advance is
+what leaves it room. In the slice's layout
 the register files are clocked ahead by buffers of their own, which cut the
 hold buffers of the clock tree step from 5,849 to 2,572.
 
