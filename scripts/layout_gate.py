@@ -2,7 +2,7 @@
 """CI gate on a routed level: the router's violations and the final stage's worst setup (slow corner) and
 hold (fast corner) slack on extracted parasitics. A miss passes only if signoff/pending lists it under the
 sign-off item that it stands for (LEVEL:routing:*, LEVEL:slack:setup/func/SS, LEVEL:slack:hold/func/FF), or,
-for a slack that only the flow's own timing misses, under LEVEL:flow:setup or LEVEL:flow:hold with the
+for a slack that only the flow's own timing misses, under flow:LEVEL:setup or flow:LEVEL:hold with the
 sign-off figure as its reason.
 
 usage: layout_gate.py LEVEL [--build DIR] [--pending FILE]
@@ -52,10 +52,10 @@ def main():
     if int(counts[-1]) > 0:
         misses.append(([f"{args.level}:routing:router_violations"], f"{counts[-1]} router violations"))
     if min(setup_slow, setup_fast) < 0:
-        misses.append(([f"{args.level}:slack:setup/func/SS", f"{args.level}:flow:setup"],
+        misses.append(([f"{args.level}:slack:setup/func/SS", f"flow:{args.level}:setup"],
                        f"setup {min(setup_slow, setup_fast)} ps"))
     if min(hold_slow, hold_fast) < 0:
-        misses.append(([f"{args.level}:slack:hold/func/FF", f"{args.level}:flow:hold"],
+        misses.append(([f"{args.level}:slack:hold/func/FF", f"flow:{args.level}:hold"],
                        f"hold {min(hold_slow, hold_fast)} ps"))
     print(f"layout_gate {args.level}: router violations {counts[-1]}, setup SS {setup_slow} FF {setup_fast} ps, "
           f"hold SS {hold_slow} FF {hold_fast} ps")

@@ -110,7 +110,7 @@ figure = "cells_moved"
 max = 0
 
 # the 60 tie nets, and start nets that the router moves aside where the tie wires need their tracks: it loads
-# the start's wires and may shift them to make way, though it routes none anew (349 in the trial layout of this
+# the start's wires and may shift them to make way, though it routes none anew (190 in the trial layout of this
 # plan, most by one via or access point); the timing checks judge the result
 [[goal]]
 figure = "nets_rerouted"

@@ -109,7 +109,7 @@ figure = "cells_moved"
 max = 0
 
 # the 135 tie nets, and start nets that the router moves aside where the tie wires need their tracks: it loads
-# the start's wires and may shift them to make way, though it routes none anew (332 in the trial layout of this
+# the start's wires and may shift them to make way, though it routes none anew (268 in the trial layout of this
 # plan, most by one via or access point); the timing checks judge the result
 [[goal]]
 figure = "nets_rerouted"
