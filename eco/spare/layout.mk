@@ -31,7 +31,7 @@ spare-$(1): $(SPARE)/$(1)/final/$(1).gds
 	$(PYTHON) scripts/layout_gate.py $(1) --build $(SPARE)
 
 # the groups' places in the start's free sites
-$(SPARE)/$(1)/spare/inputs.sha: $$($(1)_SPARE_START)/$(1).def $$(filter $(BUILD)/%,$$($(1)_SPARE_PLAN_LEFS)) FORCE
+$(SPARE)/$(1)/spare/inputs.sha: $$($(1)_SPARE_START)/$(1).gds $$(filter $(BUILD)/%,$$($(1)_SPARE_PLAN_LEFS)) FORCE
 	@mkdir -p $(SPARE)/$(1)/spare
 	@$(STAMP) $$@ $$($(1)_SPARE_START)/$(1).def eco/spare/plan.toml scripts/spare_plan.py $$($(1)_SPARE_PLAN_LEFS)
 $(SPARE)/$(1)/spare/spares.tsv: $(SPARE)/$(1)/spare/inputs.sha
