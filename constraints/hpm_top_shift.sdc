@@ -11,10 +11,11 @@ set_timing_derate -late 1.05 -net_delay
 
 # the heap and free-frame memories have a typical view only. Their delays and checks scale as the kit's flops'
 # clock-to-output does from TT to SS and FF, with the 5% variation on top. One file serves both
-# corners, so the hold check takes the FF bound, where hold binds, and flat timing applies the SS one
+# corners and no derate may shorten a check, so the hold check keeps the view's figure, which covers the FF
+# bound where hold binds, and flat timing applies the SS bound
 set_timing_derate -early 0.63 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
 set_timing_derate -late 1.69 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
-set_timing_derate -early 0.89 -cell_check [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -early 1.00 -cell_check [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
 set_timing_derate -late 1.69 -cell_check [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
 
 # scan shift: scan_en is held high, so every scan flop takes its scan input

@@ -1309,17 +1309,18 @@ and 0.842. The bounds, with the 5% on-chip variation on top, give the derates.
      - 1.69
      - 1.602 x 1.05
    * - hold check at FF
-     - 0.89
-     - 0.842 x 1.05
+     - 1.00
+     - 0.842 x 1.05 = 0.89, raised to 1.00
    * - hold check at SS
      - 1.69
      - 1.602 x 1.05
 
 The read therefore takes 368 ps at SS and 137 ps at FF, against 240 ps and
 196 ps with the 10% used before. One constraint file serves both corners, and a
-derate cannot be given per corner, so the levels' constraints carry the FF
-bound for the hold check, where hold binds. Flat timing applies the SS bound to
-the hold checks of every memory at SS. ``scripts/memory_derate.py`` derives the
+derate cannot be given per corner. A derate may not shorten a check, so the
+levels' constraints keep the view's 50 ps of hold, which covers the FF bound
+(44.5 ps) where hold binds. Flat timing applies the SS bound (84.5 ps) to the
+hold checks of every memory at SS. ``scripts/memory_derate.py`` derives the
 figures from the kit's libraries and fails when a constraint file or the flat
 timing script is less pessimistic (``make memory-derate``). Every figure that
 passes through a memory rests on this scaling and is an estimate.
@@ -1433,7 +1434,7 @@ Register-file clock advance
 ---------------------------
 
 The register files need 50 ps of hold at each input by their typical view,
-44.5 ps at FF with the hold-check derate. Delay cells would cost about 5 cells
+which the constraints keep at FF. Delay cells would cost about 5 cells
 on each of 4,544 inputs per slice, about 22,700 cells. Instead, the clock tree
 feeds the register-file clock pins about 50 ps ahead of the lane registers.
 The read path gains the same 50 ps. The S5 loop of 368 ps clock-to-output at
