@@ -10,8 +10,9 @@ group's point, and its tie cells join them. Groups are then added at the farthes
 area until every point lies within the plan's reach of a group's centre.
 
 Writes one line per cell (group, instance, master, x and y in DEF units, orientation, tie net) for the
-stage that inserts them, and prints the plan's figures. Exits 1 where the plan cannot be met (no free
-run near a group, a share of the cell area outside the plan's bounds, a point beyond the reach), 2 on an
+stage that inserts them, and prints the plan's figures. A point with no free run near it is named and left
+to the other groups. Exits 1 where the plan cannot be met (a share of the cell area outside the plan's
+bounds, a point beyond the reach), 2 on an
 input that cannot be read.
 """
 import argparse
@@ -337,10 +338,10 @@ def main():
     for master in sorted(counts):
         print(f"  {master}\t{counts[master]}")
     status = 0
+    # a point without room for a group fails the plan only through the reach, which the other groups may hold
     if failed:
-        print(f"spare plan: no free sites within {radius / units:.1f} um for groups at "
+        print(f"spare plan: no room within {2 * radius / units:.1f} um for a group at "
               + ", ".join(f"({x:.1f}, {y:.1f})" for x, y in failed), file=sys.stderr)
-        status = 1
     low, high = level["area_share"]
     if not low <= share <= high:
         print(f"spare plan: share {100 * share:.2f}% outside {100 * low:.1f}% to {100 * high:.1f}%", file=sys.stderr)
