@@ -99,7 +99,7 @@ spare-scan: spare-layout
 		--partition hpm_slice=$(SPARE)/hpm_slice/final/hpm_slice.v:$(BUILD)/hpm_slice/place/scan_chains.tsv \
 		--partition hpm_copy=$(SPARE)/hpm_copy/final/hpm_copy.v:$(BUILD)/hpm_copy/place/scan_chains.tsv
 spare-xcheck: src
-	THREADS=$(THREADS) tools/xcheck.sh $(SPARE)/checks/xcheck --design designs/hpm_top.json --bench $(SRC)/tb
+	THREADS=$(THREADS) tools/xcheck.sh $(SPARE)/checks/xcheck --design design.json --bench $(SRC)/tb
 
 spare-flat-timing: spare-layout
 	mkdir -p $(SPARE)/flat/slow $(SPARE)/flat/fast $(SPARE)/flat/shift_slow $(SPARE)/flat/shift_fast
