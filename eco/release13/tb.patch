@@ -1,6 +1,30 @@
+diff -ruN a/tb/hpm_tb_memory.sv b/tb/hpm_tb_memory.sv
+--- a/tb/hpm_tb_memory.sv	2026-12-24 05:38:12.632813729 +0000
++++ b/tb/hpm_tb_memory.sv	2026-12-24 05:38:21.591550535 +0000
+@@ -327,8 +327,9 @@
+     end
+     reset_seen = !rst_n;
+ 
+-    // remap commit, first presentation and the data it orders
+-    if (cmt_req && !cmt_req_q) begin
++    // remap commit, first presentation and the data it orders. During a reset the request is ignored, as the
++    // other ports are, because from power-up it holds the engine's unknown start state until edge 3.
++    if (cmt_req && !cmt_req_q && rst_n) begin
+       if (cmt_ack)
+         fail("commit request raised while the acknowledge is still high");
+       commits++;
+@@ -345,7 +346,7 @@
+       remap_cycle[cmt_far_page] = cycle;
+       ack_wait = random_between(ack_min, ack_max);
+     end
+-    if (cmt_req && cmt_req_q && (cmt_far_page !== cmt_page_q || cmt_near_frame !== cmt_frame_q))
++    if (cmt_req && cmt_req_q && rst_n && (cmt_far_page !== cmt_page_q || cmt_near_frame !== cmt_frame_q))
+       fail("commit request changed while waiting for the acknowledge");
+     if (!cmt_req && cmt_req_q && !cmt_ack && rst_n)
+       fail("commit request withdrawn before the acknowledge");
 diff -ruN a/tb/hpm_top_tb.sv b/tb/hpm_top_tb.sv
---- a/tb/hpm_top_tb.sv	2026-12-24 04:18:37.807528823 +0000
-+++ b/tb/hpm_top_tb.sv	2026-12-24 04:25:28.034892114 +0000
+--- a/tb/hpm_top_tb.sv	2026-12-24 05:38:12.651893095 +0000
++++ b/tb/hpm_top_tb.sv	2026-12-24 05:38:12.662635589 +0000
 @@ -167,6 +167,7 @@
    // reset timing seen at the pin
    bit     rst_n_q = 1'b0;
