@@ -22,11 +22,12 @@ through halving and an increment of 4, and the Bloom filter's false positive
 rate at 128 inserts (about 1.4%).
 
 The last column of each findings table gives the finding's state in
-releases 1.0, 1.1 and 1.2. A finding is fixed, open while its failing case
-still stands, not a fault where the design behaves as specified, or n/a in a
+releases 1.0 to 1.3. A finding is fixed, open while its failing case still
+stands, not a fault where the design behaves as specified, or n/a in a
 release that does not contain what it concerns. Release 1.2 adds spare cells
 to the routed layouts of release 1.1 and changes no function, so its states
-are those of release 1.1.
+are those of release 1.1. Release 1.3 changes only what the last table
+gives, so its other states are those of release 1.2.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -56,7 +57,7 @@ are those of release 1.1.
          before to 8 after the last near write of a pass and around the
          acceptance of a read, with the near frame checked against far
          memory at every commit
-     - 1.0 fixed, 1.1 fixed, 1.2 fixed
+     - 1.0 fixed, 1.1 fixed, 1.2 fixed, 1.3 fixed
    * - DR-02
      - One group halved word W and wrote all four counters. The next group hit
        another counter of W, read the old word, and either lost the first
@@ -68,7 +69,7 @@ are those of release 1.1.
      - * testbench run ``epochs``, two pages in one word updated in
          consecutive cycles just after a strobe, exact estimates against
          the reference model
-     - 1.0 fixed, 1.1 fixed, 1.2 fixed
+     - 1.0 fixed, 1.1 fixed, 1.2 fixed, 1.3 fixed
    * - DR-03
      - A read with tag 0 was in flight at an engine reset. After the reset,
        tag 0 was reused for page Q, the old return landed as Q's line 0, and
@@ -82,7 +83,7 @@ are those of release 1.1.
      - * message model, with the variant that ends the drain window early
        * testbench run ``resets``, reads outstanding at a mid-traffic
          reset and late returns dropped, credited and counted
-     - 1.0 fixed, 1.1 fixed, 1.2 fixed
+     - 1.0 fixed, 1.1 fixed, 1.2 fixed, 1.3 fixed
    * - DR-04
      - The link held credits as the shared reset released, but the engine
        left reset 3 to 4 cycles later through its synchronizer. Returns sent
@@ -95,7 +96,7 @@ are those of release 1.1.
          across a reset
        * testbench runs ``resets`` and ``credits``, credits counted on
          the link side and no return waiting for a credit in steady state
-     - 1.0 fixed, 1.1 fixed, 1.2 fixed
+     - 1.0 fixed, 1.1 fixed, 1.2 fixed, 1.3 fixed
    * - DR-05
      - A poisoned return aborted slot 2 while lines 6 to 40 were in flight.
        The frame was relaunched for page Q, and a late line of the old page
@@ -109,7 +110,7 @@ are those of release 1.1.
      - * message model, with the variant that frees the frame early
        * testbench run ``aborts``, poison with late returns and an
          immediate relaunch, and 8 aborts with the free-frame queue full
-     - 1.0 fixed, 1.1 fixed, 1.2 fixed
+     - 1.0 fixed, 1.1 fixed, 1.2 fixed, 1.3 fixed
    * - DR-06
      - With ready registered inside the partition, the engine learned of an
        acceptance a cycle late and had to send a line twice or drop one. A
@@ -121,7 +122,7 @@ are those of release 1.1.
          while lines are left, each near write 4 cycles after its return,
          random ready on both ports with exact data
        * timing of the ready paths in flat timing (run record "Release 1.0")
-     - 1.0 fixed, 1.1 fixed, 1.2 fixed
+     - 1.0 fixed, 1.1 fixed, 1.2 fixed, 1.3 fixed
    * - DR-07
      - The IR split was upside down. The SRAMs alone give about 1.3 W/mm2
        over the die. With logic at about 2 W/mm2 the top grid fed from bumps
@@ -133,7 +134,7 @@ are those of release 1.1.
      - * IR sign-off of each partition with the bump feed points, and the
          grid analysis of the top (run record "Release 1.0")
        * flat IR drop by the grid analysis (same run)
-     - 1.0 fixed, 1.1 fixed, 1.2 fixed
+     - 1.0 fixed, 1.1 fixed, 1.2 fixed, 1.3 fixed
    * - DR-08
      - Every register-file input needed 50 ps of hold plus derate, about 5
        delay cells per input at the fast corner. At 4,544 inputs that was
@@ -146,7 +147,7 @@ are those of release 1.1.
        * hold buffers of the slice's layout, 2,572 with the advance
          against 5,849 without it, and fast-corner hold of +6.4 ps after
          extraction
-     - 1.0 fixed, 1.1 fixed, 1.2 fixed
+     - 1.0 fixed, 1.1 fixed, 1.2 fixed, 1.3 fixed
    * - DR-09
      - About 385 wires (reports, write records, register port) crossed the
        north strip east of slice 1, against about 220 usable tracks in 8 um.
@@ -157,7 +158,7 @@ are those of release 1.1.
      - * trial global route of the first top placement, clean, 114% at
          the tightest spot over slice 1
        * detailed route of the top (run record "Release 1.0")
-     - 1.0 fixed, 1.1 fixed, 1.2 fixed
+     - 1.0 fixed, 1.1 fixed, 1.2 fixed, 1.3 fixed
    * - DR-10
      - At the start of an epoch every page still above the threshold reported
        on its first access. The slice queues and a heap draining one insert
@@ -168,7 +169,7 @@ are those of release 1.1.
        when the top accepts its report. Heap insert and pop costs are stated.
      - * testbench run ``reports``, an epoch that starts with 160 pages
          above the threshold, 128 reaching the heap and the rest counted
-     - 1.0 fixed, 1.1 fixed, 1.2 fixed
+     - 1.0 fixed, 1.1 fixed, 1.2 fixed, 1.3 fixed
    * - DR-11
      - Dividing the counted records by the fully loaded cycles let partially
        loaded cycles and drops cancel. 600 drops in 7,200 records gave 8.25.
@@ -178,7 +179,7 @@ are those of release 1.1.
        drop counter that is not zero.
      - * testbench run ``workload`` and its figure
        * the locked goal on ``bench_records_per_cycle``
-     - 1.0 fixed, 1.1 fixed, 1.2 fixed
+     - 1.0 fixed, 1.1 fixed, 1.2 fixed, 1.3 fixed
    * - DR-12
      - Reports fired at the first crossing, when every estimate is near the
        threshold. A slow page could outrank a fast one.
@@ -187,7 +188,7 @@ are those of release 1.1.
        it puts the earliest crossing, the hottest page, at the root.
      - * testbench run ``reports``, launch order and frames of pages with
          known rates against the model
-     - 1.0 fixed, 1.1 fixed, 1.2 fixed
+     - 1.0 fixed, 1.1 fixed, 1.2 fixed, 1.3 fixed
    * - DR-13
      - With a plain XOR fold of ``page ^ seed``, the row index was a fixed
        function of the page XOR a per-row constant. Two pages that shared a
@@ -198,7 +199,7 @@ are those of release 1.1.
        with its own 40-bit masks per row.
      - * exact estimates against the reference model in runs
          ``conflicts`` and ``epochs``, which depend on the hash
-     - 1.0 fixed, 1.1 fixed, 1.2 fixed
+     - 1.0 fixed, 1.1 fixed, 1.2 fixed, 1.3 fixed
    * - DR-14
      - A slot whose pass ended clean waited for the commit port while another
        slot held it. A write record set a dirty bit during the wait, and the
@@ -214,7 +215,7 @@ are those of release 1.1.
        * testbench run ``dirty``, pass-end offsets with one slot, 8 races
          of two slots for the port and 4 rounds with the acknowledge held
          high
-     - 1.0 fixed, 1.1 fixed, 1.2 fixed
+     - 1.0 fixed, 1.1 fixed, 1.2 fixed, 1.3 fixed
    * - DR-15
      - A page popped from the heap was not yet shown as active when a report
        of the same page arrived. The report was inserted, and the page was
@@ -225,7 +226,7 @@ are those of release 1.1.
        recently-committed check is repeated at launch.
      - * testbench runs ``reports``, ``aborts`` and ``workload``,
          discards and launches adding up to the reports taken
-     - 1.0 fixed, 1.1 fixed, 1.2 fixed
+     - 1.0 fixed, 1.1 fixed, 1.2 fixed, 1.3 fixed
    * - DR-16
      - A group issued after the epoch strobe took the halved flag forwarded
        with the word of a group issued before it, skipped the halving of the
@@ -237,7 +238,7 @@ are those of release 1.1.
      - * testbench run ``epochs``, pages in one word in consecutive
          cycles after a strobe and one counter across a strobe, exact
          estimates
-     - 1.0 fixed, 1.1 fixed, 1.2 fixed
+     - 1.0 fixed, 1.1 fixed, 1.2 fixed, 1.3 fixed
    * - DR-17
      - A hot page was raised again at each access while its report waited in
        the report queue. The queue filled with copies of one page, and the
@@ -247,7 +248,7 @@ are those of release 1.1.
        in that cycle, is not raised again.
      - * testbench run ``reports``, the burst at an epoch start and
          repeated accesses, with no page reported twice
-     - 1.0 fixed, 1.1 fixed, 1.2 fixed
+     - 1.0 fixed, 1.1 fixed, 1.2 fixed, 1.3 fixed
    * - DR-18
      - ``rst_n`` went low for one cycle in mid-traffic. The outputs followed
        the pin, but the synchronizer and the two reset registers had not yet
@@ -258,7 +259,7 @@ are those of release 1.1.
        which lets the reset reach every partition before the pin rises.
      - * testbench run ``resets``, a mid-traffic reset of the minimum
          length
-     - 1.0 fixed, 1.1 fixed, 1.2 fixed
+     - 1.0 fixed, 1.1 fixed, 1.2 fixed, 1.3 fixed
    * - DR-19
      - With every unfinished bank blocked in every cycle from epoch count 512,
        one page present in both lanes of every cycle starved the sweep of its
@@ -270,7 +271,7 @@ are those of release 1.1.
      - * testbench run ``epochs``, one page in both lanes of every cycle
          past epoch count 512, with nothing dropped
        * testbench run ``workload``, failing on any drop
-     - 1.0 fixed, 1.1 fixed, 1.2 fixed
+     - 1.0 fixed, 1.1 fixed, 1.2 fixed, 1.3 fixed
    * - DR-20
      - Two hot pages that clash in a bank both waited in the conflict queue.
        The older entry kept its age while it issued and took new records, so
@@ -280,7 +281,7 @@ are those of release 1.1.
        every other entry.
      - * testbench run ``conflicts``, bursts that fill the conflict queue
          and queued pages meeting new records of the same page
-     - 1.0 fixed, 1.1 fixed, 1.2 fixed
+     - 1.0 fixed, 1.1 fixed, 1.2 fixed, 1.3 fixed
 
 
 Changes during the RTL design
@@ -367,7 +368,7 @@ the interface specification alone.
        ``cfg_track_en`` and +128.0 ps for ``sts_rdata``, with the top's side
        within the slices' budgets by 126.4, 114.3 and 86.5 ps.
      - flat timing's budgets report (``make flat-timing``)
-     - 1.0 not a fault, 1.1 not a fault, 1.2 not a fault
+     - 1.0 not a fault, 1.1 not a fault, 1.2 not a fault, 1.3 not a fault
    * - R2-02
      - The page compare with the conflict queue is made in S1, a cycle before
        S2 allocates and frees entries, so a page could take a second entry or
@@ -378,7 +379,7 @@ the interface specification alone.
        pipeline table now says so.
      - directed cycle tests of the slice alone with both cases at depths 2 to
        5, run outside the repository and not kept; testbench run ``conflicts``
-     - 1.0 not a fault, 1.1 not a fault, 1.2 not a fault
+     - 1.0 not a fault, 1.1 not a fault, 1.2 not a fault, 1.3 not a fault
    * - R2-03
      - In release 1.0, a report of a crossing in the last cycles of an epoch
        is decided by the top after the strobe. It enters the new epoch's heap
@@ -400,7 +401,7 @@ the interface specification alone.
        another page 200 cycles after it: heap entries, reports taken, Bloom
        discards and launch order as specified (release 1.0), and its
        rewrite of release 1.1 (R4-01, R4-02)
-     - 1.0 open, 1.1 fixed, 1.2 fixed
+     - 1.0 open, 1.1 fixed, 1.2 fixed, 1.3 fixed
    * - R2-04
      - A stream that puts a new page in one bank and word every cycle while
        the bank's sweep is unfinished at epoch count 512 loses about 63
@@ -415,7 +416,7 @@ the interface specification alone.
        every row) and from a strobe (a word of row 0): 45 and 49 records
        dropped, all on a full conflict queue, as the slice's cycle model
        gives, and counted plus dropped equal to the records offered
-     - 1.0 open, 1.1 open, 1.2 open
+     - 1.0 open, 1.1 open, 1.2 open, 1.3 open
    * - R2-05
      - The new registers beside each slice make the configuration inputs
        short paths into a slice whose registers are clocked 50 to 88 ps after
@@ -425,7 +426,7 @@ the interface specification alone.
        sign-off timing.
      - the top's hold slack at FF: met in its whole sign-off run of
        2026-12-21 (every mode and corner)
-     - 1.0 fixed, 1.1 fixed, 1.2 fixed
+     - 1.0 fixed, 1.1 fixed, 1.2 fixed, 1.3 fixed
 
 Review of the clock distribution
 --------------------------------
@@ -454,7 +455,7 @@ trunk"; the rows give what was changed after the review.
        trunk is routed at the least width, and its arrivals are measured as
        routed.
      - the routed balance in the route and ECO stages
-     - 1.0 fixed, 1.1 fixed, 1.2 fixed
+     - 1.0 fixed, 1.1 fixed, 1.2 fixed, 1.3 fixed
    * - R3-02
      - A partition's registers were taken to arrive at its pin plus its own
        tree's mean latency, but that latency was measured with the
@@ -466,7 +467,7 @@ trunk"; the rows give what was changed after the review.
        pin's driver (setting clock_port_driver), and the top's clock stages
        read that report as a stamped input.
      - flat timing's clock report
-     - 1.0 fixed, 1.1 fixed, 1.2 fixed
+     - 1.0 fixed, 1.1 fixed, 1.2 fixed, 1.3 fixed
    * - R3-03
      - The groups were balanced at the slow corner only. At the fast corner
        the copy engine, whose tree was LVT, ran 37 ps ahead of the slices,
@@ -476,7 +477,7 @@ trunk"; the rows give what was changed after the review.
        trees. The spread of the group means at the fast corner is given in
        the specification with the slow one.
      - flat timing's clock report at both corners
-     - 1.0 fixed, 1.1 fixed, 1.2 fixed
+     - 1.0 fixed, 1.1 fixed, 1.2 fixed, 1.3 fixed
    * - R3-04
      - The latency budget table mixed figures of different runs and stages,
        and left out the delay cells and the copy engine's pin.
@@ -484,7 +485,7 @@ trunk"; the rows give what was changed after the review.
      - The table is rebuilt from one layout, with rows for the trunk, the
        delay cells and each group, at both corners.
      - specification, section Clock distribution
-     - 1.0 fixed, 1.1 fixed, 1.2 fixed
+     - 1.0 fixed, 1.1 fixed, 1.2 fixed, 1.3 fixed
    * - R3-05
      - The memories are not 50 ps ahead of the registers inside the
        partitions: the slice's range from 55 ps late to 79 ps early.
@@ -493,7 +494,7 @@ trunk"; the rows give what was changed after the review.
        before). The specification gives the lead as measured. Hold and setup at the
        memories are judged by each partition's sign-off timing.
      - the partitions' sign-off slack
-     - 1.0 fixed, 1.1 fixed, 1.2 fixed
+     - 1.0 fixed, 1.1 fixed, 1.2 fixed, 1.3 fixed
    * - R3-06
      - The clock gates of the top are placed by their registers' arrival at
        the tree step and are not measured again after the routed balance.
@@ -506,7 +507,7 @@ trunk"; the rows give what was changed after the review.
        one gate of 64 registers in each slice 32.6 ps behind. Flat timing
        meets setup and hold with these offsets.
      - clock report of the release run (run record "Release 1.0")
-     - 1.0 fixed, 1.1 fixed, 1.2 fixed
+     - 1.0 fixed, 1.1 fixed, 1.2 fixed, 1.3 fixed
    * - R3-07
      - The balance had no report of what it could not reach, and marked the
        wrong net for routing when it added delay ahead of a partition's pin
@@ -517,14 +518,14 @@ trunk"; the rows give what was changed after the review.
        tolerance of 10 ps and fine cells of about 16 ps the rounds no longer
        swing round the aim. The flow does not fail on a residual.
      - route and ECO stage logs
-     - 1.0 fixed, 1.1 fixed, 1.2 fixed
+     - 1.0 fixed, 1.1 fixed, 1.2 fixed, 1.3 fixed
    * - R3-08
      - The slice's registers spread over about 46 ps, above the tree
        builder's skew limit of 30 ps, while the specification gave means only.
      - low
      - The specification gives each group's range.
      - flat timing's clock report
-     - 1.0 fixed, 1.1 fixed, 1.2 fixed
+     - 1.0 fixed, 1.1 fixed, 1.2 fixed, 1.3 fixed
    * - R3-09
      - A clock gate moved ahead of its registers gives its enable path less
        time.
@@ -532,14 +533,14 @@ trunk"; the rows give what was changed after the review.
      - None needed: the gates' enables are timed as setup checks, which the
        sign-off slack includes.
      - sign-off slack
-     - 1.0 not a fault, 1.1 not a fault, 1.2 not a fault
+     - 1.0 not a fault, 1.1 not a fault, 1.2 not a fault, 1.3 not a fault
    * - R3-10
      - No slew figure was recorded for the trunk's long nets.
      - low
      - The sign-off command's clock check judges the clock slew at every
        register pin.
      - sign-off clocks
-     - 1.0 not a fault, 1.1 not a fault, 1.2 not a fault
+     - 1.0 not a fault, 1.1 not a fault, 1.2 not a fault, 1.3 not a fault
    * - R3-11
      - Flat timing runs mode func only, and the partitions' clock reports
        were not stamped inputs of the top's stages.
@@ -548,7 +549,7 @@ trunk"; the rows give what was changed after the review.
        shift, and fails on negative setup at SS or hold at FF: +59.9 ps and
        +10.4 ps.
      - flat timing of the release run (run record "Release 1.0")
-     - 1.0 fixed, 1.1 fixed, 1.2 fixed
+     - 1.0 fixed, 1.1 fixed, 1.2 fixed, 1.3 fixed
 
 Review of release 1.1
 ---------------------
@@ -580,7 +581,7 @@ runs.
        once with its new time, and no Bloom discard follows.
      - testbench run ``epochs`` of release 1.1 (offsets s-16, s-15, s-5,
        s-4, s-2 and s-1)
-     - 1.0 n/a, 1.1 not a fault, 1.2 not a fault
+     - 1.0 n/a, 1.1 not a fault, 1.2 not a fault, 1.3 not a fault
    * - R4-02
      - The release 1.0 testbench run ``epochs`` checks the release 1.0
        outcome table and fails on the patched RTL with 6 errors.
@@ -588,7 +589,7 @@ runs.
      - The testbench patch rewrites the run to the new table, with the
        expected ``RPT_EPOCH`` and ``SLICE_CNT`` changes for each offset.
      - testbench run ``epochs`` of release 1.1
-     - 1.0 n/a, 1.1 fixed, 1.2 fixed
+     - 1.0 n/a, 1.1 fixed, 1.2 fixed, 1.3 fixed
    * - R4-03
      - A restart write of ``EPOCH_LEN`` against a strobe due in cycle n.
        The release 1.0 text said that the restart cancels a strobe in R+5,
@@ -597,7 +598,7 @@ runs.
      - The Epoch section and the table of requests that meet are corrected.
        The RTL did not change here.
      - testbench run ``epochs`` of release 1.1
-     - 1.0 open, 1.1 fixed, 1.2 fixed
+     - 1.0 open, 1.1 fixed, 1.2 fixed, 1.3 fixed
    * - R4-04
      - The read rule of the reports that a slice drops at its filter clear,
        with reads in s-1, s and s+1.
@@ -605,7 +606,7 @@ runs.
      - The rule holds as specified (included from R = s+1).
      - testbench run ``epochs`` of release 1.1, reads timed against the
        counter's event
-     - 1.0 n/a, 1.1 not a fault, 1.2 not a fault
+     - 1.0 n/a, 1.1 not a fault, 1.2 not a fault, 1.3 not a fault
    * - R4-05
      - The read rule of ``RPT_EPOCH``, for a report flushed at the strobe and
        for one dropped on arrival.
@@ -613,7 +614,7 @@ runs.
      - Both follow the rule of the top's counters with the events that the
        specification names.
      - testbench run ``epochs`` of release 1.1
-     - 1.0 n/a, 1.1 not a fault, 1.2 not a fault
+     - 1.0 n/a, 1.1 not a fault, 1.2 not a fault, 1.3 not a fault
    * - R4-06
      - Whether every report is counted exactly once, as decided, dropped at
        the intake or dropped at a slice clear.
@@ -622,7 +623,7 @@ runs.
        give the sum that a user can check from the registers alone.
      - testbench run ``epochs`` of release 1.1, the change of each counter
        for every record of the table
-     - 1.0 n/a, 1.1 not a fault, 1.2 not a fault
+     - 1.0 n/a, 1.1 not a fault, 1.2 not a fault, 1.3 not a fault
    * - R4-07
      - Records that wait in the conflict queue, at t from s-17 to s-1.
      - none
@@ -630,7 +631,7 @@ runs.
        queue, as specified.
      - testbench run ``epochs`` of release 1.1, two pages of one slice
        that meet in a bank, the second issuing after the strobe
-     - 1.0 n/a, 1.1 not a fault, 1.2 not a fault
+     - 1.0 n/a, 1.1 not a fault, 1.2 not a fault, 1.3 not a fault
    * - R4-08
      - Four slices reporting in one cycle across the strobe, with one and two
        reports each.
@@ -639,17 +640,17 @@ runs.
        drops by the round-robin order. Every page enters the new heap once.
      - testbench run ``epochs`` of release 1.1, four slices reporting in
        one cycle
-     - 1.0 n/a, 1.1 not a fault, 1.2 not a fault
+     - 1.0 n/a, 1.1 not a fault, 1.2 not a fault, 1.3 not a fault
    * - R4-09
      - Queues full at the strobe: an intake flush of 16 reports, full report
        queues at the clear and takes dropped in s+1 to s+7.
      - none
      - No report of the new epoch is dropped and none of the old epoch
        survives.
-     - in part: testbench run ``epochs`` of release 1.1 fills one slice's
-       report queue at the strobe. A flush of 16 reports from the intake
-       queue was run only by the review's own testbench.
-     - 1.0 n/a, 1.1 not a fault, 1.2 not a fault
+     - testbench run ``epochs`` of release 1.1 fills one slice's report
+       queue at the strobe, and run ``flush`` of releases 1.2 and 1.3 flushes
+       16 reports from the intake queue at the strobe.
+     - 1.0 n/a, 1.1 not a fault, 1.2 not a fault, 1.3 not a fault
    * - R4-10
      - A reset at nine points from s-12 to s+9, with reports queued in the
        slices and the intake.
@@ -658,16 +659,16 @@ runs.
        transferred or decided.
      - testbench run ``resets`` of release 1.1, resets 1 cycle before and
        1, 3 and 7 cycles after the strobe
-     - 1.0 n/a, 1.1 not a fault, 1.2 not a fault
+     - 1.0 n/a, 1.1 not a fault, 1.2 not a fault, 1.3 not a fault
    * - R4-11
      - A report of the old epoch inserted into the new heap or setting the
        new Bloom filter, checked at every decision of random traffic with
        restarts over 14 to 18 strobes a run.
      - none
      - Never seen.
-     - not by the project's testbench, which has no random traffic across
-       strobes. Only the review's own testbench ran it.
-     - 1.0 n/a, 1.1 not a fault, 1.2 not a fault
+     - testbench run ``restarts`` of releases 1.2 and 1.3, random traffic
+       with 12 timer restarts over 15 strobes.
+     - 1.0 n/a, 1.1 not a fault, 1.2 not a fault, 1.3 not a fault
    * - R4-12
      - The length of the intake's drop window. A window of 6 cycles keeps the
        report transferred in s+6 and brings back the fault of R2-03.
@@ -675,7 +676,7 @@ runs.
      - 7 is needed. A window of 8 behaves the same, because no report can be
        transferred in s+7. The value is now a named constant with its reason.
      - testbench run ``epochs`` of release 1.1, the record at s-5
-     - 1.0 n/a, 1.1 not a fault, 1.2 not a fault
+     - 1.0 n/a, 1.1 not a fault, 1.2 not a fault, 1.3 not a fault
    * - R4-13
      - The slice's new clear count sits behind the report queue's push
        logic, which makes ``lost_queue`` the deepest path of the report
@@ -684,7 +685,7 @@ runs.
      - None. The ECO stage's repair closes it, and the sign-off slack of the
        slice's ECO layout judges it.
      - whole sign-off of the slice's ECO layout, slack
-     - 1.0 n/a, 1.1 fixed, 1.2 fixed
+     - 1.0 n/a, 1.1 fixed, 1.2 fixed, 1.3 fixed
    * - R4-14
      - The intake's new drop count starts from the strobe, whose net also
        clears the 2,048 Bloom bits. Before repair it missed the period by
@@ -697,21 +698,21 @@ runs.
        side of ``cfg_epoch`` 7.5 ps over the slice's input budget.
      - whole sign-off of the top's ECO layout, slack and goals, and flat
        timing's budgets (``make eco1-flat-timing``)
-     - 1.0 n/a, 1.1 fixed, 1.2 fixed
+     - 1.0 n/a, 1.1 fixed, 1.2 fixed, 1.3 fixed
    * - R4-15
      - The ECO's size against the goals of the top's ECO configuration.
      - low
      - The goals were set from the patch's synthesized growth before the
        layout run. The whole sign-off judges them.
      - whole sign-off of the top's ECO layout, goals
-     - 1.0 n/a, 1.1 fixed, 1.2 fixed
+     - 1.0 n/a, 1.1 fixed, 1.2 fixed, 1.3 fixed
    * - R4-16
      - Style of the new lines: an unnamed 7, one line over the files' length
        and a comment that strings facts together.
      - low
      - Fixed in the patch.
      - none (style is not checked)
-     - 1.0 n/a, 1.1 fixed, 1.2 fixed
+     - 1.0 n/a, 1.1 fixed, 1.2 fixed, 1.3 fixed
    * - R4-17
      - ``SLICE_CNT`` counter 4 now counts two causes that software cannot
        tell apart.
@@ -719,18 +720,85 @@ runs.
      - None. The specification names both causes and the bound of 4 drops
        per clear.
      - testbench run ``epochs`` of release 1.1
-     - 1.0 n/a, 1.1 open, 1.2 open
+     - 1.0 n/a, 1.1 open, 1.2 open, 1.3 open
    * - R4-18
      - The changed sections of the interface specification against the
        patched RTL.
      - none
      - Consistent on every point read. The sentence of R4-06 was added.
      - the runs above
-     - 1.0 n/a, 1.1 not a fault, 1.2 not a fault
+     - 1.0 n/a, 1.1 not a fault, 1.2 not a fault, 1.3 not a fault
    * - R4-19
      - The release 1.0 testbench run ``registers`` treats 0x048 as unmapped
        and passes only because no drop has happened by then.
      - low
      - The testbench patch moves 0x048 to the read-only counters.
      - testbench run ``registers`` of release 1.1
-     - 1.0 n/a, 1.1 fixed, 1.2 fixed
+     - 1.0 n/a, 1.1 fixed, 1.2 fixed, 1.3 fixed
+
+Faults of release 1.2
+---------------------
+
+Four faults of release 1.2 were found after its release run, each on a
+rule of the requirements or of the interface specification. Release 1.3
+mends them, with the RTL and testbench changes as patches in
+``eco/release13/``, and lays every level out anew.
+
+.. list-table:: Faults of release 1.2
+   :header-rows: 1
+   :widths: 6 31 8 27 18 10
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - R5-01
+     - ``rst_n`` falls 10 ps before the clock edge that ends a cycle in
+       which a near write is presented. ``s_wr_valid``, gated with the raw
+       pin, falls inside the controller's setup window, and the same holds
+       for ``n_rd_req_valid``, ``n_rd_ret_credit``, ``s_cmt_req`` and
+       ``w_reg_ack``. The constraints bounded that path with a one-period
+       maximum delay and no hold check.
+     - high
+     - The five outputs are ANDed with a reset register behind the
+       synchronizer for each port edge, and change only at a clock edge.
+       They are low from the third edge after the pin falls, when the
+       logic behind them is in reset. The exception on ``rst_n`` covers
+       only its path into the synchronizer.
+     - testbench run ``reset_status``
+     - 1.0 open, 1.1 open, 1.2 open, 1.3 fixed
+   * - R5-02
+     - ``DRAIN_CYCLES`` written to 200 early, window closed, then written
+       to 60000. ``STATUS`` reads 0x08000000 while the copy engine keeps
+       its window closed.
+     - medium
+     - A closed flag beside the top's drain count is set once the count
+       reaches ``DRAIN_CYCLES`` and is cleared only by reset, and bit 27 is
+       ANDed with its inverse.
+     - testbench run ``reset_status``
+     - 1.0 open, 1.1 open, 1.2 open, 1.3 fixed
+   * - R5-03
+     - A flat run in mode ``func`` with setup -12 ps and hold -9 ps at SS
+       and hold -25 ps at FF passed ``make flat-timing``, which compared
+       only the partition ports' slack and budgets.
+     - medium
+     - Every flat-timing target fails on negative setup at SS or hold at
+       SS or FF in either mode, with the budget check kept.
+     - ``make test-checks`` (``tests/cases/flat_func_bad``,
+       ``flat_shift_bad``)
+     - 1.0 open, 1.1 open, 1.2 open, 1.3 fixed
+   * - R5-04
+     - The memories were timed at SS and FF from their typical view with a
+       10% derate that was not derived. The kit's flops scale their
+       clock-to-output by up to 1.60 at SS, so the register-file read was
+       about 128 ps later than timed. Release 1.2's slice reads -20.0 ps
+       of setup with the derived derates.
+     - high
+     - Derates derived in the specification (section Timing, Memory
+       derates) and checked by ``make memory-derate``. Every level is laid
+       out again with them and meets its targets.
+     - ``make memory-derate``, the whole sign-off runs and flat timing of
+       release 1.3
+     - 1.0 open, 1.1 open, 1.2 open, 1.3 fixed

@@ -749,7 +749,9 @@ running, then has this effect at the ports:
        ``s_cmt_req`` and ``w_reg_ack`` are low until the reset ends. No port
        then accepts a transfer, and records and returns are ignored. A fall
        too close to edge 1 for the synchronizer's first stage to take it
-       moves each of these steps one edge later, to edge 4.
+       moves each of these steps one edge later, to edge 4. At power-up,
+       with ``rst_n`` low from the start, edge 1 is the first rising edge
+       of ``clk``, and the five outputs are undefined until edge 3.
    * - 0 to 2
      - outputs stay low, records and returns are ignored, no register request
        is taken
