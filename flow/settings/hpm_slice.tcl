@@ -42,8 +42,9 @@ set slvt_max 0.35
 set signal_layers M2-M5
 set clock_layers M4-M5
 set place_density 0.72
-# slews repaired to the limit
-set slew_margin 0
+# slews repaired to 90% of the limit, as on the copy engine and the top, because routed wires come out over
+# the global route's estimate
+set slew_margin 10
 
 # clock tree
 set clock_wire_layer M5
