@@ -12,6 +12,12 @@ if {$pass_through_um > 0} {
   source flow/pass_through.tcl
 }
 
+# the scan enable is held constant in both modes, so the timer leaves its tree out of the slew limits that
+# sign-off holds it to; where a level asks for it, the routed repair sees the enable switch
+if {[info exists eco_free_scan_en] && $eco_free_scan_en} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 # routed repair
 remove_fillers
 lassign [split $signal_layers -] bottom top

@@ -45,6 +45,9 @@ set place_density 0.72
 # slews repaired to 90% of the limit, as on the copy engine and the top, because routed wires come out over
 # the global route's estimate
 set slew_margin 10
+# the routed repair sees scan_en switch: held constant in both modes, its tree had no slew timed in the
+# flow, and sign-off found 0.39 ns at SS behind an INVx1 that drives nine inverters
+set eco_free_scan_en 1
 
 # clock tree
 set clock_wire_layer M5
