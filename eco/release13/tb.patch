@@ -1,6 +1,6 @@
 diff -ruN a/tb/hpm_tb_memory.sv b/tb/hpm_tb_memory.sv
 --- a/tb/hpm_tb_memory.sv	2026-12-24 05:38:12.632813729 +0000
-+++ b/tb/hpm_tb_memory.sv	2026-12-24 05:38:21.591550535 +0000
++++ b/tb/hpm_tb_memory.sv	2026-12-24 06:38:33.294162219 +0000
 @@ -327,8 +327,9 @@
      end
      reset_seen = !rst_n;
@@ -24,7 +24,7 @@ diff -ruN a/tb/hpm_tb_memory.sv b/tb/hpm_tb_memory.sv
        fail("commit request withdrawn before the acknowledge");
 diff -ruN a/tb/hpm_top_tb.sv b/tb/hpm_top_tb.sv
 --- a/tb/hpm_top_tb.sv	2026-12-24 05:38:12.651893095 +0000
-+++ b/tb/hpm_top_tb.sv	2026-12-24 05:38:12.662635589 +0000
++++ b/tb/hpm_top_tb.sv	2026-12-24 06:38:33.448729132 +0000
 @@ -167,6 +167,7 @@
    // reset timing seen at the pin
    bit     rst_n_q = 1'b0;
@@ -72,7 +72,18 @@ diff -ruN a/tb/hpm_top_tb.sv b/tb/hpm_top_tb.sv
      end
      if (rst_n && !rst_n_q)
        reset_end = cycle;
-@@ -277,6 +283,66 @@
+@@ -269,14 +275,75 @@
+       credit_cycles.push_back(cycle);
+   end
+ 
+-  // register port: one acknowledge per request, only while requested
++  // register port: one acknowledge per request, only while requested. The outputs are unknown from power-up
++  // until edge 3 of the first reset, so the checks of the outputs start at edge 4.
+   always @(posedge clk) begin
+-    if (w_reg_ack && !w_reg_req)
++    if (w_reg_ack && !w_reg_req && cycle >= 3)
+       fail("w_reg_ack without a request");
+     if (w_reg_ack && w_reg_req)
        reg_acks++;
    end
  
@@ -129,17 +140,17 @@ diff -ruN a/tb/hpm_top_tb.sv b/tb/hpm_top_tb.sv
 +      early_transfers[3] += int'(s_cmt_req && s_cmt_ack);
 +      early_transfers[4] += int'(w_reg_ack && w_reg_req);
 +    end
-+    read_held = n_rd_req_valid && !n_rd_req_ready;
++    read_held = n_rd_req_valid && !n_rd_req_ready && cycle >= 3;
 +    read_offer = {n_rd_req_addr, n_rd_req_tag};
-+    write_held = s_wr_valid && !s_wr_ready;
++    write_held = s_wr_valid && !s_wr_ready && cycle >= 3;
 +    write_offer = {s_wr_addr, s_wr_data};
-+    commit_held = s_cmt_req && !s_cmt_ack;
++    commit_held = s_cmt_req && !s_cmt_ack && cycle >= 3;
 +  end
 +
    // the remap fields change only in the cycle that s_cmt_req rises, from the first request after a reset on
    logic [79:0] remap_q;
    bit          cmt_req_q = 1'b0;
-@@ -386,6 +452,7 @@
+@@ -386,6 +453,7 @@
      w_reg_addr = number;
      w_reg_wdata = wdata;
      reg_requests++;
@@ -147,7 +158,7 @@ diff -ruN a/tb/hpm_top_tb.sv b/tb/hpm_top_tb.sv
      do begin
        @(negedge clk);
        waited++;
-@@ -3401,6 +3468,208 @@
+@@ -3401,6 +3469,208 @@
      end
    endtask
  
@@ -356,7 +367,7 @@ diff -ruN a/tb/hpm_top_tb.sv b/tb/hpm_top_tb.sv
    initial begin
      rst_n = 1'b0;
      scan_en = 1'b0;
-@@ -3429,6 +3698,10 @@
+@@ -3429,6 +3699,10 @@
        "reports": run_reports();
        "flush": run_flush();
        "restarts": run_restarts();
