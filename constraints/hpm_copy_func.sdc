@@ -51,12 +51,8 @@ set_output_delay {*}$outside -min -40 [get_ports {wr_valid wr_addr* wr_data* cmt
 # write records in, active pages and aborted frames out
 set_input_delay {*}$outside -max 505 [get_ports snp_*]
 set_input_delay {*}$outside -min 0 [get_ports snp_*]
-set_output_delay {*}$outside -max 585 [get_ports {act_* free_frame*}]
-set_output_delay {*}$outside -min 0 [get_ports {act_* free_frame*}]
-# free_valid enables the clock gate of the top's free-frame datapath, whose early clock leaves the top's side
-# 590 ps in flat timing
-set_output_delay {*}$outside -max 620 [get_ports free_valid]
-set_output_delay {*}$outside -min 0 [get_ports free_valid]
+set_output_delay {*}$outside -max 585 [get_ports {act_* free_*}]
+set_output_delay {*}$outside -min 0 [get_ports {act_* free_*}]
 
 # descriptors from the launcher, configuration, status and the reset, registered at the pins
 set_input_delay {*}$outside -max 515 [get_ports {desc_valid desc_data* cfg_* rst_n}]

@@ -27,14 +27,6 @@ modes = ["func"]
 input_ns = [0.0, 0.41]
 output_ns = [0.0, 0.575]
 
-# free_valid enables the clock gate of the top's free-frame datapath, whose early clock leaves the top's side
-# 590 ps in flat timing
-[[timing.port]]
-name = ["free_valid"]
-modes = ["func"]
-input_ns = [0.0, 0.505]
-output_ns = [0.0, 0.62]
-
 [[timing.port]]
 name = ["snp_*", "act_*", "free_*"]
 modes = ["func"]
