@@ -932,10 +932,10 @@ The shapes follow from the data flow:
 
 - A slice is as tall as the row, with a core of 204.12 um (756 rows), and its
   width follows from its area, about 120 um by the estimate. In the release
-  it measures 116.1 x 205.2 um.
+  it measures 116.6 x 205.2 um.
 - The copy engine's core is 146 um wide, the width that its north edge needs
   for about 1,470 pins on M5 and M3. Its height follows from its area, about
-  88 um by the estimate. In the release it measures 147.1 x 65.9 um.
+  88 um by the estimate. In the release it measures 147.1 x 66.2 um.
 - The top's logic and SRAMs fit in the center column above the copy engine,
   which is as wide as the copy engine. The ingress registers and the
   pipeline flops of the long wires stand in the north strip.
@@ -957,7 +957,7 @@ Outline
      - margin 2.16, slice 205.2, north strip 8.1, margin 2.16
      - 217.6
 
-The die of the release is 646.1 x 220.3 um, a ratio of 2.93. With the
+The die of the release is 648.2 x 220.3 um, a ratio of 2.94. With the
 estimated areas it would be 667 x 218 um. The channels between neighbouring partitions are plain.
 They are set to 7.56 um (140 sites), so that they stay within the
 specification's 8 um after the layout tool moves each block onto its pin
@@ -1107,7 +1107,7 @@ pins read 18.5% at the slices' pins (run record "ir-grid").
 The top is fed at bumps on its M9 straps, 40 um apart in both directions for
 each rail, with the ground bumps offset by half a pitch from the supply
 bumps. A bump's pad, 16 um square, meets every M9 strap of its rail under it,
-at a point every 2 um along the pad. On the 646 x 220 um die this gives 96
+at a point every 2 um along the pad. On the 648 x 220 um die this gives 96
 supply and 75 ground bumps.
 
 The static IR drop limit of 3% is shared between the levels, since their drops
@@ -1315,8 +1315,8 @@ and 0.842. The bounds, with the 5% on-chip variation on top, give the derates.
      - 1.69
      - 1.602 x 1.05
 
-The read therefore takes 368 ps at SS and 137 ps at FF, against 240 ps and
-196 ps with the 10% used before. One constraint file serves both corners, and a
+The read therefore takes 368 ps at SS and 137 ps at FF. One constraint file
+serves both corners, and a
 derate cannot be given per corner. A derate may not shorten a check, so the
 levels' constraints keep the view's 50 ps of hold, which covers the FF bound
 (44.5 ps) where hold binds. Flat timing applies the SS bound (84.5 ps) to the
