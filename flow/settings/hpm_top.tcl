@@ -53,6 +53,9 @@ set clock_layers M4-M7
 set place_density 0.60
 # slew margin for routing
 set slew_margin 10
+# the routed repair sees scan_en switch: held constant in both modes, its tree had no slew timed in the
+# flow, and sign-off found 0.326 ns at SS on 15 scan enable pins of the north ingress registers
+set eco_free_scan_en 1
 
 # clock tree
 set clock_wire_layer M5
