@@ -10,24 +10,27 @@ logic and two SRAM macros. The ports and their behaviour are specified in the
 Cleat-HPM interface specification, and the design in the Cleat-HPM
 specification.
 
-Every figure below comes from the release run of commit 709aed7, 2026-12-22.
-That run built each level from synthesis to GDS and ran the sign-off of the
-slice, the copy engine and the top. It also ran flat timing in modes ``func``
-and ``shift``, the clock report and the grid IR analysis, and then built the
-hand-off views and compared the timing model with flat timing. Its layouts
-are byte-identical (SHA-256 of the GDS) to those of the release's first cut,
-commit c2369f3.
+Every figure below comes from the release run of release 1.3 (commit
+cd72a89, 2026-12-24), unless its table or sentence names another release. The
+port skew table and the power and IR-drop table are release 1.0's, and the
+sentences beside them give release 1.3's figures. The model comparison comes
+from a CI run of the same layouts.
+
+The memories (register files and RAMs) have a typical timing view only, and
+their timing at SS and FF is scaled from it (see Port budgets and timing at
+the edges). Every timing figure below whose path passes through a memory is
+an estimate and is marked as one.
 
 Outline and pins
 ================
 
-.. list-table:: Outline (release run of commit 709aed7, 2026-12-22)
+.. list-table:: Outline (release run of commit cd72a89)
    :header-rows: 1
 
    * - item
      - value
    * - size
-     - 646.056 x 220.32 um
+     - 648.216 x 220.32 um
    * - signal layers used inside
      - M1 to M7
    * - power layers
@@ -52,7 +55,7 @@ edge, layer, position, its index in its neighbour's port order
 (``port_order``) and its rank along the edge (``edge_rank``, west to east or
 south to north). The table below summarizes it.
 
-.. list-table:: Pin order (release run of commit 709aed7, 2026-12-22)
+.. list-table:: Pin order (release run of commit cd72a89)
    :header-rows: 1
    :widths: 10 22 48 20
 
@@ -61,45 +64,45 @@ south to north). The table below summarizes it.
      - ports, in order along the edge
      - neighbour
    * - north
-     - 2.7 to 117.6
+     - 2.7 to 118.2
      - ``n_rec0_data[0]`` to ``[95]``, above slice 0
      - link 0
    * - north
-     - 126.4 to 241.3
+     - 127.0 to 242.4
      - ``n_rec1_data[0]`` to ``[95]``, above slice 1
      - link 1
    * - north
-     - 242.1 to 404.0
+     - 243.1 to 405.1
      - ``n_rd_req_addr``, ``n_rd_req_ready``, ``n_rd_req_tag``,
        ``n_rd_req_valid``, ``n_rd_ret_credit``, ``n_rd_ret_data``,
        ``n_rd_ret_poison``, ``n_rd_ret_tag``, ``n_rd_ret_valid``
      - far read request and return
    * - north
-     - 404.7 to 519.6
+     - 405.8 to 521.2
      - ``n_rec2_data[0]`` to ``[95]``, above slice 2
      - link 2
    * - north
-     - 528.4 to 643.3
+     - 530.0 to 645.5
      - ``n_rec3_data[0]`` to ``[95]``, above slice 3
      - link 3
    * - south
-     - 6.2 to 237.9
+     - 6.3 to 239.0
      - ``scan_in`` and ``scan_out`` of chains 8 to 23, under slices 0 and 1
      - test
    * - south
-     - 242.6 to 248.8
+     - 243.7 to 249.9
      - ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``, ``scan_en``,
        ``rst_n``
      - test and reset
    * - south
-     - 250.5 to 395.6
+     - 251.5 to 396.7
      - ``s_wr_addr``, ``s_wr_data``, ``s_wr_ready``, ``s_wr_valid``,
        ``s_cmt_ack``, ``s_cmt_far_page``, ``s_cmt_near_frame``,
-       ``s_cmt_req``, with ``clk`` at 323.1 and chains 40 to 47 between
-       380.0 and 395.6
+       ``s_cmt_req``, with ``clk`` at 324.1 and chains 40 to 47 between
+       381.1 and 396.7
      - DDR5 controllers, clock
    * - south
-     - 408.2 to 639.9
+     - 409.3 to 642.0
      - ``scan_in`` and ``scan_out`` of chains 24 to 39, under slices 2 and 3
      - test
    * - west
@@ -125,17 +128,18 @@ ascending bit order, and the first bits of the buses follow the controllers'
 order. The scan pins of a partition lie under that partition's own scan pins.
 Slices 2 and 3 are mirrored, so their chains run east to west.
 
-Several inputs carry the wire inside the macro in their pin capacitance, up
-to 28.3 fF on ``w_reg_wdata`` (bit 20), 20.0 fF on ``n_rd_ret_data`` and
-14.1 fF on ``w_reg_addr`` in the slow model. The chip's drivers must be sized
-for these loads.
+Several inputs carry the wire inside the macro in their pin capacitance. In
+the slow model this reaches 24.7 fF on ``w_reg_wdata`` (bit 18), 21.0 fF on
+``w_reg_addr``, 20.6 fF on ``n_rd_ret_data``, 16.2 fF on ``scan_in`` and
+15.7 fF on ``scan_en``. The chip's drivers must be sized for these
+loads.
 
 Clock
 =====
 
 ``clk`` is the memory controller's clock, half the 2.4 GHz DRAM clock, at
 833 ps in mode ``func`` and 10 ns in mode ``shift``. Its pin is in the middle
-of the south edge, at x = 323.052 um on M5, under the middle of the copy
+of the south edge, at x = 324.108 um on M5, under the middle of the copy
 engine. It is the only clock, and no clock is divided or generated inside.
 
 The clock tree is built inside the macro. The pin's buffer is the root of a
@@ -147,7 +151,7 @@ the north strip. Each group is delayed to the slices'
 mean arrival, as the Cleat-HPM specification, section Clock distribution,
 describes.
 
-.. list-table:: Clock arrival at the registers, by level (flat timing, release run of commit 709aed7, 2026-12-22)
+.. list-table:: Clock arrival at the registers, by level (flat timing, release run of commit cd72a89, 2026-12-24)
    :header-rows: 1
 
    * - level
@@ -155,28 +159,31 @@ describes.
      - SS mean (range) (ps)
      - FF mean (range) (ps)
    * - top
-     - 7,174
-     - 426.9 (356.7 to 439.2)
-     - 283.2 (230.4 to 294.8)
+     - 7,218
+     - 445.1 (373.2 to 464.2)
+     - 294.9 (240.0 to 309.9)
    * - each slice
-     - 12,784
-     - 429.1 to 432.2 (337.0 to 455.6)
-     - 295.8 to 298.5 (216.3 to 320.2)
+     - 12,785
+     - 432.5 to 433.9 (335.7 to 452.8)
+     - 305.5 to 306.7 (224.7 to 323.4)
    * - copy engine
      - 7,171
-     - 437.9 (414.9 to 459.8)
-     - 289.2 (263.0 to 299.3)
+     - 424.0 (406.9 to 439.1)
+     - 271.4 (247.2 to 282.5)
    * - whole engine
-     - 65,481
-     - 431.2 (337.0 to 459.8)
-     - 294.9 (216.3 to 320.2)
+     - 65,529
+     - 433.7 (335.7 to 464.2)
+     - 301.2 (224.7 to 323.4)
+
+The spare flops have their clock pins tied and see no clock, so the table
+leaves them out.
 
 The registers behind a clock gate have a mean arrival of their own. The table
 below gives, for each gate of the top and for the worst gate of each
 partition, the mean arrival of its registers less the mean of the
 free-running registers of the same level. A negative offset is early.
 
-.. list-table:: Gated against free-running registers (flat timing, release run of commit 709aed7, 2026-12-22)
+.. list-table:: Gated against free-running registers (flat timing, release run of commit cd72a89, 2026-12-24)
    :header-rows: 1
 
    * - level
@@ -185,46 +192,48 @@ free-running registers of the same level. A negative offset is early.
      - offset at SS (ps)
      - offset at FF (ps)
    * - top
-     - ``u_free.u_free_gate``
+     - ``u_free.u_free_gate.u_icg``
      - 120
-     - -17.5
-     - -11.8
+     - +0.4
+     - +2.1
    * - top
-     - ``u_heap.u_heap_gate``
+     - ``u_heap.u_heap_gate.u_icg``
      - 529
-     - -10.4
-     - -7.8
+     - +9.9
+     - +8.2
    * - top
-     - ``u_regs.u_regfile_gate``
+     - ``u_regs.u_regfile_gate.u_icg``
      - 389
-     - +6.0
-     - +0.3
+     - +19.9
+     - +8.3
    * - copy engine
-     - ``u_writer.u_skid.u_head_gate``, worst at SS
-     - 574
-     - -13.9
+     - ``gen_slot[0].u_slot.u_state_gate.u_icg``, worst at SS
+     - 143
+     - +13.1
      - not the worst, not listed
    * - copy engine
-     - ``u_writer.u_skid.u_spare_gate``, worst at FF
-     - 574
-     - not the worst, not listed
-     - -14.0
-   * - each slice
-     - ``g_row[1].u_row.g_bank[0].u_bank.u_written_gate``
+     - ``g_return[0].u_return_gate.u_icg``, worst at FF
      - 64
-     - +32.6
-     - +27.0
+     - not the worst, not listed
+     - +10.4
+   * - each slice
+     - ``g_row[3].u_row.g_bank[1].u_bank.u_pending_gate.u_icg``, worst at SS
+       and at FF
+     - 74
+     - +26.8
+     - +21.8
 
-These offsets lie inside the macro, and flat timing and the sign-off of each
-level meet setup and hold with them, so the integrator has nothing to do.
+These offsets lie inside the macro, and flat timing and the final timing of
+each level meet setup and hold with them, so the integrator has nothing to do.
 
-The table below gives the clock at the port registers, from the ``clk`` pin
-to their clock pins. They are taken as the 457 registers that take a record or
+The table below gives the clock at the port registers, from the ``clk`` pin to
+their clock pins. They are taken as the 457 registers that take a record or
 register-port input, or drive the register port's read data, through buffers
-alone: 376 record registers of the north strip and 81 of the register port.
-The top's final stage gives the same arrivals at SS as flat timing.
+and inverters only: 376 record registers of the north strip and 81 of the
+register port. The top's final stage gives the same arrivals at SS as flat
+timing.
 
-.. list-table:: Clock at the port registers (flat timing, release run of commit 709aed7, 2026-12-22)
+.. list-table:: Clock at the port registers (flat timing, release run of commit cd72a89, 2026-12-24)
    :header-rows: 1
 
    * - corner
@@ -233,23 +242,24 @@ The top's final stage gives the same arrivals at SS as flat timing.
      - skew (ps)
      - limit (ps)
    * - SS
-     - 430.5
-     - 417.8 to 437.1
-     - 19.3
+     - 445.5
+     - 437.2 to 452.1
+     - 14.9
      - 41.65
    * - FF
-     - 286.5
-     - 278.9 to 292.5
-     - 13.6
+     - 302.3
+     - 290.4 to 309.9
+     - 19.5
      - 41.65
 
-The records' registers alone span 12.0 ps at SS and the register port's
-16.1 ps. The limit is 5% of the period. Flat timing runs at SS and FF only,
+The records' registers alone span 14.4 ps at SS and the register port's
+9.2 ps. The limit is 5% of the period. Flat timing runs at SS and FF only,
 so there is no flat figure at TT.
 
 The sign-off check of the top's clocks takes its own set of 483 port
 registers, and gives the largest offset of a port register from their mean
-arrival at every corner.
+arrival at every corner. The table below is release 1.0's. In release 1.3
+the check passes at the top with a port skew of 19.0 ps.
 
 .. list-table:: Sign-off check of the port skew, mode ``func`` (release run of commit 709aed7, 2026-12-22)
    :header-rows: 1
@@ -275,27 +285,29 @@ arrival at every corner.
      - 12.2
      - 41.65
 
-The check passes at every corner, in modes ``func`` and ``shift``. The clock
-slew at TT is 29.0 ps at most (limit 60 ps).
+In release 1.0 the check passed at every corner, in modes ``func`` and
+``shift``, and the clock slew at TT was 29.0 ps at most (limit 60 ps).
 
 The timing models hold the insertion delay in their arcs, counted from the
 ``clk`` pin. The clock pin is not driven in the models, so the chip's clock
-driver adds its own delay ahead of every arc. In the model comparison the
-constraints' BUFx4 driver added 4.5 ps at SS and 2.6 ps at FF (late edge).
+driver adds its own delay ahead of every arc. In the model comparison of
+release run of commit cd72a89, 2026-12-24 the constraints' BUFx4 driver added 4.3 ps at SS and 2.5 ps at FF (late
+edge).
 
 Reset
 =====
 
-``rst_n`` is on the south edge at x = 248.784 um on M7. It is asynchronous at
-the pin and passes a two-flop synchronizer. ``clk`` must run while ``rst_n``
-is low, and ``rst_n`` must stay low for at least 8 cycles. The valid,
-request, acknowledge and credit outputs are gated by registers behind the
-synchronizer. They fall just after the third rising edge of ``clk`` after the
-pin falls, or the fourth when the fall comes too close to the first edge for
-the synchronizer's first stage to take it, and transfers completed up to that
-edge are normal. The top leaves reset in cycle 3 after the pin rises and the
-partitions in cycle 4, as the interface specification, section Reset, gives
-them.
+``rst_n`` is on the south edge at x = 249.872 um on M7. It is asynchronous at
+the pin and reaches only the first stage of a two-flop synchronizer. ``clk``
+must run while ``rst_n`` is low, and ``rst_n`` must stay low for at least 8
+cycles. The five valid, request, acknowledge and credit outputs
+(``n_rd_req_valid``, ``n_rd_ret_credit``, ``s_wr_valid``, ``s_cmt_req`` and
+``w_reg_ack``) are gated by reset registers behind the synchronizer. They fall
+just after the third rising edge of ``clk`` after the pin falls, or the fourth
+when the fall comes too close to the first edge for the synchronizer's first
+stage to take it, and transfers completed up to that edge are normal. The top
+leaves reset in cycle 3 after the pin rises and the partitions in cycle 4, as
+the interface specification, section Reset, gives them.
 
 After a reset the engine issues no far read for a drain time of
 ``DRAIN_CYCLES`` cycles (reset value 4,096), so that no read issued before
@@ -304,9 +316,11 @@ the reset can return to a reused tag. The first far read comes in cycle
 every read issued before a reset within the drain time after it. A return
 inside the window is dropped and credited.
 
-The only timing exception on ``rst_n`` covers its path into the
-synchronizer's first stage, which is asynchronous. The gated outputs are
-timed as ordinary register-to-output paths against the port budgets.
+The only timing exceptions on ``rst_n`` cover its one path, into the
+synchronizer's first stage, which is asynchronous. That path is bounded to
+one period (833 ps, without the clock's latency) and has no hold check. The
+gated outputs are timed as ordinary register-to-output paths against the port
+budgets.
 
 Port budgets and timing at the edges
 ====================================
@@ -314,7 +328,7 @@ Port budgets and timing at the edges
 Each port budget is the external delay on the chip's side, counted from the
 mean clock arrival at the engine's port registers. A north input may
 therefore reach its pin up to 375 ps after that mean arrival, which the
-constraints place 432.2 ps after the edge at the ``clk`` pin at SS in flat
+constraints place 434.4 ps after the edge at the ``clk`` pin at SS in flat
 timing.
 
 .. list-table:: Port budgets (the specification's)
@@ -340,80 +354,134 @@ timing.
      - 4,000
 
 Flat timing times every level's routed netlist with its own parasitics under
-the top's constraints, in both modes. Every path meets.
+the top's constraints, in both modes. Setup is checked at SS, and hold at SS
+and at FF. Every path meets.
 
-.. list-table:: Flat timing by mode (release run of commit 709aed7, 2026-12-22)
+The memories have a typical timing view only. Every level's constraints
+derate them by 1.69 late and 0.63 early on delays, 1.69 on setup checks and
+1.00 on hold checks, and flat timing applies 1.69 to their hold checks at SS.
+The Cleat-HPM specification derives these figures in section Timing,
+subsection Memory derates. A slack whose path passes through a memory rests
+on that scaling and is an estimate. No memory lies on the paths of the ports
+or of the partition boundaries, whose combinational logic ends at flops and
+pins on both sides.
+
+.. list-table:: Flat timing by mode (release run of commit cd72a89, 2026-12-24, figures through a memory are estimates)
    :header-rows: 1
+   :widths: 10 10 10 14 56
 
    * - mode
-     - setup WNS at SS (ps)
-     - worst setup path
-     - hold WNS at FF (ps)
-     - worst hold path
+     - check
+     - corner
+     - WNS (ps)
+     - worst path
    * - ``func``
-     - 10.8
-     - ``w_reg_wdata[21]`` to ``u_west.edge_wdata[21]``
-     - 10.4
-     - ``u_copy/u_writer.u_skid.head[469]`` to ``head[470]``, a scan chain hop
+     - setup
+     - SS
+     - 4.0
+     - ``u_copy/u_writer.u_skid.spare[330]`` to ``scan_out[44]``
+   * - ``func``
+     - hold
+     - SS
+     - 27.6
+     - ``scan_in[0]`` to ``g_ingress[1].u_ingress.write_page[0]``, the
+       first flop of chain 0
+   * - ``func``
+     - hold
+     - FF
+     - 10.2
+     - ``u_copy/u_writer.u_skid.head[568]`` to
+       ``u_copy/u_writer.read_tag[0]``, a scan chain hop
    * - ``shift``
-     - 59.9
-     - ``rst_n`` to ``w_reg_ack``, under its one-period bound
-     - 10.4
+     - setup
+     - SS
+     - 791.8
+     - ``rst_n`` to ``u_rst_sync.stage1``, under its one-period bound
+   * - ``shift``
+     - hold
+     - SS
+     - 27.6
+     - the same as in mode ``func``
+   * - ``shift``
+     - hold
+     - FF
+     - 10.2
      - the same as in mode ``func``
 
-In mode ``shift`` the paths of the clock meet with 5,626.8 ps or more at SS,
-at ``scan_in[11]`` into slice 0's chain. The worst hold path and its slack are
-the same in both modes. Setup at FF and hold at SS have more slack (135.6 ps
-and 23.2 ps in mode ``func``, 180.2 ps and 23.2 ps in mode ``shift``).
+None of these worst paths passes through a memory. The worst path through a
+memory ends at the address of the heap RAM
+(``u_heap.u_heap_ram.u_macro/addr_in[6]``) and meets setup at SS with
+31.3 ps, an estimate.
+
+In mode ``shift`` the paths of the clock meet setup with 5,612.7 ps or more
+at SS, at ``scan_in[13]`` into slice 0's chain. The hold paths and their
+slacks are the same in both modes. Setup at FF has more slack, 171.2 ps in
+mode ``func`` (``u_west.pin_rdata[1]`` to ``w_reg_rdata[1]``) and 814.1 ps
+in mode ``shift`` (``rst_n``).
 
 The worst flat slack at the ports of each group is below. Every port meets
-its budget. The least slack is 10.8 ps at SS, at the register port's write
-data.
+its budget. The least slack is 4.0 ps, on setup at SS at the copy engine's
+scan output ``scan_out[44]`` in mode ``func``. At FF the least is 19.2 ps,
+on hold at the near write's data (``s_wr_data[384]``).
 
-.. list-table:: Worst flat slack at the ports (release run of commit 709aed7, 2026-12-22)
+.. list-table:: Worst flat slack at the ports (release run of commit cd72a89)
    :header-rows: 1
 
    * - ports
      - setup at SS, inputs (ps)
      - setup at SS, outputs (ps)
+     - hold at SS, inputs (ps)
+     - hold at SS, outputs (ps)
      - hold at FF, inputs (ps)
      - hold at FF, outputs (ps)
    * - north records ``n_rec*_data``
-     - 87.9
+     - 49.3
      -
-     - 24.5
+     - 84.4
+     -
+     - 29.9
      -
    * - north far read ``n_rd_*``
-     - 79.0
-     - 117.2
-     - 43.3
-     - 58.4
+     - 27.0
+     - 109.9
+     - 115.0
+     - 110.2
+     - 70.6
+     - 36.0
    * - south ``s_*``
-     - 106.0
-     - 111.9
-     - 39.0
-     - 34.8
+     - 29.6
+     - 128.5
+     - 113.2
+     - 100.6
+     - 72.4
+     - 19.2
    * - west ``w_*``
-     - 10.8
-     - 22.4
-     - 21.9
-     - 64.3
+     - 28.2
+     - 23.3
+     - 39.5
+     - 107.7
+     - 33.9
+     - 49.9
    * - scan in mode ``func``
-     - 86.9
-     - 15.3
-     - 25.8
-     - 27.4
+     - 104.6
+     - 4.0
+     - 27.6
+     - 91.6
+     - 19.5
+     - 34.5
    * - scan in mode ``shift``
-     - 5,626.8
-     - 5,632.3
-     - 25.8
-     - 27.4
+     - 5,612.7
+     - 5,621.0
+     - 27.6
+     - 91.6
+     - 19.5
+     - 34.5
 
 The sign-off of each level times its own netlist, the top with the
 partitions' timing models. Every level meets setup and hold at every corner
-in both modes.
+in both modes. Paths through a memory are estimates.
 
-.. list-table:: Sign-off slacks (release run of commit 709aed7, 2026-12-22)
+.. list-table:: Sign-off slacks (release run of commit cd72a89)
    :header-rows: 1
 
    * - level
@@ -423,33 +491,33 @@ in both modes.
      - verdict of the level
    * - ``hpm_slice``
      - ``func``
-     - 49.7
-     - 11.0
+     - 54.4
+     - 8.1
      - pass
    * - ``hpm_slice``
      - ``shift``
-     - 5,576.0
-     - 11.0
+     - 5,559.2
+     - 8.1
      - pass
    * - ``hpm_copy``
      - ``func``
-     - 15.5
-     - 9.7
+     - 12.2
+     - 10.3
      - pass
    * - ``hpm_copy``
      - ``shift``
-     - 5,649.1
-     - 9.7
+     - 5,589.2
+     - 10.3
      - pass
    * - ``hpm_top``
      - ``func``
-     - 20.8
-     - 9.5
+     - 2.1
+     - 12.0
      - open (IR drop, see Power)
    * - ``hpm_top``
      - ``shift``
-     - 53.8
-     - 9.6
+     - 792.0
+     - 12.0
      - open (IR drop, see Power)
 
 Partition budgets
@@ -465,19 +533,27 @@ of the boundary path's flat slack. A partition's scan ports and clock are left
 out, and so are the 14 bits of each slice's ``rec_data`` that the slice does
 not use (``[46:40]`` and ``[94:88]``).
 
-Every top side lies within its budget, by 38.5 ps at least (``free_valid`` of
-the copy engine), and every boundary path meets with 79.0 ps or more
-(``rd_ret_tag`` of the copy engine).
+One port misses its budget. The top side of the copy engine's output
+``free_valid`` is 589.8 ps against a budget of 585 ps, so the budget is
+4.8 ps short (margin -4.8 ps), and the budget check of ``make
+spare-flat-timing`` fails on it. The boundary path of ``free_valid`` itself
+meets with 101.5 ps of flat slack. Every other top side lies within its
+budget, by 14.9 ps at least (``snp_page`` of the copy engine), and every
+boundary path meets with 27.0 ps or more (``rd_ret_tag`` of the copy
+engine).
 
-The table is written by ``scripts/handoff_budgets.py`` from
-``build/flat/budgets.txt``, which ``make flat-timing`` produces. It must be
-written again after each new flat run::
+The table is written by ``scripts/handoff_budgets.py`` from the budgets
+report of flat timing. ``make flat-timing`` writes it as
+``build/flat/budgets.txt`` for the layouts without spare cells, and
+``make spare-flat-timing`` as ``build/spare/flat/budgets.txt`` for the
+released layouts, which the table below comes from. It must be written again
+after each new flat run::
 
-   python3 scripts/handoff_budgets.py build/flat/budgets.txt doc/integration.rst --run "RUN"
+   python3 scripts/handoff_budgets.py build/spare/flat/budgets.txt doc/integration.rst --run "RUN"
 
 .. partition budgets table: written by scripts/handoff_budgets.py, do not edit by hand
 
-.. list-table:: Partition budgets against flat timing at SS (release run of commit 709aed7, 2026-12-22)
+.. list-table:: Partition budgets against flat timing at SS (release run of commit cd72a89)
    :header-rows: 1
 
    * - partition
@@ -491,355 +567,355 @@ written again after each new flat run::
    * - ``hpm_copy``
      - input
      - ``cfg_drain_cycles``
-     - 240.5
+     - 344.7
      - 515
-     - 274.5
-     - 341.0
-     - 415
-   * - ``hpm_copy``
-     - input
-     - ``cfg_pass_limit``
-     - 227.9
-     - 515
-     - 287.1
-     - 361.1
-     - 410
-   * - ``hpm_copy``
-     - input
-     - ``cfg_rd_addr``
-     - 281.0
-     - 515
-     - 234.0
-     - 309.7
-     - 440
-   * - ``hpm_copy``
-     - input
-     - ``cmt_ack``
-     - 360.5
-     - 410
-     - 49.5
-     - 191.4
-     - 460
-   * - ``hpm_copy``
-     - input
-     - ``desc_data``
-     - 206.4
-     - 515
-     - 308.6
-     - 377.2
-     - 395
-   * - ``hpm_copy``
-     - input
-     - ``desc_valid``
-     - 161.9
-     - 515
-     - 353.1
-     - 403.6
-     - 365
-   * - ``hpm_copy``
-     - input
-     - ``rd_req_ready``
-     - 452.2
-     - 575
-     - 122.8
-     - 109.2
-     - 510
-   * - ``hpm_copy``
-     - input
-     - ``rd_ret_data``
-     - 497.8
-     - 575
-     - 77.2
-     - 86.8
-     - 545
-   * - ``hpm_copy``
-     - input
-     - ``rd_ret_poison``
-     - 484.3
-     - 575
-     - 90.7
-     - 118.3
-     - 545
-   * - ``hpm_copy``
-     - input
-     - ``rd_ret_tag``
-     - 509.7
-     - 575
-     - 65.3
-     - 79.0
-     - 550
-   * - ``hpm_copy``
-     - input
-     - ``rd_ret_valid``
-     - 481.5
-     - 575
-     - 93.5
-     - 98.3
-     - 535
-   * - ``hpm_copy``
-     - input
-     - ``rst_n``
-     - 257.3
-     - 515
-     - 257.7
-     - 330.8
-     - 425
-   * - ``hpm_copy``
-     - input
-     - ``snp_line``
-     - 373.8
-     - 505
-     - 131.2
-     - 220.7
-     - 485
-   * - ``hpm_copy``
-     - input
-     - ``snp_page``
-     - 383.5
-     - 505
-     - 121.5
-     - 207.2
-     - 490
-   * - ``hpm_copy``
-     - input
-     - ``snp_valid``
-     - 344.6
-     - 505
-     - 160.4
-     - 232.9
+     - 170.3
+     - 233.9
      - 465
    * - ``hpm_copy``
      - input
-     - ``wr_ready``
-     - 348.2
+     - ``cfg_pass_limit``
+     - 312.1
+     - 515
+     - 202.9
+     - 265.3
+     - 445
+   * - ``hpm_copy``
+     - input
+     - ``cfg_rd_addr``
+     - 370.9
+     - 515
+     - 144.1
+     - 183.5
+     - 465
+   * - ``hpm_copy``
+     - input
+     - ``cmt_ack``
+     - 376.6
      - 410
-     - 61.8
-     - 106.0
-     - 405
+     - 33.4
+     - 129.7
+     - 445
+   * - ``hpm_copy``
+     - input
+     - ``desc_data``
+     - 200.6
+     - 515
+     - 314.4
+     - 374.6
+     - 390
+   * - ``hpm_copy``
+     - input
+     - ``desc_valid``
+     - 241.0
+     - 515
+     - 274.0
+     - 335.6
+     - 410
+   * - ``hpm_copy``
+     - input
+     - ``rd_req_ready``
+     - 484.3
+     - 575
+     - 90.7
+     - 63.4
+     - 520
+   * - ``hpm_copy``
+     - input
+     - ``rd_ret_data``
+     - 542.1
+     - 575
+     - 32.9
+     - 27.5
+     - 560
+   * - ``hpm_copy``
+     - input
+     - ``rd_ret_poison``
+     - 494.7
+     - 575
+     - 80.3
+     - 102.3
+     - 550
+   * - ``hpm_copy``
+     - input
+     - ``rd_ret_tag``
+     - 551.6
+     - 575
+     - 23.4
+     - 27.0
+     - 570
+   * - ``hpm_copy``
+     - input
+     - ``rd_ret_valid``
+     - 528.2
+     - 575
+     - 46.8
+     - 45.1
+     - 555
+   * - ``hpm_copy``
+     - input
+     - ``rst_n``
+     - 173.1
+     - 515
+     - 341.9
+     - 419.0
+     - 385
+   * - ``hpm_copy``
+     - input
+     - ``snp_line``
+     - 458.8
+     - 505
+     - 46.2
+     - 113.6
+     - 520
+   * - ``hpm_copy``
+     - input
+     - ``snp_page``
+     - 490.1
+     - 505
+     - 14.9
+     - 79.6
+     - 530
+   * - ``hpm_copy``
+     - input
+     - ``snp_valid``
+     - 432.5
+     - 505
+     - 72.5
+     - 144.1
+     - 505
+   * - ``hpm_copy``
+     - input
+     - ``wr_ready``
+     - 364.3
+     - 410
+     - 45.7
+     - 29.6
+     - 380
    * - ``hpm_copy``
      - output
      - ``act_page``
-     - 524.1
+     - 498.7
      - 585
-     - 60.9
-     - 157.0
+     - 86.3
+     - 202.7
      - 605
    * - ``hpm_copy``
      - output
      - ``act_valid``
-     - 480.8
+     - 473.7
      - 585
-     - 104.2
-     - 178.0
-     - 570
+     - 111.3
+     - 152.5
+     - 550
    * - ``hpm_copy``
      - output
      - ``cmt_far_page``
-     - 529.5
+     - 513.6
      - 575
-     - 45.5
-     - 111.9
+     - 61.4
+     - 145.7
      - 590
    * - ``hpm_copy``
      - output
      - ``cmt_near_frame``
-     - 500.3
+     - 542.0
      - 575
-     - 74.7
-     - 142.6
-     - 575
-   * - ``hpm_copy``
-     - output
-     - ``cmt_req``
-     - 477.9
-     - 575
-     - 97.1
-     - 143.1
-     - 550
-   * - ``hpm_copy``
-     - output
-     - ``desc_ready``
-     - 264.1
-     - 425
-     - 160.9
-     - 342.8
-     - 440
-   * - ``hpm_copy``
-     - output
-     - ``free_frame``
-     - 243.4
-     - 585
-     - 341.6
-     - 445.2
-     - 470
-   * - ``hpm_copy``
-     - output
-     - ``free_valid``
-     - 546.5
-     - 585
-     - 38.5
-     - 159.2
-     - 630
-   * - ``hpm_copy``
-     - output
-     - ``rd_req_addr``
-     - 547.5
-     - 635
-     - 87.5
-     - 124.6
+     - 33.0
+     - 128.5
      - 610
    * - ``hpm_copy``
      - output
-     - ``rd_req_tag``
-     - 538.8
-     - 635
-     - 96.2
-     - 117.2
-     - 600
-   * - ``hpm_copy``
-     - output
-     - ``rd_req_valid``
-     - 537.6
-     - 635
-     - 97.4
-     - 149.0
-     - 615
-   * - ``hpm_copy``
-     - output
-     - ``rd_ret_credit``
-     - 541.0
-     - 635
-     - 94.0
-     - 143.5
-     - 615
-   * - ``hpm_copy``
-     - output
-     - ``sts_rdata``
-     - 261.1
-     - 425
-     - 163.9
-     - 419.2
-     - 475
-   * - ``hpm_copy``
-     - output
-     - ``wr_addr``
-     - 468.4
+     - ``cmt_req``
+     - 454.9
      - 575
-     - 106.6
-     - 152.7
+     - 120.1
+     - 176.7
      - 545
    * - ``hpm_copy``
      - output
-     - ``wr_data``
-     - 499.7
+     - ``desc_ready``
+     - 241.3
+     - 425
+     - 183.7
+     - 344.1
+     - 415
+   * - ``hpm_copy``
+     - output
+     - ``free_frame``
+     - 295.2
+     - 585
+     - 289.8
+     - 411.7
+     - 505
+   * - ``hpm_copy``
+     - output
+     - ``free_valid``
+     - 589.8
+     - 585
+     - -4.8
+     - 101.5
+     - 645
+   * - ``hpm_copy``
+     - output
+     - ``rd_req_addr``
+     - 542.5
+     - 635
+     - 92.5
+     - 109.9
+     - 600
+   * - ``hpm_copy``
+     - output
+     - ``rd_req_tag``
+     - 527.3
+     - 635
+     - 107.7
+     - 124.1
+     - 590
+   * - ``hpm_copy``
+     - output
+     - ``rd_req_valid``
+     - 504.5
+     - 635
+     - 130.5
+     - 152.9
+     - 585
+   * - ``hpm_copy``
+     - output
+     - ``rd_ret_credit``
+     - 516.1
+     - 635
+     - 118.9
+     - 130.6
+     - 585
+   * - ``hpm_copy``
+     - output
+     - ``sts_rdata``
+     - 211.9
+     - 425
+     - 213.1
+     - 441.3
+     - 435
+   * - ``hpm_copy``
+     - output
+     - ``wr_addr``
+     - 504.8
      - 575
-     - 75.3
-     - 125.2
-     - 565
+     - 70.2
+     - 139.1
+     - 575
+   * - ``hpm_copy``
+     - output
+     - ``wr_data``
+     - 504.7
+     - 575
+     - 70.3
+     - 128.5
+     - 570
    * - ``hpm_copy``
      - output
      - ``wr_valid``
-     - 482.8
+     - 465.5
      - 575
-     - 92.2
-     - 139.7
-     - 555
+     - 109.5
+     - 163.9
+     - 550
    * - ``hpm_slice``
      - input
      - ``cfg_addr``
-     - 284.5
+     - 341.5
      - 485
-     - 200.5
-     - 268.0
-     - 420
+     - 143.5
+     - 159.3
+     - 425
    * - ``hpm_slice``
      - input
      - ``cfg_epoch``
-     - 358.6
+     - 310.5
      - 485
-     - 126.4
-     - 205.3
-     - 465
+     - 174.5
+     - 218.6
+     - 420
    * - ``hpm_slice``
      - input
      - ``cfg_rd_addr``
-     - 274.7
+     - 312.4
      - 485
-     - 210.3
-     - 279.6
+     - 172.6
+     - 200.3
      - 415
    * - ``hpm_slice``
      - input
      - ``cfg_track_en``
-     - 370.7
+     - 332.2
      - 485
-     - 114.3
-     - 178.1
-     - 460
+     - 152.8
+     - 201.3
+     - 435
    * - ``hpm_slice``
      - input
      - ``cfg_wdata``
-     - 296.3
+     - 364.9
      - 485
-     - 188.7
-     - 248.4
-     - 425
+     - 120.1
+     - 142.7
+     - 440
    * - ``hpm_slice``
      - input
      - ``cfg_write``
-     - 251.8
+     - 270.3
      - 485
-     - 233.2
-     - 277.2
-     - 395
+     - 214.7
+     - 250.3
+     - 400
    * - ``hpm_slice``
      - input
      - ``rec_data``
-     - 313.7
+     - 386.8
      - 485
-     - 171.3
-     - 218.6
-     - 425
+     - 98.2
+     - 174.9
+     - 475
    * - ``hpm_slice``
      - input
      - ``rpt_ready``
-     - 226.0
+     - 279.0
      - 333
-     - 107.0
-     - 166.5
-     - 310
+     - 54.0
+     - 90.7
+     - 325
    * - ``hpm_slice``
      - input
      - ``rst_n``
-     - 268.0
+     - 362.2
      - 485
-     - 217.0
-     - 298.0
-     - 420
+     - 122.8
+     - 208.5
+     - 470
    * - ``hpm_slice``
      - output
      - ``rpt_data``
-     - 555.3
+     - 524.5
      - 595
-     - 39.7
-     - 127.8
-     - 620
+     - 70.5
+     - 156.9
+     - 605
    * - ``hpm_slice``
      - output
      - ``rpt_valid``
-     - 339.5
+     - 390.1
      - 595
-     - 255.5
-     - 317.8
-     - 500
+     - 204.9
+     - 275.2
+     - 530
    * - ``hpm_slice``
      - output
      - ``sts_rdata``
-     - 533.5
+     - 491.6
      - 620
-     - 86.5
-     - 128.0
-     - 600
+     - 128.4
+     - 178.7
+     - 585
 
 .. end of the partition budgets table
 
@@ -851,7 +927,7 @@ south over the whole height. Each partition has its own grid up to its top
 layer, with its supply pins there (M5 in a slice, M6 in the copy engine). The
 top's M6 straps meet the slices' pins and its M7 straps the copy engine's.
 
-.. list-table:: Top power grid, per rail (flow settings of the top, release run of commit 709aed7, 2026-12-22)
+.. list-table:: Top power grid, per rail (flow settings of the top, release run of commit cd72a89, 2026-12-24)
    :header-rows: 1
 
    * - layer
@@ -888,9 +964,12 @@ points). The points are generated by ``flow/bumps.py`` from the top's final
 DEF into the top's sign-off configuration.
 
 The static IR-drop limit of 3% is shared between the levels, since their
-drops add. A partition may drop 0.75% and the top 2.25%. Every figure
-below is an estimate, because the SRAM power rests on the specification's
-estimates for abstract models.
+drops add. A partition may drop 0.75% and the top 2.25%. The power and IR-drop
+figures below are release 1.0's. Release 1.3's are 270.1 mW and 0.543% for a
+slice, 78.7 mW and 0.658% for the copy engine, and 1,193.1 mW for the top with
+its partitions, whose grid analysis reads 1.62% (VDD) and 2.17% (VSS) at the
+top and 2.17% and 2.68% flat. Every one of them is an estimate, because the
+SRAM power rests on the specification's estimates for abstract models.
 
 .. list-table:: Power and static IR drop (estimates, release run of commit 709aed7, 2026-12-22)
    :header-rows: 1
@@ -922,19 +1001,19 @@ estimates for abstract models.
      - 3%
 
 Power is that of the testbench's workload at TT in mode ``func``. The top's
-figure counts each partition with the power of its own run, and 174.0 mW of
-the 1,194.1 mW are the SRAM estimates.
+figure counts each partition with the power of its own run, and in release
+1.0 174.0 mW of the 1,194.1 mW were the SRAM estimates.
 
 The sign-off command feeds each partition's whole current into the top's
 grid along one line across the partition's middle, whereas the partition
-draws it over its supply pins under the top's straps. It therefore reads
-9.2% (64.4 mV, at slice 3) on ``VDD`` and 8.7% (60.7 mV, at slice 1) on
-``VSS``, and its IR check of the top stays open. ``make ir-grid`` stands in.
-It solves the top's grid with each partition drawing its current over its
-own pin shapes, and adds the partitions' own drops for the flat figure. Its
-worst drops lie at the slices' pins on the south edge (``VDD`` 11.4 mV at
-slice 2, ``VSS`` 13.9 mV at slice 0), and every figure is within its
-limit.
+draws it over its supply pins under the top's straps. In release 1.0 it
+therefore read 9.2% (64.4 mV, at slice 3) on ``VDD`` and 8.7% (60.7 mV, at
+slice 1) on ``VSS``, and its IR check of the top stayed open. ``make
+ir-grid`` stands in. It solves the top's grid with each partition drawing its
+current over its own pin shapes, and adds the partitions' own drops for the
+flat figure. In release 1.0 its worst drops lay at the slices' pins on the
+south edge (``VDD`` 11.4 mV at slice 2, ``VSS`` 13.9 mV at slice 0), and
+every figure was within its limit.
 
 Scan
 ====
@@ -944,7 +1023,7 @@ and at 0 in mode ``func``. The chains shift at 100 MHz. The top's two reset
 synchronizer flops stay out of the chains, so that each stage feeds only the
 next.
 
-.. list-table:: Scan chains (scan shift simulation and abstract, release run of commit 709aed7, 2026-12-22)
+.. list-table:: Scan chains (scan shift simulation and abstract, release run of commit cd72a89, 2026-12-24)
    :header-rows: 1
 
    * - chains
@@ -953,22 +1032,23 @@ next.
      - pins
    * - 0 to 7
      - the top's own
-     - 896 to 897
-     - south, between 242.6 and 248.1 um
+     - 901 to 902
+     - south, between 243.7 and 249.2 um
    * - 8 + 8i to 15 + 8i
      - slice i
-     - 1,594
+     - 1,594 to 1,595
      - south, under the slice
    * - 40 to 47
      - copy engine
      - 895 to 896
-     - south, under the copy engine, between 380.0 and 395.6 um
+     - south, under the copy engine, between 381.1 and 396.7 um
 
-No chain holds more than 2,000 flops. The scan shift simulation (``make
-scan``) shifted a walking one through every chain of the top in 3,220 cycles
-at 10 ns, with no mismatch. In flat timing of mode ``shift`` the scan ports
-meet setup with 5,626.8 ps or more at SS and hold with 25.8 ps or more at FF
-(see Port budgets and timing at the edges).
+No chain holds more than 2,000 flops. The scan shift simulation of the
+released layouts (``make spare-scan``) shifted a walking one through every
+chain of the top in 3,222 cycles at 10 ns, with no mismatch. In flat timing of
+mode ``shift`` the scan ports meet setup with 5,612.7 ps or more at SS and
+hold with 27.6 ps or more at SS and 19.5 ps or more at FF (see Port budgets
+and timing at the edges).
 
 In mode ``func`` the scan inputs into the partitions have a setup false path,
 because with ``scan_en`` low they reach no flop's state. The timing model
@@ -978,12 +1058,12 @@ leaves that exception out, so it holds setup arcs on ``scan_in[8]`` to
 Hand-off views
 ==============
 
-``make handoff`` builds the views into ``build/handoff`` from the final
-databases of the three levels. It first checks that the partitions' timing
-views and the top's final database were made from the current final
-databases, and it stops if they were not. In the release run of commit
-709aed7, 2026-12-22, ``make handoff`` and ``make handoff-compare`` together
-took 44 s on 8 threads.
+``make handoff`` builds the views into ``build/spare/handoff`` from the final
+databases of the three levels, with their spare cells. It first checks that
+the partitions' timing views and the top's final database were made from the
+current final databases, and it stops if they were not. In release run of commit cd72a89, 2026-12-24 the views
+and their comparison with flat timing (``make handoff-compare``) took 61 s on
+8 threads.
 
 .. list-table:: Views
    :header-rows: 1
@@ -1041,47 +1121,47 @@ cell (BUFx4) into the model's pin capacitance, as a timer that reads the
 model does. A port where the model is more optimistic than the clock's hold
 uncertainty (10 ps) fails.
 
-.. list-table:: Model slack less flat slack (model comparison, release run of commit 709aed7, 2026-12-22)
+.. list-table:: Model slack less flat slack (model comparison, release run of commit cd72a89, 2026-12-24)
    :header-rows: 1
 
    * - ports
      - setup at SS (ps)
      - hold at FF (ps)
    * - records ``n_rec*_data``, into the top's registers
-     - -2.8 to +0.3
-     - 0.0 to +1.1
+     - -2.5 to +0.3
+     - 0.0 to +1.0
    * - far read inputs ``n_rd_req_ready`` and ``n_rd_ret_*``, into the copy
        engine
-     - -10.4 to +0.9
-     - -0.7 to +5.2
+     - -30.6 to +0.7
+     - -0.5 to +4.6
    * - ``s_wr_ready`` and ``s_cmt_ack``, into the copy engine
-     - -14.8 to +0.9
-     - -0.7 to -0.6
+     - -14.5 to +0.6
+     - -0.4
    * - register port ``w_*`` inputs, into the top's registers
-     - -14.0 to 0.0
-     - +0.5 to +7.7
+     - -13.4 to +0.1
+     - +0.4 to +7.5
    * - ``scan_in`` in mode ``func`` (the top's 8 chains at setup, all 48 at
        hold)
-     - -11.2 to +0.3
-     - -0.7 to +4.9
+     - -6.2 to -0.2
+     - -0.4 to +5.0
    * - every output
-     - -3.1 to +1.5
-     - -2.3 to +1.4
+     - -3.2 to +3.6
+     - -2.2 to +1.0
 
 A positive figure means that the model is more optimistic than flat timing.
 ``rst_n``, whose only path is the asynchronous one into the synchronizer, and
 ``scan_en``, which flat timing leaves untimed, are not compared. ``make
-handoff-compare`` passed. The most optimistic port is ``w_reg_wdata[20]`` at
-hold, by 7.7 ps.
+handoff-compare`` passed. The most optimistic port is ``w_reg_wdata[23]`` at
+hold, by 7.5 ps.
 
-Inputs with a long wire inside the macro, such as ``w_reg_wdata[20]`` with
-28.3 fF of pin capacitance, read pessimistic at setup and slightly optimistic
-at hold. The model lumps the internal wire into the pin capacitance, so a
-timer sees more load on the driver than the effective capacitance that flat
-timing uses, and the input arrives later.
+Inputs with a long wire inside the macro, such as ``w_reg_wdata`` and
+``w_reg_addr`` with up to 24.7 fF of pin capacitance, read pessimistic at
+setup and slightly optimistic at hold. The model lumps the internal wire into
+the pin capacitance, so a timer sees more load on the driver than the
+effective capacitance that flat timing uses, and the input arrives later.
 
-Releases 1.1 and 1.2
-====================
+Releases 1.1 to 1.3
+===================
 
 Release 1.1 changes no port, pin, outline or clock of the macro. Release 1.2 adds spare cell groups to
 every level's base layers (the Cleat-HPM specification, section Spare cells): 45 groups in each slice,
@@ -1179,3 +1259,25 @@ of its own run.
      - 6.7
      - 1,173.3
 
+Release 1.3 lays every level out again from patched sources with new
+constraints, and then adds the spare cell groups as release 1.2 did: 45 in
+each slice, 20 in the copy engine and 81 in the top's own area. For the
+integrator it changes three things:
+
+* ``rst_n`` reaches only the reset synchronizer. The outputs
+  ``n_rd_req_valid``, ``n_rd_ret_credit``, ``s_wr_valid``, ``s_cmt_req`` and
+  ``w_reg_ack`` are gated by reset registers behind it (see Reset), so flat
+  timing no longer has a path from ``rst_n`` to an output.
+* ``STATUS`` bit 27, which is 1 while the drain window after a reset is open,
+  has a closed flag beside the top's count. Once the window closes, because
+  the count reaches ``DRAIN_CYCLES`` or a write brings ``DRAIN_CYCLES`` to the
+  count or below, the bit reads 0 until the next reset. A larger
+  ``DRAIN_CYCLES`` written after the close does not reopen the window (see
+  the interface specification, register ``STATUS``).
+* The memories are derated in every level's constraints, and every timing
+  figure through a memory is an estimate (see Port budgets and timing at the
+  edges).
+
+The ports, the pin order and layers and the clock are unchanged. The outline
+is 2.16 um wider than in release 1.0 (648.216 x 220.32 um), so the pins of
+the north and south edges lie at new positions, which Outline and pins gives.

@@ -717,3 +717,12 @@ Each row is a run that decided something. Timing is at the slow corner (SS) unle
      - 0
      - 0 router; slice and copy SIGNOFF PASS, top SIGNOFF OPEN (IR, tool)
      - spares 1.23%, 1.02%, 1.94% of cell area; farthest point 19.4, 22.9, 24.1 um
+   * - 2026-12-24 release-1.3
+     - all (new layouts of release 1.3 with spares)
+     - whole sign-off of each level and the own checks (commit cd72a89; run record "Release 1.3")
+     - slice +54.4, copy +12.2, top +2.1; flat +4.0
+     - 0
+     - slice +8.1, copy +10.3, top +12.0 (FF); flat +10.2
+     - 0
+     - 0 router; slice and copy SIGNOFF PASS, top SIGNOFF OPEN (IR, tool); flat budget of free_valid 4.8 ps short
+     - spares 45, 20, 81 groups; farthest point 17.3, 21.8, 24.1 um

@@ -4,18 +4,18 @@ hpm_copy,bench_near_write_lines_per_cycle,1
 hpm_copy,bench_record_to_commit_cycles,6
 hpm_copy,bench_record_to_commit_unblocked_max,5
 hpm_copy,bench_records_per_cycle,8
-hpm_copy,cell_area_um2,5443.72
-hpm_copy,core_area_um2,9461.84
-hpm_copy,die_area_um2,9690.68
+hpm_copy,cell_area_um2,5516.05
+hpm_copy,core_area_um2,9501.26
+hpm_copy,die_area_um2,9730.4
 hpm_copy,excepted_endpoints,0
 hpm_copy,exceptions,2
-hpm_copy,hold_slack_ns,0.009675
+hpm_copy,hold_slack_ns,0.010313
 hpm_copy,period_ns,0.833
-hpm_copy,power_mw,78.5715
-hpm_copy,setup_slack_ns,0.015533
-hpm_copy,synth_cells,31560
+hpm_copy,power_mw,78.7096
+hpm_copy,setup_slack_ns,0.012173
+hpm_copy,synth_cells,31634
 hpm_copy,timed_endpoints,32198
-hpm_copy,wire_length_um,272507
+hpm_copy,wire_length_um,275935
 hpm_copy_spare,bench_far_read_lines_per_cycle,1
 hpm_copy_spare,bench_near_write_lines_per_cycle,1
 hpm_copy_spare,bench_record_to_commit_cycles,6
@@ -38,18 +38,18 @@ hpm_slice,bench_near_write_lines_per_cycle,1
 hpm_slice,bench_record_to_commit_cycles,6
 hpm_slice,bench_record_to_commit_unblocked_max,5
 hpm_slice,bench_records_per_cycle,8
-hpm_slice,cell_area_um2,10061.1
-hpm_slice,core_area_um2,23477.9
-hpm_slice,die_area_um2,23823.7
+hpm_slice,cell_area_um2,10086.7
+hpm_slice,core_area_um2,23588.1
+hpm_slice,die_area_um2,23934.5
 hpm_slice,excepted_endpoints,0
 hpm_slice,exceptions,2
-hpm_slice,hold_slack_ns,0.011047
+hpm_slice,hold_slack_ns,0.008139
 hpm_slice,period_ns,0.833
-hpm_slice,power_mw,270.489
-hpm_slice,setup_slack_ns,0.049664
-hpm_slice,synth_cells,66791
-hpm_slice,timed_endpoints,60600
-hpm_slice,wire_length_um,482375
+hpm_slice,power_mw,270.057
+hpm_slice,setup_slack_ns,0.054404
+hpm_slice,synth_cells,68366
+hpm_slice,timed_endpoints,60604
+hpm_slice,wire_length_um,487173
 hpm_slice_eco1,bench_far_read_lines_per_cycle,1
 hpm_slice_eco1,bench_near_write_lines_per_cycle,1
 hpm_slice_eco1,bench_record_to_commit_cycles,6
@@ -89,20 +89,20 @@ hpm_top,bench_near_write_lines_per_cycle,1
 hpm_top,bench_record_to_commit_cycles,6
 hpm_top,bench_record_to_commit_unblocked_max,5
 hpm_top,bench_records_per_cycle,8
-hpm_top,cell_area_um2,5277.04
-hpm_top,core_area_um2,138615
-hpm_top,die_area_um2,142339
-hpm_top,die_aspect_ratio,2.93235
-hpm_top,excepted_endpoints,64
+hpm_top,cell_area_um2,5530.3
+hpm_top,core_area_um2,139082
+hpm_top,die_area_um2,142815
+hpm_top,die_aspect_ratio,2.94216
+hpm_top,excepted_endpoints,44
 hpm_top,exceptions,7
-hpm_top,hold_slack_ns,0.009547
+hpm_top,hold_slack_ns,0.012022
 hpm_top,max_delays_ns,0.833
 hpm_top,period_ns,0.833
-hpm_top,power_mw,1194.13
-hpm_top,setup_slack_ns,0.02084
-hpm_top,synth_cells,27872
-hpm_top,timed_endpoints,33764
-hpm_top,wire_length_um,589433
+hpm_top,power_mw,1193.09
+hpm_top,setup_slack_ns,0.002081
+hpm_top,synth_cells,28368
+hpm_top,timed_endpoints,33940
+hpm_top,wire_length_um,605658
 hpm_top_eco1,bench_far_read_lines_per_cycle,1
 hpm_top_eco1,bench_near_write_lines_per_cycle,1
 hpm_top_eco1,bench_record_to_commit_cycles,6
