@@ -7,7 +7,7 @@ frames of the DDR5 near tier, committing each remap only after a copy pass in wh
 written again. It is built in ASAP7 at 1.2 GHz as a top level (`hpm_top`) with five hardened
 partitions: four sketch slices (`hpm_slice`) and one copy engine (`hpm_copy`), with 138 SRAM macros.
 
-![Final layout of the top level: the slices u_slice0 to u_slice3 and the copy engine u_copy outlined, the top's two SRAMs in green, the partitions' register files in purple and the top's own signal wires on M5 to M7 drawn thin, without standard cells, lower metals and power straps (drawn by flow/readme_picture.py from the final GDS and DEF of release 1.0)](doc/images/hpm_top_readme.png)
+![Final layout of the top level: the slices u_slice0 to u_slice3 and the copy engine u_copy outlined, the top's two SRAMs in green, the partitions' register files in purple and the top's own signal wires on M5 to M7 drawn thin, without standard cells, lower metals and power straps (drawn by flow/readme_picture.py from the final GDS and DEF of the top before its spare stage, release run of release 1.3)](doc/images/hpm_top_readme.png)
 
 The design is specified in the [Cleat-HPM specification](doc/plan.rst), its ports, registers and
 protocols in the [interface specification](doc/interface.rst). The [integration notes](doc/integration.rst)
