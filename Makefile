@@ -38,6 +38,8 @@ hpm_top_BOXES := hpm_slice hpm_copy
 # timed from its clock tree on with the views of their routed databases.
 hpm_top_BLOCKS := $(BUILD)/hpm_slice/abstract/hpm_slice.lef $(BUILD)/hpm_slice/abstract/hpm_slice_slow.lib \
 	$(BUILD)/hpm_copy/abstract/hpm_copy.lef $(BUILD)/hpm_copy/abstract/hpm_copy_slow.lib
+# the partitions' port budgets, which the top's flow holds its side of each partition port to
+hpm_top_BUDGETS := $(BUILD)/hpm_top/budgets.tcl flow/budgets.tcl
 hpm_top_CORNER_BLOCKS := $(BUILD)/hpm_slice/views/hpm_slice.lef $(BUILD)/hpm_slice/views/hpm_slice_slow.lib \
 	$(BUILD)/hpm_slice/views/hpm_slice_fast.lib $(BUILD)/hpm_copy/views/hpm_copy.lef \
 	$(BUILD)/hpm_copy/views/hpm_copy_slow.lib $(BUILD)/hpm_copy/views/hpm_copy_fast.lib \
@@ -78,38 +80,38 @@ $(BUILD)/$(1)/floorplan/$(1).odb: $(BUILD)/$(1)/floorplan/inputs.sha
 	$$(call layout,$(1),floorplan)
 
 $(1)-place: $(BUILD)/$(1)/place/$(1).odb
-$(BUILD)/$(1)/place/inputs.sha: $(BUILD)/$(1)/floorplan/$(1).odb FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/floorplan/$(1).odb $$($(1)_BLOCKS) flow/common.tcl flow/settings/$(1).tcl \
+$(BUILD)/$(1)/place/inputs.sha: $(BUILD)/$(1)/floorplan/$(1).odb FORCE $$($(1)_BUDGETS)
+	@$(STAMP) $$@ $$($(1)_BUDGETS) $(BUILD)/$(1)/floorplan/$(1).odb $$($(1)_BLOCKS) flow/common.tcl flow/settings/$(1).tcl \
 		flow/place.tcl flow/scan_stitch.tcl flow/report.tcl constraints/$(1)_func.sdc -- $(THREADS)
 $(BUILD)/$(1)/place/$(1).odb: $(BUILD)/$(1)/place/inputs.sha
 	$$(call layout,$(1),place)
 
 $(1)-cts: $(BUILD)/$(1)/cts/$(1).odb
-$(BUILD)/$(1)/cts/inputs.sha: $(BUILD)/$(1)/place/$(1).odb $$($(1)_CORNER_BLOCKS) FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/place/$(1).odb $$($(1)_CORNER_BLOCKS) flow/common.tcl flow/settings/$(1).tcl \
+$(BUILD)/$(1)/cts/inputs.sha: $(BUILD)/$(1)/place/$(1).odb $$($(1)_CORNER_BLOCKS) FORCE $$($(1)_BUDGETS)
+	@$(STAMP) $$@ $$($(1)_BUDGETS) $(BUILD)/$(1)/place/$(1).odb $$($(1)_CORNER_BLOCKS) flow/common.tcl flow/settings/$(1).tcl \
 		flow/cts.tcl flow/macro_clock.tcl flow/clock_trunk.tcl flow/pass_through.tcl flow/report.tcl constraints/$(1)_func.sdc -- $(THREADS)
 $(BUILD)/$(1)/cts/$(1).odb: $(BUILD)/$(1)/cts/inputs.sha
 	$$(call layout,$(1),cts)
 
 $(1)-route: $(BUILD)/$(1)/route/$(1).odb
-$(BUILD)/$(1)/route/inputs.sha: $(BUILD)/$(1)/cts/$(1).odb $$($(1)_CORNER_BLOCKS) FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/cts/$(1).odb $$($(1)_CORNER_BLOCKS) flow/common.tcl flow/settings/$(1).tcl \
+$(BUILD)/$(1)/route/inputs.sha: $(BUILD)/$(1)/cts/$(1).odb $$($(1)_CORNER_BLOCKS) FORCE $$($(1)_BUDGETS)
+	@$(STAMP) $$@ $$($(1)_BUDGETS) $(BUILD)/$(1)/cts/$(1).odb $$($(1)_CORNER_BLOCKS) flow/common.tcl flow/settings/$(1).tcl \
 		flow/route.tcl flow/clock_trunk.tcl flow/macro_clock.tcl flow/pass_through.tcl flow/report.tcl constraints/$(1)_func.sdc -- $(THREADS)
 $(BUILD)/$(1)/route/$(1).odb: $(BUILD)/$(1)/route/inputs.sha
 	$$(call layout,$(1),route)
 
 # routed repair
 $(1)-eco: $(BUILD)/$(1)/eco/$(1).odb
-$(BUILD)/$(1)/eco/inputs.sha: $(BUILD)/$(1)/route/$(1).odb $$($(1)_CORNER_BLOCKS) FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/route/$(1).odb $$($(1)_CORNER_BLOCKS) flow/common.tcl flow/settings/$(1).tcl \
+$(BUILD)/$(1)/eco/inputs.sha: $(BUILD)/$(1)/route/$(1).odb $$($(1)_CORNER_BLOCKS) FORCE $$($(1)_BUDGETS)
+	@$(STAMP) $$@ $$($(1)_BUDGETS) $(BUILD)/$(1)/route/$(1).odb $$($(1)_CORNER_BLOCKS) flow/common.tcl flow/settings/$(1).tcl \
 		flow/eco.tcl flow/clock_trunk.tcl flow/macro_clock.tcl flow/pass_through.tcl flow/report.tcl tools/stage.tcl constraints/$(1)_func.sdc -- $(THREADS)
 $(BUILD)/$(1)/eco/$(1).odb: $(BUILD)/$(1)/eco/inputs.sha
 	$$(call layout,$(1),eco)
 
 # final files and GDS
 $(1)-final: $(BUILD)/$(1)/final/$(1).gds
-$(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/eco/$(1).odb $$($(1)_CORNER_BLOCKS) $$($(1)_GDS) FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/eco/$(1).odb $$($(1)_CORNER_BLOCKS) $$($(1)_GDS) flow/common.tcl \
+$(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/eco/$(1).odb $$($(1)_CORNER_BLOCKS) $$($(1)_GDS) FORCE $$($(1)_BUDGETS)
+	@$(STAMP) $$@ $$($(1)_BUDGETS) $(BUILD)/$(1)/eco/$(1).odb $$($(1)_CORNER_BLOCKS) $$($(1)_GDS) flow/common.tcl \
 		flow/settings/$(1).tcl flow/final.tcl flow/report.tcl flow/gds_merge.py constraints/$(1)_func.sdc -- $(THREADS)
 $(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/final/inputs.sha
 	$$(call layout,$(1),final)
@@ -162,6 +164,12 @@ $(foreach level,hpm_slice hpm_copy,$(eval $(BUILD)/$(level)/final/clocks.tsv: $(
 define view_files
 $(foreach corner,slow typical fast,$(BUILD)/$(1)/$(2)/$(1)_$(corner).lib): $(BUILD)/$(1)/$(2)/$(1).lef
 endef
+# the partitions' budgets for the top's flow, from their sign-off configurations
+$(BUILD)/hpm_top/budgets.tcl: scripts/partition_budgets.py scripts/flat_budgets.py signoff/hpm_slice.toml signoff/hpm_copy.toml
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/partition_budgets.py hpm_slice=signoff/hpm_slice.toml hpm_copy=signoff/hpm_copy.toml > $@.new
+	mv $@.new $@
+
 $(foreach level,hpm_slice hpm_copy,$(foreach dir,abstract views,$(eval $(call view_files,$(level),$(dir)))))
 
 # floorplan check, bad input

@@ -1420,6 +1420,21 @@ timing missed hold on those paths by 5 ps at the fast corner, where the top's
 own timing with the engine's model met it. The budgets against the top's side
 in flat timing are in the integration notes, section Partition budgets.
 
+The top's flow holds its side of every partition port to these budgets, as
+flat timing counts it, in each stage from placement to the final report
+(``flow/budgets.tcl``, with the budgets written from the partitions' sign-off
+configurations by ``scripts/partition_budgets.py``). A partition's output
+starts at the partition's mean register clock arrival plus the period, less
+the uncertainty and the output budget, and a partition's input must arrive by
+that mean plus the input budget. The mean is the arrival at the partition's
+clock pin plus the mean of the partition's own clock report; before the clock
+tree it is 0. These bounds are setup checks only and come on top of the
+partitions' timing models. Sign-off times the top with the models alone, and
+flat timing judges the budgets. An output's bound counts from a launch with no
+common clock path, so it is about 10 ps tighter than flat timing's, and at the
+fast corner it starts at the partition's clock pin at that corner plus the
+slow corner's inner mean.
+
 Ready paths
 -----------
 

@@ -31,6 +31,9 @@ if {$trunk} {
 # constraints are read again because the port budgets now count from the tree's mean arrival.
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
+if {[llength $blocks]} {
+  source flow/budgets.tcl
+}
 estimate_parasitics -placement
 if {$trunk} {
   detailed_placement

@@ -3,6 +3,9 @@ source flow/common.tcl
 read_db $build/route/$level.odb
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
+if {[llength $blocks]} {
+  source flow/budgets.tcl
+}
 if {!$noise_cures} {
   no_noise_cures
 }

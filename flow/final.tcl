@@ -18,7 +18,10 @@ write_def $build/final/$level.def
 write_verilog $build/final/$level.v
 write_sdc $build/final/$level.sdc
 
-# timing reports
+# timing reports, with the partitions' budgets at the top after the constraints are written
+if {[llength $blocks]} {
+  source flow/budgets.tcl
+}
 source flow/report.tcl
 foreach corner $corners {
   report_checks -path_delay max -corner $corner -format end -group_path_count 10 > $build/final/setup_$corner.txt

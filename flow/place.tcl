@@ -2,6 +2,9 @@ source flow/common.tcl
 
 read_db $build/floorplan/$level.odb
 read_sdc constraints/${level}_func.sdc
+if {[llength $blocks]} {
+  source flow/budgets.tcl
+}
 if {!$noise_cures} {
   no_noise_cures
 }

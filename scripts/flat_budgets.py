@@ -20,6 +20,10 @@ import tomllib
 from collections import defaultdict
 
 JUDGED = {"slow": ("setup_wns_ps", "hold_wns_ps"), "fast": ("hold_wns_ps",)}
+PERIOD_PS = 833.0
+UNCERTAINTY_PS = 25.0
+# pins that no budget covers: the clock, and the scan ports, which mode shift times
+UNBUDGETED = ("clk", "scan_en", "scan_*")
 LEVELS = {"u_slice0": "hpm_slice", "u_slice1": "hpm_slice", "u_slice2": "hpm_slice", "u_slice3": "hpm_slice",
           "u_copy": "hpm_copy"}
 
@@ -101,8 +105,8 @@ def clock_figures(folder):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folders", nargs="+")
-    parser.add_argument("--period", type=float, default=833.0)
-    parser.add_argument("--uncertainty", type=float, default=25.0)
+    parser.add_argument("--period", type=float, default=PERIOD_PS)
+    parser.add_argument("--uncertainty", type=float, default=UNCERTAINTY_PS)
     parser.add_argument("--config", action="append", default=[], metavar="LEVEL=FILE",
                         help="a partition's configuration, where it is not signoff/LEVEL.toml")
     args = parser.parse_args()
@@ -140,7 +144,7 @@ def main():
             instance = row["instance"]
             level = LEVELS[instance]
             port = re.sub(r"\[\d+\]$", "", row["pin"])
-            if port in ("clk", "scan_en") or port.startswith("scan_"):
+            if any(fnmatch.fnmatchcase(port, pattern) for pattern in UNBUDGETED):
                 continue
             direction = row["direction"]
             arrival, slack = number(row["arrival_max"]), number(row["slack_max"])

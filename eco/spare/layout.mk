@@ -50,9 +50,9 @@ $(SPARE)/$(1)/eco/$(1).odb: $(SPARE)/$(1)/eco/inputs.sha
 	SPARE_START=$$($(1)_SPARE_START)/$(1).odb $$(call eco_layout,$(1),spare,$(SPARE)/$(1),$(SPARE_BLOCK_DIRS))
 
 # final files and GDS as for the release
-$(SPARE)/$(1)/final/inputs.sha: $(SPARE)/$(1)/eco/$(1).odb $$($(1)_SPARE_BLOCKS) $$($(1)_SPARE_GDS) FORCE
+$(SPARE)/$(1)/final/inputs.sha: $(SPARE)/$(1)/eco/$(1).odb $$($(1)_SPARE_BLOCKS) $$($(1)_SPARE_GDS) FORCE $$($(1)_BUDGETS)
 	@mkdir -p $(SPARE)/$(1)/final
-	@$(STAMP) $$@ $(SPARE)/$(1)/eco/$(1).odb $$($(1)_SPARE_BLOCKS) $$($(1)_SPARE_GDS) flow/common.tcl \
+	@$(STAMP) $$@ $$($(1)_BUDGETS) $(SPARE)/$(1)/eco/$(1).odb $$($(1)_SPARE_BLOCKS) $$($(1)_SPARE_GDS) flow/common.tcl \
 		flow/settings/$(1).tcl flow/final.tcl flow/report.tcl flow/macro_clock.tcl flow/gds_merge.py \
 		constraints/$(1)_func.sdc -- $(THREADS)
 $(SPARE)/$(1)/final/$(1).odb: $(SPARE)/$(1)/final/inputs.sha
