@@ -505,8 +505,11 @@ trunk"; the rows give what was changed after the review.
        gates lie 17.5 ps ahead (``u_free``), 10.4 ps ahead (``u_heap``) and
        6.0 ps behind (``u_regs``), the copy engine's worst 13.9 ps ahead and
        one gate of 64 registers in each slice 32.6 ps behind. Flat timing
-       meets setup and hold with these offsets.
-     - clock report of the release run (run record "Release 1.0")
+       meets setup and hold with these offsets. In release 1.3 the top's
+       gates lie 40.1 ps ahead (``u_regs``), 15.1 ps ahead (``u_heap``) and
+       7.9 ps behind (``u_free``), and flat timing meets with them too.
+     - clock report of the release run (run record "Release 1.0") and of
+       the second release run of release 1.3
      - 1.0 fixed, 1.1 fixed, 1.2 fixed, 1.3 fixed
    * - R3-07
      - The balance had no report of what it could not reach, and marked the

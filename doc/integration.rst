@@ -11,10 +11,9 @@ Cleat-HPM interface specification, and the design in the Cleat-HPM
 specification.
 
 Every figure below comes from the release run of release 1.3 (commit
-cd72a89, 2026-12-24), unless its table or sentence names another release. The
+e6663c8, 2026-12-24), unless its table or sentence names another release. The
 port skew table and the power and IR-drop table are release 1.0's, and the
-sentences beside them give release 1.3's figures. The model comparison comes
-from a CI run of the same layouts.
+sentences beside them give release 1.3's figures.
 
 The memories (register files and RAMs) have a typical timing view only, and
 their timing at SS and FF is scaled from it (see Port budgets and timing at
@@ -24,7 +23,7 @@ an estimate and is marked as one.
 Outline and pins
 ================
 
-.. list-table:: Outline (release run of commit cd72a89)
+.. list-table:: Outline (release run of commit e6663c8)
    :header-rows: 1
 
    * - item
@@ -55,7 +54,7 @@ edge, layer, position, its index in its neighbour's port order
 (``port_order``) and its rank along the edge (``edge_rank``, west to east or
 south to north). The table below summarizes it.
 
-.. list-table:: Pin order (release run of commit cd72a89)
+.. list-table:: Pin order (release run of commit e6663c8)
    :header-rows: 1
    :widths: 10 22 48 20
 
@@ -151,7 +150,7 @@ the north strip. Each group is delayed to the slices'
 mean arrival, as the Cleat-HPM specification, section Clock distribution,
 describes.
 
-.. list-table:: Clock arrival at the registers, by level (flat timing, release run of commit cd72a89, 2026-12-24)
+.. list-table:: Clock arrival at the registers, by level (flat timing, release run of commit e6663c8, 2026-12-24)
    :header-rows: 1
 
    * - level
@@ -160,20 +159,20 @@ describes.
      - FF mean (range) (ps)
    * - top
      - 7,218
-     - 445.1 (373.2 to 464.2)
-     - 294.9 (240.0 to 309.9)
+     - 431.5 (350.9 to 453.1)
+     - 284.6 (221.4 to 311.4)
    * - each slice
      - 12,785
      - 432.5 to 433.9 (335.7 to 452.8)
      - 305.5 to 306.7 (224.7 to 323.4)
    * - copy engine
      - 7,171
-     - 424.0 (406.9 to 439.1)
-     - 271.4 (247.2 to 282.5)
+     - 441.0 (423.9 to 456.1)
+     - 289.0 (264.7 to 300.1)
    * - whole engine
      - 65,529
-     - 433.7 (335.7 to 464.2)
-     - 301.2 (224.7 to 323.4)
+     - 434.0 (335.7 to 456.1)
+     - 302.0 (221.4 to 323.4)
 
 The spare flops have their clock pins tied and see no clock, so the table
 leaves them out.
@@ -183,7 +182,7 @@ below gives, for each gate of the top and for the worst gate of each
 partition, the mean arrival of its registers less the mean of the
 free-running registers of the same level. A negative offset is early.
 
-.. list-table:: Gated against free-running registers (flat timing, release run of commit cd72a89, 2026-12-24)
+.. list-table:: Gated against free-running registers (flat timing, release run of commit e6663c8, 2026-12-24)
    :header-rows: 1
 
    * - level
@@ -194,18 +193,18 @@ free-running registers of the same level. A negative offset is early.
    * - top
      - ``u_free.u_free_gate.u_icg``
      - 120
-     - +0.4
-     - +2.1
+     - +7.9
+     - +11.9
    * - top
      - ``u_heap.u_heap_gate.u_icg``
      - 529
-     - +9.9
-     - +8.2
+     - -15.1
+     - -12.7
    * - top
      - ``u_regs.u_regfile_gate.u_icg``
      - 389
-     - +19.9
-     - +8.3
+     - -40.1
+     - -29.9
    * - copy engine
      - ``gen_slot[0].u_slot.u_state_gate.u_icg``, worst at SS
      - 143
@@ -225,6 +224,9 @@ free-running registers of the same level. A negative offset is early.
 
 These offsets lie inside the macro, and flat timing and the final timing of
 each level meet setup and hold with them, so the integrator has nothing to do.
+The register file's gate of the top is the farthest from the free-running
+mean, 40.1 ps early at SS, because the top's gates are placed at the tree step
+and not moved after the routed balance.
 
 The table below gives the clock at the port registers, from the ``clk`` pin to
 their clock pins. They are taken as the 457 registers that take a record or
@@ -233,7 +235,7 @@ and inverters only: 376 record registers of the north strip and 81 of the
 register port. The top's final stage gives the same arrivals at SS as flat
 timing.
 
-.. list-table:: Clock at the port registers (flat timing, release run of commit cd72a89, 2026-12-24)
+.. list-table:: Clock at the port registers (flat timing, release run of commit e6663c8, 2026-12-24)
    :header-rows: 1
 
    * - corner
@@ -242,24 +244,26 @@ timing.
      - skew (ps)
      - limit (ps)
    * - SS
-     - 445.5
-     - 437.2 to 452.1
-     - 14.9
+     - 444.1
+     - 413.5 to 453.1
+     - 39.6
      - 41.65
    * - FF
-     - 302.3
-     - 290.4 to 309.9
-     - 19.5
+     - 302.1
+     - 271.9 to 311.4
+     - 39.5
      - 41.65
 
-The records' registers alone span 14.4 ps at SS and the register port's
-9.2 ps. The limit is 5% of the period. Flat timing runs at SS and FF only,
+The records' registers alone span 39.6 ps at SS and the register port's
+19.1 ps. One record register sets the early end of the range
+(``g_ingress[3].u_ingress.record_b[46]``, 413.5 ps at SS). Without it the
+records span 15.7 ps. The limit is 5% of the period. Flat timing runs at SS and FF only,
 so there is no flat figure at TT.
 
 The sign-off check of the top's clocks takes its own set of 483 port
 registers, and gives the largest offset of a port register from their mean
 arrival at every corner. The table below is release 1.0's. In release 1.3
-the check passes at the top with a port skew of 19.0 ps.
+the check passes at the top with a port skew of 31.4 ps.
 
 .. list-table:: Sign-off check of the port skew, mode ``func`` (release run of commit 709aed7, 2026-12-22)
    :header-rows: 1
@@ -291,7 +295,7 @@ In release 1.0 the check passed at every corner, in modes ``func`` and
 The timing models hold the insertion delay in their arcs, counted from the
 ``clk`` pin. The clock pin is not driven in the models, so the chip's clock
 driver adds its own delay ahead of every arc. In the model comparison of
-release run of commit cd72a89, 2026-12-24 the constraints' BUFx4 driver added 4.3 ps at SS and 2.5 ps at FF (late
+release run of commit e6663c8, 2026-12-24 the constraints' BUFx4 driver added 4.3 ps at SS and 2.5 ps at FF (late
 edge).
 
 Reset
@@ -328,7 +332,7 @@ Port budgets and timing at the edges
 Each port budget is the external delay on the chip's side, counted from the
 mean clock arrival at the engine's port registers. A north input may
 therefore reach its pin up to 375 ps after that mean arrival, which the
-constraints place 434.4 ps after the edge at the ``clk`` pin at SS in flat
+constraints place 431.7 ps after the edge at the ``clk`` pin at SS in flat
 timing.
 
 .. list-table:: Port budgets (the specification's)
@@ -366,7 +370,7 @@ on that scaling and is an estimate. No memory lies on the paths of the ports
 or of the partition boundaries, whose combinational logic ends at flops and
 pins on both sides.
 
-.. list-table:: Flat timing by mode (release run of commit cd72a89, 2026-12-24, figures through a memory are estimates)
+.. list-table:: Flat timing by mode (release run of commit e6663c8, 2026-12-24, figures through a memory are estimates)
    :header-rows: 1
    :widths: 10 10 10 14 56
 
@@ -378,14 +382,14 @@ pins on both sides.
    * - ``func``
      - setup
      - SS
-     - 4.0
-     - ``u_copy/u_writer.u_skid.spare[330]`` to ``scan_out[44]``
+     - 30.7
+     - ``n_rec2_data[67]`` to ``g_ingress[2].u_ingress.record_b[19]``
    * - ``func``
      - hold
      - SS
-     - 27.6
-     - ``scan_in[0]`` to ``g_ingress[1].u_ingress.write_page[0]``, the
-       first flop of chain 0
+     - 27.8
+     - ``u_copy/u_writer.u_skid.head[168]`` to
+       ``u_copy/u_writer.u_skid.spare[129]``
    * - ``func``
      - hold
      - FF
@@ -395,12 +399,12 @@ pins on both sides.
    * - ``shift``
      - setup
      - SS
-     - 791.8
+     - 789.6
      - ``rst_n`` to ``u_rst_sync.stage1``, under its one-period bound
    * - ``shift``
      - hold
      - SS
-     - 27.6
+     - 27.8
      - the same as in mode ``func``
    * - ``shift``
      - hold
@@ -409,22 +413,23 @@ pins on both sides.
      - the same as in mode ``func``
 
 None of these worst paths passes through a memory. The worst path through a
-memory ends at the address of the heap RAM
-(``u_heap.u_heap_ram.u_macro/addr_in[6]``) and meets setup at SS with
-31.3 ps, an estimate.
+memory starts at the read data of the heap RAM
+(``u_heap.u_heap_ram.u_macro/rd_out[41]``, to ``u_heap.decided_move``) and
+meets setup at SS with 56.9 ps, an estimate. The worst path into a memory
+ends at its write data (``wd_in[30]``) with 74.8 ps.
 
-In mode ``shift`` the paths of the clock meet setup with 5,612.7 ps or more
-at SS, at ``scan_in[13]`` into slice 0's chain. The hold paths and their
-slacks are the same in both modes. Setup at FF has more slack, 171.2 ps in
-mode ``func`` (``u_west.pin_rdata[1]`` to ``w_reg_rdata[1]``) and 814.1 ps
+In mode ``shift`` the paths of the clock meet setup with 5,597.0 ps or more
+at SS, at ``scan_in[28]`` into slice 2's chain. The hold paths and their
+slacks are the same in both modes. Setup at FF has more slack, 165.9 ps in
+mode ``func`` (``u_west.pin_rdata[11]`` to ``w_reg_rdata[11]``) and 811.0 ps
 in mode ``shift`` (``rst_n``).
 
 The worst flat slack at the ports of each group is below. Every port meets
-its budget. The least slack is 4.0 ps, on setup at SS at the copy engine's
-scan output ``scan_out[44]`` in mode ``func``. At FF the least is 19.2 ps,
-on hold at the near write's data (``s_wr_data[384]``).
+its budget. The least slack is 30.7 ps, on setup at SS at the records of
+link 2 (``n_rec2_data[67]``). At FF the least is 12.1 ps, on hold at the
+copy engine's scan output ``scan_out[47]``.
 
-.. list-table:: Worst flat slack at the ports (release run of commit cd72a89)
+.. list-table:: Worst flat slack at the ports (release run of commit e6663c8)
    :header-rows: 1
 
    * - ports
@@ -435,53 +440,53 @@ on hold at the near write's data (``s_wr_data[384]``).
      - hold at FF, inputs (ps)
      - hold at FF, outputs (ps)
    * - north records ``n_rec*_data``
-     - 49.3
+     - 30.7
      -
-     - 84.4
+     - 68.4
      -
-     - 29.9
+     - 42.7
      -
    * - north far read ``n_rd_*``
-     - 27.0
-     - 109.9
-     - 115.0
-     - 110.2
-     - 70.6
-     - 36.0
+     - 93.3
+     - 77.5
+     - 60.4
+     - 122.2
+     - 40.0
+     - 39.1
    * - south ``s_*``
-     - 29.6
-     - 128.5
-     - 113.2
-     - 100.6
-     - 72.4
-     - 19.2
+     - 47.6
+     - 100.5
+     - 99.4
+     - 106.0
+     - 56.0
+     - 22.3
    * - west ``w_*``
-     - 28.2
-     - 23.3
-     - 39.5
-     - 107.7
-     - 33.9
-     - 49.9
+     - 31.3
+     - 50.1
+     - 56.2
+     - 144.8
+     - 42.6
+     - 49.5
    * - scan in mode ``func``
-     - 104.6
-     - 4.0
-     - 27.6
-     - 91.6
-     - 19.5
-     - 34.5
+     - 89.6
+     - 66.2
+     - 56.2
+     - 94.2
+     - 33.7
+     - 12.1
    * - scan in mode ``shift``
-     - 5,612.7
-     - 5,621.0
-     - 27.6
-     - 91.6
-     - 19.5
-     - 34.5
+     - 5,597.0
+     - 5,683.2
+     - 56.2
+     - 94.2
+     - 33.7
+     - 12.1
 
 The sign-off of each level times its own netlist, the top with the
 partitions' timing models. Every level meets setup and hold at every corner
 in both modes. Paths through a memory are estimates.
 
-.. list-table:: Sign-off slacks (release run of commit cd72a89)
+.. list-table:: Sign-off slacks (release run of commit e6663c8)
    :header-rows: 1
 
    * - level
@@ -511,13 +516,13 @@ in both modes. Paths through a memory are estimates.
      - pass
    * - ``hpm_top``
      - ``func``
-     - 2.1
-     - 12.0
+     - 29.6
+     - 12.3
      - open (IR drop, see Power)
    * - ``hpm_top``
      - ``shift``
-     - 792.0
-     - 12.0
+     - 789.9
+     - 12.3
      - open (IR drop, see Power)
 
 Partition budgets
@@ -533,14 +538,12 @@ of the boundary path's flat slack. A partition's scan ports and clock are left
 out, and so are the 14 bits of each slice's ``rec_data`` that the slice does
 not use (``[46:40]`` and ``[94:88]``).
 
-One port misses its budget. The top side of the copy engine's output
-``free_valid`` is 589.8 ps against a budget of 585 ps, so the budget is
-4.8 ps short (margin -4.8 ps), and the budget check of ``make
-spare-flat-timing`` fails on it. The boundary path of ``free_valid`` itself
-meets with 101.5 ps of flat slack. Every other top side lies within its
-budget, by 14.9 ps at least (``snp_page`` of the copy engine), and every
-boundary path meets with 27.0 ps or more (``rd_ret_tag`` of the copy
-engine).
+Every port's top side lies within its budget, by 34.6 ps at least
+(``cmt_far_page`` of the copy engine), and every boundary path meets with
+47.6 ps or more of flat slack (``wr_ready`` of the copy engine). The top's
+flow holds its side of each partition port to the budget from placement on,
+about 10 ps tighter than flat timing counts it (Cleat-HPM specification,
+section Partition budgets).
 
 The table is written by ``scripts/handoff_budgets.py`` from the budgets
 report of flat timing. ``make flat-timing`` writes it as
@@ -553,7 +556,7 @@ after each new flat run::
 
 .. partition budgets table: written by scripts/handoff_budgets.py, do not edit by hand
 
-.. list-table:: Partition budgets against flat timing at SS (release run of commit cd72a89)
+.. list-table:: Partition budgets against flat timing at SS (release run of commit e6663c8)
    :header-rows: 1
 
    * - partition
@@ -567,355 +570,355 @@ after each new flat run::
    * - ``hpm_copy``
      - input
      - ``cfg_drain_cycles``
-     - 344.7
+     - 209.7
      - 515
-     - 170.3
-     - 233.9
-     - 465
+     - 305.3
+     - 366.2
+     - 395
    * - ``hpm_copy``
      - input
      - ``cfg_pass_limit``
-     - 312.1
+     - 167.5
      - 515
-     - 202.9
-     - 265.3
-     - 445
+     - 347.5
+     - 409.9
+     - 375
    * - ``hpm_copy``
      - input
      - ``cfg_rd_addr``
-     - 370.9
+     - 207.2
      - 515
-     - 144.1
-     - 183.5
-     - 465
-   * - ``hpm_copy``
-     - input
-     - ``cmt_ack``
-     - 376.6
-     - 410
-     - 33.4
-     - 129.7
-     - 445
-   * - ``hpm_copy``
-     - input
-     - ``desc_data``
-     - 200.6
-     - 515
-     - 314.4
-     - 374.6
+     - 307.8
+     - 358.1
      - 390
    * - ``hpm_copy``
      - input
-     - ``desc_valid``
-     - 241.0
-     - 515
-     - 274.0
-     - 335.6
+     - ``cmt_ack``
+     - 344.4
      - 410
+     - 65.6
+     - 161.8
+     - 430
    * - ``hpm_copy``
      - input
-     - ``rd_req_ready``
-     - 484.3
-     - 575
-     - 90.7
-     - 63.4
-     - 520
-   * - ``hpm_copy``
-     - input
-     - ``rd_ret_data``
-     - 542.1
-     - 575
-     - 32.9
-     - 27.5
-     - 560
-   * - ``hpm_copy``
-     - input
-     - ``rd_ret_poison``
-     - 494.7
-     - 575
-     - 80.3
-     - 102.3
-     - 550
-   * - ``hpm_copy``
-     - input
-     - ``rd_ret_tag``
-     - 551.6
-     - 575
-     - 23.4
-     - 27.0
-     - 570
-   * - ``hpm_copy``
-     - input
-     - ``rd_ret_valid``
-     - 528.2
-     - 575
-     - 46.8
-     - 45.1
-     - 555
-   * - ``hpm_copy``
-     - input
-     - ``rst_n``
-     - 173.1
+     - ``desc_data``
+     - 142.3
      - 515
-     - 341.9
-     - 419.0
+     - 372.7
+     - 439.5
+     - 365
+   * - ``hpm_copy``
+     - input
+     - ``desc_valid``
+     - 183.7
+     - 515
+     - 331.3
+     - 393.9
      - 385
    * - ``hpm_copy``
      - input
-     - ``snp_line``
-     - 458.8
+     - ``rd_req_ready``
+     - 457.6
+     - 575
+     - 117.4
+     - 93.3
      - 505
-     - 46.2
-     - 113.6
-     - 520
+   * - ``hpm_copy``
+     - input
+     - ``rd_ret_data``
+     - 457.1
+     - 575
+     - 117.9
+     - 109.0
+     - 515
+   * - ``hpm_copy``
+     - input
+     - ``rd_ret_poison``
+     - 466.2
+     - 575
+     - 108.8
+     - 139.2
+     - 540
+   * - ``hpm_copy``
+     - input
+     - ``rd_ret_tag``
+     - 469.6
+     - 575
+     - 105.4
+     - 118.5
+     - 530
+   * - ``hpm_copy``
+     - input
+     - ``rd_ret_valid``
+     - 468.7
+     - 575
+     - 106.3
+     - 114.3
+     - 530
+   * - ``hpm_copy``
+     - input
+     - ``rst_n``
+     - 128.3
+     - 515
+     - 386.7
+     - 469.1
+     - 365
+   * - ``hpm_copy``
+     - input
+     - ``snp_line``
+     - 319.6
+     - 505
+     - 185.4
+     - 252.0
+     - 450
    * - ``hpm_copy``
      - input
      - ``snp_page``
-     - 490.1
+     - 328.7
      - 505
-     - 14.9
-     - 79.6
-     - 530
+     - 176.3
+     - 230.2
+     - 445
    * - ``hpm_copy``
      - input
      - ``snp_valid``
-     - 432.5
+     - 304.2
      - 505
-     - 72.5
-     - 144.1
-     - 505
+     - 200.8
+     - 300.7
+     - 455
    * - ``hpm_copy``
      - input
      - ``wr_ready``
-     - 364.3
+     - 344.6
      - 410
-     - 45.7
-     - 29.6
-     - 380
+     - 65.4
+     - 47.6
+     - 370
    * - ``hpm_copy``
      - output
      - ``act_page``
-     - 498.7
+     - 471.0
      - 585
-     - 86.3
-     - 202.7
-     - 605
+     - 114.0
+     - 224.1
+     - 585
    * - ``hpm_copy``
      - output
      - ``act_valid``
-     - 473.7
+     - 432.7
      - 585
-     - 111.3
-     - 152.5
-     - 550
+     - 152.3
+     - 208.5
+     - 540
    * - ``hpm_copy``
      - output
      - ``cmt_far_page``
-     - 513.6
+     - 540.4
      - 575
-     - 61.4
-     - 145.7
-     - 590
+     - 34.6
+     - 100.5
+     - 595
    * - ``hpm_copy``
      - output
      - ``cmt_near_frame``
-     - 542.0
+     - 444.8
      - 575
-     - 33.0
-     - 128.5
-     - 610
+     - 130.2
+     - 187.8
+     - 540
    * - ``hpm_copy``
      - output
      - ``cmt_req``
-     - 454.9
+     - 487.6
      - 575
-     - 120.1
-     - 176.7
-     - 545
+     - 87.4
+     - 140.3
+     - 560
    * - ``hpm_copy``
      - output
      - ``desc_ready``
-     - 241.3
+     - 297.2
      - 425
-     - 183.7
-     - 344.1
-     - 415
+     - 127.8
+     - 305.8
+     - 455
    * - ``hpm_copy``
      - output
      - ``free_frame``
-     - 295.2
+     - 284.9
      - 585
-     - 289.8
-     - 411.7
-     - 505
+     - 300.1
+     - 418.3
+     - 495
    * - ``hpm_copy``
      - output
      - ``free_valid``
-     - 589.8
+     - 476.3
      - 585
-     - -4.8
-     - 101.5
-     - 645
+     - 108.7
+     - 199.9
+     - 580
    * - ``hpm_copy``
      - output
      - ``rd_req_addr``
-     - 542.5
+     - 568.6
      - 635
-     - 92.5
-     - 109.9
-     - 600
+     - 66.4
+     - 77.5
+     - 610
    * - ``hpm_copy``
      - output
      - ``rd_req_tag``
-     - 527.3
+     - 550.2
      - 635
-     - 107.7
-     - 124.1
-     - 590
+     - 84.8
+     - 113.4
+     - 610
    * - ``hpm_copy``
      - output
      - ``rd_req_valid``
-     - 504.5
+     - 525.1
      - 635
-     - 130.5
-     - 152.9
-     - 585
+     - 109.9
+     - 127.1
+     - 590
    * - ``hpm_copy``
      - output
      - ``rd_ret_credit``
-     - 516.1
+     - 537.1
      - 635
-     - 118.9
-     - 130.6
-     - 585
+     - 97.9
+     - 137.1
+     - 610
    * - ``hpm_copy``
      - output
      - ``sts_rdata``
-     - 211.9
+     - 253.4
      - 425
-     - 213.1
-     - 441.3
-     - 435
+     - 171.6
+     - 398.6
+     - 455
    * - ``hpm_copy``
      - output
      - ``wr_addr``
-     - 504.8
+     - 453.0
      - 575
-     - 70.2
-     - 139.1
-     - 575
+     - 122.0
+     - 179.5
+     - 545
    * - ``hpm_copy``
      - output
      - ``wr_data``
-     - 504.7
+     - 445.0
      - 575
-     - 70.3
-     - 128.5
-     - 570
+     - 130.0
+     - 177.1
+     - 535
    * - ``hpm_copy``
      - output
      - ``wr_valid``
-     - 465.5
+     - 474.3
      - 575
-     - 109.5
-     - 163.9
-     - 550
+     - 100.7
+     - 154.8
+     - 555
    * - ``hpm_slice``
      - input
      - ``cfg_addr``
-     - 341.5
+     - 245.5
      - 485
-     - 143.5
-     - 159.3
-     - 425
+     - 239.5
+     - 290.4
+     - 395
    * - ``hpm_slice``
      - input
      - ``cfg_epoch``
-     - 310.5
+     - 230.1
      - 485
-     - 174.5
-     - 218.6
-     - 420
+     - 254.9
+     - 313.5
+     - 390
    * - ``hpm_slice``
      - input
      - ``cfg_rd_addr``
-     - 312.4
+     - 227.9
      - 485
-     - 172.6
-     - 200.3
-     - 415
+     - 257.1
+     - 287.3
+     - 375
    * - ``hpm_slice``
      - input
      - ``cfg_track_en``
-     - 332.2
+     - 222.7
      - 485
-     - 152.8
-     - 201.3
-     - 435
+     - 262.3
+     - 321.5
+     - 385
    * - ``hpm_slice``
      - input
      - ``cfg_wdata``
-     - 364.9
+     - 254.6
      - 485
-     - 120.1
-     - 142.7
-     - 440
+     - 230.4
+     - 263.1
+     - 390
    * - ``hpm_slice``
      - input
      - ``cfg_write``
-     - 270.3
+     - 204.0
      - 485
-     - 214.7
-     - 250.3
-     - 400
+     - 281.0
+     - 320.9
+     - 365
    * - ``hpm_slice``
      - input
      - ``rec_data``
-     - 386.8
+     - 269.8
      - 485
-     - 98.2
-     - 174.9
-     - 475
+     - 215.2
+     - 266.0
+     - 405
    * - ``hpm_slice``
      - input
      - ``rpt_ready``
-     - 279.0
+     - 218.8
      - 333
-     - 54.0
-     - 90.7
-     - 325
+     - 114.2
+     - 158.7
+     - 300
    * - ``hpm_slice``
      - input
      - ``rst_n``
-     - 362.2
+     - 222.5
      - 485
-     - 122.8
-     - 208.5
-     - 470
+     - 262.5
+     - 344.8
+     - 395
    * - ``hpm_slice``
      - output
      - ``rpt_data``
-     - 524.5
+     - 502.5
      - 595
-     - 70.5
-     - 156.9
-     - 605
+     - 92.5
+     - 177.7
+     - 595
    * - ``hpm_slice``
      - output
      - ``rpt_valid``
-     - 390.1
+     - 392.0
      - 595
-     - 204.9
-     - 275.2
-     - 530
+     - 203.0
+     - 278.2
+     - 535
    * - ``hpm_slice``
      - output
      - ``sts_rdata``
-     - 491.6
+     - 522.1
      - 620
-     - 128.4
-     - 178.7
-     - 585
+     - 97.9
+     - 191.0
+     - 620
 
 .. end of the partition budgets table
 
@@ -927,7 +930,7 @@ south over the whole height. Each partition has its own grid up to its top
 layer, with its supply pins there (M5 in a slice, M6 in the copy engine). The
 top's M6 straps meet the slices' pins and its M7 straps the copy engine's.
 
-.. list-table:: Top power grid, per rail (flow settings of the top, release run of commit cd72a89, 2026-12-24)
+.. list-table:: Top power grid, per rail (flow settings of the top, release run of commit e6663c8, 2026-12-24)
    :header-rows: 1
 
    * - layer
@@ -966,7 +969,7 @@ DEF into the top's sign-off configuration.
 The static IR-drop limit of 3% is shared between the levels, since their
 drops add. A partition may drop 0.75% and the top 2.25%. The power and IR-drop
 figures below are release 1.0's. Release 1.3's are 270.1 mW and 0.543% for a
-slice, 78.7 mW and 0.658% for the copy engine, and 1,193.1 mW for the top with
+slice, 78.7 mW and 0.658% for the copy engine, and 1,193.7 mW for the top with
 its partitions, whose grid analysis reads 1.62% (VDD) and 2.17% (VSS) at the
 top and 2.17% and 2.68% flat. Every one of them is an estimate, because the
 SRAM power rests on the specification's estimates for abstract models.
@@ -1023,7 +1026,7 @@ and at 0 in mode ``func``. The chains shift at 100 MHz. The top's two reset
 synchronizer flops stay out of the chains, so that each stage feeds only the
 next.
 
-.. list-table:: Scan chains (scan shift simulation and abstract, release run of commit cd72a89, 2026-12-24)
+.. list-table:: Scan chains (scan shift simulation and abstract, release run of commit e6663c8, 2026-12-24)
    :header-rows: 1
 
    * - chains
@@ -1046,8 +1049,8 @@ next.
 No chain holds more than 2,000 flops. The scan shift simulation of the
 released layouts (``make spare-scan``) shifted a walking one through every
 chain of the top in 3,222 cycles at 10 ns, with no mismatch. In flat timing of
-mode ``shift`` the scan ports meet setup with 5,612.7 ps or more at SS and
-hold with 27.6 ps or more at SS and 19.5 ps or more at FF (see Port budgets
+mode ``shift`` the scan ports meet setup with 5,597.0 ps or more at SS and
+hold with 56.2 ps or more at SS and 12.1 ps or more at FF (see Port budgets
 and timing at the edges).
 
 In mode ``func`` the scan inputs into the partitions have a setup false path,
@@ -1061,9 +1064,7 @@ Hand-off views
 ``make handoff`` builds the views into ``build/spare/handoff`` from the final
 databases of the three levels, with their spare cells. It first checks that
 the partitions' timing views and the top's final database were made from the
-current final databases, and it stops if they were not. In release run of commit cd72a89, 2026-12-24 the views
-and their comparison with flat timing (``make handoff-compare``) took 61 s on
-8 threads.
+current final databases, and it stops if they were not.
 
 .. list-table:: Views
    :header-rows: 1
@@ -1121,41 +1122,41 @@ cell (BUFx4) into the model's pin capacitance, as a timer that reads the
 model does. A port where the model is more optimistic than the clock's hold
 uncertainty (10 ps) fails.
 
-.. list-table:: Model slack less flat slack (model comparison, release run of commit cd72a89, 2026-12-24)
+.. list-table:: Model slack less flat slack (model comparison, release run of commit e6663c8, 2026-12-24)
    :header-rows: 1
 
    * - ports
      - setup at SS (ps)
      - hold at FF (ps)
    * - records ``n_rec*_data``, into the top's registers
-     - -2.5 to +0.3
-     - 0.0 to +1.0
+     - -2.0 to +0.3
+     - 0.0 to +0.9
    * - far read inputs ``n_rd_req_ready`` and ``n_rd_ret_*``, into the copy
        engine
-     - -30.6 to +0.7
-     - -0.5 to +4.6
+     - -31.0 to +0.8
+     - -0.5 to +4.5
    * - ``s_wr_ready`` and ``s_cmt_ack``, into the copy engine
-     - -14.5 to +0.6
-     - -0.4
+     - -14.3 to +0.7
+     - -0.5
    * - register port ``w_*`` inputs, into the top's registers
-     - -13.4 to +0.1
-     - +0.4 to +7.5
+     - -6.4 to -0.1
+     - +0.8 to +5.5
    * - ``scan_in`` in mode ``func`` (the top's 8 chains at setup, all 48 at
        hold)
-     - -6.2 to -0.2
-     - -0.4 to +5.0
+     - -9.1 to +0.3
+     - -0.6 to +5.3
    * - every output
-     - -3.2 to +3.6
-     - -2.2 to +1.0
+     - -3.0 to +2.3
+     - -2.9 to +1.2
 
 A positive figure means that the model is more optimistic than flat timing.
 ``rst_n``, whose only path is the asynchronous one into the synchronizer, and
 ``scan_en``, which flat timing leaves untimed, are not compared. ``make
-handoff-compare`` passed. The most optimistic port is ``w_reg_wdata[23]`` at
-hold, by 7.5 ps.
+handoff-compare`` passed. The most optimistic port is ``w_reg_wdata[11]`` at
+hold, by 5.5 ps.
 
-Inputs with a long wire inside the macro, such as ``w_reg_wdata`` and
-``w_reg_addr`` with up to 24.7 fF of pin capacitance, read pessimistic at
+Inputs with a long wire inside the macro, such as ``n_rd_ret_data`` and
+``w_reg_wdata`` with up to 21.2 fF of pin capacitance, read pessimistic at
 setup and slightly optimistic at hold. The model lumps the internal wire into
 the pin capacitance, so a timer sees more load on the driver than the
 effective capacitance that flat timing uses, and the input arrives later.
@@ -1258,6 +1259,46 @@ of its own run.
      - 9.5
      - 6.7
      - 1,173.3
+
+.. list-table:: Power of release 1.3 (mW, make signoff of commit e6663c8)
+   :header-rows: 1
+
+   * - level
+     - total
+     - internal
+     - switching
+     - leakage
+     - clock
+     - sequential
+     - combinational
+     - macro (estimate)
+   * - hpm_slice
+     - 270.1
+     - 218.5
+     - 8.9
+     - 4.3
+     - 5.9
+     - 8.6
+     - 6.3
+     - 249.3
+   * - hpm_copy
+     - 78.7
+     - 59.3
+     - 3.9
+     - 1.1
+     - 2.6
+     - 5.9
+     - 3.1
+     - 67.1
+   * - hpm_top
+     - 1,193.7
+     - 20.3
+     - 8.1
+     - 0.3
+     - 5.2
+     - 9.4
+     - 7.4
+     - 1,171.6
 
 Release 1.3 lays every level out again from patched sources with new
 constraints, and then adds the spare cell groups as release 1.2 did: 45 in

@@ -185,8 +185,9 @@ GDS digests
      - e4829e41894ec7610f68b21e172697284e9a44ac95450b1a3a40b899af8cd3a1
 
 doc/images/hpm_*_release13.png are the final GDS of each level, drawn by flow/gds_picture.py, and
-hpm_*_release13_map.png their placements with the spare cells marked, drawn by flow/picture.py, both
-from this run.
+hpm_*_release13_map.png their placements with the spare cells marked, drawn by flow/picture.py. The
+slice's and the copy engine's come from this run, and the top's from the second release run (run record
+"Release 1.3, second release run"), whose top replaces this one.
 
 Not run
 -------

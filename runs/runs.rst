@@ -726,3 +726,12 @@ Each row is a run that decided something. Timing is at the slow corner (SS) unle
      - 0
      - 0 router; slice and copy SIGNOFF PASS, top SIGNOFF OPEN (IR, tool); flat budget of free_valid 4.8 ps short
      - spares 45, 20, 81 groups; farthest point 17.3, 21.8, 24.1 um
+   * - 2026-12-24 release-1.3-run-2
+     - all (release 1.3, the top laid out again with the partition budgets)
+     - make signoff from an empty build (1 h 28 min, commit e6663c8; run record "Release 1.3, second release run")
+     - slice +54.4, copy +12.2, top +29.6; flat +30.7
+     - 0
+     - slice +8.1, copy +10.3, top +12.3 (FF); flat +10.2
+     - 0
+     - 0 router; slice and copy SIGNOFF PASS, top SIGNOFF OPEN (IR, tool); every partition budget met (least margin 34.6 ps)
+     - spares 45, 20, 81 groups; farthest point 17.3, 21.8, 24.2 um

@@ -89,20 +89,20 @@ hpm_top,bench_near_write_lines_per_cycle,1
 hpm_top,bench_record_to_commit_cycles,6
 hpm_top,bench_record_to_commit_unblocked_max,5
 hpm_top,bench_records_per_cycle,8
-hpm_top,cell_area_um2,5530.3
+hpm_top,cell_area_um2,5592.12
 hpm_top,core_area_um2,139082
 hpm_top,die_area_um2,142815
 hpm_top,die_aspect_ratio,2.94216
 hpm_top,excepted_endpoints,44
 hpm_top,exceptions,7
-hpm_top,hold_slack_ns,0.012022
+hpm_top,hold_slack_ns,0.012259
 hpm_top,max_delays_ns,0.833
 hpm_top,period_ns,0.833
-hpm_top,power_mw,1193.09
-hpm_top,setup_slack_ns,0.002081
+hpm_top,power_mw,1193.68
+hpm_top,setup_slack_ns,0.029564
 hpm_top,synth_cells,28368
 hpm_top,timed_endpoints,33940
-hpm_top,wire_length_um,605658
+hpm_top,wire_length_um,598354
 hpm_top_eco1,bench_far_read_lines_per_cycle,1
 hpm_top_eco1,bench_near_write_lines_per_cycle,1
 hpm_top_eco1,bench_record_to_commit_cycles,6

@@ -7,18 +7,18 @@ frames of the DDR5 near tier, committing each remap only after a copy pass in wh
 written again. It is built in ASAP7 at 1.2 GHz as a top level (`hpm_top`) with five hardened
 partitions: four sketch slices (`hpm_slice`) and one copy engine (`hpm_copy`), with 138 SRAM macros.
 
-![Final layout of the top level: the slices u_slice0 to u_slice3 and the copy engine u_copy outlined, the top's two SRAMs in green, the partitions' register files in purple and the top's own signal wires on M5 to M7 drawn thin, without standard cells, lower metals and power straps (drawn by flow/readme_picture.py from the final GDS and DEF of the top before its spare stage, release run of release 1.3)](doc/images/hpm_top_readme.png)
+![Final layout of the top level: the slices u_slice0 to u_slice3 and the copy engine u_copy outlined, the top's two SRAMs in green, the partitions' register files in purple and the top's own signal wires on M5 to M7 drawn thin, without standard cells, lower metals and power straps (drawn by flow/readme_picture.py from the final GDS and DEF of the top before its spare stage, second release run of release 1.3)](doc/images/hpm_top_readme.png)
 
 The design is specified in the [Cleat-HPM specification](doc/plan.rst), its ports, registers and
 protocols in the [interface specification](doc/interface.rst). The [integration notes](doc/integration.rst)
 serve the team that places the engine, and the [design review](doc/design_review.rst) lists the findings
 and what was done about them.
 
-**Release 1.3, commit cd72a89,** mends four faults of release 1.2 (section Release 1.3): the valid,
+**Release 1.3, commit e6663c8,** mends four faults of release 1.2 (section Release 1.3): the valid,
 request, acknowledge and credit outputs are gated by reset registers instead of the asynchronous pin,
 `STATUS` bit 27 stays 0 once the drain window has closed, flat timing fails on any negative setup or hold
 slack, and the memories are timed with derates derived from the kit's corner scaling. Every level is laid
-out anew from release 1.1's RTL with release 1.3's patch and carries release 1.2's spare cells. In the release run the slice and the copy engine give SIGNOFF PASS. The top gives SIGNOFF OPEN: 29 of its checks pass and only its IR items are open, the same fault of the sign-off command as in every earlier release, so the top is not signed off by the command's verdict. Every slack target of flat timing is met, but one partition budget is 4.8 ps short (section Known weaknesses), so `make signoff` and CI's flat-timing step fail on it.
+out anew from release 1.1's RTL with release 1.3's patch and carries release 1.2's spare cells. In the release run the slice and the copy engine give SIGNOFF PASS. The top gives SIGNOFF OPEN: 29 of its checks pass and only its IR items are open, the same fault of the sign-off command as in every earlier release, so the top is not signed off by the command's verdict. Flat timing meets every slack target and every partition budget.
 
 Releases 1.0 (commit 709aed7), 1.1 (commit 9d0e7d5) and 1.2 (commit 2b4ea70) are described in their run
 records. Their slices and copy engines gave SIGNOFF PASS and their tops SIGNOFF OPEN, with only the top's
@@ -27,33 +27,32 @@ testing). With the memory derates of release 1.3, release 1.2's slice reads -20.
 
 ## Targets and results
 
-The figures come from the release run of release 1.3 (run record "Release 1.3") in a clean checkout with
-an empty build folder on 2026-12-24: the layouts of commit 8758264 (the slice and the copy engine) and
-cd72a89 (the top), whose stage inputs equal those of commit cd72a89, and the whole sign-off run of each
-level and the project's own checks. Every timing figure of a path through a memory is an estimate,
+The figures come from the second release run of release 1.3 (run record "Release 1.3, second release
+run"): `make signoff` of commit e6663c8 in a clean checkout with an empty build folder on 2026-12-24,
+with every layout, the whole sign-off run of each level and the project's own checks. Every timing figure of a path through a memory is an estimate,
 because the memories have a typical timing view only and are scaled to SS and FF by the derates of the
 specification's section Timing, as is every power and IR figure, because the memories' power is the
 specification's estimate.
 
 | target (the specification's) | release 1.3 | run |
 |---|---|---|
-| clock 1.2 GHz (833 ps) at SS 0.63 V 100 C, setup uncertainty 25 ps, 5% OCV, memories derated | slice +54.4 ps, copy +12.2 ps, top +2.1 ps | whole sign-off of each level |
-| hold at SS and FF with 10 ps uncertainty | at SS: slice +29.5 ps, copy +26.7 ps, top +32.6 ps; at FF: slice +8.1 ps, copy +10.3 ps, top +12.0 ps | as above |
-| flat timing across the hierarchy, both corners, both modes | mode func: SS setup +4.0 ps, SS hold +27.6 ps, FF hold +10.2 ps; mode shift: SS setup +791.8 ps, SS hold +27.6 ps, FF hold +10.2 ps. Every partition port's top side within its budget but one: the copy engine's `free_valid` is 4.8 ps over (589.8 against 585 ps; boundary slack +101.5 ps), so the target fails (next least margin 15.1 ps, `snp_page`) | `make spare-flat-timing` |
-| clock insertion delay and balance | flat mean register arrival 433.7 ps at SS; clock gates' registers at SS from 0.4 to 26.8 ps late against the free-running ones | `make spare-clock-report`, sign-off clocks |
+| clock 1.2 GHz (833 ps) at SS 0.63 V 100 C, setup uncertainty 25 ps, 5% OCV, memories derated | slice +54.4 ps, copy +12.2 ps, top +29.6 ps | whole sign-off of each level |
+| hold at SS and FF with 10 ps uncertainty | at SS: slice +29.5 ps, copy +26.7 ps, top +35.6 ps; at FF: slice +8.1 ps, copy +10.3 ps, top +12.3 ps | as above |
+| flat timing across the hierarchy, both corners, both modes | mode func: SS setup +30.7 ps, SS hold +27.8 ps, FF hold +10.2 ps; mode shift: SS setup +789.6 ps, SS hold +27.8 ps, FF hold +10.2 ps. Every partition port's top side within its budget, by 34.6 ps at least (`cmt_far_page` of the copy engine); every boundary path meets, by 47.6 ps at least | `make spare-flat-timing` |
+| clock insertion delay and balance | flat mean register arrival 434.0 ps at SS; clock gates' registers at SS from 40.1 ps early (the top's register file) to 26.8 ps late against the free-running ones | `make spare-clock-report`, sign-off clocks |
 | 8 records per cycle sustained, no drop | 8.000, no drop counter above 0 | testbench run `workload` |
 | one line per cycle each way | 1.000 far reads and 1.000 near writes per cycle | testbench runs `credits`, `dirty` |
 | write record to dirty bit in 5 register stages | a record blocks commits first presented 6 or more cycles later, none earlier | testbench run `dirty` |
-| about 320,000 cells, 138 SRAMs | 333,466 logic cells at synthesis (4 x 68,366 + 31,634 + 28,368), 138 macros; 408,470 (4 x 80,800 + 43,519 + 41,751) cells in the final layouts with the spares | whole sign-off, size |
-| partitions start at 66% utilization | slice 66.0%, copy 65.8% at synthesis; final layouts with the spares: slice 74.5%, copy 81.7%, top 22.7% beside the partitions | `make spare-layout-figures` |
+| about 320,000 cells, 138 SRAMs | 333,466 logic cells at synthesis (4 x 68,366 + 31,634 + 28,368), 138 macros; 408,449 (4 x 80,800 + 43,519 + 41,730) cells in the final layouts with the spares | whole sign-off, size |
+| partitions start at 66% utilization | slice 66.0%, copy 65.8% at synthesis; final layouts with the spares: slice 74.5%, copy 81.7%, top 22.9% beside the partitions | `make spare-layout-figures` |
 | channels between partitions at most 8 um | 7.54 to 7.58 um | `make spare-layout-figures` |
 | outline 3:1; die area at most 24,000 / 9,740 / 143,300 um2 | 648.2 x 220.3 um (2.94:1); slice 23,935, copy 9,730, top 142,815 um2 | sign-off goals |
-| SLVT at most 35% of cells | final layouts with the spares: slice 16.7%, copy 13.5%, top 9.4%, flat 15.6% | `make spare-layout-figures` |
+| SLVT at most 35% of cells | final layouts with the spares: slice 16.7%, copy 13.5%, top 10.6%, flat 15.7% | `make spare-layout-figures` |
 | layers: slices M1-M5, copy M1-M6, top M1-M7, M8-M9 power | held by the flow settings and the routing check | whole sign-off, routing |
 | scan chains of at most 2,000 flops, shift at 100 MHz | 8 + 8 + 48 chains, every chain of the final netlists shifts | `make spare-scan` |
-| hand-off views time as the flat design | the top's model at most 7.5 ps optimistic at any port (hold, `w_reg_wdata[23]`; tolerance 10 ps) | `make spare-handoff-compare` |
-| static IR drop 0.75% per partition, 2.25% at the top, 3% flat | slice 0.543% (270.1 mW), copy 0.658% (78.7 mW); top and flat by the project's grid analysis: top 1.62% (VDD) and 2.17% (VSS) at the slices' pins, flat 2.17% and 2.68%, with the top drawing 1,193.1 mW; the command's own figure at the top is 9.27% and 8.81% (open, see below) | whole sign-off runs, ir; `make spare-ir-grid` |
-| spare cells: a complete group within 25 um of every point of the rows | slice 45 groups (farthest point 17.3 um), copy 20 (21.8 um), top 81 (24.1 um) | `make spare-inventory` |
+| hand-off views time as the flat design | the top's model at most 5.5 ps optimistic at any port (hold, `w_reg_wdata[11]`; tolerance 10 ps) | `make spare-handoff-compare` |
+| static IR drop 0.75% per partition, 2.25% at the top, 3% flat | slice 0.543% (270.1 mW), copy 0.658% (78.7 mW); top and flat by the project's grid analysis: top 1.62% (VDD) and 2.17% (VSS) at the slices' pins, flat 2.17% and 2.68%, with the top drawing 1,193.7 mW; the command's own figure at the top is 9.27% and 8.81% (open, see below) | whole sign-off runs, ir; `make spare-ir-grid` |
+| spare cells: a complete group within 25 um of every point of the rows | slice 45 groups (farthest point 17.3 um), copy 20 (21.8 um), top 81 (24.2 um) | `make spare-inventory` |
 | testbench mutants and coverage | slice 29 of 30 and 20 of 20 control caught, copy 29 of 30 and 20 of 20, top 28 of 30 and 19 of 20; top coverage lines 98.8%, branches 96.4%; slice 98.9% and 96.3%, copy 99.4% and 97.1% | whole sign-off runs |
 | sign-off verdict (SIGNOFF PASS at every level) | slice SIGNOFF PASS, copy engine SIGNOFF PASS, top SIGNOFF OPEN (29 checks pass; IR open as a fault of the command) | whole sign-off of each level |
 
@@ -68,7 +67,7 @@ over its own pin shapes in the proportions that the partition's own run measured
 partition's own worst drop, and judges 2.25% at the top and 3% flat.
 
 Power at every level is the activity of the testbench run `workload` on the final netlist at the typical
-corner: slice 270.1 mW, copy engine 78.7 mW, top 1,193.1 mW with its partitions.
+corner: slice 270.1 mW, copy engine 78.7 mW, top 1,193.7 mW with its partitions.
 
 ## Release 1.3
 
@@ -93,7 +92,9 @@ Release 1.3 mends four faults of release 1.2, which the design review lists as R
 The RTL and testbench changes are patches in `eco/release13/` on the sources of release 1.1 and release
 1.2's testbench. The new derates made the routed slice of release 1.2 miss setup, so every level is laid
 out anew from synthesis, with the same floorplans, settings and flow as release 1.0, and release 1.2's
-spare stage then adds the spare groups of its plan to each routed level. Each level's sign-off
+spare stage then adds the spare groups of its plan to each routed level. The top's flow now also holds
+its side of every partition port to the partitions' budgets (specification, section Partition budgets):
+without them the first release run's top left the copy engine's `free_valid` 4.8 ps over its budget. Each level's sign-off
 configuration holds its final layout with a `[frozen]` table against its routed start and goals on the
 spares set from the plan and a trial layout before the release run.
 
@@ -107,8 +108,7 @@ spares set from the plan and a trial layout before the release run.
 | status | items |
 |---|---|
 | signed off (SIGNOFF PASS) | the slice and the copy engine, in their whole runs of the release run |
-| passing, but not a verdict of the command | every check of the top but its IR items; flat timing's slack targets (mode func: SS setup +4.0 ps, SS hold +27.6 ps, FF hold +10.2 ps; mode shift: +791.8, +27.6 and +10.2 ps); scan shift of every chain; four-state reset; clock report; grid IR; memory derate check; spare inventory; layout figures; the hand-off model at most 7.5 ps optimistic |
-| failing, listed | the partition budget of the copy engine's `free_valid` in flat timing (4.8 ps short), in `signoff/pending` under a key of the project's own |
+| passing, but not a verdict of the command | every check of the top but its IR items; flat timing's slack targets and partition budgets (mode func: SS setup +30.7 ps, SS hold +27.8 ps, FF hold +10.2 ps; mode shift: +789.6, +27.8 and +10.2 ps; least budget margin 34.6 ps); scan shift of every chain; four-state reset; clock report; grid IR; memory derate check; spare inventory; layout figures; the hand-off model at most 5.5 ps optimistic |
 | open in `signoff/pending` | the top's IR items: the command still feeds each partition's current into the top's grid along one line (9.27% and 8.81%) |
 | not run | `signoff run --release` of the three configurations |
 
@@ -188,10 +188,6 @@ no output shows either, and each proof fails as it must on a nearby mutant that 
 | slice | the flag enable held at 1 | the enable only gates the clock of the flags, the sweep pointer and the clearing flag. In a cycle where it is low there is no operation, no step and no clear, so flags and pointer keep their values, and the clearing flag is already low, because the step that sets the pointer's done bit clears it. A clock edge then changes nothing (proved for the bank alone, with its register file's read data left free) |
 | top | a pending-map bit set on a poison abort | the abort is the same case as release 1.0's pending-map bit above: an aborting slot issues no read, its pending map feeds only the dirty map, which nothing reads before the next allocation, and that allocation sets every pending bit and clears the dirty map (proved for the slot and its mutant side by side; a slot's line is compared while the slot requests, since the copy engine takes it only then) |
 
-- The copy engine's output `free_valid` misses its partition budget: flat timing gives the top's side
-  589.8 ps against the budget of 585 ps, so `make spare-flat-timing` fails, although the boundary path
-  meets with +101.5 ps. The output enables the clock gate of the top's free-frame datapath. A budget of
-  620 ps was tried and withdrawn: the copy engine laid out against it missed sign-off's setup by 1.1 ps.
 - The flow times each partition's ports against a reference register that the constraints' helper picks
   in the layout tool's two-corner sessions, apart from the one that sign-off picks at each corner, so the
   flow's port slacks differ from sign-off's by up to about 30 ps (the copy engine's far read outputs read
@@ -204,16 +200,17 @@ no output shows either, and each proof fails as it must on a nearby mutant that 
   (interface specification, section Reset). The testbench and the four-state check start their checks
   of these outputs at edge 4.
 - The spare stage's rerouted nets include start nets that the router moved aside for the tie wires
-  (in the release run 360 in the slice, 408 in the copy engine and 108 at the top, of which 135, 60 and 81 are tie nets); the goals bound them, and no check
+  (in the release run 360 in the slice, 408 in the copy engine and 114 at the top, of which 135, 60 and 81 are tie nets); the goals bound them, and no check
   judges their moves other than timing.
 - The slice's cycle model dropped 1 to 2 records per million cycles at full uniform random load
   (2,000,000 cycles); the workload run sees none.
 - The top's clock gates are placed by their registers' arrival at the tree step and are not moved after
-  the routed balance. Flat timing measures them (section Targets and results, clock row); timing is met
-  with these offsets (design review, R3-06).
+  the routed balance. Flat timing measures them (section Targets and results, clock row): the register
+  file's gate of the top lies 40.1 ps ahead of the free-running registers at SS. Timing is met with these
+  offsets (design review, R3-06).
 - The top's timing model lumps the wire inside the top into each input's pin capacitance, so a timer
   that drives the model sees the driver slower than flat timing does at inputs with long wires. The
-  model is at most 7.5 ps (hold, `w_reg_wdata[23]`) optimistic, within the comparison's tolerance of 10 ps.
+  model is at most 5.5 ps (hold, `w_reg_wdata[11]`) optimistic, within the comparison's tolerance of 10 ps.
 
 ## RTL freeze
 
