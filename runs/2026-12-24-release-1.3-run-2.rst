@@ -121,6 +121,10 @@ GDS digests
 doc/images/hpm_top_release13.png, hpm_top_release13_map.png and the README picture are redrawn from this
 run. The slice's and the copy engine's pictures of the first run stand, since their layouts are the same.
 
+CI of commit 7664c45, which adds these records to commit e6663c8, ran in a clean clone with an empty
+HOME and no other run on the machine: 31 steps passed and none failed in 1,382 s (23.0 minutes), and its
+flat timing and the top's final GDS equal this run's (sha256 43e5e100...).
+
 Not run
 -------
 

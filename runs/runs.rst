@@ -735,3 +735,12 @@ Each row is a run that decided something. Timing is at the slow corner (SS) unle
      - 0
      - 0 router; slice and copy SIGNOFF PASS, top SIGNOFF OPEN (IR, tool); every partition budget met (least margin 34.6 ps)
      - spares 45, 20, 81 groups; farthest point 17.3, 21.8, 24.2 um
+   * - 2026-12-24 clean-10
+     - all
+     - CI in a clean clone (commit 7664c45), on a free machine
+     - top +23.8 (the flow's); flat +30.7
+     - -
+     - top +12.9 (FF, the flow's); flat +10.2
+     - 0
+     - 0 router
+     - 31 steps passed, 0 failed, 1,382 s (23.0 minutes, within the 30-minute aim); the top's final GDS equals the release run's
