@@ -125,7 +125,14 @@ CI of commit 7664c45, which adds these records to commit e6663c8, ran in a clean
 HOME and no other run on the machine: 31 steps passed and none failed in 1,382 s (23.0 minutes), and its
 flat timing and the top's final GDS equal this run's (sha256 43e5e100...).
 
-Not run
--------
+Release bars
+------------
 
-``signoff run --release`` of the three configurations.
+After the release run, ``signoff run --release`` of each configuration ran on the same build, each with
+its own output folder. The release bars allow no open item, so the top fails on its IR items alone:
+
+.. code-block:: text
+
+   SIGNOFF PASS hpm_slice: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS hpm_copy: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL hpm_top (not signed off): 30 passed; failed: ir; not applicable: antenna, rebuilt, faults

@@ -110,7 +110,7 @@ spares set from the plan and a trial layout before the release run.
 | signed off (SIGNOFF PASS) | the slice and the copy engine, in their whole runs of the release run |
 | passing, but not a verdict of the command | every check of the top but its IR items; flat timing's slack targets and partition budgets (mode func: SS setup +30.7 ps, SS hold +27.8 ps, FF hold +10.2 ps; mode shift: +789.6, +27.8 and +10.2 ps; least budget margin 34.6 ps); scan shift of every chain; four-state reset; clock report; grid IR; memory derate check; spare inventory; layout figures; the hand-off model at most 5.5 ps optimistic |
 | open in `signoff/pending` | the top's IR items: the command still feeds each partition's current into the top's grid along one line (9.27% and 8.81%) |
-| not run | `signoff run --release` of the three configurations |
+| release bars (`signoff run --release`) | slice and copy engine SIGNOFF PASS (30 checks each); top SIGNOFF FAIL on its IR items alone, since the release bars allow no open item (30 checks pass) |
 
 ## Building and testing
 
